@@ -23,3 +23,10 @@ export FLOW_REPORT_HOOK := tools/hooks/report_stage.tcl
 
 # the router's own post-route repair and extraction options
 export ROUTE_HOOK ?= tools/hooks/route.tcl
+
+# gate-level simulation of a netlist: the kit's cell models without timing
+SIM_NETLIST = $(SIM_TOOL) sim -nospecify --threads 8 --build-threads 8 --seed 1
+
+# the router's warning that one net's entries in parasitics were added up,
+# where an engine's scan_out is wired straight to its own scan_in
+PNR_SPEF_SUMMED := STA-3280\]

@@ -4,9 +4,9 @@ set extract_options -allow_connection_faults
 
 # laypnr: timing and limits repaired on extracted wires after the route, with
 # only the changed nets routed again
-proc repair_routed {} {
+proc repair_routed {setup_margin hold_margin} {
     global tech bottom_layer top_layer
-    repair_routed_timing -setup_margin 5 -hold_margin 5 \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $tech(rcx_rules)] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
