@@ -50,9 +50,39 @@ proc read_physical {} {
 proc read_constraints {} {
     global tech
     read_sdc $::env(SDC)
-    source $tech(rc)
+    source flow/layer_rc.tcl
     set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
     set_dont_use $tech(dont_use)
+}
+
+# rising clock arrivals in ps at the clock pins of a clock's registers and
+# macros, as a dict from pin name, at one scene, midway between early and late
+proc clock_arrivals {clock scene} {
+    set arrivals {}
+    set head "($clock ^) r "
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {$clock ni [lmap found [get_property $pin clocks] { get_name $found }]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no rising arrival of $clock at [get_full_name $pin]"
+        }
+        dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+    return $arrivals
+}
+
+# setup margin of a stage's timing repair, from the margin table
+proc setup_margin {stage} {
+    set channel [open flow/stage_margins.txt]
+    set table [read $channel]
+    close $channel
+    if {![regexp -line "^$stage (\\d+)\$" $table -> margin]} {
+        error "the margin table has no row for $stage"
+    }
+    return $margin
 }
 
 proc set_layers {} {

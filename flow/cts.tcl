@@ -22,14 +22,16 @@ foreach inst [$block getInsts] {
 
 # tree
 # The two largest clock buffers give the shortest insertion. With the whole
-# list the tree came out a level deeper and about 9 ps later.
+# list the tree came out a level deeper and about 9 ps later. A leaf slew aim
+# of 40 ps, against the libraries' 37.5, took a level off most gated branches.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech(clock_root_buffer) -max_skew 40
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech(clock_root_buffer) -max_skew 40 -max_slew 40
 
 # SRAMs on the register tree
 # Each clock pin gets a buffer of its own beside the macro, fed from the tree
-# net one level above the register leaves that passes nearest, so that the
-# macro is clocked with the registers around it.
+# net one level above the register leaves that reaches it first, counting the
+# arrival at that net's leaf buffer and 0.2 ps for each micron to the macro.
+# The nearest net alone left macros as the latest pins of the tree.
 proc centre {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -81,6 +83,12 @@ proc leaf_parents {root} {
     return $parents
 }
 
+proc leaf_arrival {leaf} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [$leaf getName]/A] vertices] 0] rise max]
+    sta::time_sta_ui [$path arrival]
+}
+
+estimate_parasitics -placement
 foreach {iterm root} $macro_clock_pins {
     lassign [centre $iterm] x y
     set best ""
@@ -88,8 +96,10 @@ foreach {iterm root} $macro_clock_pins {
         foreach leaf $leaves {
             lassign [centre $leaf] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            set cost [expr {[leaf_arrival $leaf] + 0.2 * $distance / $dbu}]
+            if {$best eq "" || $cost < $best_cost} {
                 set best $net
+                set best_cost $cost
                 set best_distance $distance
             }
         }
@@ -108,7 +118,7 @@ foreach {iterm root} $macro_clock_pins {
     set name [string map {. _ / _} [$macro getName]]
     insert_buffer -buffer_cell [lindex $tree_buffers 0] -load_pins [get_pins [$macro getName]/clk] \
         -location [list $buffer_x [expr {double($y) / $dbu}]] -buffer_name clkbuf_$name -net_name clknet_$name
-    puts [format "%s/clk from %s, %.1f um from its nearest leaf buffer" [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "%s/clk from %s, %.1f um from its leaf buffer" [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 detailed_placement
@@ -120,7 +130,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # setup and hold at both corners
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [setup_margin 4_1_cts]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
@@ -140,8 +150,10 @@ foreach scene {slow fast} {
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
-lassign [lsearch -inline -index 0 [cts::measure -no_derate -by_clock] clk] - first last skew slew
-puts $channel [format "\nclk registers without derates: insertion %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $first $last $skew $slew]
+set arrivals [dict values [clock_arrivals clk slow]]
+set first [tcl::mathfunc::min {*}$arrivals]
+set last [tcl::mathfunc::max {*}$arrivals]
+puts $channel [format "\nclk registers and macros at the slow corner: insertion %.1f to %.1f ps, skew %.1f ps" $first $last [expr {$last - $first}]]
 close $channel
 
 save_stage 4_1_cts

@@ -5,7 +5,7 @@ set legalized 1
 
 # the router's own additions, where it has any
 set extract_options {}
-proc repair_routed {} {}
+proc repair_routed {setup_margin hold_margin} {}
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
 }
@@ -26,7 +26,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # setup and hold on extracted wires
 # Hold at the fast corner came out 1 ps short on a scan input after the
 # route, where global route had left 9 ps.
-repair_routed
+repair_routed $routed_setup_margin 5
 
 # design rules and antennas on the final wires
 set drc_report [file join $report_dir 5_2_detail_route_drc.rpt]

@@ -2,8 +2,8 @@
 
 TOP_engine := ldpc_engine
 TOP_cluster := ldpc_cluster
-BLOCK_DIR_cluster := build/engine/abstract
-BOX_LIB_cluster := build/engine/abstract/ldpc_engine_slow.lib
+BLOCK_DIR_cluster := build/engine/handoff
+BOX_LIB_cluster := build/engine/handoff/ldpc_engine_slow.lib
 
 SCRIPT_2_1_floorplan := floorplan
 SCRIPT_2_2_macros := macros
@@ -19,15 +19,18 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(SCRIPT_$(2)).tcl) flow/$(SCRIP
 stage_env = LEVEL=$(1) TOP=$(TOP_$(1)) BUILD_DIR=build/$(1) TECH=build/$(1)/tech.tcl \
 	SDC=constraints/$(1)_flow.sdc BLOCK_DIR=$(BLOCK_DIR_$(1))
 
-ABSTRACT := build/engine/abstract
 
+# Both are written afresh and replace the old file only where the content
+# changed, so that a touched script doesn't rebuild every stage.
 build/%/tech.tcl: flow/tech.tcl
 	@mkdir -p $(@D)
-	tclsh flow/tech.tcl $* $@
+	tclsh flow/tech.tcl $* $@.new
+	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 build/%/sources.f: designs/%.json flow/sources.tcl
 	@mkdir -p $(@D)
-	tclsh flow/sources.tcl $< > $@
+	tclsh flow/sources.tcl $< > $@.new
+	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 .SECONDARY:
 .SECONDEXPANSION:
@@ -40,7 +43,7 @@ build/%/synth/synth.v: build/%/tech.tcl build/%/sources.f constraints/%.sdc cons
 	@! grep -E '$(SYNTH_UNMATCHED)' build/$*/synth/synth.log || (echo "synthesis: a constraint fails"; rm -f $@; false)
 
 define stage_rule
-build/%/$(1).odb: build/%/$(2) build/%/tech.tcl $$$$(call stage_script,$$$$*,$(1)) flow/common.tcl flow/$$$$*/settings.tcl
+build/%/$(1).odb: build/%/$(2) build/%/tech.tcl $$$$(call stage_script,$$$$*,$(1)) flow/common.tcl flow/layer_rc.tcl flow/stage_margins.txt flow/$$$$*/settings.tcl constraints/$$$$*.sdc constraints/$$$$*_flow.sdc
 	$$(call stage_env,$$*) $$(PNR) $$(call stage_script,$$*,$(1)) > build/$$*/$(1).log 2>&1 || (tail -30 build/$$*/$(1).log; false)
 	@! grep -E '$$(PNR_UNMATCHED)' build/$$*/$(1).log || (echo "$(1): a constraint matches nothing"; rm -f $$@; false)
 endef
@@ -54,13 +57,6 @@ $(eval $(call stage_rule,2_6_scan_swap,2_5_pdn.odb))
 $(eval $(call stage_rule,3_1_global_place,2_6_scan_swap.odb))
 $(eval $(call stage_rule,3_2_scan_stitch,3_1_global_place.odb))
 $(eval $(call stage_rule,3_3_detail_place,3_2_scan_stitch.odb))
-
-# the engine's abstract for the cluster: LEF and a timing view for each corner
-$(ABSTRACT)/ldpc_engine_%.lib: build/engine/3_3_detail_place.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(call stage_env,engine) STAGE=3_3_detail_place CORNER=$* $(PNR) flow/abstract.tcl > $(ABSTRACT)/$*.log 2>&1 || (tail -20 $(ABSTRACT)/$*.log; false)
-$(ABSTRACT)/ldpc_engine.lef: $(ABSTRACT)/ldpc_engine_slow.lib
-build/cluster/2_1_floorplan.odb: $(ABSTRACT)/ldpc_engine.lef $(ABSTRACT)/ldpc_engine_slow.lib $(ABSTRACT)/ldpc_engine_fast.lib $(ABSTRACT)/ldpc_engine_typical.lib
 
 # netlists of a stage, whole and without the scan outputs
 build/%_functional.v: build/%.odb flow/netlist.tcl
@@ -101,15 +97,35 @@ SCRIPT_6_final := finish
 $(eval $(call stage_rule,6_final,5_2_detail_route.odb))
 
 # layout of the level: the cells' GDS merged into the final DEF
-build/%/final.gds: build/%/6_final.odb build/%/tech.tcl flow/merge_gds.py
+BLOCK_LEFS_cluster = $(HANDOFF)/ldpc_engine.lef
+BLOCK_GDS_cluster = build/engine/final.gds
+build/%/final.gds: build/%/6_final.odb build/%/tech.tcl flow/merge_gds.py $$(BLOCK_GDS_$$*)
 	klayout -b -r flow/merge_gds.py -rd tech_file=build/$*/tech.tcl -rd def_file=build/$*/6_final.def \
-		-rd top=$(TOP_$*) -rd output=$@ > build/$*/final_gds.log 2>&1 || (tail -20 build/$*/final_gds.log; rm -f $@; false)
+		-rd top=$(TOP_$*) -rd block_lefs="$(abspath $(BLOCK_LEFS_$*))" -rd block_gds="$(abspath $(BLOCK_GDS_$*))" \
+		-rd output=$@ > build/$*/final_gds.log 2>&1 || (tail -20 build/$*/final_gds.log; rm -f $@; false)
 
-# the routed engine's views for the cluster: LEF and a timing view for each corner
+# hand-off views of a routed level: GDS, LEF, a timing view for each corner,
+# netlist, parasitics and constraints
+define handoff_rules
+build/$(1)/handoff/$(TOP_$(1))_%.lib: build/$(1)/6_final.odb flow/handoff.tcl
+	@mkdir -p $$(@D)
+	$$(call stage_env,$(1)) CORNER=$$* $$(PNR) flow/handoff.tcl > build/$(1)/handoff/$$*.log 2>&1 || (tail -20 build/$(1)/handoff/$$*.log; false)
+build/$(1)/handoff/$(TOP_$(1)).lef: build/$(1)/handoff/$(TOP_$(1))_slow.lib
+build/$(1)/handoff/$(TOP_$(1)).gds: build/$(1)/final.gds
+	cp $$< $$@
+build/$(1)/handoff/$(TOP_$(1)).v: build/$(1)/6_final.odb
+	cp build/$(1)/6_final.v $$@
+build/$(1)/handoff/$(TOP_$(1)).spef: build/$(1)/6_final.odb
+	cp build/$(1)/6_final.spef $$@
+build/$(1)/handoff/constraints/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	cp constraints/$(1).sdc $$< $$(@D)
+.PHONY: $(1)-handoff
+$(1)-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,build/$(1)/handoff/$(TOP_$(1))$(view)) \
+	$(foreach mode,func shift,build/$(1)/handoff/constraints/$(1)_$(mode).sdc)
+endef
+$(eval $(call handoff_rules,engine))
+$(eval $(call handoff_rules,cluster))
+
 HANDOFF := build/engine/handoff
-$(HANDOFF)/ldpc_engine_%.lib: build/engine/6_final.odb flow/handoff.tcl
-	@mkdir -p $(@D)
-	$(call stage_env,engine) CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || (tail -20 $(HANDOFF)/$*.log; false)
-$(HANDOFF)/ldpc_engine.lef: $(HANDOFF)/ldpc_engine_slow.lib
-.PHONY: engine-handoff
-engine-handoff: $(HANDOFF)/ldpc_engine.lef $(HANDOFF)/ldpc_engine_fast.lib $(HANDOFF)/ldpc_engine_typical.lib build/engine/final.gds
+build/cluster/2_1_floorplan.odb: $(HANDOFF)/ldpc_engine.lef $(HANDOFF)/ldpc_engine_slow.lib $(HANDOFF)/ldpc_engine_fast.lib $(HANDOFF)/ldpc_engine_typical.lib

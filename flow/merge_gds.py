@@ -1,4 +1,5 @@
 # klayout -b -r flow/merge_gds.py -rd tech_file=TECH.tcl -rd def_file=DEF -rd top=TOP -rd output=GDS
+#     [-rd block_lefs="LEF ..." -rd block_gds="GDS ..."]
 import os
 import re
 
@@ -25,7 +26,9 @@ platform = tech["platform"][0]
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = tech["tech_lef"] + tech["cell_lefs"] + tech["macro_lefs"]
+block_lef_files = globals().get("block_lefs", "").split()
+block_gds_files = globals().get("block_gds", "").split()
+options.lefdef_config.lef_files = tech["tech_lef"] + tech["cell_lefs"] + tech["macro_lefs"] + block_lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -40,6 +43,13 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in tech["cell_gds"]:
     layout.read(gds)
+
+# Hardened blocks replace their abstracts. Their own copies of the kit's
+# cells are the same layouts and replace those read above.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for gds in block_gds_files:
+    layout.read(gds, block_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

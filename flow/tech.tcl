@@ -80,6 +80,7 @@ set lockup_latch [kit_cells DLLx1_ASAP7_75t_R]
 
 set clock_buffers [kit_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 set clock_root_buffer [kit_cells BUFx16f_ASAP7_75t_L]
+set clock_inverters [kit_cells {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L}]
 set hold_buffer [kit_cells BUFx2_ASAP7_75t_R]
 set port_buffer [kit_cells BUFx2_ASAP7_75t_R]
 set tie_high [kit_cells TIEHIx1_ASAP7_75t_R]
@@ -92,7 +93,8 @@ foreach tag $flavour_tags {
     }
 }
 
-# layers of the level; the kit routes M2 to M7 with clocks from M4
+# layers of the level; the kit routes M2 to M7 with clocks from M4, and the
+# cluster's clock tree keeps to M6 and M7 away from its registers
 if {$level eq "engine"} {
     set signal_layers {M2 M5}
     set clock_layers {M4 M5}
@@ -100,7 +102,7 @@ if {$level eq "engine"} {
     set pin_layers {M4 M5}
 } else {
     set signal_layers {M2 M7}
-    set clock_layers {M4 M7}
+    set clock_layers {M6 M7}
     set supply_layers {M1 M2 M5 M8 M9}
     set pin_layers {M6 M7}
 }
@@ -127,6 +129,7 @@ puts $channel [list set tech(scan_pairs) $scan_pairs]
 puts $channel [list set tech(lockup_latch) $lockup_latch]
 puts $channel [list set tech(clock_buffers) $clock_buffers]
 puts $channel [list set tech(clock_root_buffer) $clock_root_buffer]
+puts $channel [list set tech(clock_inverters) $clock_inverters]
 puts $channel [list set tech(hold_buffer) $hold_buffer]
 puts $channel [list set tech(port_buffer) $port_buffer]
 puts $channel [list set tech(tie_high) [list $tie_high H]]

@@ -18,9 +18,12 @@ lassign [bounds u_engine0] row_west row0_bottom - row0_top
 lassign [bounds u_engine3] - - row_east
 lassign [bounds u_engine4] - row1_bottom - row1_top
 
-# The clock enters at the middle of the south edge, below the central
+# The clock enters at the middle of the south edge, below the middle
 # vertical channel that carries it to the root of the tree.
-place_pin -pin_name clk -layer [lindex $tech(pin_layers) 1] -location [list [expr {round($die_width / 2 / 0.064) * 0.064}] 0]
+lassign [bounds u_engine1] - - middle_west
+lassign [bounds u_engine2] middle_east
+set clock_x [expr {($middle_west + $middle_east) / 2}]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 1}]-[expr {$clock_x + 1}]
 
 # ingress on the south edge, egress on the north edge, both over the rows
 set_io_pin_constraint -pin_names [port_names {cw_*}] -region bottom:$row_west-$row_east

@@ -19,3 +19,25 @@ set scan_block_chains 2
 
 # placement
 set place_density 0.55
+
+# clock tree
+# A delay line grows by one buffer of about 14 ps at the slow corner and 8 at
+# the fast one, and a group within 8 ps of its target keeps its line.
+set delay_step 14.0
+set delay_step_fast 8.0
+set delay_tolerance 8.0
+set group_skew 20
+# feeds to the top's groups get a repeater every 100 um
+# The top's registers come out early at the fast corner, where their way holds
+# more cells than the engines', so they aim 10 ps past the engines' mean
+# there. Without it the skew from the earliest of them to the latest engine
+# SRAM was 101 ps.
+set target_bias(slow) 0.0
+set target_bias(fast) 10.0
+set repeat_length 100.0
+
+# routing
+# The routed repair keeps 25 ps of setup. The sign-off timer read the ingress
+# pins up to 18 ps worse than this one, where it took another register as
+# the ports' reference.
+set routed_setup_margin 25

@@ -21,3 +21,7 @@ set scan_block_chains 0
 
 # placement
 set place_density 0.62
+
+# routing
+# The routed repair keeps 15 ps of setup over what this timer reads.
+set routed_setup_margin 15
