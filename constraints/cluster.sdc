@@ -39,32 +39,43 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 5 [all_outputs]
 
+# Port delays count from the register nearest the mean clock arrival, for
+# setup (max) and for hold (min). A flow that times several corners at once
+# names the registers of its slow and fast corners itself.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info commands flow_port_references] ne ""} {
+    flow_port_references
+}
+foreach clock {clk ring_clk} {
+    foreach side {max min} {
+        if {![info exists port_reference($clock,$side)]} {
+            set port_reference($clock,$side) [at_mean_arrival $clock]
+        }
+    }
+}
 
 # codeword ingress, south edge
 set ingress_inputs [get_ports {cw_tdata[*] cw_tvalid cw_tlast cw_tid[*]}]
-set_input_delay {*}$outside -max 650 $ingress_inputs
-set_input_delay {*}$outside -min 0 $ingress_inputs
-set_output_delay {*}$outside -max 650 [get_ports cw_tready]
-set_output_delay {*}$outside -min 0 [get_ports cw_tready]
+set_input_delay {*}$port_reference(clk,max) -max 650 $ingress_inputs
+set_input_delay {*}$port_reference(clk,min) -min 0 -add_delay $ingress_inputs
+set_output_delay {*}$port_reference(clk,max) -max 650 [get_ports cw_tready]
+set_output_delay {*}$port_reference(clk,min) -min 0 -add_delay [get_ports cw_tready]
 
 # result egress, north edge
 set egress_outputs [get_ports {res_tdata[*] res_tvalid res_tlast res_tid[*] res_tuser[*]}]
-set_input_delay {*}$outside -max 450 [get_ports res_tready]
-set_input_delay {*}$outside -min 0 [get_ports res_tready]
-set_output_delay {*}$outside -max 450 $egress_outputs
-set_output_delay {*}$outside -min 0 $egress_outputs
+set_input_delay {*}$port_reference(clk,max) -max 450 [get_ports res_tready]
+set_input_delay {*}$port_reference(clk,min) -min 0 -add_delay [get_ports res_tready]
+set_output_delay {*}$port_reference(clk,max) -max 450 $egress_outputs
+set_output_delay {*}$port_reference(clk,min) -min 0 -add_delay $egress_outputs
 
 # scan, west edge
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$port_reference(clk,max) -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$port_reference(clk,min) -min 0 -add_delay [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$port_reference(clk,max) -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$port_reference(clk,min) -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # control ring, west edge
-set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in[*]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in[*]}]
-set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out[*]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
+set_input_delay {*}$port_reference(ring_clk,max) -max 5000 [get_ports {ring_in[*]}]
+set_input_delay {*}$port_reference(ring_clk,min) -min 0 -add_delay [get_ports {ring_in[*]}]
+set_output_delay {*}$port_reference(ring_clk,max) -max 5000 [get_ports {ring_out[*]}]
+set_output_delay {*}$port_reference(ring_clk,min) -min 0 -add_delay [get_ports {ring_out[*]}]
