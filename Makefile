@@ -1,5 +1,8 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/flat.mk
+include scripts/scan.mk
+include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency cases ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
@@ -24,13 +27,34 @@ ci-flow: build/engine/3_3_detail_place.odb
 ci-equiv: build/engine/3_3_detail_place_functional.v
 	$(EQUIV) engine $<
 
-ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/abstract/ldpc_engine_typical.lib build/engine/abstract/ldpc_engine_fast.lib
+ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/handoff/ldpc_engine_typical.lib build/engine/handoff/ldpc_engine_fast.lib build/engine/final.gds
 	signoff run signoff/engine.toml --early build/engine/3_3_detail_place.def
 	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v
 
 ci-floorplan: build/engine/3_3_detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-engine
 	$(MAKE) --no-print-directory check-floorplan-fault
+
+# sign-off
+# Both levels from the committed files to GDS and their hand-off views, the
+# sign-off command on the engine and then on the cluster, which needs the
+# engine's run, and the project's own checks. Every part runs even where an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-engine signoff-cluster
+SIGNOFF_JOBS ?= 8
+
+signoff-engine: engine-handoff
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-cluster: cluster-handoff
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --record
+
+signoff: engine-handoff cluster-handoff
+	@status=0; \
+	for check in signoff-engine signoff-cluster own-checks; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # code tables and test cases, rebuilt and compared with the committed ones
 cases:
@@ -42,20 +66,22 @@ latency:
 
 # the project's own checks beside sign-off: SLVT share, engine utilization,
 # four-state reset and scan shift
-.PHONY: own-checks own-checks-fault slvt-share engine-utilization fourstate scan-shift
+.PHONY: own-checks own-checks-fault slvt-share engine-utilization fourstate scan-shift scan-inputs
 OWN_DIR := build/ownchecks
 SLVT_STAGE ?= 3_3_detail_place
 
+OWN_CHECKS := slvt-share engine-utilization fourstate scan-shift scan-shift-cluster scan-inputs \
+	flat-timing flat-clock rc-correlation stage-margins
 own-checks:
 	@status=0; \
-	for check in slvt-share engine-utilization fourstate scan-shift; do \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-slvt-share: build/engine/$(SLVT_STAGE)_functional.v build/cluster/$(SLVT_STAGE)_functional.v
-	tclsh scripts/slvt_share.tcl build/engine/tech.tcl build/engine/$(SLVT_STAGE).v
-	tclsh scripts/slvt_share.tcl build/cluster/tech.tcl build/cluster/$(SLVT_STAGE).v ldpc_engine=build/engine/$(SLVT_STAGE).v
+slvt-share: build/engine/6_final.odb build/cluster/6_final.odb
+	tclsh scripts/slvt_share.tcl build/engine/tech.tcl build/engine/6_final.v
+	tclsh scripts/slvt_share.tcl build/cluster/tech.tcl build/cluster/6_final.v ldpc_engine=build/engine/6_final.v
 
 engine-utilization: build/engine/3_3_detail_place.odb
 	TECH=build/engine/tech.tcl UTILIZATION_DB=$< $(PNR) scripts/engine_utilization.tcl
@@ -67,13 +93,19 @@ fourstate:
 	exit $$status
 
 scan-shift: build/engine/3_3_detail_place_functional.v
-	scripts/scan_shift.sh --netlist build/engine/3_3_detail_place.v --chains build/engine/reports/scan_chains.txt
+	scripts/scan_shift.sh --netlist build/engine/3_3_detail_place.v --chains build/engine/reports/scan_chains.txt \
+		--out $(OWN_DIR)/scan --simulator "$(call SCAN_SIM,$(OWN_DIR)/scan)"
+
+# the functional mode's false path into scan-data pins rests on this
+scan-inputs: build/engine/6_final.odb build/cluster/6_final.odb
+	python3 scripts/scan_inputs.py build/engine/tech.tcl ldpc_engine build/engine/6_final.v
+	python3 scripts/scan_inputs.py build/cluster/tech.tcl ldpc_cluster build/cluster/6_final.v build/engine/6_final.v
 
 # Every check must fail on a bad input: a netlist with SLVT cells over the
 # limit, a netlist with a statement it cannot read, a placement with 2% of the
 # core added, zero-length resets, and a scan chain cut at its input together
 # with a chain report that gives chain 3 one flip-flop too many.
-own-checks-fault: build/engine/$(SLVT_STAGE)_functional.v build/engine/3_3_detail_place.odb
+own-checks-fault: build/engine/$(SLVT_STAGE)_functional.v build/engine/3_3_detail_place.odb build/engine/6_final.odb
 	@mkdir -p $(OWN_DIR)
 	awk '/^ [A-Za-z0-9]+_ASAP7_75t_(R|L) / && count++ % 5 < 2 { sub(/_ASAP7_75t_(R|L) /, "_ASAP7_75t_SL ") } { print }' \
 		build/engine/$(SLVT_STAGE).v > $(OWN_DIR)/fault_slvt.v
@@ -91,7 +123,15 @@ own-checks-fault: build/engine/$(SLVT_STAGE)_functional.v build/engine/3_3_detai
 	grep "XCHECK cw_tready unknown" $(OWN_DIR)/fault_fourstate.log
 	sed 's/^chain 3: [0-9]*/chain 3: 1395/' build/engine/reports/scan_chains.txt > $(OWN_DIR)/fault_scan_chains.txt
 	! scripts/scan_shift.sh --netlist build/engine/3_3_detail_place.v --chains $(OWN_DIR)/fault_scan_chains.txt \
-		--break-chain 2 --out $(OWN_DIR)/scan_fault > $(OWN_DIR)/fault_scan.log 2>&1
+		--break-chain 2 --out $(OWN_DIR)/scan_fault --simulator "$(call SCAN_SIM,$(OWN_DIR)/scan_fault)" \
+		> $(OWN_DIR)/fault_scan.log 2>&1
 	grep "SCAN chain 2: .* bits differ" $(OWN_DIR)/fault_scan.log
 	grep "SCAN chain 3: .* bits differ" $(OWN_DIR)/fault_scan.log
+	sed -E '0,/\.D\([^)]*\)/s//.D(scan_in[0])/' build/engine/6_final.v > $(OWN_DIR)/fault_scan_inputs.v
+	! python3 scripts/scan_inputs.py build/engine/tech.tcl ldpc_engine $(OWN_DIR)/fault_scan_inputs.v > $(OWN_DIR)/fault_scan_inputs.log 2>&1
+	grep "SCAN INPUTS FAIL: scan_in\[0\] reaches .*, which is no scan-data pin" $(OWN_DIR)/fault_scan_inputs.log
+	sed -E "0,/\.SE\([^)]*\)/s//.SE(1'b0)/" build/engine/6_final.v > $(OWN_DIR)/fault_scan_enable.v
+	! python3 scripts/scan_inputs.py build/engine/tech.tcl ldpc_engine $(OWN_DIR)/fault_scan_enable.v > $(OWN_DIR)/fault_scan_enable.log 2>&1
+	grep "SCAN INPUTS FAIL: .*/SE does not come from scan_en" $(OWN_DIR)/fault_scan_enable.log
+	$(MAKE) --no-print-directory flat-fault scan-shift-cluster-fault rc-correlation-fault stage-margins-fault
 	@echo "every own check fails on its bad input, as it must"

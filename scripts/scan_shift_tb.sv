@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef SCAN_TOP
+`define SCAN_TOP ldpc_engine
+`endif
+
 // The kit's scan flip-flop has QN only and passes its input on inverted, so
 // a chain of odd length inverts the pattern.
 module ldpc_scan_shift_tb;
@@ -22,7 +26,7 @@ module ldpc_scan_shift_tb;
   logic [Chains-1:0]  scan_out;
 
   // both clocks run at the shift frequency and in phase in shift mode
-  ldpc_engine u_dut (
+  `SCAN_TOP u_dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .ring_clk   (clk),
@@ -84,14 +88,14 @@ module ldpc_scan_shift_tb;
       misses = count_misses(chain, length, invert);
       if (misses == 0) begin
         if (invert) begin
-        $display("SCAN chain %0d: %0d bits arrive inverted after %0d clocks", chain, PatternLength, length);
-      end else begin
-        $display("SCAN chain %0d: %0d bits arrive after %0d clocks", chain, PatternLength, length);
-      end
+          $display("SCAN chain %0d: %0d bits arrive inverted after %0d clocks", chain, PatternLength, length);
+        end else begin
+          $display("SCAN chain %0d: %0d bits arrive after %0d clocks", chain, PatternLength, length);
+        end
       end else begin
         failed++;
         $display("SCAN chain %0d: %0d of %0d bits differ after %0d clocks", chain, misses, PatternLength, length);
-        for (int delay = 1; delay < Cycles - PatternLength; delay++) begin
+        for (int delay = 1; delay <= Cycles - PatternLength; delay++) begin
           for (int polarity = 0; polarity < 2; polarity++) begin
             if (count_misses(chain, delay, polarity) == 0) begin
               $display("SCAN chain %0d: the pattern arrives after %0d clocks instead (inverted %0d)", chain, delay,

@@ -3,12 +3,14 @@ design = "designs/cluster.json"
 
 [files]
 synth = "build/cluster/synth/synth.v"
-def = "build/cluster/3_3_detail_place.def"
+def = "build/cluster/6_final.def"
+gds = "build/cluster/final.gds"
 
 [[macro]]
 name = "ldpc_engine"
-lef = "build/engine/abstract/ldpc_engine.lef"
-lib = { slow = "build/engine/abstract/ldpc_engine_slow.lib", typical = "build/engine/abstract/ldpc_engine_typical.lib", fast = "build/engine/abstract/ldpc_engine_fast.lib" }
+lef = "build/engine/handoff/ldpc_engine.lef"
+gds = "build/engine/final.gds"
+lib = { slow = "build/engine/handoff/ldpc_engine_slow.lib", typical = "build/engine/handoff/ldpc_engine_typical.lib", fast = "build/engine/handoff/ldpc_engine_fast.lib" }
 report = "build/signoff/engine/report.json"
 
 [[macro]]

@@ -1,0 +1,60 @@
+source flow/common.tcl
+set stage $::env(MARGIN_STAGE)
+
+# An RC table under study replaces the flow's before any wire is estimated.
+proc read_table {} {
+    global tech
+    if {[info exists ::env(MARGIN_RC)] && $::env(MARGIN_RC) ne ""} {
+        source $::env(MARGIN_RC)
+        set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
+    }
+}
+
+# each stage as its own report sees it
+switch -glob $stage {
+    synth {
+        read_libraries
+        read_physical
+        read_verilog $::env(MARGIN_NETLIST)
+        link_design $top
+        read_constraints
+    }
+    2_* {
+        load_stage $stage
+    }
+    3_* {
+        load_stage $stage
+        read_table
+        estimate_parasitics -placement
+    }
+    4_1_cts {
+        set clock_tree_built 1
+        load_stage $stage
+        read_table
+        estimate_parasitics -placement
+        read_sdc $::env(SDC)
+        estimate_parasitics -placement
+    }
+    5_1_global_route {
+        set clock_tree_built 1
+        load_stage $stage
+        read_table
+        estimate_parasitics -global_routing
+        read_sdc $::env(SDC)
+        estimate_parasitics -global_routing
+    }
+    6_final {
+        set clock_tree_built 1
+        load_stage $stage
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(MARGIN_SPEF)
+        }
+    }
+    default {
+        error "stage_margins: no stage $stage"
+    }
+}
+
+# setup slack of every endpoint at the slow corner
+report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 > $::env(MARGIN_OUT)
+puts [format "%s wns %.1f" $stage [worst_slack -max -scene slow]]
