@@ -12,8 +12,19 @@ source constraints/cluster.sdc
 # those pins all the same, so setup into them is removed in this mode. Hold
 # stays, and shift mode times them. With the engines as hardened blocks their
 # scan inputs are the pins; timed flat, their flip-flops' own.
-set scan_data [get_pins -hierarchical */SI]
-if {![get_property [get_cells u_engine0] is_hierarchical]} {
-    set scan_data [concat $scan_data [get_pins {u_engine*/scan_in[*]}]]
+# A chain that passes from one clock to the other keeps the crossing's bound,
+# so each clock's scan-data pins are taken from that clock alone.
+set scan_data(clk) {}
+set scan_data(ring_clk) {}
+foreach pin [get_pins -hierarchical */SI] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    foreach clock [get_property $clock_pin clocks] {
+        lappend scan_data([get_name $clock]) $pin
+    }
 }
-set_false_path -setup -to $scan_data
+if {![get_property [get_cells u_engine0] is_hierarchical]} {
+    lappend scan_data(clk) {*}[get_pins {u_engine*/scan_in[*]}]
+}
+foreach clock {clk ring_clk} {
+    set_false_path -setup -from [get_clocks $clock] -to $scan_data($clock)
+}

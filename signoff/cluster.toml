@@ -55,9 +55,9 @@ output_ns = [0.0, 0.450]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
 stage = "layout"
-reason = "scan cells replace the flip-flops after the floorplan and are stitched after global placement, through the engines' chains"
+reason = "scan cells replace the flip-flops after the floorplan and are stitched after global placement, through the engines' chains, whose scan inputs the RTL ties low"
 
 [[crossing]]
 scheme = "reset"
