@@ -8,7 +8,8 @@ the first review and S1 to S3 from the second. Every fix is part of the
 cluster specification and the interface specification. The tests below are
 runs of the engine and cluster testbenches, whose results and open items are
 kept with the runs. Row M1 is a weakness that the reference model showed
-after the reviews, and row F1 a floorplan fault that global routing showed.
+after the reviews, row F1 a floorplan fault that global routing showed, and
+rows F2 and F3 what the cluster's clock tree and sign-off showed.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,34 @@ after the reviews, and row F1 a floorplan fault that global routing showed.
        trials at 8, 12 and 16 um, 12 um met setup at global route over three
        placement seeds (+19 to +37 ps).
      - engine flow to global route (runs engine-route-1 and engine-route-2)
+   * - F2
+     - The plan gives the top 295 ps of the clock's 595 ps. The farthest
+       engine pin lies about 650 um of channel from the ``clk`` pin, and on
+       M6 and M7 as extracted (about 14 to 18 ohm and 0.15 fF a micron) a
+       repeated wire takes about 53 ps each 100 um, so no tree of the kit's
+       cells reaches it in 295 ps.
+     - medium
+     - The budget is split by what was built: the top's inverter H-tree
+       reaches the engine pins in 300 to 322 ps at SS, and the engine's own
+       tree takes at most 268 ps, which a leaf slew aim of 40 ps and SRAM
+       clock buffers fed by arrival brought down from 295 ps. The total
+       stays within 595 ps.
+     - flat clock check at SS and FF (run cluster-flat-2)
+   * - F3
+     - Port budgets count from one register's clock, with no credit for the
+       way it shares with the register at the other end of the path. With
+       the top's registers at about 550 ps, to match the engines' registers
+       behind their pins, the early and late spread of extraction and
+       derates takes about 100 ps of the ingress pins' 350 ps, and the hold
+       buffers that the fast corner needs take most of the rest.
+     - high
+     - The top's registers share one hub on the trunk. The south band's
+       groups hang on their own hub halfway up the trunk, so that their
+       clock comes later at the slow corner and earlier at the fast one. The
+       flow counts the port delays from the register nearest each corner's
+       mean, as sign-off does.
+     - cluster sign-off timing, ingress paths (runs cluster-cts-4 to
+       cluster-cts-8)
    * - S1
      - The synchronized reset asserts asynchronously and gates ``cw_tready``
        directly. If ``rst_n`` falls 500 ps after an edge, ``cw_tready`` falls

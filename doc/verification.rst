@@ -2,11 +2,13 @@ LDPC decoder cluster verification checks
 ========================================
 
 The sign-off command checks the testbench, equivalence, crossings, timing,
-the layout and the power grid of each level. Four further checks of the
-project's own cover the targets that it does not measure. Each one is a make
-target, and ``make own-checks`` runs all four and fails when any of them
-fails. A check that cannot run (a missing file, a line it cannot read, a
-simulator or tool error) fails as well.
+the layout and the power grid of each level. It times the cluster with the
+engine's timing views, so the paths inside the engines and the clock through
+the hierarchy are checked here. Further checks of the project's own cover the
+targets that the command does not measure. Each one is a make target, and
+``make own-checks`` runs them all and fails when any of them fails. A check
+that cannot run (a missing file, a line it cannot read, a simulator or tool
+error) fails as well.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ simulator or tool error) fails as well.
      - reads
      - bar
    * - ``slvt-share``
-     - netlist of each level at detailed placement
+     - routed netlist of each level
      - SLVT cells at most 35% of the standard cells
    * - ``engine-utilization``
      - placed engine database
@@ -27,6 +29,29 @@ simulator or tool error) fails as well.
    * - ``scan-shift``
      - stitched, placed engine netlist and its chain report
      - every chain delivers its pattern after exactly its length
+   * - ``scan-shift-cluster``
+     - placed cluster netlist, routed engine netlist, both chain reports
+     - the same for the cluster's 32 chains
+   * - ``scan-inputs``
+     - routed netlists of both levels
+     - scan inputs reach only scan-data pins, and every scan flip-flop's
+       enable comes from ``scan_en``
+   * - ``flat-timing``
+     - routed netlists and parasitics of both levels
+     - no negative slack in either mode at SS (setup and hold) and FF (hold)
+   * - ``flat-clock``
+     - the same
+     - ``clk`` insertion at most 595 ps and skew at most 100 ps at SS and FF
+   * - ``rc-correlation``
+     - routed engine, its extraction and the RC table
+     - estimated wire delay within 5% of extracted on each layer, and slack
+       within 20 ps on the worst 200 paths
+   * - ``stage-margins``
+     - engine databases of every stage, final extraction, margin table
+     - no endpoint that meets its stage's margin loses more than it
+
+The constraints set no limit on clock-path transition, so the clock-pin slew
+is left to the sign-off command's own clock check.
 
 ``make own-checks-fault`` gives every check a bad input on which it must fail,
 and fails itself if any check passes there. The bad inputs are listed with
@@ -36,14 +61,13 @@ each check.
 SLVT share
 ----------
 
-``scripts/slvt_share.tcl`` reads the gate-level netlist that the flow writes
-for a stage (``SLVT_STAGE``, detailed placement by default) and the level's
-technology set-up. Every standard cell instance is counted by the threshold
+``scripts/slvt_share.tcl`` reads the routed gate-level netlist of a level and
+the level's technology set-up. Every standard cell instance is counted by the threshold
 flavour in its name (``_R``, ``_L``, ``_SL``), including clock gates, tie
 cells, lockup latches and repair buffers. Taps, fillers and decaps (the tap
 and fill lists of the set-up) and the SRAM macros are left out. The cluster
-count includes every engine instance, each counted from the engine's netlist
-of the same stage, since the limit applies to the cells of the whole cluster.
+count includes every engine instance, each counted from the engine's routed
+netlist, since the limit applies to the cells of the whole cluster.
 
 The check fails when SLVT cells are more than 35% of the counted cells, and
 when the netlist holds a statement that is not a module header, a
@@ -109,7 +133,7 @@ Scan shift simulation
 ---------------------
 
 ``scripts/scan_shift.sh`` simulates the engine's stitched netlist at detailed
-placement in Icarus Verilog with ``scripts/scan_shift_tb.sv``. The cells are
+placement in the project's simulator with ``scripts/scan_shift_tb.sv``. The cells are
 the kit's behavioural models. The kit ships RVT models only, so the script
 writes LVT and SLVT copies of them at build time, under the build folder. The
 SRAMs and the clock gate use the project's own models.
@@ -126,3 +150,92 @@ arrive, if any.
 
 Bad input, in one run: chain 2 cut at its scan input, and a chain report that
 gives chain 3 one flip-flop too many.
+
+
+Cluster scan shift
+------------------
+
+``make scan-shift-cluster`` runs ``scripts/scan_shift.sh --level cluster`` on
+the cluster netlist (``SCAN_CLUSTER_STAGE``, detailed placement by default)
+with the routed engine netlist in all eight engine instances, after shifting
+that engine netlist's own 8 chains alone. Each of the 32 cluster chains passes
+two engine chains and then flip-flops of the top. Its expected length is the
+top flip-flops on its line of the cluster's chain report plus the engine
+report's flip-flops for those two chains (lockup latches add no clock). Every
+line of both reports must be read, every engine chain must lie on exactly one
+cluster chain, and the chain count must match each netlist's scan ports.
+Patterns and pass rule are the engine's, over 3,214 clocks. In the runs of
+2026-12-24 (placed and routed cluster, 94,636 scan flip-flops, 18 lockup
+latches) 24 chains delivered their pattern after 2,958 clocks, 7 inverted after
+2,957 and one inverted after 2,945, in 2 s and 1.2 GB with the project's
+simulator on 8 threads (25 s on a loaded machine). The cells run without delays, so shift timing is not
+checked. Bad input, in one run: the last engine chain of chain 5 tied to 0 at
+its engine pin, and a report that gives chain 9 one flip-flop too many.
+
+
+Scan enables
+------------
+
+``scripts/scan_inputs.py`` reads the routed netlists, the cluster's with the
+engine's netlist in every engine instance, and follows each ``scan_in`` port
+through buffers, inverters and the engines' pins. Every load it reaches must
+be the scan-data pin of a scan flip-flop. It then follows the enable of every
+scan flip-flop of the hierarchy back through buffers and inverters, and each
+must reach the ``scan_en`` port through an even number of inverters. The
+functional mode's false path into scan-data pins rests on this check, since
+with ``scan_en`` held at 0 every such pin is deselected. In the run of
+2026-12-24 the 32 cluster inputs reached 32 scan-data pins and all 94,636
+scan flip-flops took their enable from ``scan_en``.
+
+Bad inputs: the engine netlist with ``scan_in[0]`` on a data pin, and with
+one flip-flop's enable tied to 0.
+
+
+Flat timing and clock arrival
+-----------------------------
+
+``make flat-timing`` and ``make flat-clock`` link ``ldpc_cluster`` from both
+levels' routed netlists and parasitics (the engine's once for each instance),
+one corner a session, with the mode's constraints and the tree built. The SRAMs
+get a 10% derate, and port budgets count from the top's own registers, as in
+sign-off. Setup is judged at SS and hold at both, in both modes. The clock check
+reads ``clk`` at every register, latch and SRAM pin, midway between early and
+late from the clock edge, and fails over 595 ps of insertion or 100 ps of skew.
+Both fail on a missing, unlinked or unannotated input (``make flat-fault``).
+
+================================  ==========  =========  =========
+slack (ps), run cluster-flat-1    setup SS    hold SS    hold FF
+================================  ==========  =========  =========
+inside engines                    65.3        21.9       6.1
+between engines                   8,239.0     225.7      116.1
+top into engine                   11.2        86.6       27.3
+engine to top                     130.8       63.1       32.7
+inside top                        -149.8      28.7       7.9
+================================  ==========  =========  =========
+
+The table is of the functional mode, and the shift mode passed. ``clk`` insertion
+was 595.6 ps at SS (428.6 at FF) and skew 85.9 ps (63.4), with 327.2 ps of it in
+the top and 268.4 ps in the engine.
+
+The figures above are of run cluster-flat-1, on an earlier layout. On the
+layout of run cluster-cts-8 (run cluster-flat-2) every group passed in both
+modes, and ``clk`` insertion was 507 to 577 ps at SS with 69 ps of skew, and
+325 to 410 ps at FF with 85 ps.
+
+
+RC table and stage margins
+--------------------------
+
+``scripts/rc_correlation.py`` fits the per-layer table ``flow/layer_rc.tcl``
+from the routed engine (``make layer-rc``) and checks it (``make
+rc-correlation``): on each layer the summed estimated wire delay of the nets
+routed mostly there must lie within 5% of the extracted one, and the worst 200
+setup endpoints must read within 20 ps by estimate and by extraction. M6 and
+M7 come from the engine's clock-tree database routed again up to M7.
+``scripts/stage_margins.py`` times every setup endpoint at each stage from
+synthesis to global route and at the final extraction, and checks that no
+endpoint that met its stage's margin by less than 100 ps lost more than the
+margin. The records are runs rc-correlation-1 and stage-margins-1.
+
+Bad inputs: the table with every value 10% high, and the margins that the
+flow used before the table.

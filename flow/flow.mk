@@ -82,7 +82,10 @@ check-floorplan-fault: build/engine/fault_floorplan.odb
 doc/images/%_placed.png: build/%/3_3_detail_place.odb flow/image.tcl
 	$(call stage_env,$*) IMAGE_STAGE=3_3_detail_place IMAGE_OUT=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || (tail -20 build/$*/image.log; false)
-images: doc/images/engine_placed.png doc/images/cluster_placed.png
+doc/images/%_final.png: build/%/6_final.odb flow/image.tcl
+	$(call stage_env,$*) IMAGE_STAGE=6_final IMAGE_OUT=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || (tail -20 build/$*/image.log; false)
+images: doc/images/engine_placed.png doc/images/cluster_placed.png doc/images/engine_final.png doc/images/cluster_final.png
 
 # clock tree and global route
 SCRIPT_4_1_cts := cts

@@ -187,8 +187,64 @@ is the router's own count.
      - +7.8 (sign-off, FF)
      - not printed after the last reroute
      - 0
+   * - engine-signoff-3
+     - 12b8f14
+     - engine
+     - sign-off with --record, SIGNOFF PASS
+     - 58,064 (and fill)
+     - 56.1% (97.4% with fill)
+     - +66.3 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-cts-8
+     - b9868a3
+     - cluster
+     - fill and extraction
+     - 48,878 (and fill)
+     - 82.4% (98.0% with fill)
+     - +24.8 (extracted)
+     - 0
+     - +6.2 (extracted, FF)
+     - 0
+     - 0
+   * - cluster-flat-2
+     - b9868a3 (layout of cluster-cts-8)
+     - both, flat
+     - flat timing and clock
+     - 372,461 (both levels, before fill)
+     - not applicable
+     - +8.9 (flat, SS)
+     - 0
+     - +6.1 (flat, FF)
+     - not applicable
+     - not applicable
+   * - rc-correlation-2
+     - 3497e67 (layout of engine-signoff-3)
+     - engine
+     - RC table against extraction
+     - 58,064
+     - 56.1%
+     - +59.8 extracted, +47.2 estimated
+     - 0
+     - not compared
+     - not applicable
+     - not applicable
+   * - stage-margins-2
+     - 3497e67 (layout of engine-signoff-3)
+     - engine
+     - stage margins against extraction
+     - 58,064
+     - 56.1%
+     - +59.8 (extracted)
+     - 0
+     - not compared
+     - not applicable
+     - not applicable
 
 The cluster's utilization counts the eight engines as macros over its core.
+The RTL is frozen at ecfc21f (see the RTL freeze record).
 The records below give cause and fix for each run that changed the design or
 the flow.
 
@@ -198,3 +254,7 @@ the flow.
 * Flip threshold and hand-over
 * Engine global route and the macro pair
 * First sign-off run of the engine
+* RC table against extraction
+* Setup margins of the stages
+* Cluster clock tree
+* RTL freeze

@@ -50,3 +50,26 @@ for the engine.
 Slack on paths that touch the SRAMs rests on their typical-only views and is
 an estimate. LVS traced the GDS's metal to the cells' pins, since the kit has
 no LVS deck, and took the SRAMs as black boxes.
+
+Run engine-signoff-3
+--------------------
+
+The engine was rebuilt with the project's RC table, the stage margins at the
+clock tree and global route, a leaf slew aim of 40 ps in its clock tree and
+SRAM clock buffers fed from the tree net that reaches them first. The whole
+run with ``--record`` ended in SIGNOFF PASS (28 checks passed, 6 not
+applicable).
+
+========================================  ===============  ===============
+figure                                    engine-signoff-1  engine-signoff-3
+========================================  ===============  ===============
+setup slack, func, SS                     +38.6 ps         +66.3 ps
+hold slack, func, FF                      +7.8 ps          +6.1 ps
+clock insertion (mean) and skew           266 ps, 32.7 ps  259 ps, 30.8 ps
+port register skew                        15.8 ps          13.3 ps
+clock-pin slew                            27.5 ps          31.9 ps
+static IR drop                            0.19%            0.18%
+power, workload                           50.2 mW          50.4 mW
+========================================  ===============  ===============
+
+The cluster reads this engine's hand-off views and GDS.
