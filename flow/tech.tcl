@@ -93,6 +93,14 @@ foreach tag $flavour_tags {
     }
 }
 
+# The cluster's hold repair works on the ingress pins, where the slow corner's
+# setup has no slack to spare. RVT buffers take 1.8 times their fast-corner
+# delay at the slow corner, SLVT ones 1.55 times, so the cluster uses none of
+# the RVT buffers.
+if {$level eq "cluster"} {
+    lappend dont_use BUF*_ASAP7_75t_R
+}
+
 # layers of the level; the kit routes M2 to M7 with clocks from M4, and the
 # cluster's clock tree keeps to M6 and M7 away from its registers
 if {$level eq "engine"} {

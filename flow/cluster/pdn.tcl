@@ -17,13 +17,15 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 pass M6 and M7 at their narrowest width, since
+# M6 may be no wider than 640 nm across, and keep their V6 cuts 45 nm apart.
+add_pdn_connect -grid core -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each engine's M5 supply pins are reached from the M8 straps above by via
 # stacks through M6 and M7.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells $engine_name -halo {0 0 0 0}
-add_pdn_connect -grid engines -layers {M5 M8}
+add_pdn_connect -grid engines -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.08
 
 pdngen
 
