@@ -14,17 +14,21 @@ source constraints/cluster.sdc
 # scan inputs are the pins; timed flat, their flip-flops' own.
 # A chain that passes from one clock to the other keeps the crossing's bound,
 # so each clock's scan-data pins are taken from that clock alone.
+# Before scan is inserted there is nothing to remove.
 set scan_data(clk) {}
 set scan_data(ring_clk) {}
-foreach pin [get_pins -hierarchical */SI] {
+set scan_pins [get_pins -quiet -hierarchical */SI]
+foreach pin $scan_pins {
     set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
     foreach clock [get_property $clock_pin clocks] {
         lappend scan_data([get_name $clock]) $pin
     }
 }
-if {![get_property [get_cells u_engine0] is_hierarchical]} {
+if {[llength $scan_pins] && ![get_property [get_cells u_engine0] is_hierarchical]} {
     lappend scan_data(clk) {*}[get_pins {u_engine*/scan_in[*]}]
 }
 foreach clock {clk ring_clk} {
-    set_false_path -setup -from [get_clocks $clock] -to $scan_data($clock)
+    if {[llength $scan_data($clock)]} {
+        set_false_path -setup -from [get_clocks $clock] -to $scan_data($clock)
+    }
 }

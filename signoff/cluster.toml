@@ -45,6 +45,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# In functional mode the scan ports are idle and keep half a cycle, as the
+# constraints give them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
 # In scan shift the ports keep the functional budgets, of which the result
 # egress's 450 ps is the least.
 [[timing.port]]
