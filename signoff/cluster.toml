@@ -62,10 +62,10 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan cells replace the flip-flops after the floorplan and are stitched after global placement, through the engines' chains, whose scan inputs the RTL ties low"
+reason = "scan cells replace the flip-flops after the floorplan and are stitched after global placement, through the engines' chains, whose scan inputs the RTL ties low and which scan_en at 0 leaves unused"
 
 [[crossing]]
 scheme = "reset"
