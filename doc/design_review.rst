@@ -9,7 +9,7 @@ cluster specification and the interface specification. The tests below are
 runs of the engine and cluster testbenches, whose results and open items are
 kept with the runs. Row M1 is a weakness that the reference model showed
 after the reviews, row F1 a floorplan fault that global routing showed, and
-rows F2 and F3 what the cluster's clock tree and sign-off showed.
+rows F2 to F4 what the cluster's clock tree, grid and sign-off showed.
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +175,16 @@ rows F2 and F3 what the cluster's clock tree and sign-off showed.
      - The plan gives the top 295 ps of the clock's 595 ps. The farthest
        engine pin lies about 650 um of channel from the ``clk`` pin, and on
        M6 and M7 as extracted (about 14 to 18 ohm and 0.15 fF a micron) a
-       repeated wire takes about 53 ps each 100 um, so no tree of the kit's
-       cells reaches it in 295 ps.
+       repeated wire takes about 45 to 53 ps each 100 um, so the top's share
+       has almost no room.
      - medium
-     - The budget is split by what was built: the top's inverter H-tree
-       reaches the engine pins in 300 to 322 ps at SS, and the engine's own
-       tree takes at most 268 ps, which a leaf slew aim of 40 ps and SRAM
-       clock buffers fed by arrival brought down from 295 ps. The total
-       stays within 595 ps.
-     - flat clock check at SS and FF (run cluster-flat-2)
+     - An inverter H-tree, one inverter for each way at every split and at
+       most about 95 um of wire for each. The engine's own tree was brought
+       down from 295 to 269 ps by a leaf slew aim of 40 ps and SRAM clock
+       buffers fed by arrival. The top's share came out between 289 and
+       322 ps over the runs, within 295 ps only in the last, and the total
+       stays within 595 ps in every one.
+     - flat clock check at SS and FF (runs cluster-flat-1 to cluster-flat-4)
    * - F3
      - Port budgets count from one register's clock, with no credit for the
        way it shares with the register at the other end of the path. With
@@ -192,13 +193,27 @@ rows F2 and F3 what the cluster's clock tree and sign-off showed.
        derates takes about 100 ps of the ingress pins' 350 ps, and the hold
        buffers that the fast corner needs take most of the rest.
      - high
-     - The top's registers share one hub on the trunk. The south band's
-       groups hang on their own hub halfway up the trunk, so that their
-       clock comes later at the slow corner and earlier at the fast one. The
-       flow counts the port delays from the register nearest each corner's
-       mean, as sign-off does.
+     - The top's registers share one hub on the trunk, and the flow counts
+       the port delays from the register nearest each corner's mean, as
+       sign-off does. The cluster uses no RVT buffers, so that its hold
+       buffers are LVT or SLVT, which take 1.55 to 1.65 times their
+       fast-corner delay at the slow corner against 1.8 for RVT: the ingress
+       paths then keep about 20 ps more of their setup for the same hold.
      - cluster sign-off timing, ingress paths (runs cluster-cts-4 to
-       cluster-cts-8)
+       cluster-cts-8, cluster-signoff-1 to cluster-signoff-6)
+   * - F4
+     - The cluster's grid reaches the engines' M5 pins from M8. Full via
+       arrays between them draw M6 pads as tall as the M8 straps (1.6 um)
+       against M6's 640 nm limit and V6 cuts 34 nm apart against 45 nm.
+       Stacks of one V6 cut keep the rules but leave 3.2% of static drop at
+       the engines against the top's 2%.
+     - high
+     - M6 and M7 straps of 544 nm, the widest that the rules allow, with an
+       80 nm cut pitch, carry the current between M8 and the M5 pins. VDD
+       then meets 2%, VSS is at 2.24% and stays open. Denser M6 straps left
+       the router 381 violations.
+     - sign-off IR and DRC checks (runs cluster-signoff-1, cluster-signoff-4
+       and cluster-signoff-6)
    * - S1
      - The synchronized reset asserts asynchronously and gates ``cw_tready``
        directly. If ``rst_n`` falls 500 ps after an edge, ``cw_tready`` falls

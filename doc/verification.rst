@@ -218,9 +218,11 @@ was 595.6 ps at SS (428.6 at FF) and skew 85.9 ps (63.4), with 327.2 ps of it in
 the top and 268.4 ps in the engine.
 
 The figures above are of run cluster-flat-1, on an earlier layout. On the
-layout of run cluster-cts-8 (run cluster-flat-2) every group passed in both
-modes, and ``clk`` insertion was 507 to 577 ps at SS with 69 ps of skew, and
-325 to 410 ps at FF with 85 ps.
+signed-off layout (run cluster-flat-4, layout of run cluster-signoff-6) every
+group passed in both modes (setup +4.1 ps at SS, hold +6.1 ps at FF, the
+worst inside an engine), and ``clk`` insertion was 509 to 580 ps at SS with
+71 ps of skew, and 327 to 398 ps at FF with 71 ps. The top's share to the
+engine pins was 289 ps and the engine's own 268 ps.
 
 
 RC table and stage margins

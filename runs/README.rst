@@ -242,6 +242,61 @@ is the router's own count.
      - not compared
      - not applicable
      - not applicable
+   * - cluster-signoff-1
+     - e6ff76e (layout of cluster-cts-8)
+     - cluster
+     - sign-off, five checks fail (see its record)
+     - 48,878 (and fill)
+     - 82.4% (98.0% with fill)
+     - +10.6 (sign-off, SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 278,860 (M6 width and V6 spacing in the grid)
+   * - cluster-signoff-4
+     - fb9420d
+     - cluster
+     - sign-off, stopped after IR drop failed (3.19%)
+     - 47,990 (and fill)
+     - 82.3% (98.0% with fill)
+     - +10.1 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0 (router); deck not finished
+   * - cluster-signoff-6
+     - 0f2c83c
+     - cluster
+     - sign-off with --record
+     - about 48,000 (and fill)
+     - 82.3% (98.0% with fill)
+     - +2.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - see its record
+   * - cluster-flat-3
+     - fb9420d (layout of cluster-signoff-4)
+     - both, flat
+     - flat timing and clock
+     - 372,000 (both levels, before fill)
+     - not applicable
+     - +11.9 (flat, SS)
+     - 0
+     - +6.1 (flat, FF)
+     - not applicable
+     - not applicable
+   * - cluster-flat-4
+     - 0f2c83c (layout of cluster-signoff-6)
+     - both, flat
+     - flat timing and clock
+     - about 372,000 (both levels, before fill)
+     - not applicable
+     - +4.1 (flat, SS)
+     - 0
+     - +6.1 (flat, FF)
+     - not applicable
+     - not applicable
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at ecfc21f (see the RTL freeze record).
@@ -258,3 +313,4 @@ the flow.
 * Setup margins of the stages
 * Cluster clock tree
 * RTL freeze
+* Sign-off runs of the cluster

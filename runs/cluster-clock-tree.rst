@@ -96,9 +96,10 @@ register, so the flow's routed repair now keeps 25 ps of setup at the cluster.
 What was not done
 -----------------
 
-The plan's split of 295 ps in the top and 300 ps in the engine is not met in
-the top: the flat check reads 300 to 322 ps at the engine pins, with the
-engine's own share at 268 ps, so the total stays under 595 ps. The wire from
-the pin to the farthest engine pin is about 650 um, and with the extracted
-M6 and M7 values a repeated wire takes about 53 ps each 100 um. No tree of
-the kit's cells reaches 295 ps over that distance.
+The plan's split of 295 ps in the top and 300 ps in the engine holds in the
+last layout only. The flat check read 300 to 322 ps at the engine pins in
+runs cluster-flat-1 and cluster-flat-2 and 289 ps in runs cluster-flat-3 and
+cluster-flat-4, with the engine's own share at 268 to 269 ps, so the total stayed under 595 ps in
+every run. The wire from the pin to the farthest engine pin is about 650 um,
+and with the extracted M6 and M7 values a repeated wire takes about 45 to
+53 ps each 100 um.

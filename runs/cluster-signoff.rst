@@ -1,0 +1,85 @@
+Sign-off runs of the cluster
+============================
+
+The cluster went through whole runs of the sign-off command on its routed
+layout, with the engine as a hardened block from the hand-off views and GDS of
+run engine-signoff-3.
+
+First run
+---------
+
+Run cluster-signoff-1 (layout of run cluster-cts-8, ``--record``) passed
+timing in both modes at every corner (setup +10.6 ps at SS, hold +8.3 ps at
+FF), the clock, crossing, electrical and power checks, LVS, IR drop (1.88%
+against the top's 2%), coverage, gate-level simulation and the mutants. It
+failed five checks:
+
+.. code-block:: text
+
+   FAIL  constrained  fail crossings/func: clk to ring_clk: no bound on the paths to u_ring.u_crossing.ring_status[7]$_SDFFE_PP0P_/SI; ...
+   FAIL  sdc          fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 29 more: no [[timing.port]] gives output_ns
+   FAIL  equiv        fail macros: 64 of 1792 macro inputs differ from the synthesised netlist: u_engine7/scan_in[0], ...
+   FAIL  rtl          fail macros: 64 of 1792 macro inputs differ from the RTL: u_engine7/scan_in[0], ...
+   FAIL  drc          fail rule/M6.W.2: 4193 of 'Max. vertical width of M6 : 640nm' ...
+                      fail rule/V6.S.1-2-3: 274667 of 'Min. spacing between V6 : 45nm' ...
+
+The functional mode's false path into scan-data pins also covered two scan
+hops between ``clk`` and ``ring_clk``, which lost their crossing bound: it now
+runs from each clock to its own flip-flops' scan-data pins only. The scan
+ports had budgets in shift mode only, and the configuration now gives them the
+constraints' half cycle in functional mode too. The engines' scan inputs are
+tied low in the RTL and driven by the chains in the layout; they are listed
+with the inserted scan ports. The power grid's via stacks from M5 to M8 drew
+M6 pads as tall as the M8 straps (1.6 um) and V6 cuts 34 nm apart. The stacks
+now pass M6 and M7 at their narrowest width, with cuts on a pitch of 80 nm.
+
+Second run
+----------
+
+The new grid moved the placement, and ``signoff run --only slack`` on it
+missed setup on five ingress paths at SS (-16.6 ps, ``cw_tdata[131]`` into
+``u_ingress.out_data[131]``), with hold at FF at +2.7 ps. The failing path
+held 240 ps of buffers and logic after the pin, of which the post-route repair
+had added three RVT hold buffers (28 to 41 ps each at SS). RVT buffers take
+1.8 times their FF delay at SS, SLVT ones 1.55 times, so for the same hold a
+path of SLVT buffers leaves more setup. The cluster now has no RVT buffers in
+its set-up. The second whole run (cluster-signoff-2) was stopped before its
+end, since it ran on the layout with the failing paths.
+
+On a trial layout with that set-up, ``--only slack`` passed at +10.1 ps setup
+and +8.7 ps hold, against +28.4 ps and +6.4 ps in the flow's own reading.
+
+Third to sixth runs
+-------------------
+
+Run cluster-signoff-3, on the layout without RVT buffers, stopped at once
+with an error in equiv and rtl: ``[[inserted]] ports: u_engine*/scan_in*
+matches no port of the final netlist``, since that list takes the top's ports
+only. The engines' scan inputs are now held at 0 in those checks instead, which
+``--only equiv`` passed.
+
+Run cluster-signoff-4 passed every check up to the IR drop (equiv, rtl,
+slack, sdc, constrained, LVS and the rest), and failed there:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 852 s
+           fail drop/VDD: 3.191 % (at most 2), 22.3 mV at u_engine2 (470.352, 107.73)
+           fail drop/VSS: 3.0539 % (at most 2), 21.4 mV at u_engine3 (652.038, 107.73)
+
+The via stacks of a single V6 cut carry the engines' current from M8 down to
+their M5 pins; with full via arrays the drop had been 1.88%. Stacks of up to
+six rows of cuts drew M6 pads 454 nm tall, and the router left 132 violations
+on M6 around them. Single-cut stacks under M8 straps of 0.8 um every 2.7 um,
+four times as many, left 82. The run was stopped during DRC, and run
+cluster-signoff-5 on the same layout was stopped as well.
+
+The grid now has straps on M6 and M7 of 544 nm, the widest that the rules
+allow, every 10.8 um, joined to M5, to each other and to M8 with an 80 nm cut
+pitch. On a trial layout ``--only ir,slack`` passed VDD and left VSS at 2.24%
+at ``u_engine3``. M6 straps every 5.4 um left the router 381 violations, and
+single-cut stacks added at the engines brought the drop back to 3.19%, since
+they took the place of the M5 to M6 arrays.
+
+Run cluster-signoff-6 is the whole run on the layout with the M6 and M7
+straps, with ``--record``. Its figures are in runs/signoff.csv.
