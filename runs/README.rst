@@ -267,14 +267,14 @@ is the router's own count.
    * - cluster-signoff-6
      - 0f2c83c
      - cluster
-     - sign-off with --record
+     - sign-off with --record, SIGNOFF OPEN (IR drop on VSS)
      - about 48,000 (and fill)
      - 82.3% (98.0% with fill)
      - +2.3 (sign-off, SS)
      - 0
      - +11.5 (sign-off, FF)
      - 0
-     - see its record
+     - 0 (sign-off)
    * - cluster-flat-3
      - fb9420d (layout of cluster-signoff-4)
      - both, flat

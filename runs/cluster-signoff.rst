@@ -82,4 +82,14 @@ single-cut stacks added at the engines brought the drop back to 3.19%, since
 they took the place of the M5 to M6 arrays.
 
 Run cluster-signoff-6 is the whole run on the layout with the M6 and M7
-straps, with ``--record``. Its figures are in runs/signoff.csv.
+straps, with ``--record``. It ended in SIGNOFF OPEN: 28 checks passed (DRC,
+LVS, equiv, rtl, timing at +2.3 ps setup and +11.5 ps hold, mutants, coverage
+and the rest), and the drop on VSS stands on the pending list:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 691 s
+           fail drop/VSS: 2.2443 % (at most 2), 15.7 mV at u_engine3 (652.038, 107.73)
+   SIGNOFF OPEN cluster (not signed off): 28 passed; open: ir
+
+Its figures are in runs/signoff.csv.
