@@ -32,8 +32,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # drivers and loads
-set core_inputs [get_ports {cw_tdata[*] cw_tvalid cw_tlast cw_tid[*] res_tready rst_n scan_en scan_in[*]}]
-set core_outputs [get_ports {cw_tready res_tdata[*] res_tvalid res_tlast res_tid[*] res_tuser[*] scan_out[*]}]
+set core_inputs [get_ports {cw_tdata[*] cw_tvalid cw_tlast cw_tid[*] res_tready rst_n scan_en}]
+set core_outputs [get_ports {cw_tready res_tdata[*] res_tvalid res_tlast res_tid[*] res_tuser[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set ring_inputs [get_ports {ring_in[*] ring_rst_n}]
 set ring_outputs [get_ports {ring_out[*]}]
 if {![info exists port_drivers] || $port_drivers} {
@@ -49,6 +51,15 @@ set_input_delay {*}$outside -max 600 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 600 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# scan data on clk
+if {![info exists scan_port_delay]} {
+    set scan_port_delay 600
+}
+set_input_delay {*}$outside -max $scan_port_delay $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_port_delay $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ring ports on ring_clk
 set ring_outside [at_mean_arrival ring_clk]

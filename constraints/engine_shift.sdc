@@ -3,4 +3,7 @@
 set_case_analysis 1 [get_ports scan_en]
 
 set clk_period 10000
+
+# The neighbouring chain cells take half of each shift cycle on either side.
+set scan_port_delay 5000
 source constraints/engine.sdc

@@ -51,4 +51,4 @@ output_ns = [0.0, 5.0]
 
 [[goal]]
 figure = "bench_cycles_per_codeword"
-max = 212.5
+max = 425

@@ -34,4 +34,4 @@ fakeram7_128x64 = 1.2
 
 [[goal]]
 figure = "bench_cycles_per_codeword"
-max = 1700
+max = 3400

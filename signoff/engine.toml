@@ -31,21 +31,36 @@ sdc = ["constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
-# The cluster's registers drive every engine input and take every output, and
-# leave the engine 400 ps of each core cycle.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3
-against = "mean"
-
+# Entries run from specific to general, since the first match binds.
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+against = "mean"
+
+# In shift mode the neighbouring chain cells take half of each 10 ns cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+against = "mean"
+
+# The cluster's registers drive every engine input and take every output, and
+# leave the engine 400 ps of each core cycle.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+against = "mean"
 
 [[inserted]]
 hold = { scan_en = 0 }
