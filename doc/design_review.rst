@@ -151,14 +151,16 @@ rows F2 to F4 what the cluster's clock tree, grid and sign-off showed.
        diverges, and the hand-over rewrite gives the finite-alphabet stage a
        slot with many confident wrong values. At 40 errors no codeword of 20
        converged, while the finite-alphabet stage on the raw reads decoded all
-       of them, and did so up to 200 errors.
-     - medium
-     - None yet. A threshold of 4 removes the divergence but leaves the flip
-       stage unable to converge in three passes, which the throughput target
-       needs. A fix changes the plan's hand-over rule (for example, rewriting
-       only where the flip stage lowered the syndrome weight) and goes through
-       a review first.
-     - model study in the runs (flip threshold and hand-over); open
+       of them, and did so up to 200 errors. A cascade must never be worse
+       than its second stage.
+     - high
+     - A failed codeword is handed over with its raw channel slot and the flip
+       decisions are dropped. A rewrite only where the flip stage lowered the
+       syndrome weight still lost 75 codewords of the sweep, so it was not
+       taken. See the second table below.
+     - hand-over sweep of the model (run handover-sweep-1, 50 codewords at
+       each of 30 to 200 errors, no codeword lost); engine and cluster
+       benches on the regenerated cases
    * - F1
      - The interior back-to-back pair (R11) blocks every horizontal layer up
        to 84 um at the south of the engine, since M2 and M4 are obstructed over
@@ -247,8 +249,117 @@ rows F2 to F4 what the cluster's clock tree, grid and sign-off showed.
        requirement for the chip's clock tree.
      - sign-off timing check of the port budgets, and the integration notes
 
+
 The first review also recomputed the budgets that were not faults. The ingress
 meets its 6-cycle bound with no spare stage, a three-pass codeword takes about
 1,566 cycles against 1,700, both cluster stream ports are about 65% busy, and
 the top's clock share of 295 ps needs LVT buffers on M6 and M7 over a path of
 more than 500 um.
+
+Review of the 32-lane engine
+----------------------------
+
+The first synthesis gave 44,895 cells per engine against the estimate of
+26,000, and the engine was rebuilt at 32 lanes with a revised stage
+hand-over. The changed specification was then reviewed by a reviewer who had
+only the requirements and that specification. Rows P1 and M1 are the two
+faults that led to the change, L1 to L3 come from the review of the revised
+plan, and V1 to V6 from the review of the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - P1
+     - The 64-lane engine synthesized to 44,895 cells, and the cluster placed
+       about 455,000 cells against about 223,000. The specification kept 64
+       lanes because a 32-lane engine would miss 1,700 cycles per codeword,
+       but the throughput target scales with the lanes (1,700 x 64 / 32 =
+       3,400).
+     - high
+     - ``LANES`` is 32, with every unit and all nine SRAMs kept. The targets
+       are 3,400 cycles per codeword at the engine and 425 at the cluster.
+     - synthesis count (run engine-synthesis-3) and the workload runs of
+       both testbenches
+   * - L1
+     - Collecting a half-circulant message update in registers until the
+       other half of the layer exists holds 3,072 flip-flops and puts the
+       first whole-word write near cycle 73 against the 8-cycle bound.
+     - high
+     - No collection. The first half forms all 64 decisions, writes
+       ``u_dec_fa`` whole and writes each message word without a merge; the
+       second half reads the word back and writes both halves.
+     - message latency per half layer in the engine latency bench; the
+       comparison with the model on every case set
+   * - L2
+     - A read-modify-write on every message write keeps a bank busy for a
+       whole layer whose edges all lie in it, and the merge read has no place
+       in the port rules.
+     - medium
+     - Only the second half merges. The merge read takes the write's
+       priority, is issued by cycle 5 of the bound and stays out of the
+       scoreboard, which works per column and half.
+     - engine latency bench (merge read by cycle 5, every half layer);
+       retry-throughput run against the specification's iteration time
+   * - L3
+     - On the raw-slot path the only copy of the flip decisions is
+       ``u_dec_flip``, which the next codeword's pass 1 overwrites about 58
+       cycles after the hand-over.
+     - low
+     - The finite-alphabet stage starts from the raw signs and the flip
+       decisions are dropped. The model showed that a copy of them changes
+       no result.
+     - hand-over sweep; engine bench run with a failing codeword followed at
+       once by a waiting codeword
+   * - V1
+     - A finished finite-alphabet result waits behind flip-stage results for
+       ``u_dec_out``. With zero-pass codewords arriving back to back, a new
+       flip-stage result is always ready when ``u_dec_out`` frees, and the
+       finite-alphabet result is never copied.
+     - high
+     - Results are copied oldest-ready first. A flip-stage result goes first
+       only when both become ready in the same cycle.
+     - engine bench: a finite-alphabet result followed by zero-pass
+       codewords back to back, with the hold-back bound asserted
+   * - V2
+     - The stated hold-back bound rested on the removed rewrite, left out
+       the stall of a copy behind a whole ingress at the channel SRAM, and
+       named no level.
+     - medium
+     - The bound is stated at the engine's ``res_tready`` under the raw-slot
+       rule, with the ingress stall counted.
+     - the same engine bench
+   * - V3
+     - A ring reset alone carries the reset configuration to the core in the
+       middle of a codeword, so a stage that read its limits live would stop
+       at the wrong iteration.
+     - medium
+     - Each stage takes its configuration when its codeword starts, and the
+       specification states the sampling points.
+     - ring-reset run of the engine bench
+   * - V4
+     - The finite-alphabet stage's first-iteration comparison of decisions
+       had no defined starting value, and ``u_dec_fa`` still holds the
+       previous result.
+     - low
+     - The starting decision of a column is the sign of its channel value, as
+       in the model.
+     - back-to-back finite-alphabet codewords in the engine bench, compared
+       with the model's iteration counts
+   * - V5
+     - Text and figures of the weight rule stayed in the specification.
+     - low
+     - Rewritten for the raw-slot rule.
+     - workload runs (cycles per codeword)
+   * - V6
+     - The hazard timing assumed a read every two cycles, and the
+       specification said that different users never meet at a decision
+       SRAM, against its own port tables.
+     - low
+     - Both texts corrected; no stall without contention still holds.
+     - engine latency bench (no scoreboard stall in uncontended half layers)
