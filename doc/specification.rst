@@ -30,7 +30,7 @@ The code is quasi-cyclic with 64-bit circulants.
      - value
    * - code length N
      - 8192 bits
-   * - circulant size Z (lanes)
+   * - circulant size Z
      - 64
    * - block columns c
      - 128 (0 to 127)
@@ -80,9 +80,30 @@ Every user instantiates its own copy of a table, so each copy has one read port,
 and registers its outputs. The syndrome loader and the flip pass each have a
 copy of the column table, and the finite-alphabet stage has the layer table.
 
-A circulant shifter rotates 64 lanes so that output lane j takes input lane
-(j + amount) mod 64. Moving from the variable domain to the check domain uses
-amount s, and moving back uses (64 - s) mod 64.
+The engine works on half circulants of 32 lanes (``LANES`` = 32). Half h (0 or
+1) of circulant (l, c, s) covers check rows l*64 + 32h + j for j = 0 to 31 and
+the 32 variable lanes i = (32h + j + s) mod 64, called the window W_h(s). The
+two windows of a circulant are complementary. Because the 32 lanes of a window
+are consecutive modulo 64, no two of them are equal modulo 32, so a window fits
+a 32-lane word in folded order: lane q of the word holds variable q or q + 32,
+whichever lies in the window.
+
+A circulant shifter has a 64-lane input, a half select h and an amount, and a
+32-lane output. Output lane j (0 to 31) takes input lane (j + 32h + amount)
+mod 64. It is built as a fold followed by a 32-lane rotation. With b = (32h +
+amount) mod 64 and r = b mod 32, fold lane q takes input lane q + 32 when
+b[5] differs from (q < r) and input lane q otherwise, and output lane j takes
+fold lane (j + r) mod 32. The shifter is used in two ways.
+
+* Forward, 64 lanes in and one half out. A 64-lane word in one domain with
+  amount a and half h gives the 32 lanes 32h to 32h + 31 of the word rotated by
+  a. Moving from the variable domain to the check domain uses a = s.
+* Reverse, 32 lanes in and placed into the other domain. A 32-lane word is
+  given on both halves of the input, so the fold has no effect and h does not
+  matter, and the output is the word rotated by the amount modulo 32. With
+  amount (64 - s) mod 64 the 32 check lanes of half h come out in folded
+  variable order, and lane q belongs at variable lane q or q + 32, whichever
+  lies in W_h(s). The user places them there.
 
 
 Decoding
@@ -100,27 +121,29 @@ arrived the first syndrome is complete.
 A codeword whose first syndrome is zero needs no pass. Its result is copied from
 the sign bits of its channel slot to the output decision SRAM, and the slot stays
 held until the copy ends. Any other codeword runs flip passes. Each pass visits
-the 512 circulants in column order, one a cycle, and writes the new decisions to
-the flip decision SRAM. When the syndrome becomes zero the decisions are copied
-to the output decision SRAM. When the pass limit is reached first, the
-sequencer rewrites the channel slot from the flip decisions and hands the slot
-to the finite-alphabet stage. That stage decodes layer by layer with 3-bit
-messages held in the edge SRAMs and writes its decisions to its own decision
-SRAM, from which they are copied to the output decision SRAM when it stops. The
-egress reads the output decision SRAM two columns a beat.
+the 512 circulants in column order, one half circulant a cycle, and writes the
+new decisions to the flip decision SRAM. When the syndrome becomes zero the
+decisions are copied to the output decision SRAM. When the pass limit is
+reached first, the slot is handed to the finite-alphabet stage, rewritten from
+the flip decisions only when the flip stage lowered the syndrome weight. That
+stage decodes layer by layer, each layer in two halves, with 3-bit messages
+held in the edge SRAMs, and writes its decisions to its own decision SRAM, from
+which they are copied to the output decision SRAM when it stops. The egress
+reads the output decision SRAM two columns a beat.
 
-The two stages share two 64-lane circulant shifters (``u_shift_a`` and
-``u_shift_b``) through an arbiter. Each shifter is granted, each cycle, to the
-flip stage or the finite-alphabet stage. A lone requester is granted. When both
-ask, a weighted round robin gives the flip stage ARB_FLIP consecutive grants and
-then the finite-alphabet stage ARB_FA grants, and so on, with both weights in
-the ARB_WEIGHTS register. The grant is combinational from the requests, which
-come from flip-flops. A requester issues only in a granted cycle and always
-accepts its returns, which are valid exactly one cycle later. A flip pass uses
-shifter A for syndrome rows (check to variable domain) and shifter B for flips
-(variable to check domain). The finite-alphabet stage uses A for its forward
-shift and B for its reverse shift. The flip stage uses bit 0 of each 3-bit lane
-and drives the other two bits to zero.
+The two stages share two circulant shifters (``u_shift_a`` and ``u_shift_b``, 64
+lanes in and 32 out, see "Code") through an arbiter. Each shifter is granted,
+each cycle, to the flip stage or the finite-alphabet stage. A lone requester is
+granted. When both ask, a weighted round robin gives the flip stage ARB_FLIP
+consecutive grants and then the finite-alphabet stage ARB_FA grants, and so on,
+with both weights in the ARB_WEIGHTS register. The grant is combinational from
+the requests, which come from flip-flops. A requester issues only in a granted
+cycle and always accepts its returns, which are valid exactly one cycle later. A
+flip pass uses shifter A forward for syndrome rows (check to variable domain)
+and shifter B in reverse for flips (variable to check domain). The
+finite-alphabet stage uses A for its forward shift and B for its reverse shift.
+The flip stage uses bit 0 of each 3-bit lane and drives the other two bits to
+zero.
 
 Soft reads and messages
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,24 +176,49 @@ bit-exact to these steps.
    S[l_k*64 + ((i - s_k) mod 64)] is 1. The bit flips when u >= FLIP_THRESHOLD,
    and d becomes d xor flip. After the pass S = H * d. If S is zero the
    codeword has converged with that pass count.
-4. A codeword still unconverged after FLIP_PASSES passes is handed over. Its
-   channel slot is rewritten lane by lane. Where the flip decision equals the
-   channel sign the value is kept, and where it differs the value becomes
-   {decision, 2'b00}. The finite-alphabet stage then decodes that slot.
+4. A codeword still unconverged after FLIP_PASSES passes is handed over. Let
+   w_first be the number of ones in the first syndrome and w_last the number
+   in S after the last pass. When w_last < w_first the channel slot is
+   rewritten lane by lane: where the flip decision equals the channel sign
+   the value is kept, and where it differs the value becomes {decision,
+   2'b00}. Otherwise the slot is handed over unchanged and the flip decisions
+   are dropped. The finite-alphabet stage then decodes that slot.
 
 FLIP_THRESHOLD and FLIP_PASSES are ring registers, whose ranges and reset
 values are given in the interface specification, section "Engine registers". A
 threshold of 1 flips every bit with any unsatisfied check, and a threshold of 4
 flips only bits whose four checks all fail.
 
-In a pass, shifter A rotates the frozen syndrome row of each circulant into the
-variable domain, where the unsatisfied checks of each bit are counted over the
-column's four circulants. Shifter B rotates the column's flips into the check
-domain, where they are added into the syndrome of the next pass. The syndrome
-therefore has three banks, one frozen for the current pass, one collecting the
-next syndrome, and the loader's bank for the next codeword. Pass 1 reads its
-decisions from the channel slot, later passes read the flip decision SRAM, and
-every pass writes the flip decision SRAM.
+The rule of step 4 rewrites the slot only where the flip stage made progress by
+the syndrome measure. At a threshold of 3 the flip stage diverges on heavily
+corrupted codewords, and a rewrite would then give many wrong signs at the
+lowest magnitude. The raw path drops the flip decisions rather than saving them,
+because ``u_dec_flip`` is overwritten by the next codeword's pass 1 soon after
+the hand-over.
+
+A pass takes each column in two variable halves v = 0 and 1 (lanes 32v to 32v +
+31), and for each half the column's four edges k = 0 to 3 in turn, 8 shifter
+operations on each shifter per column. For edge k, shifter A takes the 64-bit
+frozen syndrome row of layer l_k forward with amount (64 - s_k) mod 64 and half
+v, which gives the 32 check bits seen by lanes 32v to 32v + 31. 32 counters
+sum the unsatisfied checks of each bit over the four edges, and the bits
+whose count reaches the threshold flip. Shifter B then takes the 32 flips in
+reverse with amount s_k, once per edge, and each returned lane q is added into
+row l_k of the next syndrome at check lane q or q + 32, whichever lies in the
+window {(32v + j - s_k) mod 64}. The new decisions of half 0 wait in the
+result entry, and the column's decision word is written whole after half 1.
+The syndrome therefore has three banks, one frozen for the current pass, one
+collecting the next syndrome, and the loader's bank for the next codeword.
+Pass 1 reads its decisions from the channel slot, later passes read the flip
+decision SRAM, and every pass writes the flip decision SRAM.
+
+The weights of step 4 are counted through the frozen bank's row read port, one
+64-bit row a cycle for 16 cycles. w_first is counted before pass 1 issues its
+first row, while the frozen bank holds the first syndrome (the pass-2 freeze
+reuses that bank). w_last is counted only when the last pass ends unconverged,
+after one more freeze has copied the final syndrome into the frozen bank. The
+flip stage reports the comparison with its done, and the hand-over rewrites
+the slot or passes it on as it stands.
 
 Finite-alphabet stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +300,55 @@ layer l is formed from the decisions as they stand when layer l runs. A bit that
 a later layer flips would otherwise leave a zero parity sum over decisions that
 no longer satisfy every check.
 
+Half layers
+~~~~~~~~~~~
+
+The engine runs each layer as two half layers, h = 0 and then h = 1, each over
+the layer's 32 positions in table order. Half h serves check rows l*64 + 32h to
+l*64 + 32h + 31 and, at each position, the variable lanes of W_h(s). The result
+equals the sequential order, because every variable meets a layer in exactly one
+check, so each new message depends only on messages that the other half of the
+layer neither reads nor changes.
+
+At each position a half layer reads the column's four messages and its channel
+value whole. The 32 variable nodes work in folded order: node q takes lane q or
+q + 32 of every message and of the channel value, whichever lies in W_h(s), and
+gives v2c for that variable. The forward shift takes the folded v2c word on both
+input halves with amount s and gives the 32 check lanes of half h in order.
+Half 0 also forms the decisions of all 64 lanes from the four messages and the
+channel value, writes them to ``u_dec_fa`` as a whole word, runs the changed
+test and adds them into the layer's 64-bit parity. Half 1 forms no decisions.
+
+The min checks hold 32 check nodes, one per check lane of the running half
+layer. Each keeps a running min1, min2, idx and sprod (10 bits), a select copy
+of them (10 bits) and the sign of every position (32 bits), 52 flip-flops per
+check and 1,664 in all, where 64 checks held 3,328. The running state restarts
+at position 0 of every half layer and moves to the select copy with position
+31, so one half layer accumulates while the one before it selects. The signs
+have one copy, so a message of position p enters the min checks only after the
+select of the half layer before has read sign p, and position 31 only after
+that half layer has written its last message.
+
+After position 31 the select gives each position's c2v for the 32 check lanes,
+one position every two cycles in half 0 and every three in half 1. The reverse
+shift takes it with amount (64 - s) mod 64 and returns it in folded variable
+order, and lane q is placed at the variable lane of W_h(s). A message word holds
+M[c][k] for all 64 lanes, and the SRAMs have no write mask.
+
+* Half 0 writes the word without a merge. The lanes of W_0(s) take the new
+  messages, and every other lane i takes folded lane i mod 32 as well, which is
+  no message.
+* Half 1 first reads the word back (the merge read), keeps the lanes of W_0(s)
+  and writes the word whole, with the new messages in the lanes of W_1(s).
+
+Between the two writes only half 1 of the same layer reads the word. Its
+circulant read excludes edge k from every v2c and forms no decision, so it uses
+none of the word's lanes, and its merge read keeps only the lanes that half 0
+wrote. Every reader in another layer waits for the write of half 1 (see
+"Hazards"). A message not yet written in the codeword still counts as zero by
+the rule above, because the first write of every word is made by half 0 before
+any other layer reads it.
+
 Stop rules and status
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -317,16 +414,18 @@ named after it. The engine contains these units.
    * - unit
      - function
    * - shifters and arbiter
-     - two 64-lane by 3-bit circulant rotators (``ldpc_shifter``, six rotate
-       levels into one output register) and ``ldpc_shift_arbiter``
+     - two circulant shifters of 64 lanes in and 32 out by 3 bits
+       (``ldpc_shifter``, a fold and five rotate levels into one output
+       register) and ``ldpc_shift_arbiter``
    * - flip engine
-     - hard-decision bit flipping, the three syndrome banks and the syndrome
-       loader
+     - hard-decision bit flipping with 32 flip lanes, the three syndrome
+       banks, the syndrome weight count and the syndrome loader
    * - variable nodes
-     - 64 table-driven variable nodes of the finite-alphabet stage
+     - 32 table-driven variable nodes of the finite-alphabet stage on the
+       folded half, and the 64 decision sums of half 0
    * - min checks
-     - 64 check nodes that keep min1, min2, idx, sprod and the sign of every
-       message of the layer
+     - 32 check nodes that keep min1, min2, idx, sprod and the sign of every
+       message of the half layer
    * - sequencer
      - both stages' control, slot ownership, SRAM port scheduling, the result
        copy and the stage hand-over
@@ -348,9 +447,15 @@ address and holds while the chip enable is low. The kit's models cannot serve,
 because two of them OR a write into the old word and give X while the chip
 enable is low, and the third is empty. Synthesis never reads these models.
 
-The engine is built with 64 lanes, the planned size. The plan allows 32 after
-trial synthesis, but with 32 lanes a flip pass takes about 1,034 cycles and a
-three-pass codeword about 3,100, which misses the limit of 1,700.
+The engine is built with ``LANES`` = 32. The first synthesis at 64 lanes gave
+44,895 cells per engine against the estimate of 26,000 (run record "Engine size
+at first synthesis"), and the requirements accept 32 to 64 lanes after trial
+synthesis with throughput in proportion, so the throughput limits are 1,700 x 64
+/ 32 = 3,400 cycles per codeword for an engine and 425 for the cluster. Every
+lane-wide part is halved: both shifters, the flip lanes, the variable nodes, the
+min checks and the pipeline registers between them. The code, the SRAMs with
+their sizes and names, the ports, clocks and modes and both latency bounds are
+those of the 64-lane engine.
 
 
 Clocks
@@ -626,7 +731,8 @@ decision of lane i at bit [i].
 
 Edge messages are stored aligned to the variables of their column (the variable
 domain), so the four messages of a column line up lane by lane. They are read
-in two cycles, addresses 2c and 2c + 1 of both banks at once. A bank's 192-bit
+whole in two cycles, addresses 2c and 2c + 1 of both banks at once, in each half
+layer. A bank's 192-bit
 port carries lane i at bits [3i+2:3i], and the engine splits it into its hi and
 lo SRAMs.
 
@@ -635,27 +741,159 @@ it. After convergence in the flip stage that is the end of the result copy, or
 for a zero-pass codeword the end of the copy of its sign bits. After a hand-over
 it is the end of the finite-alphabet stage. A slot with no holder is free.
 
+Port schedules
+~~~~~~~~~~~~~~
+
+Each SRAM has one port, so its users are ranked, and in each cycle the highest
+user that asks takes the port. A user that loses has issued nothing and asks
+again in the next cycle. Cycle numbers in the edge-bank table are those of the
+8-cycle bound (see "Latency and throughput"), counted for the position that
+the access serves. A pair of macros (hi and lo) shares one address and one
+schedule.
+
+.. list-table:: Channel SRAMs ``u_chan_hi`` and ``u_chan_lo``
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - rank
+     - user
+     - accesses
+     - conflicts
+   * - 1
+     - ingress write
+     - one a beat, up to 128 consecutive cycles
+     - always wins, so no beat inside a codeword is refused
+   * - 2
+     - flip pass 1, decision read
+     - one a column, every 8 cycles
+     - never meets ingress, because the credit for the next codeword follows
+       pass 1's last read
+   * - 3
+     - hand-over rewrite
+     - read, wait, write for each column, 384 cycles, only when the slot is
+       rewritten
+     - works on the other slot than ingress
+   * - 4
+     - zero-pass result copy, read
+     - one a cycle for 128 cycles
+     - works on its own slot
+   * - 5
+     - finite-alphabet channel read
+     - one a position and half layer, at most every 2 cycles
+     - the finite-alphabet stage waits with its position
+
+.. list-table:: Edge banks (each a hi and lo pair)
+   :header-rows: 1
+   :widths: 6 26 44 24
+
+   * - rank
+     - user
+     - accesses
+     - conflicts
+   * - 1
+     - message write, both halves, bank k mod 2, address 2c + k div 2
+     - cycle 8 for position 0, then one per selected position
+     - always wins
+   * - 1
+     - merge read of half 1, the address of the coming write
+     - cycle 5 for position 0, and for a later position the cycle after the
+       write of the position before
+     - never in a cycle with a write (see below), wins over circulant reads
+   * - 2
+     - circulant read, both banks at once, address 2c in cycle 1 and 2c + 1 in
+       cycle 2
+     - two cycles a position and half layer
+     - waits while either bank has a write or a merge read in that cycle,
+       which is known a cycle ahead
+
+The merge read of position 0 of a half 1 is made in the cycle in which position
+31 enters the min checks. Position 31 enters only after the half layer before
+has written its last message, so no write of that half layer is left. A later
+merge read comes in the cycle after the write of the position before, and the
+select of its position fires no earlier than that cycle, so its own write comes
+at least two cycles later. The returning word is folded to the lanes of W_0(s)
+and held in one 96-bit merge register until the write. The merge read bypasses
+the scoreboard, because its word has no writer left but half 1 itself.
+
+.. list-table:: Decision SRAMs
+   :header-rows: 1
+   :widths: 16 6 36 42
+
+   * - SRAM
+     - rank
+     - user and accesses
+     - conflicts
+   * - ``u_dec_flip``
+     - 1
+     - hand-over read, one every three cycles while a slot is rewritten
+     - no pass runs during a hand-over
+   * - ``u_dec_flip``
+     - 2
+     - pass 2 and later, decision read, one a column every 8 cycles
+     -
+   * - ``u_dec_flip``
+     - 3
+     - pass decision write, one a column every 8 cycles
+     - waits until the result copy's read pointer has passed its column
+   * - ``u_dec_flip``
+     - 4
+     - result copy read, one a cycle for 128 cycles
+     - slowed only by pass-1 writes of the next codeword, one in 8 cycles
+   * - ``u_dec_fa``
+     - 1
+     - half-0 read of the previous decisions, cycle 1 of each position
+     - owned by the stage from its start to its done
+   * - ``u_dec_fa``
+     - 2
+     - half-0 decision write, cycle 4 of each position
+     - waits a cycle behind a read, which comes at most every 2 cycles
+   * - ``u_dec_fa``
+     - 3
+     - result copy read, while the stage is idle
+     - the next start waits until the copy has ended
+   * - ``u_dec_out``
+     - 1
+     - result copy write, one a cycle
+     - starts only after the egress has read the previous result
+   * - ``u_dec_out``
+     - 2
+     - egress read, two columns a beat
+     - never meets the copy
+
 
 Hazards
 -------
 
-Consecutive layers share about 6 of their 32 columns. A column read in layer
-l+1 must see the message that layer l wrote. The layer table orders each layer
-so that columns shared with the next layer come first, and are written first,
-and columns shared with the previous layer come last, and are read last. A
-scoreboard in the sequencer stalls any read that would still fetch an old
-message. The sequential order of the
-finite-alphabet stage is therefore kept exactly.
+Consecutive layers share 4 to 9 of their 32 columns in the code table. A column
+read in layer l+1 must see the message that layer l wrote, and with split
+layers that message is complete only after the merged write of layer l's half 1.
+The layer table orders each layer so that columns shared with the next layer
+come first, and are written first, and columns shared with the previous layer
+come last, and are read last. No column is shared with both neighbours.
 
-Each SRAM has one port, so two users can ask for it in the same cycle. The
-channel SRAMs give ingress writes priority and stall the reads, so the engine
-never refuses a beat inside a codeword. The edge banks give writes priority.
-Different users never meet at a decision SRAM, because each waits for the one
-before it. The next codeword's pass writes to ``u_dec_flip`` wait behind
-the read pointer of the result copy, the next hand-over waits until the copy out
-of ``u_dec_fa`` has ended, and a copy into ``u_dec_out`` starts only after the
-egress has read the previous result. A long stall on ``res_tready`` therefore
-holds the flip stage, keeps its slot and stops ingress to that engine.
+The scoreboard in the finite-alphabet stage keeps one bit per column for half
+1. The bit is set when a half 1 reads the column and cleared by that half's
+merged write of it. A half-0 read of a column waits while its bit is set. Half
+0 writes need no bit, because their only reader before half 1's write is half 1
+of the same layer, which uses none of the lanes that half 0 left stale. Half-1
+reads need no check, because half 0 of their layer has already waited for the
+same column. The merge read stays outside the scoreboard. The sequential order
+of the finite-alphabet stage is therefore kept exactly.
+
+Without contention the scoreboard never stalls. Half 1 of layer l writes its
+shared columns at positions 0 to 8, by cycle 8 + 3 x 8 = 32 of its bound, and
+half 0 of layer l+1 reads its shared columns at positions 23 to 31, from cycle
+3 + 2 x 23 = 49 on.
+
+The SRAM port schedules are given under "Memories". The channel SRAMs give
+ingress writes priority, so the engine never refuses a beat inside a codeword.
+The edge banks give writes and merge reads priority. Different users never meet
+at a decision SRAM, because each waits for the one before it. The next
+codeword's pass writes to ``u_dec_flip`` wait behind the read pointer of the
+result copy, the next hand-over waits until the copy out of ``u_dec_fa`` has
+ended, and a copy into ``u_dec_out`` starts only after the egress has read the
+previous result. A long stall on ``res_tready`` therefore holds the flip stage,
+keeps its slot and stops ingress to that engine.
 
 A codeword that fails the flip stage while the finite-alphabet stage is busy
 waits in the flip stage, and the engine takes no new codeword meanwhile. When a
@@ -671,53 +909,123 @@ resources".
 Latency and throughput
 ----------------------
 
-Two latencies are upper bounds without contention. From the SRAM read of a
-layer's last circulant (edge-bank address presented) to the write of that
-layer's first new message takes at most 8 cycles. The stages are two read
-cycles (both banks, two addresses), the returning data through the bank mux and
-the variable table into one register, forward shift, min check, select, reverse
-shift and write. The register stage after the read carries 218 ps of access,
-about 50 ps of bank mux and about 270 ps of variable table, about 670 ps at SS
-with the register itself (estimate). From the ingress pins to the channel SRAM
-write takes at most 6 cycles, 4 in the cluster and 2 in the engine, where a beat
-in the engine's input register is written at the next edge.
+Two latencies are upper bounds without contention. For every half layer, from
+the SRAM read of its last circulant (edge-bank address presented) to the write
+of its first new message takes at most 8 cycles.
 
-A flip pass visits 512 circulants at one a cycle, plus about 10 cycles of
-pipeline, so it takes about 522 cycles. With three passes a codeword occupies
-the flip stage for 3 x 522 = 1,566 cycles. The other work overlaps it.
+.. list-table:: Message latency of a half layer
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - work
+   * - 1
+     - circulant read at address 2c of both banks, and in half 0 the read of
+       the previous decisions from ``u_dec_fa``
+   * - 2
+     - read at address 2c + 1. The first words return and are folded, and the
+       early sums (channel and edges 0 and 1, for the 32 folded lanes and in
+       half 0 for the 64 decision lanes) are registered
+   * - 3
+     - the second words return through the fold into the variable table, and
+       v2c (32 lanes) and in half 0 the 64 decisions are registered
+   * - 4
+     - forward shift, arbiter select, fold and rotation into the shifter's
+       output register. In half 0 the decisions are written to ``u_dec_fa``
+   * - 5
+     - position 31 updates the min checks and the result moves to the select
+       copy. Half 1 makes the merge read of position 0
+   * - 6
+     - select of position 0 through the check table into the reverse register.
+       Half 1 folds the returning merge word into the merge register
+   * - 7
+     - reverse shift into the shifter's output register
+   * - 8
+     - placement into the window, in half 1 with the merge register, and the
+       message write
+
+The register stage of cycle 3 carries 218 ps of access, about 50 ps of fold
+multiplexer and about 270 ps of variable table, about 670 ps at SS with the
+register itself (estimate). From the ingress pins to the channel SRAM write
+takes at most 6 cycles, 4 in the cluster and 2 in the engine, where a beat in
+the engine's input register is written at the next edge. The syndrome loader
+still takes 64 bits a beat, so ingress keeps one column a cycle.
+
+A flip pass makes 8 operations on each shifter per column, one a cycle, so it
+issues for 128 x 8 = 1,024 cycles. With the column fetch ahead of the first
+operation and the last syndrome update and zero test behind the last one, it
+takes about 1,034 cycles. Before pass 1 the first syndrome's weight is counted
+in 16 row reads, while the column queue fills, which adds about 14 cycles. With
+three passes a codeword occupies the flip stage for about 14 + 3 x 1,034 =
+3,116 cycles. The other work overlaps it.
 
 * The engine gives its credit for the next codeword only once pass 1 of the
   current one has read its hard decisions (see the interface specification,
   section "Engine ingress"). The next 128-beat codeword therefore arrives
-  during passes 2 and 3 (1,044 cycles) and never meets pass 1 at the channel
-  SRAM port. Its first syndrome is ready when the current codeword converges.
-* The result copy from ``u_dec_flip`` to ``u_dec_out`` reads one column a cycle
-  for 128 cycles. The next codeword's pass 1 writes one column every 4 cycles
-  behind it, so it never waits.
+  during passes 2 and 3 (about 2,068 cycles) and never meets pass 1 at the
+  channel SRAM port. Its first syndrome is ready when the current codeword
+  converges.
+* The result copy from ``u_dec_flip`` to ``u_dec_out`` reads one column a
+  cycle for 128 cycles. The next codeword's pass 1 writes one column every 8
+  cycles behind it, so it never waits.
 * The egress sends a result beat every 2 cycles from the 64-bit ``u_dec_out``,
   128 cycles for a result.
 
-An engine thus takes one three-pass codeword every 1,566 cycles against the
-limit of 1,700, a margin of 134 cycles (8%). Eight engines take one every
-1,566 / 8 = 195.75 cycles against the limit of 212.5. Each codeword holds the
-ingress port for 128 cycles and each result holds the egress port for 128
-cycles, so both ports are 128 / 195.75 = 65% busy.
+An engine thus takes one three-pass codeword about every 3,116 cycles against
+the limit of 3,400, a margin of about 284 cycles (8%). Eight engines take one
+every 3,116 / 8 = 389.5 cycles against the limit of 425. Each codeword holds
+the ingress port for 128 cycles and each result holds the egress port for 128
+cycles, so both ports are 128 / 389.5 = 33% busy.
 
 The egress never holds an engine back in this steady state. A result can wait
 for the collector behind seven others of 128 cycles each, so it has left
 1,024 cycles after it was ready at the latest, and the next copy into
-``u_dec_out`` comes 1,566 cycles after the last.
+``u_dec_out`` comes about 3,116 cycles after the last.
+
+A finite-alphabet iteration reads 16 x 2 x 32 positions at two read cycles
+each, 2,048 cycles. Every half-0 message write takes one cycle from the
+circulant reads and every half-1 message two (merge read and write), 3 x 32 =
+96 cycles a layer, so an iteration takes about 2,048 + 16 x 96 = 3,584 cycles
+without contention. The figure does not depend on the bank of each edge,
+because a circulant read takes both banks in the same cycle. A read schedule in
+which each bank ran ahead on its own would be limited by the busier bank of
+each layer, 2,048 + 3 x 334 = 3,050 cycles, where 334 is the sum over the
+layers of the larger of the even-edge and odd-edge column counts of the code
+table, but it would have to hold the leading bank's read data, and the engine
+does not do this.
 
 Under retry traffic the finite-alphabet stage owns one slot, so the flip stage
 works on one codeword at a time with no overlapping ingress. When both stages
 ask for the shifters the arbiter alternates them by ARB_WEIGHTS, which after
 reset gives each stage every other grant, so a flip pass takes about twice as
-long. A finite-alphabet iteration reads 512 circulants at two read cycles each,
-so it takes at least 1,024 cycles plus the cycles that message writes take
-from the edge banks. Each of a layer's 32 writes takes a read cycle from both
-banks, so a layer takes 64 read cycles and 32 write cycles, and an iteration
-about 1,560 cycles without contention. Retry throughput is measured, not
-derived.
+long. Retry throughput is measured, not derived.
+
+A finite-alphabet result that has finished waits in ``u_dec_fa`` behind at most
+two copies into ``u_dec_out``: the copy under way when it finishes, and one
+flip-stage result queued before it. With ``res_tready`` held high its own copy
+starts at most 1,040 cycles after the stage's done.
+
+.. list-table:: Wait of a finished finite-alphabet result
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - cycles
+     - count
+   * - copy of one result, 128 reads slowed at most by a hand-over rewrite
+       that holds the channel SRAMs two cycles in three (a flip-stage copy
+       from ``u_dec_flip`` takes at most 146)
+     - 386
+     - 2
+   * - load into the egress, its 128 reads and the release of ``u_dec_out``
+     - 132
+     - 2
+   * - start of the finite-alphabet copy
+     - 4
+     - 1
+   * - bound
+     - 1,040
+     -
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
 N``. N is the mean number of cycles between the first beats of consecutive
@@ -761,14 +1069,16 @@ them all. Signals and supplies use M1 to M5, and the supply pins are on M5.
      - 9
      - 7,403.6
 
-The units hold about 7,900 flip-flops, 3,072 of them in the three syndrome
-banks. As SDFHx1 scan flip-flops (1.35 x 0.27 um) they take 2,880 um2. With the
-other cells of the 26,000-cell estimate, about 1,420 um2, the standard cells
-come to about 4,300 um2 before the clock tree, hold buffers and repair. At 53%
-the core must be (7,404 + A_cells) / 0.53. The outline of 23,800 um2 leaves
-12,614 - 7,404 = 5,210 um2 for standard cells and taps, which is the estimate
-plus 21% for the tree and repair. Taps at a 25 um spacing take about 110 um2 of
-that. The outline is set again from the first synthesis by the same formula.
+The units hold about 7,900 flip-flops by the first plan, 3,072 of them in the
+three syndrome banks (the 32-lane engine is estimated at about 8,700 from the
+64-lane synthesis, and its synthesis sets the outline again). As SDFHx1 scan
+flip-flops (1.35 x 0.27 um) they take 2,880 um2. With the other cells of the
+26,000-cell estimate, about 1,420 um2, the standard cells come to about 4,300
+um2 before the clock tree, hold buffers and repair. At 53% the core must be
+(7,404 + A_cells) / 0.53. The outline of 23,800 um2 leaves 12,614 - 7,404 =
+5,210 um2 for standard cells and taps, which is the estimate plus 21% for the
+tree and repair. Taps at a 25 um spacing take about 110 um2 of that. The outline
+is set again from the first synthesis by the same formula.
 
 The width comes from the macros and two logic strips. The macros are laid out
 in a west column, an interior back-to-back pair and an east column, 16.72 +
@@ -986,7 +1296,7 @@ Test
 ----
 
 Scan shift runs at 100 MHz. The engine has 8 chains of at most 1,300
-flip-flops (about 990 each from the estimate of 7,900). The cluster has 32
+flip-flops (about 1,090 each from the estimate of 8,700). The cluster has 32
 chains, each passing one chain of each of two engines and a share of the top's
 flip-flops, which uses all 64 engine chains. The library's scan flip-flop SDFH
 has only an inverted output, so every chain inverts at each stage.
