@@ -3,9 +3,9 @@ module ldpc_check_array (
   input  logic         scan_en,
   input  logic         update,
   input  logic [4:0]   position,
-  input  logic [191:0] v2c,
+  input  logic [95:0]  v2c,
   input  logic [4:0]   select_position,
-  output logic [191:0] c2v
+  output logic [95:0]  c2v
 );
 
   logic        first;
@@ -41,7 +41,7 @@ module ldpc_check_array (
     );
   end
 
-  for (genvar lane = 0; lane < 64; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
     ldpc_check u_check (
       .running_clk    (running_clk),
       .select_clk     (select_clk),

@@ -93,14 +93,15 @@ module ldpc_engine (
   logic [63:0]  flip_a_bits;
   logic [191:0] flip_a_data;
   logic [5:0]   flip_a_amount;
+  logic         flip_a_half;
   logic         flip_a_gnt;
   logic         flip_b_req;
-  logic [63:0]  flip_b_bits;
+  logic [31:0]  flip_b_bits;
   logic [191:0] flip_b_data;
   logic [5:0]   flip_b_amount;
   logic         flip_b_gnt;
-  logic [63:0]  flip_a_ret_bits;
-  logic [63:0]  flip_b_ret_bits;
+  logic [31:0]  flip_a_ret_bits;
+  logic [31:0]  flip_b_ret_bits;
   logic         flip_a_ret_valid;
   logic         flip_b_ret_valid;
 
@@ -122,10 +123,12 @@ module ldpc_engine (
   logic         fa_fwd_req;
   logic [191:0] fa_fwd_data;
   logic [5:0]   fa_fwd_amount;
+  logic         fa_fwd_half;
   logic         fa_fwd_gnt;
   logic         fa_rev_req;
   logic [191:0] fa_rev_data;
   logic [5:0]   fa_rev_amount;
+  logic         fa_rev_half;
   logic         fa_rev_gnt;
   logic         fa_fwd_ret_valid;
   logic         fa_rev_ret_valid;
@@ -134,16 +137,18 @@ module ldpc_engine (
   logic         shift_a_in_valid;
   logic [191:0] shift_a_in_data;
   logic [5:0]   shift_a_in_amount;
+  logic         shift_a_in_half;
   logic         shift_a_in_owner;
   logic         shift_a_valid;
-  logic [191:0] shift_a_data;
+  logic [95:0]  shift_a_data;
   logic         shift_a_owner;
   logic         shift_b_in_valid;
   logic [191:0] shift_b_in_data;
   logic [5:0]   shift_b_in_amount;
+  logic         shift_b_in_half;
   logic         shift_b_in_owner;
   logic         shift_b_valid;
-  logic [191:0] shift_b_data;
+  logic [95:0]  shift_b_data;
   logic         shift_b_owner;
 
   // egress
@@ -314,6 +319,7 @@ module ldpc_engine (
     .a_req          (flip_a_req),
     .a_data         (flip_a_bits),
     .a_amount       (flip_a_amount),
+    .a_half         (flip_a_half),
     .a_gnt          (flip_a_gnt),
     .a_ret_valid    (flip_a_ret_valid),
     .a_ret_data     (flip_a_ret_bits),
@@ -332,10 +338,13 @@ module ldpc_engine (
     .next_zero      (next_zero)
   );
 
-  // the flip stage uses bit 0 of each lane
+  // the flip stage uses bit 0 of each lane; its 32 flips go in on both halves of shifter b
   for (genvar i = 0; i < 64; i++) begin : g_flip_lane
     assign flip_a_data[3*i+2:3*i] = {2'b00, flip_a_bits[i]};
-    assign flip_b_data[3*i+2:3*i] = {2'b00, flip_b_bits[i]};
+    assign flip_b_data[3*i+2:3*i] = {2'b00, flip_b_bits[i%32]};
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_flip_return
     assign flip_a_ret_bits[i] = shift_a_data[3*i];
     assign flip_b_ret_bits[i] = shift_b_data[3*i];
   end
@@ -353,26 +362,32 @@ module ldpc_engine (
     .flip_a_req   (flip_a_req),
     .flip_a_data  (flip_a_data),
     .flip_a_amount(flip_a_amount),
+    .flip_a_half  (flip_a_half),
     .flip_a_gnt   (flip_a_gnt),
     .fa_fwd_req   (fa_fwd_req),
     .fa_fwd_data  (fa_fwd_data),
     .fa_fwd_amount(fa_fwd_amount),
+    .fa_fwd_half  (fa_fwd_half),
     .fa_fwd_gnt   (fa_fwd_gnt),
     .a_valid      (shift_a_in_valid),
     .a_data       (shift_a_in_data),
     .a_amount     (shift_a_in_amount),
+    .a_half       (shift_a_in_half),
     .a_owner      (shift_a_in_owner),
     .flip_b_req   (flip_b_req),
     .flip_b_data  (flip_b_data),
     .flip_b_amount(flip_b_amount),
+    .flip_b_half  (1'b0),
     .flip_b_gnt   (flip_b_gnt),
     .fa_rev_req   (fa_rev_req),
     .fa_rev_data  (fa_rev_data),
     .fa_rev_amount(fa_rev_amount),
+    .fa_rev_half  (fa_rev_half),
     .fa_rev_gnt   (fa_rev_gnt),
     .b_valid      (shift_b_in_valid),
     .b_data       (shift_b_in_data),
     .b_amount     (shift_b_in_amount),
+    .b_half       (shift_b_in_half),
     .b_owner      (shift_b_in_owner)
   );
 
@@ -382,6 +397,7 @@ module ldpc_engine (
     .in_valid (shift_a_in_valid),
     .in_data  (shift_a_in_data),
     .in_amount(shift_a_in_amount),
+    .in_half  (shift_a_in_half),
     .in_owner (shift_a_in_owner),
     .out_valid(shift_a_valid),
     .out_data (shift_a_data),
@@ -394,6 +410,7 @@ module ldpc_engine (
     .in_valid (shift_b_in_valid),
     .in_data  (shift_b_in_data),
     .in_amount(shift_b_in_amount),
+    .in_half  (shift_b_in_half),
     .in_owner (shift_b_in_owner),
     .out_valid(shift_b_valid),
     .out_data (shift_b_data),
@@ -433,12 +450,14 @@ module ldpc_engine (
     .fwd_req      (fa_fwd_req),
     .fwd_data     (fa_fwd_data),
     .fwd_amount   (fa_fwd_amount),
+    .fwd_half     (fa_fwd_half),
     .fwd_gnt      (fa_fwd_gnt),
     .fwd_ret_valid(fa_fwd_ret_valid),
     .fwd_ret_data (shift_a_data),
     .rev_req      (fa_rev_req),
     .rev_data     (fa_rev_data),
     .rev_amount   (fa_rev_amount),
+    .rev_half     (fa_rev_half),
     .rev_gnt      (fa_rev_gnt),
     .rev_ret_valid(fa_rev_ret_valid),
     .rev_ret_data (shift_b_data)

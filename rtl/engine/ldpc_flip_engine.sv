@@ -22,20 +22,21 @@ module ldpc_flip_engine (
   output logic [6:0]   wr_addr,
   output logic [63:0]  wr_data,
   input  logic         wr_gnt,
-  // shifter a, syndrome rows into the variable domain
+  // shifter a, syndrome rows into one variable half
   output logic         a_req,
   output logic [63:0]  a_data,
   output logic [5:0]   a_amount,
+  output logic         a_half,
   input  logic         a_gnt,
   input  logic         a_ret_valid,
-  input  logic [63:0]  a_ret_data,
-  // shifter b, flips into the check domain
+  input  logic [31:0]  a_ret_data,
+  // shifter b, flips of one variable half into the check domain
   output logic         b_req,
-  output logic [63:0]  b_data,
+  output logic [31:0]  b_data,
   output logic [5:0]   b_amount,
   input  logic         b_gnt,
   input  logic         b_ret_valid,
-  input  logic [63:0]  b_ret_data,
+  input  logic [31:0]  b_ret_data,
   // syndrome banks
   output logic [3:0]   syn_layer,
   input  logic [63:0]  syn_row,
@@ -52,8 +53,8 @@ module ldpc_flip_engine (
 
   // column entry {decisions, shifts, layers, column}
   localparam int ColumnBits = 111;
-  // result entry {new decisions, flips, shifts, layers, column}
-  localparam int ResultBits = 175;
+  // result entry {half, decision word, flips, shifts, layers, column}
+  localparam int ResultBits = 144;
 
   logic [1:0]            state;
   logic                  busy;
@@ -87,26 +88,32 @@ module ldpc_flip_engine (
   logic                  column_pop;
   logic [ColumnBits-1:0] column_head;
 
-  logic [1:0]            issue_edge;
+  logic [2:0]            issue_step;
   logic                  issue_load;
   logic                  issue_clock;
   logic                  context_clock;
   logic                  count_clock;
   logic                  a_pending;
   logic [1:0]            a_edge;
+  logic                  a_variable_half;
   logic [1:0]            return_edge;
+  logic                  return_half;
   logic                  result_reserved;
   logic                  result_room;
   logic [ColumnBits-1:0] count_context;
-  logic [127:0]          unsatisfied;
-  logic [63:0]           flips;
-  logic [2:0]            total [64];
+  logic [63:0]           unsatisfied;
+  logic [31:0]           flips;
+  logic [2:0]            total [32];
+  logic [31:0]           half_decisions;
+  logic [31:0]           lower_decisions;
+  logic                  lower_clock;
 
   logic [ResultBits-1:0] result_entry [2];
   logic                  result_write;
   logic                  result_read;
   logic [ResultBits-1:0] result_new;
   logic [ResultBits-1:0] result_head;
+  logic                  head_half;
   logic [1:0]            result_count;
   logic                  result_push;
   logic                  result_pop;
@@ -120,7 +127,10 @@ module ldpc_flip_engine (
   logic                  flip_last_load;
   logic                  b_pending;
   logic [3:0]            b_layer;
+  logic                  b_variable_half;
   logic [3:0]            return_layer;
+  logic [5:0]            return_shift;
+  logic                  return_variable_half;
 
   // pass control
   assign busy = state != Idle;
@@ -211,7 +221,7 @@ module ldpc_flip_engine (
   assign fetch_fire = fetch_req && rd_gnt;
   assign fetch_more = !fetch_column[7] && !(fetch_fire && fetch_column[6:0] == 7'd127);
   assign column_push = fetch_arrive;
-  assign column_pop = issue_load && issue_edge == 2'd3;
+  assign column_pop = issue_load && issue_step == 3'd7;
   assign column_count_next = column_count + {1'b0, column_push} - {1'b0, column_pop};
 
   always_ff @(posedge clk) begin
@@ -286,27 +296,28 @@ module ldpc_flip_engine (
 
   assign column_head = column_entry[column_read];
 
-  // shifter a: one syndrome row per cycle, four per column
-  assign syn_layer = column_head[7 + 4*issue_edge +: 4];
+  // shifter a: one syndrome row per cycle, the four edges of half 0 and then of half 1
+  assign syn_layer = column_head[7 + 4*issue_step[1:0] +: 4];
   assign result_room = ({1'b0, result_count} + {2'b0, result_reserved}) < 3'd2;
-  assign issue_load = column_count != 2'd0
+  assign issue_load = state == Run
+                   && column_count != 2'd0
                    && (!a_pending || a_gnt)
-                   && (issue_edge != 2'd3 || result_room);
+                   && (issue_step[1:0] != 2'd3 || result_room);
   assign a_req = a_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_pending <= 1'b0;
-      issue_edge <= 2'd0;
+      issue_step <= 3'd0;
       result_reserved <= 1'b0;
     end else begin
       if (issue_load) begin
         a_pending <= 1'b1;
-        issue_edge <= issue_edge + 2'd1;
+        issue_step <= issue_step + 3'd1;
       end else if (a_gnt) begin
         a_pending <= 1'b0;
       end
-      if (issue_load && issue_edge == 2'd3) begin
+      if (issue_load && issue_step[1:0] == 2'd3) begin
         result_reserved <= 1'b1;
       end else if (result_push) begin
         result_reserved <= 1'b0;
@@ -321,21 +332,26 @@ module ldpc_flip_engine (
     .gated_clk(issue_clock)
   );
 
+  // rows of layer l_k into lanes 32v to 32v + 31: forward by (64 - s_k) mod 64, half v
   always_ff @(posedge issue_clock) begin
     a_data <= syn_row;
-    a_amount <= 6'd0 - column_head[23 + 6*issue_edge +: 6];
-    a_edge <= issue_edge;
+    a_amount <= 6'd0 - column_head[23 + 6*issue_step[1:0] +: 6];
+    a_half <= issue_step[2];
+    a_edge <= issue_step[1:0];
+    a_variable_half <= issue_step[2];
   end
 
   always_ff @(posedge clk) begin
     if (a_pending && a_gnt) begin
       return_edge <= a_edge;
+      return_half <= a_variable_half;
     end
   end
 
+  // the column's context loads with the last edge of each half
   ldpc_clock_gate u_context_gate (
     .clk      (clk),
-    .enable   (column_pop),
+    .enable   (issue_load && issue_step[1:0] == 2'd3),
     .scan_en  (scan_en),
     .gated_clk(context_clock)
   );
@@ -344,7 +360,7 @@ module ldpc_flip_engine (
     count_context <= column_head;
   end
 
-  // unsatisfied checks per bit, flip at the threshold
+  // unsatisfied checks per bit of the half, flip at the threshold
   ldpc_clock_gate u_count_gate (
     .clk      (clk),
     .enable   (a_ret_valid),
@@ -352,7 +368,7 @@ module ldpc_flip_engine (
     .gated_clk(count_clock)
   );
 
-  for (genvar i = 0; i < 64; i++) begin : g_count
+  for (genvar i = 0; i < 32; i++) begin : g_count
     assign total[i] = (return_edge == 2'd0 ? 3'd0 : {1'b0, unsatisfied[2*i +: 2]}) + {2'd0, a_ret_data[i]};
     assign flips[i] = total[i] >= flip_level;
 
@@ -361,20 +377,34 @@ module ldpc_flip_engine (
     end
   end
 
+  // half 0 keeps its new decisions until half 1 completes the word
   assign result_push = a_ret_valid && return_edge == 2'd3;
-  assign result_new = {count_context[110:47] ^ flips, flips, count_context[46:0]};
+  assign half_decisions = (return_half ? count_context[110:79] : count_context[78:47]) ^ flips;
+  assign result_new = {return_half, half_decisions, lower_decisions, flips, count_context[46:0]};
 
-  // result queue, drained by the decision write and shifter b
+  ldpc_clock_gate u_lower_gate (
+    .clk      (clk),
+    .enable   (result_push && !return_half),
+    .scan_en  (scan_en),
+    .gated_clk(lower_clock)
+  );
+
+  always_ff @(posedge lower_clock) begin
+    lower_decisions <= half_decisions;
+  end
+
+  // result queue, drained by the decision write (half 1) and shifter b
   assign result_head = result_entry[result_read];
-  assign wr_req = result_count != 2'd0 && !head_written;
+  assign head_half = result_head[143];
+  assign wr_req = result_count != 2'd0 && head_half && !head_written;
   assign wr_addr = result_head[6:0];
-  assign wr_data = result_head[174:111];
+  assign wr_data = result_head[142:79];
   assign write_fire = wr_req && wr_gnt;
 
   assign flip_load = result_count != 2'd0 && !head_shifted && (!b_pending || b_gnt);
   assign flip_last_load = flip_load && flip_edge == 2'd3;
   assign result_pop = result_count != 2'd0
-                   && (head_written || write_fire)
+                   && (head_written || write_fire || !head_half)
                    && (head_shifted || flip_last_load);
 
   always_ff @(posedge clk) begin
@@ -420,7 +450,7 @@ module ldpc_flip_engine (
     assign result_entry[e] = entry;
   end
 
-  // shifter b: the column's flips once per edge
+  // shifter b: the half's flips once per edge, in reverse by s_k
   assign b_req = b_pending;
 
   always_ff @(posedge clk) begin
@@ -445,19 +475,29 @@ module ldpc_flip_engine (
   );
 
   always_ff @(posedge flip_clock) begin
-    b_data <= result_head[110:47];
+    b_data <= result_head[78:47];
     b_amount <= result_head[23 + 6*flip_edge +: 6];
     b_layer <= result_head[7 + 4*flip_edge +: 4];
+    b_variable_half <= head_half;
   end
 
   always_ff @(posedge clk) begin
     if (b_pending && b_gnt) begin
       return_layer <= b_layer;
+      return_shift <= b_amount;
+      return_variable_half <= b_variable_half;
     end
+  end
+
+  // check lane j takes returned lane j mod 32 where its variable lies in the half
+  for (genvar j = 0; j < 64; j++) begin : g_place
+    logic [5:0] variable;
+
+    assign variable = 6'(j) + return_shift;
+    assign next_row[j] = b_ret_data[j%32] & (variable[5] == return_variable_half);
   end
 
   assign next_valid = b_ret_valid;
   assign next_layer = return_layer;
-  assign next_row = b_ret_data;
 
 endmodule

@@ -6,14 +6,17 @@ module ldpc_shift_grant (
   input  logic         flip_req,
   input  logic [191:0] flip_data,
   input  logic [5:0]   flip_amount,
+  input  logic         flip_half,
   output logic         flip_gnt,
   input  logic         fa_req,
   input  logic [191:0] fa_data,
   input  logic [5:0]   fa_amount,
+  input  logic         fa_half,
   output logic         fa_gnt,
   output logic         shift_valid,
   output logic [191:0] shift_data,
   output logic [5:0]   shift_amount,
+  output logic         shift_half,
   output logic         shift_owner
 );
 
@@ -32,6 +35,7 @@ module ldpc_shift_grant (
   assign shift_owner = fa_gnt;
   assign shift_data = fa_gnt ? fa_data : flip_data;
   assign shift_amount = fa_gnt ? fa_amount : flip_amount;
+  assign shift_half = fa_gnt ? fa_half : flip_half;
 
   // weighted round robin, advanced only in contested cycles
   assign weight = turn_fa ? weight_fa : weight_flip;

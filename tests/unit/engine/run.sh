@@ -22,7 +22,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-DECLFILENA
 run_set() {
   name=$1
   shift
-  "$build/obj/sim" +cases="$cases" "$@" > "$build/$name.log" 2>&1 || true
+  "$build/obj/sim" +cases="$cases" +limit=3000000 "$@" > "$build/$name.log" 2>&1 || true
   printf '%-14s %s %s\n' "$name" "$(grep FIGURE "$build/$name.log" || true)" "$(grep '^BENCH' "$build/$name.log" || echo 'BENCH FAIL (no verdict)')"
   grep -q "BENCH PASS" "$build/$name.log" || status=1
 }
