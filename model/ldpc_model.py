@@ -172,12 +172,12 @@ def handover_rewrite(reads, decisions):
     return np.where(disagree, decisions.astype(np.uint8) << 2, reads).astype(np.uint8)
 
 
-def _fa(code, reads, iterations, naive):
+def _fa(code, reads, iterations, naive, start=None):
     weight = (reads & 3).astype(np.int8) + 1
     channel_sign = hard_decisions(reads).astype(bool)
     values = np.where(channel_sign, -weight, weight)
     messages = np.zeros((COLUMNS, WEIGHT, LANES), dtype=np.int8)
-    previous = channel_sign.copy()
+    previous = channel_sign.copy() if start is None else start.astype(bool)
     positions = np.arange(ROW)
 
     for count in range(1, iterations + 1):
@@ -220,9 +220,12 @@ def _fa(code, reads, iterations, naive):
     return previous.astype(np.uint8), False, iterations
 
 
-def fa_decode(code, reads, iterations=FA_ITERATIONS):
-    """Layered finite-alphabet decoding of a channel slot: (decisions, converged, iterations run)."""
-    return _fa(code, reads, iterations, naive=False)
+def fa_decode(code, reads, iterations=FA_ITERATIONS, start=None):
+    """Layered finite-alphabet decoding of a channel slot: (decisions, converged, iterations run).
+
+    start replaces the channel signs as the decisions held before the first layer.
+    """
+    return _fa(code, reads, iterations, naive=False, start=start)
 
 
 def fa_decode_naive(code, reads, iterations=FA_ITERATIONS):
