@@ -166,12 +166,6 @@ def flip_decode(code, hard, passes=FLIP_PASSES, threshold=FLIP_THRESHOLD):
     return decisions, False, passes
 
 
-def handover_rewrite(reads, decisions):
-    """Channel slot after a failed flip stage: values whose sign disagrees become {decision, 00}."""
-    disagree = hard_decisions(reads) != decisions
-    return np.where(disagree, decisions.astype(np.uint8) << 2, reads).astype(np.uint8)
-
-
 def _fa(code, reads, iterations, naive, start=None):
     weight = (reads & 3).astype(np.int8) + 1
     channel_sign = hard_decisions(reads).astype(bool)
@@ -251,8 +245,8 @@ def decode_codeword(code, reads, last=BEATS - 1, tlast_missing=False,
         tuser = status(count, 0, True, format_error)
         return Result(decisions, tuser, 0, True, count, count, 0, format_error)
 
-    rewritten = handover_rewrite(slot, decisions)
-    decisions, converged, used = fa_decode(code, rewritten, iterations)
+    # the slot is handed over as received and the flip decisions are dropped
+    decisions, converged, used = fa_decode(code, slot, iterations)
     tuser = status(used, 1, converged, format_error)
     return Result(decisions, tuser, 1, converged, used, passes, used, format_error)
 

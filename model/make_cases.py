@@ -88,7 +88,7 @@ def naive_earlier(code):
     def accept(result, sent, reads):
         if not fa_converged(result, sent, reads):
             return False
-        _, converged, used = model.fa_decode_naive(code, handover_rewrite_of(code, reads))
+        _, converged, used = model.fa_decode_naive(code, reads)
         return converged and used < result.iterations
     return accept
 
@@ -155,26 +155,19 @@ def codeword_sets(writer):
     writer.write("config", cases, registers)
 
 
-def handover_rewrite_of(code, reads):
-    decisions, converged, _ = model.flip_decode(code, model.hard_decisions(reads))
-    if converged:
-        raise RuntimeError("flip stage converged")
-    return model.handover_rewrite(reads, decisions)
-
-
 def unit_fa(writer):
     code = writer.code
     rng = writer.rng("unit_fa")
     slots = []
 
-    # hand-over slots at the default limit
+    # slots that the flip stage failed, at the default limit
     for errors, magnitudes, limit in ((26, (0,), 10), (30, (0,), 10), (34, (0,), 10), (30, (0, 1), 10),
                                       (30, (0,), 3), (40, (0,), 10), (60, (0, 1, 2, 3), 10)):
         while True:
             sent, reads = writer.draw(rng, errors, magnitudes)
-            decisions, converged, _ = model.flip_decode(code, model.hard_decisions(reads))
+            _, converged, _ = model.flip_decode(code, model.hard_decisions(reads))
             if not converged:
-                slots.append((model.handover_rewrite(reads, decisions), limit))
+                slots.append((reads, limit))
                 break
 
     # channel slots straight from the reads
@@ -184,7 +177,7 @@ def unit_fa(writer):
         slots.append((reads, limit))
 
     for case in writer.select(rng, 2, 30, (0,), naive_earlier(code)):
-        slots.append((handover_rewrite_of(code, case["reads"]), 10))
+        slots.append((case["reads"], 10))
 
     channel, decisions, meta = [], [], []
     for slot, limit in slots:
@@ -209,11 +202,10 @@ def unit_flip(writer):
         sent, reads = writer.draw(rng, errors, (0, 1, 2, 3))
         hard = model.hard_decisions(reads)
         result, converged, used = model.flip_decode(code, hard, passes, threshold)
-        slot = reads if converged else model.handover_rewrite(reads, result)
         channel += [f"{word:048x}" for word in model.reads_to_beats(reads)]
         syndrome += [f"{word:016x}" for word in model.column_words(code.syndrome(hard))]
         decisions += [f"{word:016x}" for word in model.column_words(result)]
-        rewritten += [f"{word:048x}" for word in model.reads_to_beats(slot)]
+        rewritten += [f"{word:048x}" for word in model.reads_to_beats(reads)]
         meta.append(f"{passes:02x}{threshold:02x}{int(converged):02x}{used:02x}")
         writer.summary.append(("unit_flip", len(meta) - 1, (errors, passes, threshold, converged, used)))
     meta.append(END[:8])
