@@ -76,7 +76,8 @@ def sweep(code, encoder, count):
                     for rule in RULES:
                         tally[label, errors, rule, passes] += outcome[rule]
                         if alone and not outcome[rule]:
-                            misses[rule, passes].append((label, errors, number, first_weight, last_weight))
+                            wrong = int((decisions != sent).sum())
+                            misses[rule, passes].append((label, errors, number, first_weight, last_weight, wrong))
                         gains[rule, passes] += outcome[rule] and not alone
 
     return tally, misses, gains, rewritten, handed, copy_differs
@@ -96,9 +97,13 @@ def simple_table(header, rows):
 
 def grouped(entries):
     groups = collections.defaultdict(list)
-    for label, errors, number, _, _ in entries:
+    for label, errors, number, *_ in entries:
         groups[label, errors].append(str(number))
-    return [f"magnitude {label}, {errors} errors: {', '.join(numbers)}" for (label, errors), numbers in groups.items()]
+    return [f"{errors} errors at {magnitude(label)}: {', '.join(numbers)}" for (label, errors), numbers in groups.items()]
+
+
+def magnitude(label):
+    return f"magnitudes {label}" if " " in label else f"magnitude {label}"
 
 
 def record(count, results):
@@ -146,7 +151,7 @@ def record(count, results):
     lines += paragraph(f"""
         The weight rule rewrote {rewritten[reset]} of the {handed[reset]} slots handed over at {reset}
         passes and {rewritten[other]} of {handed[other]} at {other} passes. Its misses, by codeword
-        number within each error count, are:""")
+        number (from 0) within each error count, are:""")
     for passes in PASS_LIMITS:
         lines += [f"* {passes} passes", ""]
         entries = grouped(misses["weight", passes]) or ["none"]
@@ -157,12 +162,13 @@ def record(count, results):
     if "weight" in meeting:
         lines += paragraph("The weight rule meets the criterion at both pass limits, so it is chosen.")
     elif "raw" in meeting:
-        label, errors, number, first, last = misses["weight", reset][0]
+        label, errors, number, first, last, wrong = misses["weight", reset][0]
         lines += paragraph(f"""
             In every miss of the weight rule the flip stage lowered the syndrome weight but left enough
             confident wrong signs in the rewritten slot that the finite-alphabet stage failed on it,
-            while it decoded the raw reads. Codeword {number} at {errors} errors (magnitude {label}), for
-            example, went from weight {first} to {last} in {reset} passes. A lower syndrome weight
+            while it decoded the raw reads. Codeword {number} at {errors} errors ({magnitude(label)}), for
+            example, went from weight {first} to {last} in {reset} passes while its wrong decisions rose
+            from {errors} to {wrong}. A lower syndrome weight
             therefore does not show that the slot got better, and counting the first syndrome's weight
             during pass 1 (a 10-bit count of the 1,024 syndrome bits, exact if it saturates at 1,023
             because every syndrome has even weight) would buy nothing.""")
