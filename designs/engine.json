@@ -17,7 +17,6 @@
     "rtl/engine/ldpc_engine_ring.sv",
     "rtl/engine/ldpc_fa_stage.sv",
     "rtl/engine/ldpc_flip_engine.sv",
-    "rtl/engine/ldpc_handover.sv",
     "rtl/engine/ldpc_ingress.sv",
     "rtl/engine/ldpc_layer_rom.sv",
     "rtl/engine/ldpc_port_scheduler.sv",

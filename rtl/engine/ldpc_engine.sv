@@ -526,8 +526,6 @@ module ldpc_engine (
     .chan_addr           (chan_addr),
     .chan_hi_wdata       (chan_hi_wdata),
     .chan_lo_wdata       (chan_lo_wdata),
-    .chan_hi_rdata       (chan_hi_rdata),
-    .chan_lo_rdata       (chan_lo_rdata),
     .chan_signs          (chan_signs),
     .dec_flip_ce         (dec_flip_ce),
     .dec_flip_we         (dec_flip_we),

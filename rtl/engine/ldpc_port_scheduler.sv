@@ -12,14 +12,6 @@ module ldpc_port_scheduler (
   input  logic [6:0]   flip_wr_addr,
   input  logic [63:0]  flip_wr_data,
   output logic         flip_wr_gnt,
-  // hand-over rewrite
-  input  logic         ho_chan_req,
-  input  logic         ho_chan_we,
-  input  logic [7:0]   ho_chan_addr,
-  input  logic [127:0] ho_hi_wdata,
-  input  logic [63:0]  ho_lo_wdata,
-  output logic         ho_chan_gnt,
-  input  logic [6:0]   ho_dec_addr,
   // result copy
   input  logic         copy_rd_req,
   input  logic [1:0]   copy_source,
@@ -78,7 +70,6 @@ module ldpc_port_scheduler (
   logic copy_chan_gnt;
   logic copy_flip_gnt;
   logic copy_fa_gnt;
-  logic ho_dec_read;
   logic copy_from_flip;
   logic write_clear;
   logic fa_owns_dec;
@@ -89,22 +80,19 @@ module ldpc_port_scheduler (
   assign copy_flip_req = copy_rd_req && copy_source == FromFlip;
   assign copy_fa_req = copy_rd_req && copy_source == FromFa;
 
-  // channel: ingress, flip pass 1, hand-over, zero-pass copy, finite-alphabet stage
+  // channel: ingress writes, flip pass 1, zero-pass copy, finite-alphabet stage
   assign flip_chan_gnt = flip_chan_req && !ing_wr_en;
-  assign ho_chan_gnt = ho_chan_req && !ing_wr_en && !flip_chan_req;
-  assign copy_chan_gnt = copy_chan_req && !ing_wr_en && !flip_chan_req && !ho_chan_req;
-  assign fa_chan_gnt = fa_chan_req && !ing_wr_en && !flip_chan_req && !ho_chan_req && !copy_chan_req;
+  assign copy_chan_gnt = copy_chan_req && !ing_wr_en && !flip_chan_req;
+  assign fa_chan_gnt = fa_chan_req && !ing_wr_en && !flip_chan_req && !copy_chan_req;
 
-  assign chan_ce = ing_wr_en || flip_chan_req || ho_chan_req || copy_chan_req || fa_chan_req;
-  assign chan_we = ing_wr_en || (ho_chan_gnt && ho_chan_we);
+  assign chan_ce = ing_wr_en || flip_chan_req || copy_chan_req || fa_chan_req;
+  assign chan_we = ing_wr_en;
 
   always_comb begin
     if (ing_wr_en) begin
       chan_addr = ing_wr_addr;
     end else if (flip_chan_req) begin
       chan_addr = flip_rd_addr;
-    end else if (ho_chan_req) begin
-      chan_addr = ho_chan_addr;
     end else if (copy_chan_req) begin
       chan_addr = copy_rd_addr;
     end else begin
@@ -113,28 +101,24 @@ module ldpc_port_scheduler (
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_chan_lane
-    assign chan_hi_wdata[2*i+1] = ing_wr_en ? ing_wr_data[3*i+2] : ho_hi_wdata[2*i+1];
-    assign chan_hi_wdata[2*i] = ing_wr_en ? ing_wr_data[3*i+1] : ho_hi_wdata[2*i];
-    assign chan_lo_wdata[i] = ing_wr_en ? ing_wr_data[3*i] : ho_lo_wdata[i];
+    assign chan_hi_wdata[2*i+1:2*i] = ing_wr_data[3*i+2:3*i+1];
+    assign chan_lo_wdata[i] = ing_wr_data[3*i];
   end
 
-  // u_dec_flip: hand-over, flip reads, flip writes, result copy. A flip write
-  // waits until the copy of the previous result has read that column.
-  assign ho_dec_read = ho_chan_gnt && !ho_chan_we;
+  // u_dec_flip: flip reads, flip writes, result copy. A flip write waits until
+  // the copy of the previous result has read that column.
   assign copy_from_flip = copy_busy && copy_source == FromFlip;
   assign write_clear = copy_from_flip ? ({1'b0, flip_wr_addr} < copy_read_pointer) : !flip_result_queued;
-  assign flip_dec_gnt = flip_dec_req && !ho_dec_read;
-  assign flip_wr_gnt = flip_wr_req && write_clear && !ho_dec_read && !flip_dec_req;
-  assign copy_flip_gnt = copy_flip_req && !ho_dec_read && !flip_dec_req && !flip_wr_gnt;
+  assign flip_dec_gnt = flip_dec_req;
+  assign flip_wr_gnt = flip_wr_req && write_clear && !flip_dec_req;
+  assign copy_flip_gnt = copy_flip_req && !flip_dec_req && !flip_wr_gnt;
 
-  assign dec_flip_ce = ho_dec_read || flip_dec_req || flip_wr_gnt || copy_flip_req;
+  assign dec_flip_ce = flip_dec_req || flip_wr_gnt || copy_flip_req;
   assign dec_flip_we = flip_wr_gnt;
   assign dec_flip_wdata = flip_wr_data;
 
   always_comb begin
-    if (ho_dec_read) begin
-      dec_flip_addr = ho_dec_addr;
-    end else if (flip_dec_req) begin
+    if (flip_dec_req) begin
       dec_flip_addr = flip_rd_addr[6:0];
     end else if (flip_wr_gnt) begin
       dec_flip_addr = flip_wr_addr;

@@ -68,8 +68,6 @@ module ldpc_sequencer (
   output logic [7:0]   chan_addr,
   output logic [127:0] chan_hi_wdata,
   output logic [63:0]  chan_lo_wdata,
-  input  logic [127:0] chan_hi_rdata,
-  input  logic [63:0]  chan_lo_rdata,
   input  logic [63:0]  chan_signs,
   // decision memories
   output logic         dec_flip_ce,
@@ -109,7 +107,6 @@ module ldpc_sequencer (
 
   logic        flip_valid;
   logic        flip_failed;
-  logic        flip_rewritten;
   logic        flip_ctx_slot;
   logic [7:0]  flip_ctx_tag;
   logic        flip_ctx_format;
@@ -152,14 +149,6 @@ module ldpc_sequencer (
   logic [63:0] copy_out_wdata;
 
   logic        ho_start;
-  logic        ho_done;
-  logic        ho_chan_req;
-  logic        ho_chan_we;
-  logic [7:0]  ho_chan_addr;
-  logic [127:0] ho_hi_wdata;
-  logic [63:0] ho_lo_wdata;
-  logic        ho_chan_gnt;
-  logic [6:0]  ho_dec_addr;
 
   // a new codeword needs a free slot, an idle loader bank and pass 1 of the
   // running codeword past its reads of the channel slot
@@ -208,16 +197,16 @@ module ldpc_sequencer (
   assign flip_slot = arrived_slot;
   assign flip_limit = flip_passes;
   assign flip_level = flip_threshold;
+  // a failed codeword moves to the finite-alphabet stage with its slot as received
   assign ho_start = flip_done && !flip_converged;
   assign fa_result_pending = fa_queued || (copy_busy && copy_source == FromFa);
-  assign fa_start = flip_failed && flip_rewritten && !fa_active && !fa_result_pending;
+  assign fa_start = flip_failed && !fa_active && !fa_result_pending;
   assign fa_slot = flip_ctx_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flip_valid <= 1'b0;
       flip_failed <= 1'b0;
-      flip_rewritten <= 1'b0;
       fa_active <= 1'b0;
     end else begin
       if (start_flip) begin
@@ -229,11 +218,6 @@ module ldpc_sequencer (
         flip_failed <= 1'b1;
       end else if (fa_start) begin
         flip_failed <= 1'b0;
-      end
-      if (ho_done) begin
-        flip_rewritten <= 1'b1;
-      end else if (fa_start) begin
-        flip_rewritten <= 1'b0;
       end
       if (fa_start) begin
         fa_active <= 1'b1;
@@ -265,25 +249,6 @@ module ldpc_sequencer (
       fa_limit <= fa_iterations;
     end
   end
-
-  ldpc_handover u_handover (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (ho_start),
-    .slot          (flip_ctx_slot),
-    .done          (ho_done),
-    .chan_req      (ho_chan_req),
-    .chan_we       (ho_chan_we),
-    .chan_addr     (ho_chan_addr),
-    .chan_hi_wdata (ho_hi_wdata),
-    .chan_lo_wdata (ho_lo_wdata),
-    .chan_gnt      (ho_chan_gnt),
-    .chan_hi_rdata (chan_hi_rdata),
-    .chan_lo_rdata (chan_lo_rdata),
-    .dec_addr      (ho_dec_addr),
-    .dec_flip_rdata(dec_flip_rdata)
-  );
 
   // slot ownership
   always_comb begin
@@ -400,13 +365,6 @@ module ldpc_sequencer (
     .flip_wr_addr      (flip_wr_addr),
     .flip_wr_data      (flip_wr_data),
     .flip_wr_gnt       (flip_wr_gnt),
-    .ho_chan_req       (ho_chan_req),
-    .ho_chan_we        (ho_chan_we),
-    .ho_chan_addr      (ho_chan_addr),
-    .ho_hi_wdata       (ho_hi_wdata),
-    .ho_lo_wdata       (ho_lo_wdata),
-    .ho_chan_gnt       (ho_chan_gnt),
-    .ho_dec_addr       (ho_dec_addr),
     .copy_rd_req       (copy_rd_req),
     .copy_source       (copy_source),
     .copy_rd_addr      (copy_rd_addr),
