@@ -124,8 +124,7 @@ held until the copy ends. Any other codeword runs flip passes. Each pass visits
 the 512 circulants in column order, one half circulant a cycle, and writes the
 new decisions to the flip decision SRAM. When the syndrome becomes zero the
 decisions are copied to the output decision SRAM. When the pass limit is
-reached first, the slot is handed to the finite-alphabet stage, rewritten from
-the flip decisions only when the flip stage lowered the syndrome weight. That
+reached first, the slot is handed to the finite-alphabet stage as received. That
 stage decodes layer by layer, each layer in two halves, with 3-bit messages
 held in the edge SRAMs, and writes its decisions to its own decision SRAM, from
 which they are copied to the output decision SRAM when it stops. The egress
@@ -176,25 +175,21 @@ bit-exact to these steps.
    S[l_k*64 + ((i - s_k) mod 64)] is 1. The bit flips when u >= FLIP_THRESHOLD,
    and d becomes d xor flip. After the pass S = H * d. If S is zero the
    codeword has converged with that pass count.
-4. A codeword still unconverged after FLIP_PASSES passes is handed over. Let
-   w_first be the number of ones in the first syndrome and w_last the number
-   in S after the last pass. When w_last < w_first the channel slot is
-   rewritten lane by lane: where the flip decision equals the channel sign
-   the value is kept, and where it differs the value becomes {decision,
-   2'b00}. Otherwise the slot is handed over unchanged and the flip decisions
-   are dropped. The finite-alphabet stage then decodes that slot.
+4. A codeword still unconverged after FLIP_PASSES passes is handed over with
+   its channel slot exactly as received. The flip decisions are dropped, and
+   the finite-alphabet stage decodes the raw reads.
 
 FLIP_THRESHOLD and FLIP_PASSES are ring registers, whose ranges and reset
 values are given in the interface specification, section "Engine registers". A
 threshold of 1 flips every bit with any unsatisfied check, and a threshold of 4
 flips only bits whose four checks all fail.
 
-The rule of step 4 rewrites the slot only where the flip stage made progress by
-the syndrome measure. At a threshold of 3 the flip stage diverges on heavily
-corrupted codewords, and a rewrite would then give many wrong signs at the
-lowest magnitude. The raw path drops the flip decisions rather than saving them,
-because ``u_dec_flip`` is overwritten by the next codeword's pass 1 soon after
-the hand-over.
+The rule of step 4 was chosen by the run record "Stage hand-over sweep". A
+rewrite of the slot from the flip decisions, always or only after the flip
+stage lowered the syndrome weight, lost codewords that the raw reads decode,
+and starting the stage from the flip decisions changed no result. A codeword
+that the flip stage fails is therefore decoded exactly as the finite-alphabet
+stage decodes its raw reads, and no hand-over step touches an SRAM.
 
 A pass takes each column in two variable halves v = 0 and 1 (lanes 32v to 32v +
 31), and for each half the column's four edges k = 0 to 3 in turn, 8 shifter
@@ -211,14 +206,6 @@ The syndrome therefore has three banks, one frozen for the current pass, one
 collecting the next syndrome, and the loader's bank for the next codeword.
 Pass 1 reads its decisions from the channel slot, later passes read the flip
 decision SRAM, and every pass writes the flip decision SRAM.
-
-The weights of step 4 are counted through the frozen bank's row read port, one
-64-bit row a cycle for 16 cycles. w_first is counted before pass 1 issues its
-first row, while the frozen bank holds the first syndrome (the pass-2 freeze
-reuses that bank). w_last is counted only when the last pass ends unconverged,
-after one more freeze has copied the final syndrome into the frozen bank. The
-flip stage reports the comparison with its done, and the hand-over rewrites
-the slot or passes it on as it stands.
 
 Finite-alphabet stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +406,7 @@ named after it. The engine contains these units.
        register) and ``ldpc_shift_arbiter``
    * - flip engine
      - hard-decision bit flipping with 32 flip lanes, the three syndrome
-       banks, the syndrome weight count and the syndrome loader
+       banks and the syndrome loader
    * - variable nodes
      - 32 table-driven variable nodes of the finite-alphabet stage on the
        folded half, and the 64 decision sums of half 0
@@ -769,15 +756,10 @@ schedule.
      - never meets ingress, because the credit for the next codeword follows
        pass 1's last read
    * - 3
-     - hand-over rewrite
-     - read, wait, write for each column, 384 cycles, only when the slot is
-       rewritten
-     - works on the other slot than ingress
-   * - 4
      - zero-pass result copy, read
      - one a cycle for 128 cycles
      - works on its own slot
-   * - 5
+   * - 4
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
      - the finite-alphabet stage waits with its position
@@ -825,18 +807,14 @@ the scoreboard, because its word has no writer left but half 1 itself.
      - conflicts
    * - ``u_dec_flip``
      - 1
-     - hand-over read, one every three cycles while a slot is rewritten
-     - no pass runs during a hand-over
-   * - ``u_dec_flip``
-     - 2
      - pass 2 and later, decision read, one a column every 8 cycles
      -
    * - ``u_dec_flip``
-     - 3
+     - 2
      - pass decision write, one a column every 8 cycles
      - waits until the result copy's read pointer has passed its column
    * - ``u_dec_flip``
-     - 4
+     - 3
      - result copy read, one a cycle for 128 cycles
      - slowed only by pass-1 writes of the next codeword, one in 8 cycles
    * - ``u_dec_fa``
@@ -954,10 +932,8 @@ still takes 64 bits a beat, so ingress keeps one column a cycle.
 A flip pass makes 8 operations on each shifter per column, one a cycle, so it
 issues for 128 x 8 = 1,024 cycles. With the column fetch ahead of the first
 operation and the last syndrome update and zero test behind the last one, it
-takes about 1,034 cycles. Before pass 1 the first syndrome's weight is counted
-in 16 row reads, while the column queue fills, which adds about 14 cycles. With
-three passes a codeword occupies the flip stage for about 14 + 3 x 1,034 =
-3,116 cycles. The other work overlaps it.
+takes about 1,034 cycles, and with three passes a codeword occupies the flip
+stage for about 3 x 1,034 = 3,102 cycles. The other work overlaps it.
 
 * The engine gives its credit for the next codeword only once pass 1 of the
   current one has read its hard decisions (see the interface specification,
@@ -971,16 +947,16 @@ three passes a codeword occupies the flip stage for about 14 + 3 x 1,034 =
 * The egress sends a result beat every 2 cycles from the 64-bit ``u_dec_out``,
   128 cycles for a result.
 
-An engine thus takes one three-pass codeword about every 3,116 cycles against
-the limit of 3,400, a margin of about 284 cycles (8%). Eight engines take one
-every 3,116 / 8 = 389.5 cycles against the limit of 425. Each codeword holds
+An engine thus takes one three-pass codeword about every 3,102 cycles against
+the limit of 3,400, a margin of about 298 cycles (9%). Eight engines take one
+every 3,102 / 8 = 387.75 cycles against the limit of 425. Each codeword holds
 the ingress port for 128 cycles and each result holds the egress port for 128
-cycles, so both ports are 128 / 389.5 = 33% busy.
+cycles, so both ports are 128 / 387.75 = 33% busy.
 
 The egress never holds an engine back in this steady state. A result can wait
 for the collector behind seven others of 128 cycles each, so it has left
 1,024 cycles after it was ready at the latest, and the next copy into
-``u_dec_out`` comes about 3,116 cycles after the last.
+``u_dec_out`` comes about 3,102 cycles after the last.
 
 A finite-alphabet iteration reads 16 x 2 x 32 positions at two read cycles
 each, 2,048 cycles. Every half-0 message write takes one cycle from the
@@ -1003,7 +979,7 @@ long. Retry throughput is measured, not derived.
 A finite-alphabet result that has finished waits in ``u_dec_fa`` behind at most
 two copies into ``u_dec_out``: the copy under way when it finishes, and one
 flip-stage result queued before it. With ``res_tready`` held high its own copy
-starts at most 1,040 cycles after the stage's done.
+starts at most 780 cycles after the stage's done.
 
 .. list-table:: Wait of a finished finite-alphabet result
    :header-rows: 1
@@ -1012,10 +988,10 @@ starts at most 1,040 cycles after the stage's done.
    * - step
      - cycles
      - count
-   * - copy of one result, 128 reads slowed at most by a hand-over rewrite
-       that holds the channel SRAMs two cycles in three (a flip-stage copy
-       from ``u_dec_flip`` takes at most 146)
-     - 386
+   * - copy of one result, 128 reads slowed at most by the 128 beats of an
+       ingress that wins the channel SRAMs (a flip-stage copy from
+       ``u_dec_flip`` takes at most 146)
+     - 256
      - 2
    * - load into the egress, its 128 reads and the release of ``u_dec_out``
      - 132
@@ -1024,7 +1000,7 @@ starts at most 1,040 cycles after the stage's done.
      - 4
      - 1
    * - bound
-     - 1,040
+     - 780
      -
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
