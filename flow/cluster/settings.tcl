@@ -17,6 +17,12 @@ set scan_chain_limit 2800
 set scan_exclude {*u_sync* *u_core_reset.stage* *u_ring_reset.stage*}
 set scan_block_chains 2
 
+# taps
+# A tap serves every cell within 25 um, 5 um inside the kit's rule. Row pieces
+# under 4 um hold nothing of use and are dropped.
+set tap_reach 25.0
+set row_min_width 4.0
+
 # placement
 set place_density 0.55
 
