@@ -1,0 +1,88 @@
+Cells of the cluster's top
+==========================
+
+The top synthesizes to 16,731 cells and run cluster-signoff-6 routed it at
+48,954 (taps and end caps counted, fillers and decaps not). Sign-off counts
+the synthesized netlist for its size check and 33,093 placed cells, without
+taps, fillers and decaps. The table is ``flow/cluster/cell_kinds.py`` on
+``synth/synth.v``, ``2_4_taps.def``, ``3_3_detail_place.def``,
+``4_1_cts.def``, ``5_1_global_route.def``, ``5_2_detail_route.def`` and
+``6_final.def`` of that layout.
+
+==============================  =======  =======  =======  =======  =======  =======
+kind                            synth    taps     placed   tree     g.route  final
+==============================  =======  =======  =======  =======  =======  =======
+taps                            0        2,595    2,595    2,595    2,595    2,595
+end caps (tap cells)            0        13,266   13,266   13,266   13,266   13,266
+fillers                         0        0        0        0        0        22,609
+decaps                          0        0        0        0        0        155,436
+repeaters, distribution bus     0        0        3,152    3,687    3,952    3,963
+repeaters, result buses         0        0        2,341    2,350    2,960    2,960
+other repair buffers            0        0        3,443    3,446    3,643    3,643
+port buffers                    0        0        375      375      326      326
+hold buffers                    0        0        0        3,104    4,763    4,788
+clock tree                      0        0        0        570      570      570
+scan flip-flops                 0        0        5,428    5,428    5,428    5,428
+lockup latches, scan-out bufs   0        0        34       34       34       34
+tie cells                       34       34       3        3        3        3
+other flip-flops                5,436    5,436    8        8        8        8
+logic rebuilt by repair         0        0        45       45       212      212
+logic                           11,261   11,261   11,225   11,225   11,158   11,158
+==============================  =======  =======  =======  =======  =======  =======
+
+Taps and end caps come from ``tapcell`` in the shared tap step, repair
+buffers from the timing-driven global placement (8,268 kept) and
+``repair_design`` after placement and global route, hold buffers from
+``repair_timing -hold`` with margins of 10 ps at the clock tree and 5 ps at
+global and detailed route, clock cells from ``flow/cluster/cts.tcl``, port
+buffers from ``buffer_ports``.
+
+Taps
+----
+
+Rows cut around the engines left 6,633 pieces, and the stock inserter put a
+tap cell at both ends of each, 13,266 cells in pieces 1.5 to 19 um long. The
+cluster now has a tap step of its own: pieces under 4 um (the strip east of
+the last column) are dropped, each piece gets taps at equal steps within
+25 um of every site, and since rows share their wells in pairs only every
+other row and the ends of each stack are tapped. The early check passed it
+(``tapped_rows: 0 %``). Taps fall from 15,861 to 3,919.
+
+Runs
+----
+
+===========  =====================================  ========  ===========  ============  =====
+run          change                                 cells     flow setup   flow hold FF  DRC
+===========  =====================================  ========  ===========  ============  =====
+signoff-6    none                                   48,954    +26.9 ps     +5.1 ps       0
+cells-A      taps                                   37,310    +1.4 ps      +1.4 ps       0
+cells-B      taps, port delays cleared at the tree  38,201    +4.2 ps      +1.1 ps       0
+cells-C      B, no crosstalk cures                  39,618    +26.9 ps     +9.6 ps       0
+===========  =====================================  ========  ===========  ============  =====
+
+``signoff run --only slack`` on cells-B failed setup at SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006801 ns (at least 0), cw_tdata[97] to u_ingress.out_data[97]$_DFFE_PP_/D; 63 of 7142 endpoints miss
+   figures: setup_slack_ns=-0.006801 hold_slack_ns=0.011723
+
+What was found and not yet closed
+---------------------------------
+
+The clock tree stage reads the constraints twice. The first read, before the
+tree, gives the port delays the ideal clock, and the second adds the hold
+delays from the reference register with ``-add_delay``, so the old ones stay.
+The hold repair at the tree then saw misses of up to 600 ps at every input
+port (``cw_tid[3]``, ``ring_in[3]``) and added 3,204 hold buffers until the
+ports' setup slack was spent. Clearing the port delays before the second read
+(run cells-B) removes the phantom misses, but the later stages add the hold
+buffers that the real skew needs and the total did not fall.
+
+The row stages and result slices are not held to their bands: the row 1
+stage lay between y 16 and 195 um in the west channel and the collector over
+the vertical channels, so the bus registers do not cut the buses into short
+pieces. Placement regions for them were not tried. Turning off the router's
+crosstalk cures (run cells-C) added repair buffers instead of removing them.
+Neither the hold margins nor the layer assignment of the buses was tried, and
+only cells-B had the sign-off slack check, which it failed.
