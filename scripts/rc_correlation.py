@@ -196,6 +196,29 @@ def read_spef(path, pin_caps):
     return summary
 
 
+# a copy of a SPEF file with only the nets that keep() accepts
+def write_spef_subset(source, path, keep):
+    names = {}
+    section = None
+    with open(source) as channel, open(path, 'w') as out:
+        for line in channel:
+            if line.startswith('*NAME_MAP'):
+                section = 'map'
+            elif line.startswith('*D_NET'):
+                key = line.split()[1]
+                section = 'net' if keep(names.get(key, key)) else 'skip'
+            elif section == 'map':
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+                elif words and words[0].startswith('*') and not words[0][1:].isdigit():
+                    section = None
+            if section != 'skip':
+                out.write(line)
+            if section in ('net', 'skip') and line.startswith('*END'):
+                section = None
+
+
 def read_endpoints(path):
     slacks = {}
     for line in open(path):
@@ -211,12 +234,14 @@ def read_endpoints(path):
 
 # runs of the place-and-route tool
 
-def run_tool(arguments, step, database, out, tables=(), placement=(), slack_table='', spef=''):
+def run_tool(arguments, step, database, out, tables=(), placement=(), slack_table='', spef='', clock_spef='',
+             data_spef=''):
     environment = dict(os.environ)
     environment.update(LEVEL='engine', TOP='ldpc_engine', BUILD_DIR=out, TECH=arguments.tech,
                        SDC='constraints/engine_flow.sdc', BLOCK_DIR='', CORR_STEP=step, CORR_DB=database,
                        CORR_OUT=out, CORR_TABLES=' '.join(tables), CORR_PLACEMENT_TABLES=' '.join(placement),
-                       CORR_SLACK_TABLE=slack_table, CORR_SPEF=spef)
+                       CORR_SLACK_TABLE=slack_table, CORR_SPEF=spef, CORR_CLOCK_SPEF=clock_spef,
+                       CORR_DATA_SPEF=data_spef)
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, '%s.log' % step), 'w') as log:
         status = subprocess.call(arguments.pnr.split() + ['scripts/rc_correlation.tcl'], env=environment,
@@ -290,17 +315,43 @@ class Database:
             found[(table, 'placement')] = read_spef(spef_of(self.out, table, '_placement'), self.pin_caps)
         return found
 
-    # extraction per um of routed length and per via, fitted over every net
-    def physical(self):
-        vias = sorted({via for name in self.nets for via in self.via_counts.get(name, {})})
-        rows_c, rows_r, targets_c, targets_r = [], [], [], []
+    # Vias that the estimate puts on each net, by via layer. Its resistance is
+    # linear in each via layer's value, so a run with one value doubled gives
+    # the count.
+    def estimated_vias(self, table, work, vias=None):
+        vias = vias or self.vias
+        tables = {'base': os.path.join(work, '%s_vias_base.tcl' % self.label)}
+        write_table(tables['base'], table, ['via count, base'])
+        for via in vias:
+            trial = copy_table(table)
+            trial[via]['r'] *= 2
+            tables[via] = os.path.join(work, '%s_vias_%s.tcl' % (self.label, via))
+            write_table(tables[via], trial, ['via count, %s doubled' % via])
+        found = self.estimate(list(tables.values()))
+        base = found[tables['base']]
+        counts = {}
         for name in self.nets:
+            if name not in base or any(name not in found[tables[via]] for via in vias):
+                continue
+            counts[name] = {via: (found[tables[via]][name][1] - base[name][1]) / (table[via]['r'] * 1000)
+                            for via in vias}
+        return counts
+
+    # extraction per um of routed length and per via, fitted over every net
+    def physical(self, nets=None, resistance=True):
+        nets = self.nets if nets is None else nets
+        vias = sorted({via for name in nets for via in self.via_counts.get(name, {})})
+        rows_c, rows_r, targets_c, targets_r = [], [], [], []
+        for name in nets:
             lengths = [self.lengths[name][layer] for layer in self.layers]
             rows_c.append(lengths)
             rows_r.append(lengths + [self.via_counts.get(name, {}).get(via, 0) for via in vias])
             targets_c.append(self.extracted[name][0])
             targets_r.append(self.extracted[name][1])
-        return dict(zip(self.layers, solve(rows_c, targets_c))), dict(zip(self.layers + vias, solve(rows_r, targets_r)))
+        capacitance = dict(zip(self.layers, solve(rows_c, targets_c)))
+        if not resistance:
+            return capacitance, None
+        return capacitance, dict(zip(self.layers + vias, solve(rows_r, targets_r)))
 
 
 # The free layers' values are solved so that, over the nets of the fitting
@@ -346,8 +397,14 @@ def ratios(pairs):
 
 
 def compare(database, table_path, report):
+    spef = {}
+    if database.slack_judged:
+        for kind in ('clock', 'data'):
+            spef[kind] = os.path.join(database.out, 'extracted_%s.spef' % kind)
+            write_spef_subset(database.spef, spef[kind],
+                              lambda name, kind=kind: (database.kinds.get(name) == 'CLOCK') == (kind == 'clock'))
     run_tool(database.arguments, 'check', database.database, database.out, [table_path], [table_path],
-             slack_table=table_path, spef=database.spef)
+             slack_table=table_path, spef=database.spef, clock_spef=spef.get('clock', ''), data_spef=spef.get('data', ''))
     estimated = read_spef(spef_of(database.out, table_path), database.pin_caps)
     placed = read_spef(spef_of(database.out, table_path, '_placement'), database.pin_caps)
     table = read_table(table_path)
@@ -361,6 +418,35 @@ def compare(database, table_path, report):
                                                                capacitance[layer], table[layer]['c']))
     for via in sorted(name for name in resistance if name.startswith('V')):
         report.append('  %-5s  %12.2f  %7.2f  ohm per via' % (via, resistance[via], table[via]['r'] * 1000))
+
+    vias = sorted(name for name in resistance if name.startswith('V'))
+    counts = database.estimated_vias(table, os.path.join(database.out, 'vias'), vias)
+    report.append('%s: vias drawn by the estimate over vias routed, by the layer with most of the global route' %
+                  database.label)
+    report.append('  layer    nets  ' + '  '.join('%6s' % via for via in vias) +
+                  '  via share of resistance, estimated and extracted')
+    for layer in ['all'] + ROUTING_LAYERS:
+        group = [name for name in counts if layer == 'all' or database.dominant(name) == layer]
+        if len(group) < MINIMUM_NETS:
+            continue
+        cells = []
+        for via in vias:
+            routed = sum(database.via_counts.get(name, {}).get(via, 0) for name in group)
+            cells.append('%6.2f' % (sum(counts[name][via] for name in group) / routed) if routed else '     -')
+        drawn = sum(counts[name][via] * table[via]['r'] * 1000 for name in group for via in vias)
+        routed = sum(database.via_counts.get(name, {}).get(via, 0) * resistance[via] for name in group for via in vias)
+        report.append('  %-5s  %6d  %s  %.2f  %.2f' % (
+            layer, len(group), '  '.join(cells), drawn / sum(estimated[name][1] for name in group if name in estimated),
+            routed / sum(database.extracted[name][1] for name in group)))
+
+    clock_nets = [name for name in database.nets if database.kinds.get(name) == 'CLOCK']
+    if len(clock_nets) >= MINIMUM_NETS * len(database.layers):
+        clock_c = database.physical(clock_nets, False)[0]
+        signal_c = database.physical([name for name in database.nets if name not in set(clock_nets)], False)[0]
+        report.append('%s: extracted capacitance per um of %d clock nets over that of the signal nets' %
+                      (database.label, len(clock_nets)))
+        report.append('  ' + '  '.join('%s %.3f' % (layer, clock_c[layer] / signal_c[layer])
+                                       for layer in database.layers))
 
     pairs = [(name, estimated[name], database.extracted[name]) for name in database.nets
              if name in estimated and estimated[name][3] == database.extracted[name][3]]
@@ -419,6 +505,16 @@ def compare(database, table_path, report):
         profile = [estimate[a] - extracted[b] for a, b in zip(worst_estimate, worst)]
         report.append('  k-th worst estimated minus k-th worst extracted, k = 1 to %d: %.1f to %+.1f ps  shown' %
                       (WORST_PATHS, min(profile), max(profile)))
+        # The same endpoints with the extraction read over the estimate for one
+        # kind of net, so that the rest of the difference is the other kind's.
+        for kind, other in (('clock', 'data'), ('data', 'clock')):
+            mixed = read_endpoints(os.path.join(database.out, 'endpoints_%s_extracted.txt' % kind))
+            spread = sorted(mixed[pin] - extracted[pin] for pin in ends if pin in mixed and pin in extracted)
+            report.append('  %s nets extracted, %s nets estimated: %.1f to %+.1f ps, mean %+.1f ps, '
+                          '%d endpoints over %.0f ps  shown' % (kind, other, spread[0], spread[-1],
+                                                                 sum(spread) / len(spread),
+                                                                 sum(1 for value in spread if abs(value) > SLACK_LIMIT),
+                                                                 SLACK_LIMIT))
         placed_differences = [placement[pin] - extracted[pin] for pin in ends if pin in placement and pin in extracted]
         report.append('  placement estimate minus extracted: %.1f to %+.1f ps, mean %+.1f ps  shown' % (
             min(placed_differences), max(placed_differences), sum(placed_differences) / len(placed_differences)))
@@ -459,11 +555,19 @@ def fit(arguments):
             table[layer]['c'] = value
 
     # Vias take the resistance that extraction gives each one, because a fit
-    # on wire delay cannot tell them from the wires that they join.
+    # on wire delay cannot tell them from the wires that they join. The
+    # estimate draws fewer vias than the router on some via layers (V4 most),
+    # so each via layer's value carries the routed vias' resistance on the
+    # vias that the estimate draws.
     for database in (engine, upper):
         resistance = database.physical()[1]
+        counts = database.estimated_vias(table, work)
         for via in database.vias:
-            table[via]['r'] = resistance[via] / 1000
+            routed = sum(database.via_counts.get(name, {}).get(via, 0) for name in counts)
+            drawn = sum(count[via] for count in counts.values())
+            if drawn <= 0:
+                raise Miss('the estimate draws no %s via on %s' % (via, database.label))
+            table[via]['r'] = resistance[via] / 1000 * routed / drawn
 
     for database, free in ((engine, engine.layers), (upper, ['M6', 'M7'])):
         for layer, value in fit_layers(database, table, 'r', 2, free, work).items():

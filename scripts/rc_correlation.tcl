@@ -93,4 +93,17 @@ if {$::env(CORR_SLACK_TABLE) ne ""} {
     }
     report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 \
         > [file join $out endpoints_extracted.txt]
+
+    # estimate with the extraction read over it for the clock nets alone, then for the data nets alone
+    foreach {kind spef} [list clock $::env(CORR_CLOCK_SPEF) data $::env(CORR_DATA_SPEF)] {
+        if {$spef eq ""} {
+            continue
+        }
+        estimate_parasitics -global_routing
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+        report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 \
+            > [file join $out endpoints_${kind}_extracted.txt]
+    }
 }
