@@ -69,19 +69,16 @@ if {$step eq "geometry"} {
 # wires estimated from the global routes and from the placement, one SPEF for each table
 foreach table $::env(CORR_TABLES) {
     source $table
-    set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
     estimate_parasitics -global_routing -spef_file [file join $out [file rootname [file tail $table]].spef]
 }
 foreach table $::env(CORR_PLACEMENT_TABLES) {
     source $table
-    set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
     estimate_parasitics -placement -spef_file [file join $out [file rootname [file tail $table]]_placement.spef]
 }
 
 # setup slack of every endpoint at the slow corner, estimated and extracted
 if {$::env(CORR_SLACK_TABLE) ne ""} {
     source $::env(CORR_SLACK_TABLE)
-    set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
     estimate_parasitics -global_routing
     report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 \
         > [file join $out endpoints_estimated.txt]
@@ -106,4 +103,10 @@ if {$::env(CORR_SLACK_TABLE) ne ""} {
         report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 \
             > [file join $out endpoints_${kind}_extracted.txt]
     }
+
+    # the router's own estimate from the extraction rules, for comparison
+    set_extraction_rules_file $tech(rcx_rules)
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 \
+        > [file join $out endpoints_rules.txt]
 }
