@@ -48,10 +48,15 @@ proc read_physical {} {
 }
 
 proc read_constraints {} {
-    global tech
+    global tech level
     read_sdc $::env(SDC)
     source flow/layer_rc.tcl
-    set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
+
+    # The table's clock wire is fitted on the engine's clock nets, so other
+    # levels take the values of their top clock layer.
+    if {$level ne "engine"} {
+        set_wire_rc -clock -layer [lindex $tech(clock_layers) end]
+    }
     set_dont_use $tech(dont_use)
 }
 
