@@ -36,7 +36,7 @@ build/%/sources.f: designs/%.json flow/sources.tcl
 .SECONDEXPANSION:
 
 build/%/synth/synth.v: build/%/tech.tcl build/%/sources.f constraints/%.sdc constraints/%_flow.sdc tools/synth.tcl \
-		$$(shell cat build/$$*/sources.f 2>/dev/null) $$(BOX_LIB_$$*)
+		$$(wildcard $$(shell cat build/$$*/sources.f 2>/dev/null)) $$(BOX_LIB_$$*)
 	@mkdir -p $(@D)
 	$(SYNTH) build/$*/tech.tcl $(TOP_$*) build/$*/sources.f constraints/$*_flow.sdc build/$*/synth $(BOX_LIB_$*) \
 		> build/$*/synth/synth.log 2>&1 || (tail -20 build/$*/synth/synth.log; false)
