@@ -151,7 +151,7 @@ module ldpc_cluster_latency_tb;
     env.board.drain(6000, "one codeword each");
     env.send_list(SET_TLAST_MISSING, 0, 5, 10);
     env.send_list(SET_CLEAN, 0, 3, 20);
-    env.board.drain(30000, "gaps and framing");
+    env.board.drain(60000, "gaps and framing");
 
     if (ingress_count == 0)
       fail("no beat was measured");

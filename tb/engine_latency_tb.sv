@@ -51,7 +51,7 @@ module ldpc_engine_latency_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (cycle > 400000) begin
+    if (cycle > 600000) begin
       fail("watchdog");
       $display("BENCH FAIL");
       $finish;
@@ -65,8 +65,9 @@ module ldpc_engine_latency_tb;
   logic [5:0] rom_shift;
   logic rom_prev;
   logic rom_next;
-  int last_column [0:15];
-  int layer_of [0:1][0:255];
+  int table_column [0:511];
+  int table_edge [0:511];
+  int even_edges [0:15];
 
   ldpc_layer_rom u_rom (
     .index(rom_index),
@@ -78,11 +79,13 @@ module ldpc_engine_latency_tb;
   );
 
   initial begin
+    foreach (even_edges[l]) even_edges[l] = 0;
     for (int i = 0; i < 512; i++) begin
       rom_index = 9'(i);
       #0.001;
-      if (i % 32 == 31) last_column[i / 32] = int'(rom_column);
-      layer_of[rom_edge % 2][2 * rom_column + rom_edge / 2] = i / 32;
+      table_column[i] = int'(rom_column);
+      table_edge[i] = int'(rom_edge);
+      if (rom_edge % 2 == 0) even_edges[i / 32]++;
     end
   end
 
@@ -140,91 +143,183 @@ module ldpc_engine_latency_tb;
     end
   end
 
-  // edge-bank read of a layer's last circulant to that layer's first message write
-  bit contention = 1'b0;
-  longint unsigned shared_cycle = 0;
-  longint unsigned read_cycle [0:1][0:255];
-  longint unsigned write_cycle [0:1];
-  bit armed [0:15];
+  // Half layers in the order the stage runs them. Circulant reads (both banks, address 2c) and
+  // message writes are counted from the stage's start, 32 of each per half layer, so read and
+  // write n belong to half layer n / 32 and its position n mod 32.
+  localparam int TURNS = 64;
+  localparam int MERGE_BOUND = 5;
+  int read_number = 0;
+  int write_number = 0;
+  longint unsigned last_read [0:TURNS-1];
+  longint unsigned previous_write = 0;
+  longint unsigned contested_cycle = 0;
+  longint unsigned ingress_cycle = 0;
+  bit merge_open [0:TURNS-1];
+
   int message_worst = 0;
   int message_worst_busy = 0;
   int message_count = 0;
-  int contended_turns = 0;
+  int merge_worst = 0;
+  int merge_count = 0;
+  int turns_shifter = 0;
+  int turns_previous = 0;
+  int turns_ingress = 0;
   int histogram [0:31];
   int histogram_busy [0:31];
+  int single_bank_worst [0:15];
+  int single_bank_turns [0:15];
   initial foreach (histogram[i]) begin histogram[i] = 0; histogram_busy[i] = 0; end
+  initial foreach (single_bank_worst[l]) begin single_bank_worst[l] = 0; single_bank_turns[l] = 0; end
 
-  initial begin
-    for (int l = 0; l < 16; l++) armed[l] = 1'b0;
-    for (int a = 0; a < 256; a++) begin
-      read_cycle[0][a] = 0;
-      read_cycle[1][a] = 0;
+  // iteration times of the stage, alone and with the flip stage on the shifters
+  longint unsigned iteration_start = 0;
+  longint unsigned iteration_contested = 0;
+  int iteration_alone_min = 0;
+  int iteration_alone_max = 0;
+  int iteration_alone_count = 0;
+  longint unsigned iteration_shared_sum = 0;
+  int iteration_shared_count = 0;
+  logic [5:0] iteration_seen = 6'd0;
+
+  function automatic int turn_index(int number);
+    int turn;
+    turn = number / 32;
+    return ((turn / 2) % 16) * 32 + number % 32;
+  endfunction
+
+  function automatic void circulant_read(logic [7:0] address);
+    int index;
+    index = turn_index(read_number);
+    if (int'(address) != 2 * table_column[index])
+      fail($sformatf("circulant read %0d of the stage is at %02h, layer %0d half %0d position %0d is column %0d",
+                     read_number, address, index / 32, (read_number / 32) % 2, index % 32, table_column[index]));
+    if (read_number % 32 == 31) begin
+      last_read[(read_number / 32) % TURNS] = cycle;
+      merge_open[(read_number / 32) % TURNS] = (read_number / 32) % 2 == 1;
     end
-    write_cycle[0] = 0;
-    write_cycle[1] = 0;
-  end
+    read_number++;
+  endfunction
 
-  function automatic void edge_event(int bank, logic ce, logic we, logic [7:0] address);
-    int layer;
-    int first;
+  // a turn is contended when the arbiter held a stage back, a write of the half layer before was
+  // still under way, or ingress took the channel SRAM after the read of its last circulant
+  function automatic bit contended(int turn);
+    return contested_cycle >= last_read[turn % TURNS] || ingress_cycle >= last_read[turn % TURNS] ||
+           (turn > 0 && previous_write >= last_read[turn % TURNS]);
+  endfunction
+
+  function automatic void merge_read(int bank, logic [7:0] address);
+    int turn;
     int latency;
-    if (ce !== 1'b1) return;
-    if (we === 1'b0) begin
-      read_cycle[bank][address] = cycle;
-      for (int l = 0; l < 16; l++)
-        if (address == 8'(2 * last_column[l]) || address == 8'(2 * last_column[l] + 1)) armed[l] = 1'b1;
-    end else begin
-      longint unsigned start;
-      longint unsigned previous_write;
-      previous_write = (write_cycle[0] > write_cycle[1]) ? write_cycle[0] : write_cycle[1];
-      write_cycle[bank] = cycle;
-      layer = layer_of[bank][address];
-      if (!armed[layer]) return;
-      armed[layer] = 1'b0;
-      first = 2 * last_column[layer];
-      start = (read_cycle[0][first] < read_cycle[0][first + 1]) ? read_cycle[0][first] : read_cycle[0][first + 1];
-      latency = int'(cycle - start) + 1;
-      // a write of the layer before, still under way, holds the port: that is contention
-      if (previous_write >= start) begin
-        contended_turns++;
-        if (latency > message_worst_busy) message_worst_busy = latency;
-      end else if (contention || shared_cycle >= start) begin
+    turn = write_number / 32;
+    if (!merge_open[turn % TURNS]) return;
+    merge_open[turn % TURNS] = 1'b0;
+    latency = int'(cycle - last_read[turn % TURNS]) + 1;
+    if (contended(turn)) return;
+    if (latency > merge_worst) merge_worst = latency;
+    merge_count++;
+    if (latency > MERGE_BOUND)
+      fail($sformatf("layer %0d half 1 made its merge read in cycle %0d of the bound", (turn / 2) % 16, latency));
+  endfunction
+
+  function automatic void message_write(int bank, logic [7:0] address);
+    int index;
+    int turn;
+    int layer;
+    int half;
+    int latency;
+    bit shifter;
+    bit previous;
+    bit ingress;
+    index = turn_index(write_number);
+    turn = write_number / 32;
+    layer = index / 32;
+    half = turn % 2;
+    if (bank != table_edge[index] % 2 || int'(address) != 2 * table_column[index] + table_edge[index] / 2 ||
+        dut.u_fa.write_half !== 1'(half))
+      fail($sformatf("message write %0d of the stage is at bank %0d address %02h, expected layer %0d half %0d position %0d",
+                     write_number, bank, address, layer, half, index % 32));
+    if (write_number % 32 == 0) begin
+      latency = int'(cycle - last_read[turn % TURNS]) + 1;
+      shifter = contested_cycle >= last_read[turn % TURNS];
+      previous = write_number > 0 && previous_write >= last_read[turn % TURNS];
+      ingress = ingress_cycle >= last_read[turn % TURNS];
+      if (shifter) turns_shifter++;
+      else if (previous) turns_previous++;
+      else if (ingress) turns_ingress++;
+      if (shifter || previous || ingress) begin
         histogram_busy[latency < 31 ? latency : 31]++;
         if (latency > message_worst_busy) message_worst_busy = latency;
       end else begin
         histogram[latency < 31 ? latency : 31]++;
         message_count++;
         if (latency > message_worst) message_worst = latency;
-        if (latency > MESSAGE_BOUND && $test$plusargs("detail"))
-          note($sformatf("layer %0d reads %0d %0d / %0d %0d, write %0d at %02h bank %0d, previous write %0d, channel SRAM last used %0d",
-                         layer, read_cycle[0][first], read_cycle[0][first + 1], read_cycle[1][first],
-                         read_cycle[1][first + 1], cycle, address, bank, previous_write, channel_busy));
+        if (even_edges[layer] == 0 || even_edges[layer] == 32) begin
+          single_bank_turns[layer]++;
+          if (latency > single_bank_worst[layer]) single_bank_worst[layer] = latency;
+        end
         if (latency > MESSAGE_BOUND)
-          fail($sformatf("layer %0d wrote its first message %0d cycles after the read of its last circulant",
-                         layer, latency));
+          fail($sformatf("layer %0d half %0d wrote its first message %0d cycles after the read of its last circulant",
+                         layer, half, latency));
       end
     end
+    previous_write = cycle;
+    write_number++;
   endfunction
 
-  longint unsigned channel_busy = 0;
-  always @(posedge clk) begin
-    if (dut.u_chan_hi.ce === 1'b1) channel_busy = cycle;
-  end
+  // accesses are sampled half a cycle before the edge that makes them
+  always @(negedge clk) begin
+    bit read0;
+    bit read1;
+    if (pins.pin_rst_n !== 1'b1) begin
+      read_number = 0;
+      write_number = 0;
+    end else begin
+      if (dut.u_arbiter.u_grant_a.contested === 1'b1 || dut.u_arbiter.u_grant_b.contested === 1'b1) begin
+        contested_cycle = cycle;
+        iteration_contested = cycle;
+      end
+      if (dut.u_chan_hi.ce === 1'b1 && dut.u_chan_hi.we === 1'b1) ingress_cycle = cycle;
 
-  // A turn in which the flip stage asked for a shifter that the finite-alphabet
-  // stage also wanted is contended: the arbiter may hold either stage back.
-  always @(posedge clk) begin
-    if (dut.u_arbiter.u_grant_a.contested === 1'b1 || dut.u_arbiter.u_grant_b.contested === 1'b1) shared_cycle = cycle;
-  end
+      read0 = dut.u_edge0_hi.ce === 1'b1 && dut.u_edge0_hi.we === 1'b0;
+      read1 = dut.u_edge1_hi.ce === 1'b1 && dut.u_edge1_hi.we === 1'b0;
+      if (read0 && read1 && dut.u_edge0_hi.addr[0] === 1'b0) circulant_read(dut.u_edge0_hi.addr);
+      if (read0 && !read1) merge_read(0, dut.u_edge0_hi.addr);
+      if (read1 && !read0) merge_read(1, dut.u_edge1_hi.addr);
+      if (dut.u_edge0_hi.ce === 1'b1 && dut.u_edge0_hi.we === 1'b1) message_write(0, dut.u_edge0_hi.addr);
+      if (dut.u_edge1_hi.ce === 1'b1 && dut.u_edge1_hi.we === 1'b1) message_write(1, dut.u_edge1_hi.addr);
 
-  always @(posedge clk) begin
-    if (pins.pin_rst_n === 1'b1) begin
-      edge_event(0, dut.u_edge0_hi.ce, dut.u_edge0_hi.we, dut.u_edge0_hi.addr);
-      edge_event(1, dut.u_edge1_hi.ce, dut.u_edge1_hi.we, dut.u_edge1_hi.addr);
+      // iterations end where the stage's count moves or the stage stops
+      if (dut.u_fa.busy === 1'b1 && dut.u_fa.iteration !== iteration_seen && iteration_seen != 6'd0)
+        iteration_end();
+      if (dut.u_fa.done === 1'b1) iteration_seen = 6'd0;
+      if (dut.u_fa.start === 1'b1 && dut.u_fa.busy === 1'b0) begin
+        read_number = 0;
+        write_number = 0;
+        iteration_start = cycle;
+        iteration_seen = 6'd1;
+      end else if (dut.u_fa.busy === 1'b1) begin
+        iteration_seen = dut.u_fa.iteration;
+      end
     end
   end
 
+  function automatic void iteration_end();
+    int length;
+    length = int'(cycle - iteration_start);
+    if (iteration_contested >= iteration_start) begin
+      iteration_shared_sum += longint'(length);
+      iteration_shared_count++;
+    end else begin
+      if (iteration_alone_count == 0 || length < iteration_alone_min) iteration_alone_min = length;
+      if (length > iteration_alone_max) iteration_alone_max = length;
+      iteration_alone_count++;
+    end
+    iteration_start = cycle;
+  endfunction
+
   ldpc_engine_env env;
+
+  localparam int ITERATION_DERIVED = 3584;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -233,32 +328,50 @@ module ldpc_engine_latency_tb;
 
     // the finite-alphabet stage alone
     env.send(SET_FA_CONVERGE, 4);
-    env.board.drain(40000, "a lone finite-alphabet codeword");
+    env.board.drain(80000, "a lone finite-alphabet codeword");
     env.send(SET_FA_FAIL, 1);
-    env.board.drain(40000, "a lone finite-alphabet codeword");
+    env.board.drain(80000, "a lone finite-alphabet codeword");
 
     // ingress with gaps, early and missing cw_tlast
     env.send_list(SET_WORKLOAD, 0, 3, 20);
     env.send_list(SET_TLAST_MISSING, 0, 5, 10);
     env.board.drain(60000, "ingress");
 
-    // both stages at once: the message figure with contention is recorded, not bounded
-    contention = 1'b1;
+    // retry traffic: the message figure with contention is recorded, not bounded
     env.send(SET_FA_CONVERGE, 7);
     env.send_list(SET_WORKLOAD, 10, 3);
-    env.board.drain(60000, "both stages");
+    env.send(SET_FA_FAIL, 2);
+    env.send_list(SET_WORKLOAD, 13, 3);
+    env.board.drain(120000, "retry traffic");
 
-    if (ingress_count == 0 || message_count == 0)
-      fail("no beat or no layer was measured");
+    if (ingress_count == 0 || message_count == 0 || merge_count == 0 || iteration_alone_count == 0)
+      fail("no beat, no half layer, no merge read or no lone iteration was measured");
     $display("FIGURE ingress_to_channel_write_cycles %0d", ingress_worst);
     $display("FIGURE message_latency_cycles %0d", message_worst);
+    $display("FIGURE merge_read_cycle %0d", merge_worst);
     $display("FIGURE message_latency_with_contention_cycles %0d", message_worst_busy);
-    note($sformatf("%0d beats and %0d layer turns measured, %0d more turns met a write of the layer before",
-                   ingress_count, message_count, contended_turns));
+    $display("FIGURE fa_iteration_alone_cycles %0d %0d", iteration_alone_min, iteration_alone_max);
+    if (iteration_shared_count > 0)
+      $display("FIGURE fa_iteration_retry_cycles %0.1f", real'(iteration_shared_sum) / real'(iteration_shared_count));
+    note($sformatf("%0d beats measured; %0d half-layer turns uncontended, %0d contended (%0d shifter, %0d write of the half layer before, %0d ingress)",
+                   ingress_count, message_count, turns_shifter + turns_previous + turns_ingress, turns_shifter,
+                   turns_previous, turns_ingress));
+    note($sformatf("%0d uncontended merge reads of half 1, the latest in cycle %0d", merge_count, merge_worst));
     foreach (histogram[i])
       if (histogram[i] + histogram_busy[i] > 0)
-        note($sformatf("message latency %0d cycles: %0d layer turns alone, %0d with the flip stage busy", i,
+        note($sformatf("message latency %0d cycles: %0d half-layer turns uncontended, %0d contended", i,
                        histogram[i], histogram_busy[i]));
+    foreach (single_bank_turns[l])
+      if (even_edges[l] == 0 || even_edges[l] == 32)
+        note($sformatf("layer %0d has all its edges in bank %0d: %0d uncontended turns, worst %0d cycles", l,
+                       even_edges[l] == 32 ? 0 : 1, single_bank_turns[l], single_bank_worst[l]));
+    note($sformatf("iteration of the stage alone %0d to %0d cycles over %0d iterations, derived %0d", iteration_alone_min,
+                   iteration_alone_max, iteration_alone_count, ITERATION_DERIVED));
+    if (iteration_shared_count > 0)
+      note($sformatf("iteration under retry traffic %0.1f cycles on average over %0d iterations, %0.2f times the derived %0d",
+                     real'(iteration_shared_sum) / real'(iteration_shared_count), iteration_shared_count,
+                     real'(iteration_shared_sum) / real'(iteration_shared_count) / real'(ITERATION_DERIVED),
+                     ITERATION_DERIVED));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
