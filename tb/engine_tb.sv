@@ -91,7 +91,7 @@ module ldpc_engine_tb;
     note($sformatf("engine bench, run %s, clk %0.3f ns, ring_clk %0.3f ns", test, period_ns, ring_period_ns));
     case (test)
       "workload": begin watchdog = 60000; env.run_workload(); end
-      "retry": begin watchdog = 400000; env.run_retry(); end
+      "retry": begin watchdog = 900000; env.run_retry(); end
       "backpressure": begin watchdog = 800000; env.run_backpressure(); end
       "framing": begin watchdog = 400000; env.run_framing(); end
       "ring": begin watchdog = 200000; env.run_ring(); end
