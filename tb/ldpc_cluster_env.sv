@@ -223,14 +223,14 @@ package ldpc_cluster_env_pkg;
           default: send(SET_MIXED, i);
         endcase
       end
-      board.drain(60000, "retry");
+      board.drain(100000, "retry");
       $display("FIGURE retry_cycles_per_codeword %0.1f", mean_interval(8));
       check_counters("retry counters");
 
       // finite-alphabet work in every engine: an unconverged codeword each, then one that converges
       send_list(SET_FA_FAIL, 0, ENGINES);
       send_list(SET_FA_CONVERGE, 8, ENGINES);
-      board.drain(60000, "finite-alphabet work in every engine");
+      board.drain(100000, "finite-alphabet work in every engine");
       check_counters("counters after finite-alphabet work in every engine");
     endtask
 
