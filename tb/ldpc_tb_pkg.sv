@@ -188,6 +188,7 @@ package ldpc_tb_pkg;
     int results_fa = 0;
     int results_failed = 0;
     longint unsigned first_beat_cycle = 0;
+    longint unsigned first_beat_of [0:255];
     logic [7:0] order [$];
 
     bit watching = 1'b0;
@@ -258,6 +259,7 @@ package ldpc_tb_pkg;
         wrong = 0;
         first_wrong = -1;
         first_beat_cycle = cycle;
+        first_beat_of[vif.res_tid] = cycle;
       end else begin
         if (vif.res_tid !== tag)
           fail($sformatf("res_tid changed from %02h to %02h on beat %0d", tag, vif.res_tid, beat_count));
