@@ -730,10 +730,12 @@ timing differs.
      - a new codeword and two free slots
      - It takes either slot, and which is free. A held slot is never written.
    * - channel SRAMs
-     - an ingress write against a pass-1 read, the zero-pass copy, the
-       hand-over rewrite or a finite-alphabet read
-     - The ingress write wins and the others stall. The order among the
-       stalled users is free, because they work on the other slot.
+     - an ingress write against a pass-1 read, the zero-pass copy or a
+       finite-alphabet read
+     - The ingress write wins and the others stall, although they work on the
+       other slot, because both slots share one port. Each stalled user
+       resumes with the access it was refused, so no result depends on the
+       stall.
    * - edge SRAMs (four)
      - a finite-alphabet read and a message write in one cycle
      - The write wins and the read stalls.
@@ -758,9 +760,10 @@ timing differs.
      - Weighted round robin by ARB_WEIGHTS, each shifter on its own. The phase
        of the rotation after reset is free.
    * - engine result port
-     - a flip result and a finite-alphabet result ready together
-     - The flip result is copied to ``u_dec_out`` first, and the other waits
-       in ``u_dec_fa``.
+     - results of both stages waiting for ``u_dec_out``
+     - Results are copied oldest first. A flip-stage result and a
+       finite-alphabet result that become ready in the same cycle go
+       flip-stage result first, and the other waits in ``u_dec_fa``.
    * - cluster result port
      - results ready in several engines
      - Whole results by rotating pointer. Results never interleave, and their

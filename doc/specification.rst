@@ -758,11 +758,13 @@ schedule.
    * - 3
      - zero-pass result copy, read
      - one a cycle for 128 cycles
-     - works on its own slot
+     - waits while ingress or pass 1 holds the port, at most 274 cycles for
+       the copy (see below)
    * - 4
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
-     - the finite-alphabet stage waits with its position
+     - the finite-alphabet stage waits with its position while a user above
+       holds the port
 
 .. list-table:: Edge banks (each a hi and lo pair)
    :header-rows: 1
@@ -787,6 +789,13 @@ schedule.
      - two cycles a position and half layer
      - waits while either bank has a write or a merge read in that cycle,
        which is known a cycle ahead
+
+Both slots share the one port of each channel SRAM, so a user working on one
+slot still waits for ingress into the other. The longest zero-pass copy starts
+with the ingress of the next codeword into the other slot. Its 128 beats take
+the port for 128 cycles, and the next codeword's pass 1 then takes one cycle in
+8 from the copy's remaining 128 reads, which end after another 146 cycles, 274
+in all.
 
 The merge read of position 0 of a half 1 is made in the cycle in which position
 31 enters the min checks. Position 31 enters only after the half layer before
@@ -874,10 +883,14 @@ previous result. A long stall on ``res_tready`` therefore holds the flip stage,
 keeps its slot and stops ingress to that engine.
 
 A codeword that fails the flip stage while the finite-alphabet stage is busy
-waits in the flip stage, and the engine takes no new codeword meanwhile. When a
-flip result and a finite-alphabet result are ready together, the flip result is
-copied first, because it holds the flip stage, and the other waits in
-``u_dec_fa``.
+waits in the flip stage, and the engine takes no new codeword meanwhile.
+
+Results are copied into ``u_dec_out`` oldest first, in the order in which they
+became ready. A flip-stage result and a finite-alphabet result that become
+ready in the same cycle are taken flip-stage result first. A finished
+finite-alphabet result waits in ``u_dec_fa`` meanwhile, and no codeword that
+arrives after it can overtake it, so a stream of zero-pass codewords cannot
+hold it back.
 
 The outcome, or the freedom of order, wherever two requests meet on one address
 or resource is specified in the interface specification, section "Shared
@@ -976,32 +989,44 @@ ask for the shifters the arbiter alternates them by ARB_WEIGHTS, which after
 reset gives each stage every other grant, so a flip pass takes about twice as
 long. Retry throughput is measured, not derived.
 
-A finite-alphabet result that has finished waits in ``u_dec_fa`` behind at most
-two copies into ``u_dec_out``: the copy under way when it finishes, and one
-flip-stage result queued before it. With ``res_tready`` held high its own copy
-starts at most 780 cycles after the stage's done.
+A finite-alphabet result that has finished waits in ``u_dec_fa`` only for the
+results that became ready before it. The finite-alphabet stage holds one slot
+up to its done, so at that point at most three other results are ahead of it:
+the one in ``u_dec_out`` awaiting egress, one flip-stage result in
+``u_dec_flip`` (a second one cannot form, because the next codeword's pass
+writes wait behind that result's copy), and one zero-pass result in the other
+slot. With the engine's ``res_tready`` held high, its own copy starts at most
+820 cycles after the stage's done.
 
-.. list-table:: Wait of a finished finite-alphabet result
+.. list-table:: Wait of a finished finite-alphabet result at the engine
    :header-rows: 1
    :widths: 70 15 15
 
    * - step
      - cycles
      - count
-   * - copy of one result, 128 reads slowed at most by the 128 beats of an
-       ingress that wins the channel SRAMs (a flip-stage copy from
-       ``u_dec_flip`` takes at most 146)
-     - 256
-     - 2
-   * - load into the egress, its 128 reads and the release of ``u_dec_out``
+   * - load into the egress, 128 reads and the release of ``u_dec_out``
      - 132
-     - 2
+     - 3
+   * - copy of the flip-stage result from ``u_dec_flip``, slowed by the next
+       codeword's pass-1 writes
+     - 146
+     - 1
+   * - copy of the zero-pass result from the channel slot, slowed by an
+       ingress of 128 beats and the next codeword's pass-1 reads
+     - 274
+     - 1
    * - start of the finite-alphabet copy
      - 4
      - 1
    * - bound
-     - 780
+     - 820
      -
+
+The figure holds at the engine's ``res_tready``. In the cluster each of the
+three egress steps can also wait for the collector behind the other seven
+engines, 7 x 128 = 896 cycles, so there the bound is 820 + 3 x 896 = 3,508
+cycles.
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
 N``. N is the mean number of cycles between the first beats of consecutive

@@ -30,12 +30,12 @@ module ldpc_result_queue (
   logic [2:0]  count;
   logic        take_fa;
   logic        flip_pop;
-  logic        fa_passed;
+  logic [2:0]  fa_ahead;
   logic [7:0]  fa_held_tag;
   logic [10:0] fa_held_status;
 
-  // a finite-alphabet result yields to one flip-stage result at most
-  assign take_fa = fa_queued && (count == 3'd0 || fa_passed);
+  // oldest first, a flip-stage result pushed in the same cycle counts as older
+  assign take_fa = fa_queued && fa_ahead == 3'd0;
   assign flip_pop = pop && !take_fa;
 
   assign head_valid = count != 3'd0 || fa_queued;
@@ -49,7 +49,7 @@ module ldpc_result_queue (
       count <= 3'd0;
       flip_queued <= 1'b0;
       fa_queued <= 1'b0;
-      fa_passed <= 1'b0;
+      fa_ahead <= 3'd0;
     end else begin
       count <= count + {2'd0, flip_push} - {2'd0, flip_pop};
       if (flip_push && !flip_from_channel) begin
@@ -59,12 +59,11 @@ module ldpc_result_queue (
       end
       if (fa_push) begin
         fa_queued <= 1'b1;
-        fa_passed <= 1'b0;
+        fa_ahead <= count + {2'd0, flip_push} - {2'd0, flip_pop};
       end else if (pop && take_fa) begin
         fa_queued <= 1'b0;
-        fa_passed <= 1'b0;
       end else if (flip_pop && fa_queued) begin
-        fa_passed <= 1'b1;
+        fa_ahead <= fa_ahead - 3'd1;
       end
     end
   end
