@@ -773,6 +773,9 @@ timing differs.
      - Completion order, which is free. The tag identifies each result.
    * - configuration
      - a write and a codeword in decoding
-     - The new value applies from a point that is free, to that codeword or to
-       a later one. Each codeword still gives one result, and its status
-       describes the decoding it received.
+     - Each stage samples its configuration once per codeword: FLIP_PASSES
+       and FLIP_THRESHOLD when the codeword starts flip pass 1, FA_ITERATIONS
+       when it is handed over. A new value, a ring reset's included, applies
+       from the next such point and never to a codeword in decoding. The
+       status describes the decoding the codeword received. ARB_WEIGHTS
+       applies from the next contested shifter cycle.

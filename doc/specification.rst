@@ -135,8 +135,9 @@ lanes in and 32 out, see "Code") through an arbiter. Each shifter is granted,
 each cycle, to the flip stage or the finite-alphabet stage. A lone requester is
 granted. When both ask, a weighted round robin gives the flip stage ARB_FLIP
 consecutive grants and then the finite-alphabet stage ARB_FA grants, and so on,
-with both weights in the ARB_WEIGHTS register. The grant is combinational from
-the requests, which come from flip-flops. A requester issues only in a granted
+with both weights in the ARB_WEIGHTS register. The arbiter reads the register
+in every cycle, so a new value applies from the next contested cycle. The grant
+is combinational from the requests, which come from flip-flops. A requester issues only in a granted
 cycle and always accepts its returns, which are valid exactly one cycle later. A
 flip pass uses shifter A forward for syndrome rows (check to variable domain)
 and shifter B in reverse for flips (variable to check domain). The
@@ -182,7 +183,8 @@ bit-exact to these steps.
 FLIP_THRESHOLD and FLIP_PASSES are ring registers, whose ranges and reset
 values are given in the interface specification, section "Engine registers". A
 threshold of 1 flips every bit with any unsatisfied check, and a threshold of 4
-flips only bits whose four checks all fail.
+flips only bits whose four checks all fail. The flip stage samples both when a
+codeword starts pass 1 and uses those values for all passes of that codeword.
 
 The rule of step 4 was chosen by the run record "Stage hand-over sweep". A
 rewrite of the slot from the flip decisions, always or only after the flip
@@ -241,8 +243,9 @@ clears satisfied unless its parity is zero.
 After each iteration the codeword has converged when satisfied is still set and
 changed is still clear, and the stage stops with count = it. After FA_ITERATIONS
 iterations without that, the stage stops unconverged with count =
-FA_ITERATIONS, another ring register. The result is the content of
-``u_dec_fa``.
+FA_ITERATIONS, another ring register. The stage samples FA_ITERATIONS at the
+hand-over and keeps that value until it stops, and count is taken from its own
+iteration counter. The result is the content of ``u_dec_fa``.
 
 .. list-table:: Variable table VN(t)
    :header-rows: 1
@@ -536,7 +539,9 @@ the two rows below combined.
        release carries the ring registers' configuration to the core and the
        cleared counters to the ring.
    * - ring alone
-     - Keeps decoding on its last configuration. Counters keep counting.
+     - Keeps decoding. Each stage keeps the configuration it sampled for its
+       codeword, and the reset values apply from the next sampling point.
+       Counters keep counting.
      - Ring registers return to their reset values and every node drives idle
        bytes, so frames in the ring are lost. Status reads follow the rule in
        the interface specification, section "Engine registers".
