@@ -213,8 +213,8 @@ Finite-alphabet stage
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stage keeps messages M[c][k] (zero at the start) and the previous decision
-P[c] of each column (the channel sign of the rewritten slot at the start). It
-gives exactly the result of this sequential order.
+P[c] of each column (the channel sign bit of the codeword's slot at the
+start). It gives exactly the result of this sequential order.
 
 For it = 1 to FA_ITERATIONS, changed is cleared and satisfied is set. For each
 layer l = 0 to 15 the 64-bit parity is cleared, and for each position p = 0 to
@@ -308,6 +308,15 @@ input halves with amount s and gives the 32 check lanes of half h in order.
 Half 0 also forms the decisions of all 64 lanes from the four messages and the
 channel value, writes them to ``u_dec_fa`` as a whole word, runs the changed
 test and adds them into the layer's 64-bit parity. Half 1 forms no decisions.
+
+The changed test compares the new decisions with P[c], which half 0 reads from
+``u_dec_fa`` in cycle 1. That SRAM is not cleared between codewords, so at a
+codeword's start it holds the previous result, or unknown data after reset. A
+column's first visit in a codeword is its edge k = 0 in iteration 1, because
+the layer table numbers each column's edges in layer order. On that visit half
+0 takes P[c] from the sign bits of the channel word it reads in the same cycle
+and ignores the ``u_dec_fa`` data, so the test matches the sequential order
+from the first iteration on.
 
 The min checks hold 32 check nodes, one per check lane of the running half
 layer. Each keeps a running min1, min2, idx and sprod (10 bits), a select copy
@@ -833,7 +842,8 @@ the scoreboard, because its word has no writer left but half 1 itself.
      - slowed only by pass-1 writes of the next codeword, one in 8 cycles
    * - ``u_dec_fa``
      - 1
-     - half-0 read of the previous decisions, cycle 1 of each position
+     - half-0 read of the previous decisions, cycle 1 of each position (the
+       data is ignored at a column's first visit)
      - owned by the stage from its start to its done
    * - ``u_dec_fa``
      - 2
