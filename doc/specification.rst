@@ -4,10 +4,10 @@ LDPC decoder cluster specification
 The cluster decodes the rate-7/8 LDPC code of the SSD controller for eight
 flash channels. It contains eight identical decoder engines and a top level
 that hands each codeword to an idle engine and collects the results. An engine
-first decodes by bit flipping on hard decisions. A codeword that the
-flip stage cannot correct moves, with its decisions, to a 3-bit finite-alphabet
-decoder that works layer by layer, while the flip stage takes the next
-codeword. The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V,
+first decodes by bit flipping on hard decisions. A codeword that the flip
+stage cannot correct moves, with its reads as received, to a 3-bit
+finite-alphabet decoder that works layer by layer, while the flip stage takes
+the next codeword. The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V,
 100 C.
 
 Codewords arrive on a 192-bit AXI4-Stream at the south edge and results leave
@@ -883,18 +883,23 @@ same column. The merge read stays outside the scoreboard. The sequential order
 of the finite-alphabet stage is therefore kept exactly.
 
 Without contention the scoreboard never stalls. Half 1 of layer l writes its
-shared columns at positions 0 to 8, by cycle 8 + 3 x 8 = 32 of its bound, and
-half 0 of layer l+1 reads its shared columns at positions 23 to 31, from cycle
-3 + 2 x 23 = 49 on.
+shared columns at positions 0 to 8, by cycle 8 + 3 x 8 = 32 of its bound. Half
+0 of layer l+1 reads its shared columns at positions 23 to 31. Its reads start
+in cycle 3, but until half 1's last write (cycle 8 + 3 x 31 = 101) the writes
+and merge reads take two of every three port cycles, so the read of position 23
+comes in cycle 113 at the earliest, 81 cycles after the last shared write.
 
 The SRAM port schedules are given under "Memories". The channel SRAMs give
 ingress writes priority, so the engine never refuses a beat inside a codeword.
-The edge banks give writes and merge reads priority. Different users never meet
-at a decision SRAM, because each waits for the one before it. The next
-codeword's pass writes to ``u_dec_flip`` wait behind the read pointer of the
-result copy, the next hand-over waits until the copy out of ``u_dec_fa`` has
-ended, and a copy into ``u_dec_out`` starts only after the egress has read the
-previous result. A long stall on ``res_tready`` therefore holds the flip stage,
+The edge banks give writes and merge reads priority. At the decision SRAMs the
+users that work on different results are ordered, so none of them overwrites
+data still to be read. The next codeword's pass writes to ``u_dec_flip`` wait
+behind the read pointer of the result copy, the next hand-over waits until the
+copy out of ``u_dec_fa`` has ended, and a copy into ``u_dec_out`` starts only
+after the egress has read the previous result. Users can still meet in one
+cycle, and then the ranks of the decision SRAM table decide: the copy out of
+``u_dec_flip`` gives one cycle in 8 to a pass-1 write, and a half-0 decision
+write to ``u_dec_fa`` waits a cycle behind a read. A long stall on ``res_tready`` therefore holds the flip stage,
 keeps its slot and stops ingress to that engine.
 
 A codeword that fails the flip stage while the finite-alphabet stage is busy
@@ -976,10 +981,11 @@ stage for about 3 x 1,034 = 3,102 cycles. The other work overlaps it.
   128 cycles for a result.
 
 An engine thus takes one three-pass codeword about every 3,102 cycles against
-the limit of 3,400, a margin of about 298 cycles (9%). Eight engines take one
+the limit of 3,400, a margin of about 298 cycles (8.8%). Eight engines take one
 every 3,102 / 8 = 387.75 cycles against the limit of 425. Each codeword holds
 the ingress port for 128 cycles and each result holds the egress port for 128
-cycles, so both ports are 128 / 387.75 = 33% busy.
+cycles, so both ports are 128 / 387.75 = 33% busy. The workload case set of
+the engine unit testbench measures 3,110 cycles per codeword.
 
 The egress never holds an engine back in this steady state. A result can wait
 for the collector behind seven others of 128 cycles each, so it has left
