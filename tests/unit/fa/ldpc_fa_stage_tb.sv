@@ -37,15 +37,17 @@ module ldpc_fa_stage_tb;
   logic         fwd_req;
   logic [191:0] fwd_data;
   logic [5:0]   fwd_amount;
+  logic         fwd_half;
   logic         fwd_gnt;
   logic         fwd_ret_valid;
-  logic [191:0] fwd_ret_data;
+  logic [95:0]  fwd_ret_data;
   logic         rev_req;
   logic [191:0] rev_data;
   logic [5:0]   rev_amount;
+  logic         rev_half;
   logic         rev_gnt;
   logic         rev_ret_valid;
-  logic [191:0] rev_ret_data;
+  logic [95:0]  rev_ret_data;
 
   always #0.5 clk = ~clk;
 
@@ -96,10 +98,11 @@ module ldpc_fa_stage_tb;
     return value;
   endfunction
 
-  function automatic logic [191:0] rotate(input logic [191:0] data, input logic [5:0] amount);
-    logic [191:0] result;
-    for (int lane = 0; lane < 64; lane++) begin
-      result[3*lane +: 3] = data[3*((lane + int'(amount)) % 64) +: 3];
+  // output lane j takes input lane (j + 32 x half + amount) mod 64
+  function automatic logic [95:0] rotate(input logic [191:0] data, input logic [5:0] amount, input logic half);
+    logic [95:0] result;
+    for (int lane = 0; lane < 32; lane++) begin
+      result[3*lane +: 3] = data[3*((lane + 32 * int'(half) + int'(amount)) % 64) +: 3];
     end
     return result;
   endfunction
@@ -174,8 +177,8 @@ module ldpc_fa_stage_tb;
       fwd_ret_valid <= fwd_gnt;
       rev_ret_valid <= rev_gnt;
     end
-    fwd_ret_data <= fwd_gnt ? rotate(fwd_data, fwd_amount) : garbage();
-    rev_ret_data <= rev_gnt ? rotate(rev_data, rev_amount) : garbage();
+    fwd_ret_data <= fwd_gnt ? rotate(fwd_data, fwd_amount, fwd_half) : 96'(garbage());
+    rev_ret_data <= rev_gnt ? rotate(rev_data, rev_amount, rev_half) : 96'(garbage());
   end
 
   // checks on the ports
@@ -184,6 +187,10 @@ module ldpc_fa_stage_tb;
   int read_count;
   int write_count;
   int dec_write_count;
+  int merge_count;
+  int stall_cycles;
+  int no_stall;
+  int merged_write_count;
   int written [128][4];
   int last_read_cycle [2048];
   int bound_worst;
@@ -195,8 +202,10 @@ module ldpc_fa_stage_tb;
   logic       held_chan;
   logic [191:0] held_fwd_data;
   logic [5:0]   held_fwd_amount;
+  logic         held_fwd_half;
   logic [191:0] held_rev_data;
   logic [5:0]   held_rev_amount;
+  logic         held_rev_half;
   logic [7:0]   held_chan_addr;
 
   task automatic fail(input string message);
@@ -206,13 +215,18 @@ module ldpc_fa_stage_tb;
     end
   endtask
 
+  // reads and writes run by half layer, each half over the layer's 32 positions
+  function automatic int table_index_of(input int count);
+    return ((count / 64) % 16) * 32 + count % 32;
+  endfunction
+
   task automatic check_messages(input int index, input int column, input int first_edge);
     int iteration;
     int layer;
     int expected;
-    iteration = read_count / 512;
+    iteration = read_count / 1024;
     layer = index / 32;
-    for (int edge_index = first_edge; edge_index < 4; edge_index += 2) begin
+    for (int edge_index = first_edge; edge_index < first_edge + 2; edge_index++) begin
       expected = iteration + ((layer_of[column][edge_index] < layer) ? 1 : 0);
       if (written[column][edge_index] != expected) begin
         fail($sformatf("layer %0d reads column %0d edge %0d after %0d writes, expected %0d", layer, column, edge_index, written[column][edge_index], expected));
@@ -223,12 +237,24 @@ module ldpc_fa_stage_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      if (edge0_ce && !edge0_we) begin
-        if (!edge1_ce || edge1_we || edge1_addr != edge0_addr) begin
-          fail("edge banks not read together");
+      // a read of one bank is the merge read of the next half-1 write
+      if ((edge0_ce && !edge0_we) != (edge1_ce && !edge1_we)) begin
+        automatic int index = table_index_of(write_count);
+        automatic logic [7:0] address = edge0_ce ? edge0_addr : edge1_addr;
+        if ((write_count / 32) % 2 != 1) begin
+          fail("merge read outside a half 1");
+        end
+        if (edge1_ce != table_edge[index][0] || address != {7'(table_column[index]), table_edge[index][1]}) begin
+          fail($sformatf("merge read of bank %0d address %0d, the next write is column %0d edge %0d", edge1_ce, address, table_column[index], table_edge[index]));
+        end
+        merge_count <= merge_count + 1;
+      end
+      if (edge0_ce && !edge0_we && edge1_ce && !edge1_we) begin
+        if (edge1_addr != edge0_addr) begin
+          fail("edge banks read at different addresses");
         end
         if (!edge0_addr[0]) begin
-          automatic int index = read_count % 512;
+          automatic int index = table_index_of(read_count);
           if (edge0_addr[7:1] != 7'(table_column[index])) begin
             fail($sformatf("read %0d of column %0d, table gives %0d", read_count, edge0_addr[7:1], table_column[index]));
           end
@@ -244,7 +270,7 @@ module ldpc_fa_stage_tb;
           if (edge0_addr[7:1] != first_read_column) begin
             fail("second read of another column");
           end
-          check_messages(read_count % 512, int'(edge0_addr[7:1]), 2);
+          check_messages(table_index_of(read_count), int'(edge0_addr[7:1]), 2);
           read_count <= read_count + 1;
         end
       end
@@ -252,19 +278,22 @@ module ldpc_fa_stage_tb;
         fail("both banks written in one cycle");
       end
       if (edge0_we || edge1_we) begin
-        automatic int index = write_count % 512;
+        automatic int index = table_index_of(write_count);
         automatic int column = table_column[index];
         automatic int edge_index = table_edge[index];
         automatic logic [7:0] address = edge0_we ? edge0_addr : edge1_addr;
         if (edge1_we != edge_index[0] || address != {7'(column), edge_index[1]}) begin
           fail($sformatf("write %0d to bank %0d address %0d, table gives column %0d edge %0d", write_count, edge1_we, address, column, edge_index));
         end
-        written[column][edge_index] <= written[column][edge_index] + 1;
+        if ((write_count / 32) % 2 == 1) begin
+          written[column][edge_index] <= written[column][edge_index] + 1;
+          merged_write_count <= merged_write_count + 1;
+        end
         if (index % 32 == 0) begin
           automatic int bound = cycle - last_read_cycle[write_count / 32] + 1;
           if (deny_percent == 0 && rev_deny_percent == 0 && alternate == 0) begin
             if (bound > BoundLimit) begin
-              fail($sformatf("layer %0d: first write %0d cycles after the read of its last circulant", index / 32, bound));
+              fail($sformatf("layer %0d half %0d: first write %0d cycles after the read of its last circulant", index / 32, (write_count / 32) % 2, bound));
             end
             if (bound > bound_worst) begin
               bound_worst <= bound;
@@ -281,15 +310,19 @@ module ldpc_fa_stage_tb;
         dec_write_count <= dec_write_count + 1;
       end
 
+      if (u_dut.fetch_valid && u_dut.column_busy) begin
+        stall_cycles <= stall_cycles + 1;
+      end
+
       if (u_dut.node_valid && u_dut.head_valid && u_dut.spare_valid) begin
         fail("forward queue overflow");
       end
 
       // a request stays up with the same payload until it is granted
-      if (held_fwd && (!fwd_req || fwd_data != held_fwd_data || fwd_amount != held_fwd_amount)) begin
+      if (held_fwd && (!fwd_req || fwd_data != held_fwd_data || fwd_amount != held_fwd_amount || fwd_half != held_fwd_half)) begin
         fail("forward request changed before its grant");
       end
-      if (held_rev && (!rev_req || rev_data != held_rev_data || rev_amount != held_rev_amount)) begin
+      if (held_rev && (!rev_req || rev_data != held_rev_data || rev_amount != held_rev_amount || rev_half != held_rev_half)) begin
         fail("reverse request changed before its grant");
       end
       if (held_chan && (!chan_req || chan_addr != held_chan_addr)) begin
@@ -307,8 +340,10 @@ module ldpc_fa_stage_tb;
     held_chan <= rst_n & chan_req & !chan_gnt;
     held_fwd_data <= fwd_data;
     held_fwd_amount <= fwd_amount;
+    held_fwd_half <= fwd_half;
     held_rev_data <= rev_data;
     held_rev_amount <= rev_amount;
+    held_rev_half <= rev_half;
     held_chan_addr <= chan_addr;
   end
 
@@ -316,6 +351,8 @@ module ldpc_fa_stage_tb;
     read_count = 0;
     write_count = 0;
     dec_write_count = 0;
+    merge_count = 0;
+    merged_write_count = 0;
     for (int column = 0; column < 128; column++) begin
       for (int edge_index = 0; edge_index < 4; edge_index++) begin
         written[column][edge_index] = 0;
@@ -407,8 +444,18 @@ module ldpc_fa_stage_tb;
         fail($sformatf("case %0d: decisions of column %0d differ", number, column));
       end
     end
-    if (dec_write_count != read_count) begin
-      fail("decision writes and circulant reads differ in number");
+    // the stop is known after half 0 of the last layer, so its half 1 may be cut short
+    if (dec_write_count != 512 * int'(iterations)) begin
+      fail($sformatf("%0d decision writes in %0d iterations", dec_write_count, iterations));
+    end
+    if (read_count < 1024 * int'(iterations) - 32 || read_count > 1024 * int'(iterations)) begin
+      fail($sformatf("%0d circulant reads in %0d iterations", read_count, iterations));
+    end
+    if (write_count < 1024 * int'(iterations) - 32 || write_count > 1024 * int'(iterations)) begin
+      fail($sformatf("%0d message writes in %0d iterations", write_count, iterations));
+    end
+    if (merge_count != merged_write_count) begin
+      fail($sformatf("%0d merge reads for %0d half-1 writes", merge_count, merged_write_count));
     end
     $display("case %0d: limit %0d, iterations %0d, converged %0d, %0d cycles, %0d per iteration", number, limit, iterations, converged, cycles, cycles / expected_iterations);
   endtask
@@ -438,6 +485,9 @@ module ldpc_fa_stage_tb;
     if (!$value$plusargs("unknown=%d", fill_unknown)) begin
       fill_unknown = 0;
     end
+    if (!$value$plusargs("no_stall=%d", no_stall)) begin
+      no_stall = 0;
+    end
     if (!$value$plusargs("reset_case=%d", reset_case)) begin
       reset_case = -1;
     end
@@ -462,6 +512,7 @@ module ldpc_fa_stage_tb;
     cycle = 0;
     bound_worst = 0;
     bound_layers = 0;
+    stall_cycles = 0;
     chan_hold = 0;
     fwd_hold = 0;
     rev_hold = 0;
@@ -491,6 +542,11 @@ module ldpc_fa_stage_tb;
     $display("FIGURE cycles_per_iteration %0d", total_cycles / total_iterations);
     if (deny_percent == 0 && rev_deny_percent == 0 && alternate == 0) begin
       $display("FIGURE bound_cycles %0d over %0d layers", bound_worst, bound_layers);
+    end
+    $display("FIGURE scoreboard_stall_cycles %0d", stall_cycles);
+    // without contention and in table order the scoreboard must never hold a read
+    if (no_stall != 0 && stall_cycles != 0) begin
+      fail($sformatf("scoreboard held reads for %0d cycles", stall_cycles));
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -39,12 +39,13 @@ run_bench() {
 build_bench table -F "$here/files.f"
 build_bench reversed -f "$build/reversed/files.f"
 
-run_bench table free +verilator+seed+1
+run_bench table free +no_stall=1 +verilator+seed+1
 run_bench table denied +deny=20 +burst=12 +verilator+seed+2
 run_bench table heavy +deny=50 +burst=30 +verilator+seed+3
 run_bench table alternate +alternate=1 +verilator+seed+4
 run_bench table reverse_stall +rev_deny=5 +rev_burst=150 +verilator+seed+5
 run_bench table reset +deny=10 +reset_case=3 +verilator+seed+6
+run_bench table unknown +unknown=1 +verilator+seed+9
 run_bench reversed free +verilator+seed+7
 run_bench reversed denied +deny=20 +burst=12 +verilator+seed+8
 
