@@ -1,6 +1,6 @@
 module ldpc_engine_unit_tb;
 
-  localparam int MaxWords = 64;
+  localparam int MaxWords = 96;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -28,6 +28,10 @@ module ldpc_engine_unit_tb;
   string        set_name;
   string        case_dir;
   int           words;
+  int           main_words;
+  int           follow_words;
+  int           follow_each;
+  string        follow_name;
   int           gap_percent;
   int           ready_percent;
   int           errors = 0;
@@ -120,6 +124,9 @@ module ldpc_engine_unit_tb;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = ".";
     end
+    if (!$value$plusargs("fa_wait_bound=%d", fa_wait_bound)) begin
+      fa_wait_bound = 820;
+    end
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
@@ -132,6 +139,22 @@ module ldpc_engine_unit_tb;
     words = 0;
     while (words < MaxWords && meta[words] != 40'hffffffffff) begin
       words++;
+    end
+
+    // a second set sent in groups after the first set's leading codewords
+    main_words = words;
+    follow_words = 0;
+    if ($value$plusargs("follow=%s", follow_name)) begin
+      if (!$value$plusargs("follow_each=%d", follow_each)) begin
+        follow_each = 4;
+      end
+      $readmemh({case_dir, "/", follow_name, ".beats.hex"}, beats, main_words * 128);
+      $readmemh({case_dir, "/", follow_name, ".meta.hex"}, meta, main_words);
+      $readmemh({case_dir, "/", follow_name, ".result.hex"}, expected, main_words * 64);
+      while (main_words + follow_words < MaxWords && meta[main_words + follow_words] != 40'hffffffffff) begin
+        follow_words++;
+      end
+      words = main_words + follow_words;
     end
     for (int n = 0; n < MaxWords; n++) begin
       seen[n] = 0;
@@ -155,8 +178,11 @@ module ldpc_engine_unit_tb;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
 
-    for (int n = 0; n < words; n++) begin
+    for (int n = 0; n < main_words; n++) begin
       send_word(n);
+      for (int f = n * follow_each; f < (n + 1) * follow_each && f < follow_words; f++) begin
+        send_word(main_words + f);
+      end
     end
   end
 
@@ -224,6 +250,29 @@ module ldpc_engine_unit_tb;
     results++;
   endtask
 
+  // wait of a finished finite-alphabet result for its copy into u_dec_out
+  longint fa_wait_bound = 820;
+  longint fa_done_cycle = -1;
+  longint fa_wait_worst = -1;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_sequencer.fa_done) begin
+        fa_done_cycle <= cycle;
+      end
+      if (dut.u_sequencer.copy_go && dut.u_sequencer.head_source == 2'd2 && fa_done_cycle >= 0) begin
+        if (cycle - fa_done_cycle > fa_wait_worst) begin
+          fa_wait_worst <= cycle - fa_done_cycle;
+        end
+        if (ready_percent == 100 && cycle - fa_done_cycle > fa_wait_bound) begin
+          $display("cycle %0d: finite-alphabet result waited %0d cycles for its copy", cycle, cycle - fa_done_cycle);
+          errors++;
+        end
+        fa_done_cycle <= -1;
+      end
+    end
+  end
+
   initial begin
     longint limit;
     longint total;
@@ -241,9 +290,12 @@ module ldpc_engine_unit_tb;
       end
     end
     // the first two codewords find both slots free, so steady state starts at the third
-    if (words > 3) begin
+    if (words > 3 && follow_words == 0) begin
       total = first_beat[words-1] - first_beat[2];
       $display("FIGURE cycles_per_codeword %0d", total / longint'(words - 3));
+    end
+    if (fa_wait_worst >= 0) begin
+      $display("FIGURE fa_result_wait_worst %0d", fa_wait_worst);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

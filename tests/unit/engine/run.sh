@@ -23,7 +23,7 @@ run_set() {
   name=$1
   shift
   "$build/obj/sim" +cases="$cases" +limit=3000000 "$@" > "$build/$name.log" 2>&1 || true
-  printf '%-14s %s %s\n' "$name" "$(grep FIGURE "$build/$name.log" || true)" "$(grep '^BENCH' "$build/$name.log" || echo 'BENCH FAIL (no verdict)')"
+  printf '%-14s %s %s\n' "$name" "$(grep FIGURE "$build/$name.log" | tr '\n' ' ' || true)" "$(grep '^BENCH' "$build/$name.log" || echo 'BENCH FAIL (no verdict)')"
   grep -q "BENCH PASS" "$build/$name.log" || status=1
 }
 
@@ -36,5 +36,7 @@ run_set tlast_missing +set=tlast_missing
 run_set mixed +set=mixed
 run_set mixed_stall +set=mixed +ready=20 +gap=10
 run_set config +set=config +passes=2 +threshold=4 +iterations=4
+# zero-pass codewords spread over the finite-alphabet decodes; this seed makes a result wait
+run_set fa_follow +set=fa_converge +follow=clean +follow_each=8 +gap=96 +verilator+seed+7
 
 exit $status
