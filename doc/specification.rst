@@ -4,10 +4,10 @@ LDPC decoder cluster specification
 The cluster decodes the rate-7/8 LDPC code of the SSD controller for eight
 flash channels. It contains eight identical decoder engines and a top level
 that hands each codeword to an idle engine and collects the results. An engine
-first decodes by bit flipping on hard decisions. A codeword that the
-flip stage cannot correct moves, with its decisions, to a 3-bit finite-alphabet
-decoder that works layer by layer, while the flip stage takes the next
-codeword. The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V,
+first decodes by bit flipping on hard decisions. A codeword that the flip
+stage cannot correct moves, with its reads as received, to a 3-bit
+finite-alphabet decoder that works layer by layer, while the flip stage takes
+the next codeword. The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V,
 100 C.
 
 Codewords arrive on a 192-bit AXI4-Stream at the south edge and results leave
@@ -135,8 +135,9 @@ lanes in and 32 out, see "Code") through an arbiter. Each shifter is granted,
 each cycle, to the flip stage or the finite-alphabet stage. A lone requester is
 granted. When both ask, a weighted round robin gives the flip stage ARB_FLIP
 consecutive grants and then the finite-alphabet stage ARB_FA grants, and so on,
-with both weights in the ARB_WEIGHTS register. The grant is combinational from
-the requests, which come from flip-flops. A requester issues only in a granted
+with both weights in the ARB_WEIGHTS register. The arbiter reads the register
+in every cycle, so a new value applies from the next contested cycle. The grant
+is combinational from the requests, which come from flip-flops. A requester issues only in a granted
 cycle and always accepts its returns, which are valid exactly one cycle later. A
 flip pass uses shifter A forward for syndrome rows (check to variable domain)
 and shifter B in reverse for flips (variable to check domain). The
@@ -182,7 +183,8 @@ bit-exact to these steps.
 FLIP_THRESHOLD and FLIP_PASSES are ring registers, whose ranges and reset
 values are given in the interface specification, section "Engine registers". A
 threshold of 1 flips every bit with any unsatisfied check, and a threshold of 4
-flips only bits whose four checks all fail.
+flips only bits whose four checks all fail. The flip stage samples both when a
+codeword starts pass 1 and uses those values for all passes of that codeword.
 
 The rule of step 4 was chosen by the run record "Stage hand-over sweep". A
 rewrite of the slot from the flip decisions, always or only after the flip
@@ -211,8 +213,8 @@ Finite-alphabet stage
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stage keeps messages M[c][k] (zero at the start) and the previous decision
-P[c] of each column (the channel sign of the rewritten slot at the start). It
-gives exactly the result of this sequential order.
+P[c] of each column (the channel sign bit of the codeword's slot at the
+start). It gives exactly the result of this sequential order.
 
 For it = 1 to FA_ITERATIONS, changed is cleared and satisfied is set. For each
 layer l = 0 to 15 the 64-bit parity is cleared, and for each position p = 0 to
@@ -241,8 +243,9 @@ clears satisfied unless its parity is zero.
 After each iteration the codeword has converged when satisfied is still set and
 changed is still clear, and the stage stops with count = it. After FA_ITERATIONS
 iterations without that, the stage stops unconverged with count =
-FA_ITERATIONS, another ring register. The result is the content of
-``u_dec_fa``.
+FA_ITERATIONS, another ring register. The stage samples FA_ITERATIONS at the
+hand-over and keeps that value until it stops, and count is taken from its own
+iteration counter. The result is the content of ``u_dec_fa``.
 
 .. list-table:: Variable table VN(t)
    :header-rows: 1
@@ -305,6 +308,15 @@ input halves with amount s and gives the 32 check lanes of half h in order.
 Half 0 also forms the decisions of all 64 lanes from the four messages and the
 channel value, writes them to ``u_dec_fa`` as a whole word, runs the changed
 test and adds them into the layer's 64-bit parity. Half 1 forms no decisions.
+
+The changed test compares the new decisions with P[c], which half 0 reads from
+``u_dec_fa`` in cycle 1. That SRAM is not cleared between codewords, so at a
+codeword's start it holds the previous result, or unknown data after reset. A
+column's first visit in a codeword is its edge k = 0 in iteration 1, because
+the layer table numbers each column's edges in layer order. On that visit half
+0 takes P[c] from the sign bits of the channel word it reads in the same cycle
+and ignores the ``u_dec_fa`` data, so the test matches the sequential order
+from the first iteration on.
 
 The min checks hold 32 check nodes, one per check lane of the running half
 layer. Each keeps a running min1, min2, idx and sprod (10 bits), a select copy
@@ -536,7 +548,9 @@ the two rows below combined.
        release carries the ring registers' configuration to the core and the
        cleared counters to the ring.
    * - ring alone
-     - Keeps decoding on its last configuration. Counters keep counting.
+     - Keeps decoding. Each stage keeps the configuration it sampled for its
+       codeword, and the reset values apply from the next sampling point.
+       Counters keep counting.
      - Ring registers return to their reset values and every node drives idle
        bytes, so frames in the ring are lost. Status reads follow the rule in
        the interface specification, section "Engine registers".
@@ -758,11 +772,13 @@ schedule.
    * - 3
      - zero-pass result copy, read
      - one a cycle for 128 cycles
-     - works on its own slot
+     - waits while ingress or pass 1 holds the port, at most 274 cycles for
+       the copy (see below)
    * - 4
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
-     - the finite-alphabet stage waits with its position
+     - the finite-alphabet stage waits with its position while a user above
+       holds the port
 
 .. list-table:: Edge banks (each a hi and lo pair)
    :header-rows: 1
@@ -787,6 +803,13 @@ schedule.
      - two cycles a position and half layer
      - waits while either bank has a write or a merge read in that cycle,
        which is known a cycle ahead
+
+Both slots share the one port of each channel SRAM, so a user working on one
+slot still waits for ingress into the other. The longest zero-pass copy starts
+with the ingress of the next codeword into the other slot. Its 128 beats take
+the port for 128 cycles, and the next codeword's pass 1 then takes one cycle in
+8 from the copy's remaining 128 reads, which end after another 146 cycles, 274
+in all.
 
 The merge read of position 0 of a half 1 is made in the cycle in which position
 31 enters the min checks. Position 31 enters only after the half layer before
@@ -819,7 +842,8 @@ the scoreboard, because its word has no writer left but half 1 itself.
      - slowed only by pass-1 writes of the next codeword, one in 8 cycles
    * - ``u_dec_fa``
      - 1
-     - half-0 read of the previous decisions, cycle 1 of each position
+     - half-0 read of the previous decisions, cycle 1 of each position (the
+       data is ignored at a column's first visit)
      - owned by the stage from its start to its done
    * - ``u_dec_fa``
      - 2
@@ -859,25 +883,34 @@ same column. The merge read stays outside the scoreboard. The sequential order
 of the finite-alphabet stage is therefore kept exactly.
 
 Without contention the scoreboard never stalls. Half 1 of layer l writes its
-shared columns at positions 0 to 8, by cycle 8 + 3 x 8 = 32 of its bound, and
-half 0 of layer l+1 reads its shared columns at positions 23 to 31, from cycle
-3 + 2 x 23 = 49 on.
+shared columns at positions 0 to 8, by cycle 8 + 3 x 8 = 32 of its bound. Half
+0 of layer l+1 reads its shared columns at positions 23 to 31. Its reads start
+in cycle 3, but until half 1's last write (cycle 8 + 3 x 31 = 101) the writes
+and merge reads take two of every three port cycles, so the read of position 23
+comes in cycle 113 at the earliest, 81 cycles after the last shared write.
 
 The SRAM port schedules are given under "Memories". The channel SRAMs give
 ingress writes priority, so the engine never refuses a beat inside a codeword.
-The edge banks give writes and merge reads priority. Different users never meet
-at a decision SRAM, because each waits for the one before it. The next
-codeword's pass writes to ``u_dec_flip`` wait behind the read pointer of the
-result copy, the next hand-over waits until the copy out of ``u_dec_fa`` has
-ended, and a copy into ``u_dec_out`` starts only after the egress has read the
-previous result. A long stall on ``res_tready`` therefore holds the flip stage,
+The edge banks give writes and merge reads priority. At the decision SRAMs the
+users that work on different results are ordered, so none of them overwrites
+data still to be read. The next codeword's pass writes to ``u_dec_flip`` wait
+behind the read pointer of the result copy, the next hand-over waits until the
+copy out of ``u_dec_fa`` has ended, and a copy into ``u_dec_out`` starts only
+after the egress has read the previous result. Users can still meet in one
+cycle, and then the ranks of the decision SRAM table decide: the copy out of
+``u_dec_flip`` gives one cycle in 8 to a pass-1 write, and a half-0 decision
+write to ``u_dec_fa`` waits a cycle behind a read. A long stall on ``res_tready`` therefore holds the flip stage,
 keeps its slot and stops ingress to that engine.
 
 A codeword that fails the flip stage while the finite-alphabet stage is busy
-waits in the flip stage, and the engine takes no new codeword meanwhile. When a
-flip result and a finite-alphabet result are ready together, the flip result is
-copied first, because it holds the flip stage, and the other waits in
-``u_dec_fa``.
+waits in the flip stage, and the engine takes no new codeword meanwhile.
+
+Results are copied into ``u_dec_out`` oldest first, in the order in which they
+became ready. A flip-stage result and a finite-alphabet result that become
+ready in the same cycle are taken flip-stage result first. A finished
+finite-alphabet result waits in ``u_dec_fa`` meanwhile, and no codeword that
+arrives after it can overtake it, so a stream of zero-pass codewords cannot
+hold it back.
 
 The outcome, or the freedom of order, wherever two requests meet on one address
 or resource is specified in the interface specification, section "Shared
@@ -948,10 +981,11 @@ stage for about 3 x 1,034 = 3,102 cycles. The other work overlaps it.
   128 cycles for a result.
 
 An engine thus takes one three-pass codeword about every 3,102 cycles against
-the limit of 3,400, a margin of about 298 cycles (9%). Eight engines take one
+the limit of 3,400, a margin of about 298 cycles (8.8%). Eight engines take one
 every 3,102 / 8 = 387.75 cycles against the limit of 425. Each codeword holds
 the ingress port for 128 cycles and each result holds the egress port for 128
-cycles, so both ports are 128 / 387.75 = 33% busy.
+cycles, so both ports are 128 / 387.75 = 33% busy. The workload case set of
+the engine unit testbench measures 3,110 cycles per codeword.
 
 The egress never holds an engine back in this steady state. A result can wait
 for the collector behind seven others of 128 cycles each, so it has left
@@ -976,32 +1010,44 @@ ask for the shifters the arbiter alternates them by ARB_WEIGHTS, which after
 reset gives each stage every other grant, so a flip pass takes about twice as
 long. Retry throughput is measured, not derived.
 
-A finite-alphabet result that has finished waits in ``u_dec_fa`` behind at most
-two copies into ``u_dec_out``: the copy under way when it finishes, and one
-flip-stage result queued before it. With ``res_tready`` held high its own copy
-starts at most 780 cycles after the stage's done.
+A finite-alphabet result that has finished waits in ``u_dec_fa`` only for the
+results that became ready before it. The finite-alphabet stage holds one slot
+up to its done, so at that point at most three other results are ahead of it:
+the one in ``u_dec_out`` awaiting egress, one flip-stage result in
+``u_dec_flip`` (a second one cannot form, because the next codeword's pass
+writes wait behind that result's copy), and one zero-pass result in the other
+slot. With the engine's ``res_tready`` held high, its own copy starts at most
+820 cycles after the stage's done.
 
-.. list-table:: Wait of a finished finite-alphabet result
+.. list-table:: Wait of a finished finite-alphabet result at the engine
    :header-rows: 1
    :widths: 70 15 15
 
    * - step
      - cycles
      - count
-   * - copy of one result, 128 reads slowed at most by the 128 beats of an
-       ingress that wins the channel SRAMs (a flip-stage copy from
-       ``u_dec_flip`` takes at most 146)
-     - 256
-     - 2
-   * - load into the egress, its 128 reads and the release of ``u_dec_out``
+   * - load into the egress, 128 reads and the release of ``u_dec_out``
      - 132
-     - 2
+     - 3
+   * - copy of the flip-stage result from ``u_dec_flip``, slowed by the next
+       codeword's pass-1 writes
+     - 146
+     - 1
+   * - copy of the zero-pass result from the channel slot, slowed by an
+       ingress of 128 beats and the next codeword's pass-1 reads
+     - 274
+     - 1
    * - start of the finite-alphabet copy
      - 4
      - 1
    * - bound
-     - 780
+     - 820
      -
+
+The figure holds at the engine's ``res_tready``. In the cluster each of the
+three egress steps can also wait for the collector behind the other seven
+engines, 7 x 128 = 896 cycles, so there the bound is 820 + 3 x 896 = 3,508
+cycles.
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
 N``. N is the mean number of cycles between the first beats of consecutive
