@@ -1,18 +1,23 @@
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ecfc21f (``res_tlast is low while
-res_tvalid is low, at the engine and the cluster``). Every layout and sign-off
-run from engine-signoff-3 and cluster-cts-1 on is built from it.
+The RTL of both levels is frozen at commit e881ffc (the merge of the review
+fixes on the 32-lane engine). Every layout and sign-off run from
+engine-signoff-5 and cluster-signoff-9 on is built from it.
 
-The runs after the trial placement called for no further RTL change. The
-cluster's ingress paths, which missed setup at sign-off in runs cluster-cts-4
-and cluster-cts-7, were closed in the clock tree and the flow's constraints
-(design review, row F3), and the scan hops that functional mode timed at 1 ns
-were removed from that mode's setup, with the scan enable check as proof.
-The mutants that survive, the hand-over weakness (row M1) and the chain
-lengths stay open with their reasons in signoff/pending; none of them is an
-RTL fault that a report, a review or a failing test has shown.
+The RTL was reopened after the first full pass for two reasons. The 64-lane
+engine synthesized to 44,895 cells against the estimate of 26,000 (design
+review, row P1), and the stage hand-over left the cascade worse than its
+second stage above about 35 errors (row M1). The engine was rebuilt at 32
+lanes with half circulants and half layers, and a failed codeword is now handed
+over with its raw channel slot (run handover-sweep-1). The changed
+specification was reviewed before the RTL landed, and its six findings (rows
+V1 to V6) were closed: results are copied into ``u_dec_out`` oldest-ready
+first, and the other five needed only text, because the RTL already latched
+its configuration and took its starting decisions from the channel signs.
+
+The earlier freeze at ecfc21f covered the 64-lane engine and every run up to
+engine-signoff-4 and cluster-signoff-8.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and its run record names it.
