@@ -297,6 +297,39 @@ is the router's own count.
      - +6.1 (flat, FF)
      - not applicable
      - not applicable
+   * - engine-signoff-4
+     - 6fe18ca (layout of engine-signoff-3)
+     - engine
+     - sign-off with --record, SIGNOFF PASS
+     - 58,064 (and fill)
+     - 56.1% (97.4% with fill)
+     - +66.3 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-grid-2
+     - 6fe18ca
+     - cluster
+     - detailed route (grid on the engines' middle line)
+     - 50,700
+     - 82.4%
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+   * - cluster-signoff-7
+     - 6fe18ca (layout of cluster-grid-2)
+     - cluster
+     - sign-off with --record, not finished when recorded
+     - 50,700 (and fill)
+     - 82.4%
+     - not finished
+     - not finished
+     - not finished
+     - 0
+     - not finished
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at ecfc21f (see the RTL freeze record).
@@ -314,3 +347,4 @@ the flow.
 * Cluster clock tree
 * RTL freeze
 * Sign-off runs of the cluster
+* Cluster grid for the engines' IR drop

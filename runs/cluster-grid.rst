@@ -1,0 +1,144 @@
+Cluster grid for the engines' IR drop
+=====================================
+
+The cluster's static IR drop on VSS was 2.24% at ``u_engine3`` in run
+cluster-signoff-6, against the top's 2% share of the 3% budget (1% in the
+engine from its M5 pins, 2% in the top from the cluster's M9 pins to the
+engine pins). VDD stood at just under 2%.
+
+Where the drop was spent
+------------------------
+
+The sign-off's solver takes the cluster's M9 straps as its sources and draws
+each hardened engine's current from one node in the middle of each of its M5
+pin shapes, all tied together. The engine's 50.4 mW (72 mA) therefore enters
+the top's grid on the horizontal line through the engines' middle
+(y = 107.73 um in the lower row, 291.33 um in the upper one). In the old grid
+the nearest VSS strap on M6 lay 2.05 um below that line and the M8 straps
+5.4 um from the M6 straps, so the current ran along the 120 nm M5 pins, then
+along M7 and M6 to reach the line.
+
+The split below comes from the solver's own resistor network of run
+cluster-signoff-6 (``write_pg_spice`` with the sign-off's set-up), solved again
+with its instance powers. The solution's peak (15.71 mV) equals the sign-off's.
+Each figure is the highest node voltage on that layer over ``u_engine3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node over u_engine3
+     - old grid (cluster-signoff-6)
+     - new grid (trial layout cluster-grid-2)
+   * - M9 (sources)
+     - 0
+     - 0
+   * - M8
+     - 0.95 mV
+     - 0.20 mV
+   * - M7
+     - 6.00 mV
+     - 1.86 mV
+   * - M6
+     - 10.30 mV
+     - 5.11 mV
+   * - engine pin (middle of its M5 pins)
+     - 15.71 mV (2.24%)
+     - 7.38 mV (1.05%)
+
+In the old grid the M8 and M9 mesh took about 1 mV, the M7 straps and their
+vias 5 mV, the M6 straps and their vias 4.3 mV and the V5 cuts with the M5
+pin length from the strap to the pin's middle 5.4 mV (one pin: 8.9 mV at the
+V5 node, 15.7 mV at the middle, 2 um away). The worst M6 node lay at the
+east edge of ``u_engine3``, 7 um past the last M7 strap.
+
+Grid change
+-----------
+
+The M6 and M8 pairs now straddle the engines' middle line, and each M7 strap
+lies under the M9 strap of its net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - old grid
+     - new grid
+   * - M6
+     - 0.544 um, pitch 10.8 um, VSS 2.05 um below the middle
+     - 0.544 um, pitch 10.2 um, VSS and VDD 0.372 um either side of the middle
+   * - M7
+     - 0.544 um, pitch 10.8 um, 3 um beside the M9 straps
+     - 0.544 um, pitch 10.8 um, spacing 2.056 um, under the M9 straps
+   * - M8
+     - 1.6 um, pitch 10.8 um, 5.4 um from the M6 straps
+     - 1.6 um, pitch 10.8 um, VSS and VDD 1.3 um either side of the middle
+   * - M9
+     - 1.6 um, pitch 10.8 um
+     - unchanged
+
+The script finds the engines by their master and derives both offsets from
+their middle, and it stops if the two rows are not a whole number of pitches
+apart. Via rules are unchanged (cut pitch 80 nm from M5 to M8, 114 nm between
+M8 and M9).
+
+A first trial (cluster-grid-1) kept M6 at 10.8 um. Its straps then crossed the
+engines' top and bottom edges, where the router reaches the engines' M5 signal
+pins from M6, and detailed routing ended with 543 violations (197 shorts on
+M6). The pitch of 10.2 um divides the 183.6 um between the rows and keeps
+every strap pair over 4 um from an edge. That trial (cluster-grid-2) routed
+with no violation, and the sign-off's solver set-up, run on it outside the
+sign-off command, gave:
+
+.. code-block:: text
+
+   VDD  Percentage drop  : 0.84 %
+   VSS  Percentage drop  : 1.05 %   (7.38 mV at u_engine7, 652.038 291.33)
+
+The instance powers in that trial were those of run cluster-signoff-6, so the
+top's own cells that the new placement renamed drew nothing; they carry 16 mW
+of the cluster's 419 mW.
+
+Stacked cuts are new in this grid (V6 partly on V7 where M6 and M8 overlap,
+V7 on V8 under the M9 straps). The router's checker passed them; the kit's
+deck judges them in the whole sign-off run.
+
+Sign-off runs
+-------------
+
+Commit c9b66b1 changed the engine's constraints only in the shift mode's scan
+port delay, so its layout of run engine-signoff-3 was kept and the cluster
+reran from its grid stage onward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine-signoff-4
+     - cluster-signoff-7
+   * - commit
+     - 6fe18ca (engine layout of engine-signoff-3)
+     - 6fe18ca
+   * - result
+     - SIGNOFF PASS engine: 28 passed
+     - not finished (see below)
+   * - setup slack, func, SS
+     - +66.3 ps
+     - not finished
+   * - hold slack, func, FF and SS
+     - +6.1 ps and +21.1 ps
+     - not finished
+   * - setup slack, shift, SS
+     - +780.7 ps
+     - not finished
+   * - static IR drop, VDD and VSS
+     - 0.178% (1.25 mV) and 0.180% (1.26 mV)
+     - 0.84% and 1.05% (trial, outside sign-off)
+
+Run engine-signoff-4 (``--record``) wrote the same figures to
+runs/signoff.csv as run engine-signoff-3.
+
+Run cluster-signoff-7, the whole run with ``--record``, was started on the
+layout of the new grid and had not ended when this record was written, so
+the cluster is not signed off by it, and the pending row for VSS drop still
+stands. Its DRC (the stacked cuts), timing on the replaced layout and IR drop
+at the new placement's power are unchecked until it ends.
