@@ -322,14 +322,14 @@ is the router's own count.
    * - cluster-signoff-7
      - 6fe18ca (layout of cluster-grid-2)
      - cluster
-     - sign-off with --record, not finished when recorded
+     - sign-off with --record, not finished when recorded (clocks and the pending IR row fail)
      - 50,700 (and fill)
      - 82.4%
-     - not finished
-     - not finished
-     - not finished
+     - +10.7 (sign-off, SS)
      - 0
-     - not finished
+     - +12.5 (sign-off, FF)
+     - 0
+     - DRC not finished
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at ecfc21f (see the RTL freeze record).

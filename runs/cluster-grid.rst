@@ -120,25 +120,39 @@ reran from its grid stage onward.
      - 6fe18ca
    * - result
      - SIGNOFF PASS engine: 28 passed
-     - not finished (see below)
+     - not finished; clocks and ir fail so far (see below)
    * - setup slack, func, SS
      - +66.3 ps
-     - not finished
+     - +10.7 ps
    * - hold slack, func, FF and SS
      - +6.1 ps and +21.1 ps
-     - not finished
+     - +12.5 ps and +35.9 ps
    * - setup slack, shift, SS
      - +780.7 ps
-     - not finished
+     - not read
    * - static IR drop, VDD and VSS
      - 0.178% (1.25 mV) and 0.180% (1.26 mV)
-     - 0.84% and 1.05% (trial, outside sign-off)
+     - 0.84% (5.87 mV) and 1.05% (7.38 mV)
 
 Run engine-signoff-4 (``--record``) wrote the same figures to
 runs/signoff.csv as run engine-signoff-3.
 
-Run cluster-signoff-7, the whole run with ``--record``, was started on the
-layout of the new grid and had not ended when this record was written, so
-the cluster is not signed off by it, and the pending row for VSS drop still
-stands. Its DRC (the stacked cuts), timing on the replaced layout and IR drop
-at the new placement's power are unchecked until it ends.
+Run cluster-signoff-7 is the whole run with ``--record`` on the layout of
+the new grid. It had not ended when this record was written: DRC (which judges
+the stacked cuts) and the mutants were still running, so the cluster is not
+signed off. By then 24 checks had passed, slack among them, and two had
+failed:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1035 s
+           fail port_skew/func/SS/clk: 0.069226 ns (at most 0.05), u_ring.count_accepted[6]$_SDFF_PP0_/CLK at 0.5031, mean 0.5724; 17 of 596 port registers over
+   FAIL  ir           2 of 3 items passed, 1428 s
+           fail pending/drop/VSS: nothing fails under the pending row cluster:ir:drop/VSS: remove the row
+
+Both rails now meet the top's 2% with margin (VDD 0.84%, VSS 1.05% at
+``u_engine7``), so the pending row for the VSS drop must be removed from the
+sign-off's pending list; the ir check fails until it is. The port skew miss is
+new. The grid change moved the top's placement and clock tree, and 17 of the
+596 port registers of ``clk`` now arrive over 50 ps from the mean, the worst
+of them in ``u_ring`` 69 ps early. It was not worked on here.
