@@ -330,9 +330,77 @@ is the router's own count.
      - +12.5 (sign-off, FF)
      - 0
      - DRC not finished
+   * - engine-synthesis-3
+     - e881ffc
+     - engine
+     - synthesis (32 lanes)
+     - 37,221
+     - not placed
+     - -3 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+   * - engine-place-4
+     - ba66676 (32 lanes, before the review fixes)
+     - engine
+     - detailed route, trial
+     - 48,622
+     - 55.5%
+     - +88.2 (flow), -10.5 (sign-off, scan_in to its first flop, func)
+     - 0
+     - +7.7
+     - 0
+     - 0
+   * - cluster-place-6
+     - ba66676 with the grid and the top's taps
+     - cluster
+     - detailed route, trial
+     - 39,673
+     - 81.9%
+     - +16.5 (flow), +4.5 (sign-off)
+     - 0
+     - +6.8 (flow), +11.0 (sign-off, FF)
+     - 0
+     - 0
+   * - engine-signoff-5
+     - e881ffc (layout of commit 23bc1b0)
+     - engine
+     - sign-off with --record, SIGNOFF PASS
+     - 47,966 (and fill)
+     - 55.7%
+     - +83.2 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - rc-correlation-3
+     - 23bc1b0
+     - engine
+     - RC table check on engine-signoff-5
+     - 47,966
+     - 55.7%
+     - every layer within 4.6%, slack spread -61.4 to +7.1
+     - not reported
+     - not timed
+     - not run
+     - not run
+   * - cluster-flat-5
+     - 23bc1b0
+     - cluster
+     - flat timing and clock of cluster-signoff-9's layout
+     - 422,694
+     - 81.8%
+     - +15.8 (flat, SS)
+     - 0
+     - +0.0 (flat, FF)
+     - not run
+     - not run
 
 The cluster's utilization counts the eight engines as macros over its core.
-The RTL is frozen at ecfc21f (see the RTL freeze record).
+The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
+engine-signoff-4 and cluster-signoff-8 are of the 64-lane RTL frozen at
+ecfc21f.
 The records below give cause and fix for each run that changed the design or
 the flow.
 
@@ -348,3 +416,5 @@ the flow.
 * RTL freeze
 * Sign-off runs of the cluster
 * Cluster grid for the engines' IR drop
+* Stage hand-over sweep
+* Cells of the cluster's top
