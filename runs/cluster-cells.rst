@@ -86,3 +86,55 @@ pieces. Placement regions for them were not tried. Turning off the router's
 crosstalk cures (run cells-C) added repair buffers instead of removing them.
 Neither the hold margins nor the layer assignment of the buses was tried, and
 only cells-B had the sign-off slack check, which it failed.
+
+The tap rule on the 32-lane cluster
+-----------------------------------
+
+The tap rule went into the 32-lane cluster unchanged. The trial layout
+cluster-place-6 passed the sign-off slack check (setup +4.5 ps at SS, hold
++11.0 ps at FF) and its clock check, and the top of the frozen design
+(cluster-signoff-9's layout, read by ``flow/cluster/cell_kinds.py`` from
+``5_2_detail_route.def``) holds 38,966 cells against 48,954 in
+cluster-signoff-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cluster-signoff-6 (64 lanes)
+     - cluster-signoff-9 (32 lanes)
+   * - taps and end caps
+     - 15,861
+     - 3,830
+   * - repeaters, distribution bus
+     - 3,963
+     - 4,158
+   * - repeaters, result buses
+     - 2,960
+     - 2,697
+   * - other repair buffers
+     - 3,643
+     - 3,478
+   * - port buffers
+     - 326
+     - 376
+   * - hold buffers
+     - 4,788
+     - 7,094
+   * - clock tree
+     - 570
+     - 489
+   * - scan flip-flops, lockup latches and scan-out buffers
+     - 5,462
+     - 5,462
+   * - logic, with cells rebuilt by repair
+     - 11,370
+     - 11,371
+   * - all but fill
+     - 48,954
+     - 38,966
+
+The hold buffers rose by 2,306, and the phantom hold misses at the tree stage
+described above are the likely cause. That fix, the bands for the bus
+registers and the hold margins stay open, so the top is still 2.6 times the
+estimate of 15,000 cells.
