@@ -89,8 +89,8 @@ must be placed.
 The outline is drawn at 53% from the synthesized cells. Between synthesis and
 the placed database the scan cells replace the plain flip-flops and placement
 repair adds buffers, so the placed figure stands somewhat above the outline's.
-The check allows 1 point either way (about 290 um2 of the 28,805 um2 core, or
-3.6% of the standard cell area). A larger difference means that the outline no
+The check allows 1 point either way (about 260 um2 of the 26,087 um2 core, or
+3.7% of the standard cell area). A larger difference means that the outline no
 longer follows the netlist and must be drawn again. The clock tree and hold
 buffers are added after this stage and are not held to the 53%.
 
@@ -164,11 +164,11 @@ top flip-flops on its line of the cluster's chain report plus the engine
 report's flip-flops for those two chains (lockup latches add no clock). Every
 line of both reports must be read, every engine chain must lie on exactly one
 cluster chain, and the chain count must match each netlist's scan ports.
-Patterns and pass rule are the engine's, over 3,214 clocks. In the runs of
-2026-12-24 (placed and routed cluster, 94,636 scan flip-flops, 18 lockup
-latches) 24 chains delivered their pattern after 2,958 clocks, 7 inverted after
-2,957 and one inverted after 2,945, in 2 s and 1.2 GB with the project's
-simulator on 8 threads (25 s on a loaded machine). The cells run without delays, so shift timing is not
+Patterns and pass rule are the engine's, over 2,624 clocks. In the run on
+the layout of cluster-signoff-9 (75,724 scan flip-flops in the hierarchy), 24
+chains delivered their pattern after 2,368 clocks, 7 inverted after 2,363 and
+one inverted after 2,351. The engine alone delivered its 8 chains after 1,099
+clocks at most. The cells run without delays, so shift timing is not
 checked. Bad input, in one run: the last engine chain of chain 5 tied to 0 at
 its engine pin, and a report that gives chain 9 one flip-flop too many.
 
@@ -183,9 +183,11 @@ be the scan-data pin of a scan flip-flop. It then follows the enable of every
 scan flip-flop of the hierarchy back through buffers and inverters, and each
 must reach the ``scan_en`` port through an even number of inverters. The
 functional mode's false path into scan-data pins rests on this check, since
-with ``scan_en`` held at 0 every such pin is deselected. In the run of
-2026-12-24 the 32 cluster inputs reached 32 scan-data pins and all 94,636
-scan flip-flops took their enable from ``scan_en``.
+with ``scan_en`` held at 0 every such pin is deselected. In the run on the
+layout of cluster-signoff-9 the 32 cluster inputs reached 32 scan-data pins
+and all 75,724 scan flip-flops took their enable from ``scan_en``, and the
+engine's 8 inputs reached 8 scan-data pins of its 8,787. The engine's
+functional mode has the same false path, with the same proof.
 
 Bad inputs: the engine netlist with ``scan_in[0]`` on a data pin, and with
 one flip-flop's enable tied to 0.
@@ -218,11 +220,13 @@ was 595.6 ps at SS (428.6 at FF) and skew 85.9 ps (63.4), with 327.2 ps of it in
 the top and 268.4 ps in the engine.
 
 The figures above are of run cluster-flat-1, on an earlier layout. On the
-signed-off layout (run cluster-flat-4, layout of run cluster-signoff-6) every
-group passed in both modes (setup +4.1 ps at SS, hold +6.1 ps at FF, the
-worst inside an engine), and ``clk`` insertion was 509 to 580 ps at SS with
-71 ps of skew, and 327 to 398 ps at FF with 71 ps. The top's share to the
-engine pins was 289 ps and the engine's own 268 ps.
+signed-off 64-lane layout (run cluster-flat-4) every group passed in both
+modes (setup +4.1 ps at SS, hold +6.1 ps at FF). On the frozen 32-lane layout
+(run cluster-flat-5, layout of cluster-signoff-9) every group passed in both
+modes: setup +15.8 ps at SS (the ingress pins into the top), hold +20.8 ps at
+SS and +0.0 ps at FF (the ingress pins; +6.4 ps inside an engine), ``clk``
+insertion 554 ps at SS with 62 ps of skew and 380 ps at FF with 61 ps, and a
+top share of 267 ps against an engine share of 271 ps.
 
 
 RC table and stage margins
