@@ -1110,6 +1110,14 @@ the pair is 43.3 um and the strip between the pair and the east column is
 256x128 macros (168 um), so it cannot fall much below 170 um whatever the cell
 count, and a smaller design shrinks the strips instead.
 
+The synthesis of the frozen 32-lane RTL gave 6,246 um2 of standard cells with
+the flip-flops counted as their scan twins, so the core is 153.36 x 170.10 um
+(die 155.09 x 172.26 um) with taps at 165 um2. The pair stays 60 um from the
+core's west edge, which leaves 43.3 um for the ingress and the flip engine
+between the west column and the pair and 43.2 um for the variable nodes and
+min checks between the pair and the east column. The placed engine's
+utilization is 53.6% (run engine-signoff-5).
+
 The SRAM pins are all on one edge of each macro, M4 and below are blocked over a
 macro, and M5 runs north-south. Every macro therefore faces its pins toward the
 logic that uses it, and no macro column cuts the core in two. In the kit's view
@@ -1236,6 +1244,11 @@ the west edge (ring node, reset synchronizers and scan).
    * - outline, with the rest as edge margin
      - 625
      - 395
+
+The flow draws the outline from the engine's hardened view with channels of
+10.8 um, a whole number of M5 strap pitches. With the 32-lane engine (155.09 x
+172.26 um) the core is 675.22 x 395.55 um and the die 676.94 x 397.71 um
+(run cluster-signoff-9).
 
 The engines' west edges lie at x = 20 + 152n um (n = 0 to 3), and the rows
 start at y = 20 um and y = 202 um. Signals route up to M7 and cross the engines
