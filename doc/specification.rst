@@ -1246,7 +1246,7 @@ the west edge (ring node, reset synchronizers and scan).
      - 395
 
 The flow draws the outline from the engine's hardened view with channels of
-10.8 um, a whole number of M5 strap pitches. With the 32-lane engine (155.09 x
+10.8 um. With the 32-lane engine (155.09 x
 172.26 um) the core is 675.22 x 395.55 um and the die 676.94 x 397.71 um
 (run cluster-signoff-9).
 

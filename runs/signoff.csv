@@ -16,21 +16,21 @@ cluster,setup_slack_ns,0.002293
 cluster,synth_cells,16731
 cluster,timed_endpoints,20172
 cluster,wire_length_um,813258
-engine,bench_cycles_per_codeword,1574
-engine,bench_retry_cycles_per_codeword,6397.6
-engine,bench_retry_cycles_per_codeword_weights41,6493.7
-engine,bench_workload_end_ns,19748
-engine,bench_workload_start_ns,5582
-engine,cell_area_um2,8648.16
-engine,core_area_um2,25765
-engine,die_area_um2,29468.9
-engine,excepted_endpoints,244
-engine,exceptions,6
-engine,hold_slack_ns,0.006084
+engine,bench_cycles_per_codeword,3110
+engine,bench_retry_cycles_per_codeword,9523.4
+engine,bench_retry_cycles_per_codeword_weights41,9824.7
+engine,bench_workload_end_ns,38684
+engine,bench_workload_start_ns,10694
+engine,cell_area_um2,7036.25
+engine,core_area_um2,23046.2
+engine,die_area_um2,26715.5
+engine,excepted_endpoints,9029
+engine,exceptions,7
+engine,hold_slack_ns,0.005564
 engine,max_delays_ns,1
 engine,period_ns,1
-engine,power_mw,50.3914
-engine,setup_slack_ns,0.066286
-engine,synth_cells,44895
-engine,timed_endpoints,46878
-engine,wire_length_um,425950
+engine,power_mw,49.039
+engine,setup_slack_ns,0.083206
+engine,synth_cells,37212
+engine,timed_endpoints,28641
+engine,wire_length_um,374291
