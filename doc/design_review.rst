@@ -294,8 +294,9 @@ plan, and V1 to V6 from the review of the changed specification.
      - No collection. The first half forms all 64 decisions, writes
        ``u_dec_fa`` whole and writes each message word without a merge; the
        second half reads the word back and writes both halves.
-     - message latency per half layer in the engine latency bench; the
-       comparison with the model on every case set
+     - message latency per half layer in the engine latency bench (900
+       uncontended half layers, all at 8 cycles); the comparison with the
+       model on every case set
    * - L2
      - A read-modify-write on every message write keeps a bank busy for a
        whole layer whose edges all lie in it, and the merge read has no place
@@ -304,8 +305,9 @@ plan, and V1 to V6 from the review of the changed specification.
      - Only the second half merges. The merge read takes the write's
        priority, is issued by cycle 5 of the bound and stays out of the
        scoreboard, which works per column and half.
-     - engine latency bench (merge read by cycle 5, every half layer);
-       retry-throughput run against the specification's iteration time
+     - engine latency bench (merge read by cycle 5 in all 448 uncontended
+       second halves, layers 0 and 15 with all edges in one bank);
+       iteration time 3,632 cycles under retry against 3,584 derived
    * - L3
      - On the raw-slot path the only copy of the flip decisions is
        ``u_dec_flip``, which the next codeword's pass 1 overwrites about 58
@@ -314,8 +316,8 @@ plan, and V1 to V6 from the review of the changed specification.
      - The finite-alphabet stage starts from the raw signs and the flip
        decisions are dropped. The model showed that a copy of them changes
        no result.
-     - hand-over sweep; engine bench run with a failing codeword followed at
-       once by a waiting codeword
+     - hand-over sweep; the engine bench's run with a failing codeword
+       followed at once by a waiting codeword
    * - V1
      - A finished finite-alphabet result waits behind flip-stage results for
        ``u_dec_out``. With zero-pass codewords arriving back to back, a new
@@ -324,8 +326,10 @@ plan, and V1 to V6 from the review of the changed specification.
      - high
      - Results are copied oldest-ready first. A flip-stage result goes first
        only when both become ready in the same cycle.
-     - engine bench: a finite-alphabet result followed by zero-pass
-       codewords back to back, with the hold-back bound asserted
+     - engine bench's result-wait run (zero-pass codewords behind a stalled
+       finite-alphabet result, at most three results ahead of it) and the
+       engine unit bench's fa_follow run (every wait held to 820 cycles,
+       worst 217); the reviewer's exact sequence was not reproduced
    * - V2
      - The stated hold-back bound rested on the removed rewrite, left out
        the stall of a copy behind a whole ingress at the channel SRAM, and
@@ -333,7 +337,8 @@ plan, and V1 to V6 from the review of the changed specification.
      - medium
      - The bound is stated at the engine's ``res_tready`` under the raw-slot
        rule, with the ingress stall counted.
-     - the same engine bench
+     - engine unit bench (820 cycles at the engine); the cluster's bound of
+       3,508 cycles is derived, not measured
    * - V3
      - A ring reset alone carries the reset configuration to the core in the
        middle of a codeword, so a stage that read its limits live would stop
@@ -341,7 +346,8 @@ plan, and V1 to V6 from the review of the changed specification.
      - medium
      - Each stage takes its configuration when its codeword starts, and the
        specification states the sampling points.
-     - ring-reset run of the engine bench
+     - none yet: the ring-reset run of the engine bench uses the reset
+       configuration, and a run with other programmed values is not written
    * - V4
      - The finite-alphabet stage's first-iteration comparison of decisions
        had no defined starting value, and ``u_dec_fa`` still holds the
@@ -349,8 +355,9 @@ plan, and V1 to V6 from the review of the changed specification.
      - low
      - The starting decision of a column is the sign of its channel value, as
        in the model.
-     - back-to-back finite-alphabet codewords in the engine bench, compared
-       with the model's iteration counts
+     - finite-alphabet unit bench, with ``u_dec_fa`` filled with random and
+       unknown data before every case and iteration counts compared with the
+       model
    * - V5
      - Text and figures of the weight rule stayed in the specification.
      - low
@@ -362,4 +369,5 @@ plan, and V1 to V6 from the review of the changed specification.
        SRAM, against its own port tables.
      - low
      - Both texts corrected; no stall without contention still holds.
-     - engine latency bench (no scoreboard stall in uncontended half layers)
+     - finite-alphabet unit bench (no scoreboard stall in the table's order,
+       8,144 stall cycles on the reversed order)
