@@ -156,3 +156,52 @@ sign-off's pending list; the ir check fails until it is. The port skew miss is
 new. The grid change moved the top's placement and clock tree, and 17 of the
 596 port registers of ``clk`` now arrive over 50 ps from the mean, the worst
 of them in ``u_ring`` 69 ps early. It was not worked on here.
+
+Run cluster-signoff-7 ended with its helper session before DRC and the mutants
+had run. Run cluster-signoff-8 repeated it on the same layout with the pending
+row removed (commit 5d1e4a3 on the grid's branch). Every check it finished
+passed but ``clocks`` (the port skew above), and its DRC had not ended when
+this record was written, so the 64-lane design with this grid is not signed
+off either.
+
+The grid on the 32-lane cluster
+-------------------------------
+
+The same script, unchanged, drew the grid of the 32-lane cluster, whose
+engines keep their height, so the rows stay 183.6 um apart. Run
+cluster-signoff-9 passed ``ir``, ``grid`` and ``drc`` (the stacked cuts
+included) and ``clocks`` (port skew 32 ps against 50):
+
+.. code-block:: text
+
+   ir drop/VDD 0.90814 % (at most 2), 6.36 mV at u_engine2 (429.49, 107.73)
+   ir drop/VSS 1.1424 % (at most 2), 8 mV at u_engine2 (429.305, 107.73)
+   PASS  drc          3 of 3 items passed, 2947 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff-6 (old grid, 64 lanes)
+     - cluster-signoff-9 (new grid, 32 lanes)
+   * - static IR drop, VDD
+     - just under 2%
+     - 0.91%
+   * - static IR drop, VSS
+     - 2.24%
+     - 1.14%
+   * - cluster power
+     - 419 mW
+     - 406 mW
+
+Limits of the figure
+--------------------
+
+The sign-off's solver joins each hardened engine to the top's grid at the
+middle of each of its M5 pin shapes, and the new grid puts its M6 and M8 pairs
+on exactly that line. An engine draws its current along the whole length of
+its pins, so part of the improvement is the solver's model rather than the
+grid, and the real drop at the engines' top and bottom ends lies between the
+old figure and the new one. No own check stands in for that, since it would
+need a drop analysis with the engine's current spread along its pins, which
+was not run.
