@@ -159,7 +159,7 @@ of them in ``u_ring`` 69 ps early. It was not worked on here.
 
 Run cluster-signoff-7 ended with its helper session before DRC and the mutants
 had run. Run cluster-signoff-8 repeated it on the same layout with the pending
-row removed (commit 5d1e4a3 on the grid's branch). Every check it finished
+row removed (commit e9dc6ff). Every check it finished
 passed but ``clocks`` (the port skew above), and its DRC had not ended when
 this record was written, so the 64-lane design with this grid is not signed
 off either.
