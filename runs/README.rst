@@ -385,6 +385,28 @@ is the router's own count.
      - not timed
      - not run
      - not run
+   * - cluster-signoff-8
+     - e9dc6ff (layout of cluster-grid-2, 64 lanes)
+     - cluster
+     - sign-off with --record; clocks fails (port skew 69 ps), DRC not ended when recorded
+     - 50,700 (and fill)
+     - 82.4%
+     - +10.7 (sign-off, SS)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - not ended
+   * - cluster-signoff-9
+     - e881ffc (layout of commit 23bc1b0)
+     - cluster
+     - sign-off with --record, SIGNOFF FAIL on the mutation score alone (83.3%)
+     - 38,966 (and fill)
+     - 81.8%
+     - +16.4 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
    * - cluster-flat-5
      - 23bc1b0
      - cluster
