@@ -149,3 +149,25 @@ with that margin the engine's placed utilization rose to 54.1%, out of the
 53% plus or minus 1 point that the floorplan check holds, so placement
 repairs to 0 ps and the clock tree stage, where the tree's skew is known,
 repairs to its 60 ps. Global route keeps only 0.2 ps in hand.
+
+Run stage-margins-3
+-------------------
+
+``make stage-margins`` on the 32-lane engine of engine-signoff-5, built with
+the RC table of rc-correlation-3, passed every stage with the same margins:
+
+.. code-block:: text
+
+   stage         database          matched failing   median     99th      max  margin adopted  check
+   synthesis     synth                9913       0     63.8    414.0    816.2     0.0   200.0  pass
+   floorplan     2_6_scan_swap       27289    8824     36.7    230.8    729.8     0.0   190.0  pass
+   placement     3_3_detail_place    27298       0     33.3    198.8    264.6    11.9   170.0  pass
+   clock tree    4_1_cts             27298       0     -2.8     74.3    131.1    14.9    60.0  pass
+   global route  5_1_global_route    27298       0     -1.2     12.8     85.6     2.8    20.0  pass
+   final worst slack 77.0 ps over 27607 endpoints
+   STAGE MARGINS PASS
+
+The measured margins fell (placement 11.9 ps against 44.4 on the 64-lane
+engine), since the final slack is larger, so the adopted table still holds
+with room. The placement stage still repairs to 0 ps rather than its 170 ps,
+as above.
