@@ -73,3 +73,46 @@ power, workload                           50.2 mW          50.4 mW
 ========================================  ===============  ===============
 
 The cluster reads this engine's hand-off views and GDS.
+
+Run engine-signoff-5
+--------------------
+
+The whole run on the 32-lane engine of the frozen RTL (commit e881ffc), built
+with the RC table of rc-correlation-3, gave SIGNOFF PASS. The trial layout of
+the same RTL before the review fixes (engine-place-4) had missed setup by 10.5
+ps from ``scan_in[0]`` to its first chain flip-flop in functional mode, a path
+that carries no data with ``scan_en`` at 0. Functional mode now removes setup
+into the scan-data pins, as the cluster's does, with the scan-enable check as
+its proof, and shift mode times the scan ports at 5 ns.
+
+.. code-block:: text
+
+   slack setup/func/SS 0.083206 ns (at least 0), res_tready to u_egress.skid_valid$_SDFFE_PP0P_/D
+   slack hold/func/FF 0.005564 ns (at least 0), u_syndrome.g_row[13].current_word[5]$_DFF_P_/QN to u_syndrome.g_row[14].next_word[7]$_DFF_P_/SI
+   ir drop/VSS 0.17814 % (at most 1), 1.25 mV at u_dec_flip.u_macro (69.272, 11.52)
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine-signoff-3 (64 lanes)
+     - engine-signoff-5 (32 lanes)
+   * - cells at synthesis
+     - 44,895
+     - 37,212 (the sign-off's count)
+   * - setup at SS
+     - +66.3 ps
+     - +83.2 ps
+   * - hold at FF
+     - +6.1 ps
+     - +5.6 ps
+   * - power, workload
+     - 50.4 mW
+     - 49.0 mW
+   * - cycles per codeword, workload
+     - 1,574 (limit 1,700)
+     - 3,110 (limit 3,400)
+   * - cycles per codeword, retry
+     - 6,398
+     - 9,523
