@@ -388,14 +388,14 @@ is the router's own count.
    * - cluster-signoff-8
      - e9dc6ff (layout of cluster-grid-2, 64 lanes)
      - cluster
-     - sign-off with --record; clocks fails (port skew 69 ps), DRC not ended when recorded
+     - sign-off with --record, SIGNOFF FAIL on clocks alone (port skew 69 ps)
      - 50,700 (and fill)
      - 82.4%
      - +10.7 (sign-off, SS)
      - 0
      - +12.5 (sign-off, FF)
      - 0
-     - not ended
+     - 0
    * - cluster-signoff-9
      - e881ffc (layout of commit 23bc1b0)
      - cluster

@@ -159,10 +159,11 @@ of them in ``u_ring`` 69 ps early. It was not worked on here.
 
 Run cluster-signoff-7 ended with its helper session before DRC and the mutants
 had run. Run cluster-signoff-8 repeated it on the same layout with the pending
-row removed (commit e9dc6ff). Every check it finished
-passed but ``clocks`` (the port skew above), and its DRC had not ended when
-this record was written, so the 64-lane design with this grid is not signed
-off either.
+row removed (commit e9dc6ff). It ended in SIGNOFF
+FAIL with 28 checks passed, DRC (the stacked cuts included) and the mutants
+among them, and ``clocks`` failed on the port skew above, so the 64-lane design
+with this grid is not signed off. The skew was not worked on, since the
+32-lane cluster replaced that layout.
 
 The grid on the 32-lane cluster
 -------------------------------
