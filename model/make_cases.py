@@ -145,6 +145,10 @@ def codeword_sets(writer):
         cases.append(case)
     writer.write("mixed", cases)
 
+    # soft reads that decide the finite-alphabet result, sent to every engine
+    rng = writer.rng("fa_soft")
+    writer.write("fa_soft", soft_cases(writer, rng, pool=8, count=3, first_tag=0xD0))
+
     # non-default registers
     registers = {"passes": 2, "threshold": 4, "iterations": 4}
     rng = writer.rng("config")
@@ -153,6 +157,44 @@ def codeword_sets(writer):
         sent, reads = writer.draw(rng, errors, (0, 1))
         cases.append({"sent": sent, "reads": reads, "tag": 0xC0 + len(cases)})
     writer.write("config", cases, registers)
+
+
+def same_result(left, right):
+    return left.tuser == right.tuser and bool((left.decisions == right.decisions).all())
+
+
+def magnitude_faults(code, reads, result):
+    """Ingress magnitude bits (lane, bit) whose stuck-at-0 changes the result."""
+    changed = set()
+    for lane in range(model.LANES):
+        for bit in (0, 1):
+            faulty = reads.copy()
+            faulty[:, lane] &= np.uint8(~(1 << bit) & 0xFF)
+            if not same_result(model.decode_codeword(code, faulty), result):
+                changed.add((lane, bit))
+    return changed
+
+
+def soft_cases(writer, rng, pool, count, first_tag):
+    # Finite-alphabet codewords whose result differs from a decode of the signs alone, chosen greedily
+    # so that a stuck-at-0 on as many ingress magnitude bits as possible changes at least one result.
+    code = writer.code
+    candidates = []
+    while len(candidates) < pool:
+        sent, reads = writer.draw(rng, 60, (0, 1, 2, 3), 200, (0, 1, 2))
+        result = model.decode_codeword(code, reads)
+        if result.stage != 1 or same_result(model.decode_codeword(code, reads | np.uint8(3)), result):
+            continue
+        candidates.append((sent, reads, result, magnitude_faults(code, reads, result)))
+    cases, shown = [], set()
+    for _ in range(count):
+        best = max(range(len(candidates)), key=lambda i: len(candidates[i][3] - shown))
+        sent, reads, result, changed = candidates.pop(best)
+        shown |= changed
+        cases.append({"sent": sent, "reads": reads, "tag": first_tag + len(cases),
+                      "expect": lambda r, want=result.tuser: r.tuser == want})
+    writer.summary.append(("fa_soft bits", 0, f"stuck-at-0 on {len(shown)} of {2 * model.LANES} magnitude bits changes a result"))
+    return cases
 
 
 def unit_fa(writer):
@@ -233,6 +275,9 @@ def report(summary):
     for name, tag, result in summary:
         sets.setdefault(name, []).append(result)
     for name, results in sets.items():
+        if name == "fa_soft bits":
+            print(f"{name:14} {results[0]}")
+            continue
         if name.startswith("unit"):
             print(f"{name:14} {len(results):3} cases {sorted(set(results))}")
             continue
