@@ -227,11 +227,31 @@ package ldpc_cluster_env_pkg;
       $display("FIGURE retry_cycles_per_codeword %0.1f", mean_interval(8));
       check_counters("retry counters");
 
-      // finite-alphabet work in every engine: an unconverged codeword each, then one that converges
+      // finite-alphabet work in every engine: an unconverged codeword each, then each soft-read case
+      // in every engine, where the magnitudes decide the result
       send_list(SET_FA_FAIL, 0, ENGINES);
-      send_list(SET_FA_CONVERGE, 8, ENGINES);
-      board.drain(100000, "finite-alphabet work in every engine");
+      board.drain(100000, "unconverged finite-alphabet work in every engine");
+      for (int i = 0; i < cases.count(SET_FA_SOFT); i++) begin
+        send_every_engine(SET_FA_SOFT, i);
+        board.drain(100000, $sformatf("soft-read case %0d in every engine", i));
+      end
       check_counters("counters after finite-alphabet work in every engine");
+    endtask
+
+    // With every engine idle the dispatcher grants them in turn, so eight copies reach eight engines.
+    // The engines' COUNT_ACCEPTED show that each took exactly one.
+    task send_every_engine(int set, int index);
+      logic [7:0] earlier [1:ENGINES];
+      logic [7:0] after;
+      for (int node = 1; node <= ENGINES; node++) ring.read(node, REG_COUNT_ACCEPTED, earlier[node]);
+      repeat (ENGINES) send(set, index);
+      ring.wait_cycles(17);
+      for (int node = 1; node <= ENGINES; node++) begin
+        ring.read(node, REG_COUNT_ACCEPTED, after);
+        if (8'(after - earlier[node]) != 8'd1)
+          fail($sformatf("engine %0d took %0d copies of set %s case %0d, not one", node - 1,
+                         8'(after - earlier[node]), cases.names[set], index));
+      end
     endtask
 
     task run_backpressure();

@@ -30,7 +30,7 @@ package ldpc_tb_pkg;
   localparam logic [7:0] CLUSTER_ID = 8'hC1;
 
   // case sets in tests/cases
-  localparam int SETS = 9;
+  localparam int SETS = 10;
   localparam int ROOM = 64;
   localparam int SET_WORKLOAD = 0;
   localparam int SET_CLEAN = 1;
@@ -41,6 +41,7 @@ package ldpc_tb_pkg;
   localparam int SET_TLAST_MISSING = 6;
   localparam int SET_MIXED = 7;
   localparam int SET_CONFIG = 8;
+  localparam int SET_FA_SOFT = 9;
 
   // registers that the config set was decoded with
   localparam logic [7:0] CONFIG_PASSES = 8'd2;
@@ -122,7 +123,7 @@ package ldpc_tb_pkg;
 
     function new();
       names = '{"workload", "clean", "fa_converge", "fa_fail", "stop_rule", "tlast_early", "tlast_missing",
-                "mixed", "config"};
+                "mixed", "config", "fa_soft"};
       for (int i = 0; i < SETS * ROOM; i++) meta[i] = '1;
       for (int s = 0; s < SETS; s++) begin
         string stem;
