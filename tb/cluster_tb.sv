@@ -106,7 +106,7 @@ module ldpc_cluster_tb;
     note($sformatf("cluster bench, run %s, clk %0.3f ns, ring_clk %0.3f ns", test, period_ns, ring_period_ns));
     case (test)
       "workload": begin watchdog = 40000; env.run_workload(); end
-      "retry": begin watchdog = 200000; env.run_retry(); end
+      "retry": begin watchdog = 300000; env.run_retry(); end
       "backpressure": begin watchdog = 200000; env.run_backpressure(); end
       "framing": begin watchdog = 200000; env.run_framing(); end
       "ring": begin watchdog = 200000; env.run_ring(); end

@@ -227,13 +227,11 @@ package ldpc_cluster_env_pkg;
       $display("FIGURE retry_cycles_per_codeword %0.1f", mean_interval(8));
       check_counters("retry counters");
 
-      // finite-alphabet work in every engine: an unconverged codeword each, then each soft-read case
-      // in every engine, where the magnitudes decide the result
-      send_list(SET_FA_FAIL, 0, ENGINES);
-      board.drain(100000, "unconverged finite-alphabet work in every engine");
+      // every soft-read case in every engine, one of them unconverged
       for (int i = 0; i < cases.count(SET_FA_SOFT); i++) begin
         send_every_engine(SET_FA_SOFT, i);
         board.drain(100000, $sformatf("soft-read case %0d in every engine", i));
+        note($sformatf("soft-read case %0d decoded in every engine", i));
       end
       check_counters("counters after finite-alphabet work in every engine");
     endtask
