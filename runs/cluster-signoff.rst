@@ -119,9 +119,13 @@ ingress bit), where the engine's own bench caught every mutant of its draw in
 engine-signoff-5. The cluster bench gives each engine too few
 finite-alphabet codewords to show a one-lane fault there. The fifth is the
 ring crossing's capture term, which simulation cannot show (row
-bench_crossing_capture). The score stands in signoff/pending (row
-cluster:mutants:all), which was added while the run went on, so later runs
-read it as open.
+bench_crossing_capture). The cluster bench's retry run then got a case set of three
+finite-alphabet codewords whose soft-read magnitudes decide the result
+(``fa_soft``), sent to every engine in turn. It kills the check-sign and
+ingress-bit survivors, and the sign-off's mutation check in the CI run of
+commit 0b34fc2 passed with 27 of 30 caught (90%). Two survivors remain
+(signoff/pending, row bench_cluster_survivors) besides the crossing's. The
+whole run was not repeated with the new bench.
 
 .. list-table::
    :header-rows: 1
@@ -149,4 +153,4 @@ read it as open.
      - 406 mW
    * - mutation score
      - passed
-     - 83.3%
+     - 83.3% (90% with the new bench, CI run of 0b34fc2)
