@@ -418,6 +418,28 @@ is the router's own count.
      - +0.0 (flat, FF)
      - not run
      - not run
+   * - cluster-cells-D
+     - bc2d7ca
+     - cluster
+     - GDS, sign-off ``--only timing,clocks``: port delays cleared before each second constraint read
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-flat-6
+     - a7d40a7
+     - cluster
+     - flat timing and clock of cluster-cells-D's layout (own checks)
+     - 421,872
+     - 81.8%
+     - -0.0 (flat, SS, no endpoint below 0)
+     - 0
+     - +6.4 (flat, FF)
+     - not run
+     - not run
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

@@ -135,6 +135,64 @@ cluster-signoff-6:
      - 38,966
 
 The hold buffers rose by 2,306, and the phantom hold misses at the tree stage
-described above are the likely cause. That fix, the bands for the bus
-registers and the hold margins stay open, so the top is still 2.6 times the
-estimate of 15,000 cells.
+described above were the likely cause.
+
+Port delays cleared before every second read
+--------------------------------------------
+
+The global-route stage reads the constraints a second time too, after the
+wires are estimated from the routing, and the port references move with that
+estimate. Both stages, and the stage-margin script, now clear the input and
+output delays of both clocks before the second read (run cells-D, commit
+bc2d7ca). At the tree stage the hold repair then starts from 603 endpoints at
+-48.7 ps worst, against 1,767 at -503.4 ps, the latter all on the ideal
+clock's port delays:
+
+.. code-block:: text
+
+   before  [INFO RSZ-0046] Found 1767 endpoints with hold violations.
+           0 | ... | -576.953 | -509295.581 | u_ingress.skid_data\[96\]$_DFFE_PP_/D
+   after   [INFO RSZ-0046] Found 603 endpoints with hold violations.
+           0 | ... |  -48.656 |  -12465.774 | u_ingress.skid_data\[96\]$_DFFE_PP_/D
+
+The engine's constraints set each port delay without ``-add_delay``, so a
+second read replaced them, and its layout came out identical (47,966 cells,
+the same slacks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (``5_2_detail_route.def``)
+     - cluster-signoff-9
+     - cells-D
+   * - repeaters, distribution bus
+     - 4,158
+     - 4,473
+   * - repeaters, result buses
+     - 2,697
+     - 2,732
+   * - other repair buffers
+     - 3,478
+     - 3,518
+   * - hold buffers
+     - 7,094
+     - 5,983
+   * - all but fill
+     - 38,966
+     - 38,144
+   * - sign-off setup at SS, hold at FF (``--only timing,clocks``)
+     - +16.4 ps, +2.1 ps
+     - +9.4 ps, +3.5 ps
+
+Taps, clock cells, flip-flops and logic are unchanged. About 2,000 of the
+hold buffers sit on the result buses between the engines' ``res_tdata`` pins
+and the result slices. These paths bind at the slow corner, not the fast one:
+at the tree stage, ``g_result[2]``'s ``skid_data[30]`` kept 12.3 ps of hold
+slack at SS with its hold buffer removed, 38.4 ps at FF, and after routing it
+holds 110 ps at FF behind six buffers. The later rounds of hold repair at
+global route add buffers to endpoints that meet hold by a few picoseconds
+(1,083 buffers for 82 endpoints at -0.05 ps in the last round, with a 5 ps
+margin), and none of them are taken out once later steps give the path more
+slack. The bands for the bus registers and a pass that removes surplus hold
+buffers were not tried, so the top stays at 2.5 times the estimate of 15,000
+cells.
