@@ -65,7 +65,7 @@ proc read_constraints {} {
 # delay is added beside the maximum one, so a second read keeps the old
 # minimum next to the new, and hold repair then pads the ports against the
 # older of the two. The cluster's tree stage padded them against the ideal
-# clock's 0 ps (503 ps of false hold misses).
+# clock's 0 ps (false hold misses of up to 577 ps).
 proc reread_constraints {} {
     foreach clock {clk ring_clk} {
         unset_input_delay -clock [get_clocks $clock] [all_inputs]

@@ -145,15 +145,9 @@ wires are estimated from the routing, and the port references move with that
 estimate. Both stages, and the stage-margin script, now clear the input and
 output delays of both clocks before the second read (run cells-D, commit
 bc2d7ca). At the tree stage the hold repair then starts from 603 endpoints at
--48.7 ps worst, against 1,767 at -503.4 ps, the latter all on the ideal
-clock's port delays:
-
-.. code-block:: text
-
-   before  [INFO RSZ-0046] Found 1767 endpoints with hold violations.
-           0 | ... | -576.953 | -509295.581 | u_ingress.skid_data\[96\]$_DFFE_PP_/D
-   after   [INFO RSZ-0046] Found 603 endpoints with hold violations.
-           0 | ... |  -48.656 |  -12465.774 | u_ingress.skid_data\[96\]$_DFFE_PP_/D
+-48.7 ps worst, against 1,767 at -577.0 ps, the latter all on the ideal
+clock's port delays (the worst at ``u_ingress.skid_data[96]``, the total
+negative hold slack -509,296 ps before and -12,466 ps after).
 
 The engine's constraints set each port delay without ``-add_delay``, so a
 second read replaced them, and its layout came out identical (47,966 cells,
@@ -193,6 +187,16 @@ holds 110 ps at FF behind six buffers. The later rounds of hold repair at
 global route add buffers to endpoints that meet hold by a few picoseconds
 (1,083 buffers for 82 endpoints at -0.05 ps in the last round, with a 5 ps
 margin), and none of them are taken out once later steps give the path more
-slack. The bands for the bus registers and a pass that removes surplus hold
-buffers were not tried, so the top stays at 2.5 times the estimate of 15,000
-cells.
+slack.
+
+A pass at global route that took out, one from each chain at a time, the hold
+buffers with over 30 ps of hold slack at their output (run cells-E, not
+committed) removed 784 of them in two rounds, but the setup slack before
+repair fell from -5.5 to -24.8 ps, and the repairs after it added more than
+were taken out: 40,418 top cells and 7,614 hold buffers, against 38,144 and
+5,983 in cells-D, with the flow's setup at +28.6 ps. It was dropped. The
+router's repair after detailed routing also pads 847 endpoints that meet hold
+narrowly (1,954 buffers in cells-D), which a hold margin just under 0 would
+leave out at the cost of the sign-off's hold margin (+3.5 ps). The bands for
+the bus registers were not tried, so the top stays at 2.5 times the estimate
+of 15,000 cells.
