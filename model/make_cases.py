@@ -33,7 +33,7 @@ class Writer:
             reads = case["reads"]
             last = case.get("last", model.BEATS - 1)
             missing = case.get("missing", False)
-            result = model.decode_codeword(self.code, reads, last, missing, **registers)
+            result = model.decode_codeword(self.code, reads, last, missing, **case.get("registers", registers))
             if "expect" in case and not case["expect"](result):
                 raise RuntimeError(f"{name}: case with tag {case['tag']} lost its property")
             correct = bool((result.decisions == case["sent"]).all())
@@ -159,6 +159,61 @@ def codeword_sets(writer):
     writer.write("config", cases, registers)
 
 
+def ring_reset_cases(writer):
+    # Codewords of the engine bench's ring-reset run. The run programs these registers, resets the ring
+    # alone during a flip pass and again during a finite-alphabet iteration, and each codeword is
+    # expected with the registers that it sampled: the programmed ones where its stage started before
+    # the reset values reached the core, and the reset values for every later start.
+    code = writer.code
+    programmed = {"passes": 2, "threshold": 2, "iterations": 3}
+    rng = writer.rng("engine_ring_reset")
+
+    def decode(reads, passes=model.FLIP_PASSES, threshold=model.FLIP_THRESHOLD,
+               iterations=model.FA_ITERATIONS):
+        return model.decode_codeword(code, reads, passes=passes, threshold=threshold, iterations=iterations)
+
+    # in the flip stage at the reset: programmed pass limit and threshold, reset iteration limit at the
+    # hand-over; the reset pass limit or threshold would give another result
+    def flip_at_reset(sent, reads):
+        result = decode(reads, 2, 2)
+        return (result.stage == 1 and result.converged and result.iterations <= 2
+                and bool((result.decisions == sent).all())
+                and decode(reads, 5, 2).stage == 0 and 3 <= decode(reads, 5, 2).count <= 5
+                and not same_result(decode(reads, 2, 3), result)
+                and not same_result(decode(reads), result))
+
+    # in the finite-alphabet stage at the reset: stops at the programmed limit, converges later
+    def fa_at_reset(sent, reads):
+        result = decode(reads, **programmed)
+        longer = decode(reads, 2, 2)
+        return (result.stage == 1 and not result.converged and result.count == 3
+                and longer.converged and 4 <= longer.count <= 6 and bool((longer.decisions == sent).all()))
+
+    # started after the reset values arrived
+    def after_reset(sent, reads):
+        result = decode(reads)
+        return (result.stage == 0 and result.converged and result.count == 3
+                and not same_result(decode(reads, **programmed), result))
+
+    plan = [(flip_at_reset, 2, (0,), {"passes": 2, "threshold": 2}),
+            (after_reset, 20, (0, 1), {}),
+            (fa_at_reset, 80, (0, 1), programmed),
+            (flip_at_reset, 2, (0,), {"passes": 2, "threshold": 2}),
+            (after_reset, 20, (0, 1), {})]
+    cases = []
+    for accept, errors, magnitudes, registers in plan:
+        for _ in range(400):
+            sent, reads = writer.draw(rng, errors, magnitudes)
+            if accept(sent, reads):
+                want = decode(reads, **registers).tuser
+                cases.append({"sent": sent, "reads": reads, "tag": 0xA0 + len(cases), "registers": registers,
+                              "expect": lambda r, want=want: r.tuser == want})
+                break
+        else:
+            raise RuntimeError(f"engine_ring_reset: no case {len(cases)} with {errors} errors")
+    writer.write("engine_ring_reset", cases)
+
+
 def same_result(left, right):
     return left.tuser == right.tuser and bool((left.decisions == right.decisions).all())
 
@@ -264,6 +319,7 @@ def generate(root, folder, verbose):
     folder.mkdir(parents=True, exist_ok=True)
     writer = Writer(code, encoder, folder)
     codeword_sets(writer)
+    ring_reset_cases(writer)
     unit_fa(writer)
     unit_flip(writer)
     if verbose:
