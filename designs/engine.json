@@ -77,7 +77,8 @@
       "+test=backpressure",
       "+test=framing",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=ring_reset_config"
     ]
   },
   "spec": "doc/specification.rst",

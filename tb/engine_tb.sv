@@ -96,6 +96,7 @@ module ldpc_engine_tb;
       "framing": begin watchdog = 400000; env.run_framing(); end
       "ring": begin watchdog = 200000; env.run_ring(); end
       "resets": begin watchdog = 1500000; env.run_resets(); end
+      "ring_reset_config": begin watchdog = 100000; env.run_ring_reset_config(); end
       default: fail($sformatf("unknown run %s", test));
     endcase
     env.wait_clk(10);

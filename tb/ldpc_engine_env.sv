@@ -13,6 +13,63 @@ package ldpc_engine_env_pkg;
   localparam int FA_RESULT_WAIT = 1040;
   localparam int COPY_TO_BEAT = 140;
 
+  // registers that the engine_ring_reset set was decoded with before each ring reset
+  localparam logic [7:0] PROGRAMMED_PASSES = 8'd2;
+  localparam logic [7:0] PROGRAMMED_THRESHOLD = 8'd2;
+  localparam logic [7:0] PROGRAMMED_ITERATIONS = 8'd3;
+  // flip pass 1 of a codeword alone in the engine, in cycles after its first beat, as measured
+  localparam int PASS_ONE_START = 132;
+  localparam int PASS_ONE_END = 1295;
+
+  localparam int SET_RING_RESET = SETS;
+
+  // the engine's own case set, numbered after the shared ones
+  class ldpc_engine_cases extends ldpc_cases;
+    string own_name = "engine_ring_reset";
+    logic [191:0] own_beats [0:ROOM*BEATS-1];
+    logic [127:0] own_results [0:ROOM*RESULT_BEATS-1];
+    logic [39:0] own_meta [0:ROOM-1];
+    int own_count = 0;
+
+    function new();
+      super.new();
+      for (int i = 0; i < ROOM; i++) own_meta[i] = '1;
+      $readmemh({"tests/cases/", own_name, ".meta.hex"}, own_meta);
+      $readmemh({"tests/cases/", own_name, ".beats.hex"}, own_beats);
+      $readmemh({"tests/cases/", own_name, ".result.hex"}, own_results);
+      while (own_count < ROOM && own_meta[own_count] !== 40'hFF_FFFF_FFFF) own_count++;
+      if (own_count == 0) fail($sformatf("case set %s is empty or unreadable", own_name));
+    endfunction
+
+    virtual function int count(int set);
+      return (set < SETS) ? super.count(set) : own_count;
+    endfunction
+
+    virtual function logic [191:0] beat(int set, int index, int number);
+      return (set < SETS) ? super.beat(set, index, number) : own_beats[index * BEATS + number];
+    endfunction
+
+    virtual function logic [127:0] result(int set, int index, int number);
+      return (set < SETS) ? super.result(set, index, number) : own_results[index * RESULT_BEATS + number];
+    endfunction
+
+    virtual function logic [15:0] user(int set, int index);
+      return (set < SETS) ? super.user(set, index) : own_meta[index][31:16];
+    endfunction
+
+    virtual function int last(int set, int index);
+      return (set < SETS) ? super.last(set, index) : int'(own_meta[index][15:8]);
+    endfunction
+
+    virtual function bit tlast_missing(int set, int index);
+      return (set < SETS) ? super.tlast_missing(set, index) : own_meta[index][32];
+    endfunction
+
+    virtual function string name(int set);
+      return (set < SETS) ? super.name(set) : own_name;
+    endfunction
+  endclass
+
   class ldpc_engine_env extends ldpc_env;
     bit credit_armed = 1'b1;
     longint unsigned accept_times [$];
@@ -22,7 +79,11 @@ package ldpc_engine_env_pkg;
     int stream_count = 0;
 
     function new(virtual ldpc_tb_pins vif, real period_ns);
+      ldpc_engine_cases engine_cases;
       super.new(vif, 1, period_ns);
+      engine_cases = new();
+      cases = engine_cases;
+      board.cases = engine_cases;
     endfunction
 
     task watch_credit();
@@ -736,6 +797,79 @@ package ldpc_engine_env_pkg;
       send(SET_CONFIG, 2);
       board.drain(6000, "settings after the sweeps");
       check_counters("counters after the sweeps");
+    endtask
+
+    task expect_reset_values(string what);
+      ring.expect_read(0, REG_FLIP_PASSES, 8'd5, what);
+      ring.expect_read(0, REG_FLIP_THRESHOLD, 8'd3, what);
+      ring.expect_read(0, REG_FA_ITERATIONS, 8'd10, what);
+    endtask
+
+    // The reset values reach the core at most 16 ring cycles after ring_reset returns. The codeword
+    // in flip pass 1 must still be in that pass then, or the run does not test what it claims.
+    function void check_in_pass_one(longint unsigned first, string what);
+      longint unsigned landed;
+      landed = cycle + longint'(16.0 * 10.03 / period_ns);
+      if (landed > first + PASS_ONE_END)
+        fail($sformatf("%s: the reset values may reach the core %0d cycles after the first beat, past pass 1",
+                       what, landed - first));
+    endfunction
+
+    // A ring reset alone falls while codewords decode with programmed registers: first during flip
+    // pass 1 of a codeword, then during the first finite-alphabet iteration of another with a third
+    // in flip pass 1. Each codeword is checked against the model with the registers it sampled, the
+    // programmed ones for every stage that started before the reset and the reset values after it.
+    task run_ring_reset_config();
+      logic [7:0] value;
+      longint unsigned first;
+      longint unsigned handed;
+      start();
+
+      // reset during flip pass 1; the next codeword starts on the reset values
+      configure(0, PROGRAMMED_PASSES, PROGRAMMED_THRESHOLD, PROGRAMMED_ITERATIONS);
+      settle_config();
+      send(SET_RING_RESET, 0);
+      first = first_beats[first_beats.size() - 1];
+      send_background(SET_RING_RESET, 1, 1);
+      while (cycle < first + PASS_ONE_START + 100) @(posedge vif.clk);
+      ring.read(0, REG_STATUS, value);
+      if (value[1:0] !== 2'b01)
+        fail($sformatf("ring reset in a flip pass: STATUS reads %02h before the reset, not the flip stage alone",
+                       value));
+      note($sformatf("ring reset %0d cycles after the first beat of a codeword in flip pass 1", cycle - first));
+      ring_reset(RING_RESET_MIN);
+      check_in_pass_one(first, "ring reset in a flip pass");
+      expect_reset_values("registers after a ring reset in a flip pass");
+      wait (senders == 0);
+      board.drain(20000, "ring reset in a flip pass");
+      check_counters("counters after a ring reset in a flip pass");
+
+      // reset during a finite-alphabet iteration and another codeword's flip pass 1
+      configure(0, PROGRAMMED_PASSES, PROGRAMMED_THRESHOLD, PROGRAMMED_ITERATIONS);
+      settle_config();
+      send(SET_RING_RESET, 2);
+      value = 8'h00;
+      while (value[1] !== 1'b1 && cycle < first_beats[first_beats.size() - 1] + 20000)
+        ring.read(0, REG_STATUS, value);
+      if (value[1] !== 1'b1) fail("ring reset in an iteration: the finite-alphabet stage never showed busy");
+      handed = cycle;
+      send(SET_RING_RESET, 3);
+      first = first_beats[first_beats.size() - 1];
+      send_background(SET_RING_RESET, 4, 1);
+      while (cycle < first + PASS_ONE_START + 100) @(posedge vif.clk);
+      ring.read(0, REG_STATUS, value);
+      if (value[1:0] !== 2'b11)
+        fail($sformatf("ring reset in an iteration: STATUS reads %02h before the reset, not both stages busy", value));
+      note($sformatf("ring reset %0d cycles after the hand-over was seen, %0d after the first beat in the flip stage",
+                     cycle - handed, cycle - first));
+      ring_reset(RING_RESET_MIN);
+      check_in_pass_one(first, "ring reset in an iteration");
+      if (cycle + longint'(16.0 * 10.03 / period_ns) > handed - longint'(16.0 * 10.03 / period_ns) + FA_ITERATION_MIN)
+        fail("ring reset in an iteration: the reset values may reach the core after the first iteration");
+      expect_reset_values("registers after a ring reset in an iteration");
+      wait (senders == 0);
+      board.drain(40000, "ring reset in an iteration");
+      check_counters("counters after a ring reset in an iteration");
     endtask
   endclass
 

@@ -141,28 +141,32 @@ package ldpc_tb_pkg;
       end
     endfunction
 
-    function int count(int set);
+    virtual function int count(int set);
       return counts[set];
     endfunction
 
-    function logic [191:0] beat(int set, int index, int number);
+    virtual function logic [191:0] beat(int set, int index, int number);
       return beats[(set * ROOM + index) * BEATS + number];
     endfunction
 
-    function logic [127:0] result(int set, int index, int number);
+    virtual function logic [127:0] result(int set, int index, int number);
       return results[(set * ROOM + index) * RESULT_BEATS + number];
     endfunction
 
-    function logic [15:0] user(int set, int index);
+    virtual function logic [15:0] user(int set, int index);
       return meta[set * ROOM + index][31:16];
     endfunction
 
-    function int last(int set, int index);
+    virtual function int last(int set, int index);
       return int'(meta[set * ROOM + index][15:8]);
     endfunction
 
-    function bit tlast_missing(int set, int index);
+    virtual function bit tlast_missing(int set, int index);
       return meta[set * ROOM + index][32];
+    endfunction
+
+    virtual function string name(int set);
+      return names[set];
     endfunction
   endclass
 
@@ -298,7 +302,7 @@ package ldpc_tb_pkg;
         if (user[USER_STAGE] !== 1'b1 || user[USER_CONVERGED] !== 1'b0 || user[USER_FORMAT] !== want[USER_FORMAT]
             || user[15:11] !== 5'd0 || int'(user[7:0]) < early_stop_from[tag] || user[7:0] > want[7:0])
           fail($sformatf("result of tag %02h (set %s case %0d) has status %04h (%s), expected %04h (%s) or an early stop",
-                         tag, cases.names[want_set[tag]], want_index[tag], user, status_text(user), want,
+                         tag, cases.name(want_set[tag]), want_index[tag], user, status_text(user), want,
                          status_text(want)));
         wrong = 0;
         want = user;
@@ -306,10 +310,10 @@ package ldpc_tb_pkg;
       early_stop_from[tag] = 0;
       if (wrong > 0)
         fail($sformatf("result of tag %02h (set %s case %0d) has %0d wrong beats, first %0d", tag,
-                       cases.names[want_set[tag]], want_index[tag], wrong, first_wrong));
+                       cases.name(want_set[tag]), want_index[tag], wrong, first_wrong));
       if (user !== want)
         fail($sformatf("result of tag %02h (set %s case %0d) has status %04h (%s), expected %04h (%s)", tag,
-                       cases.names[want_set[tag]], want_index[tag], user, status_text(user), want,
+                       cases.name(want_set[tag]), want_index[tag], user, status_text(user), want,
                        status_text(want)));
       pending[tag] = 1'b0;
       pending_count--;
@@ -355,7 +359,7 @@ package ldpc_tb_pkg;
         for (int t = 0; t < 256; t++)
           if (pending[t])
             fail($sformatf("%s: no result for tag %02h (set %s case %0d) within %0d cycles", what, t,
-                           cases.names[want_set[t]], want_index[t], limit));
+                           cases.name(want_set[t]), want_index[t], limit));
         forget();
       end
       if (beat_count != 0) begin
