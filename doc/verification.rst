@@ -245,3 +245,81 @@ margin. The records are runs rc-correlation-1 and stage-margins-1.
 
 Bad inputs: the table with every value 10% high, and the margins that the
 flow used before the table.
+
+
+Configuration across a ring reset
+---------------------------------
+
+Each stage samples its registers once per codeword, as the specification
+states, so a ring reset alone must leave the codewords in decoding on the
+values they sampled (design review, row V3). The engine testbench's run
+``ring_reset_config``, one of the sign-off bench's runs, programs
+``FLIP_PASSES`` 2, ``FLIP_THRESHOLD`` 2 and ``FA_ITERATIONS`` 3 over the ring
+and sends the five codewords of the ``engine_ring_reset`` case set. The model
+writes each one's expected result with the registers that it samples in this
+run, and each would give another result with the registers of the other side of
+the reset.
+
+1. Codeword 0 is in flip pass 1 when ``ring_rst_n`` falls for 4 ``ring_clk``
+   cycles. It must fail the flip stage after 2 passes at threshold 2 and then
+   converge in the finite-alphabet stage with the limit of 10 that it samples
+   at its hand-over. Codeword 1 starts after it on the reset values and
+   converges in 3 flip passes.
+2. With the registers programmed again, codeword 2 is in its first
+   finite-alphabet iteration and codeword 3 in flip pass 1 when the ring is
+   reset a second time. Codeword 2 must stop unconverged after 3 iterations,
+   and codeword 3 must fail the flip stage after 2 passes and converge with a
+   limit of 10 once the stage is free. Codeword 4 starts on the reset values.
+
+Before each reset a STATUS read must show the stages busy as planned, and
+after it the three registers must read their reset values. The run fails if the
+reset values could reach the core after the pass or iteration that the reset
+is aimed at, counting the 16 ``ring_clk`` cycles that the interface
+specification allows a transfer. Every result beat and ``res_tuser`` are
+compared with the case set, and the counters with the results. The testbench
+cannot see the stages' progress at the ports. A probe in a scratch copy of the
+testbench, which is not kept because the sign-off bench may not reach inside
+the design, showed where the resets fall:
+
+=======================================  ===============  ====================
+``clk`` cycle from the start             reset 1          reset 2
+=======================================  ===============  ====================
+``ring_rst_n`` falls                     718              13,546
+reset values in the core's copy          771              13,599
+flip pass 1 of the codeword in flight    550 to 1,713     13,378 to 14,820
+finite-alphabet iteration 1              none             13,166 to 16,773
+half layer in fetch at the arrival       none             layer 1, second
+                                                          half (13,578 to
+                                                          13,678)
+=======================================  ===============  ====================
+
+The run takes 32,000 cycles. The engine bench's six other runs took 19.0 s
+together and all seven 20.2 s, run one after another on one thread. The
+sign-off bench check (``signoff run signoff/engine.toml --only
+lock,design,bench -j 3``), build included, took 26.6 s on commit 57a2850 and
+29.7 s on commit fc973ca, on a machine under varying load, and the simulations'
+share grew from 19.8 s to 21.3 s.
+
+Three bad designs were applied in turn to the RTL in a working copy, with the
+bench built and run on each and the RTL restored after. Each makes a stage
+read one register live instead of the value sampled at its codeword's start.
+
+================================  ==============================================  =====================
+bad design                        ``ring_reset_config``                           other runs
+================================  ==============================================  =====================
+``fa_limit`` in the sequencer     fails: codeword 2 converges after 4             ``ring`` fails (no
+loaded in every cycle             iterations, expected to stop after 3            result after the
+                                                                                  limit is lowered),
+                                                                                  the rest pass
+flip engine's last pass taken     fails: codewords 0 and 3 converge in the flip   all pass
+from ``pass_limit``               stage after 3 and 4 passes, expected to be
+                                  handed over after 2
+flip engine's flip rule taken     fails: codewords 0 and 3 converge in the flip   all pass
+from ``threshold``                stage after 2 passes and 1 pass, expected to
+                                  be handed over after 2
+================================  ==============================================  =====================
+
+The engine's mutant check on commit fc973ca (``signoff run
+signoff/engine.toml --only mutants``) caught 30 of 30 drawn mutants and 20 of
+20 in control logic. Its draw holds one mutant of the iteration limit's load
+enable (``!fa_active`` inverted in the sequencer), which this run caught.
