@@ -346,8 +346,11 @@ plan, and V1 to V6 from the review of the changed specification.
      - medium
      - Each stage takes its configuration when its codeword starts, and the
        specification states the sampling points.
-     - none yet: the ring-reset run of the engine bench uses the reset
-       configuration, and a run with other programmed values is not written
+     - engine bench's ring_reset_config run: all three registers programmed
+       to other values, the ring reset alone in flip pass 1 and again in a
+       finite-alphabet iteration, and every result equal to the model's with
+       the registers that its codeword sampled; it fails on a stage that
+       reads its pass limit, threshold or iteration limit live
    * - V4
      - The finite-alphabet stage's first-iteration comparison of decisions
        had no defined starting value, and ``u_dec_fa`` still holds the
