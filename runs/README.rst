@@ -418,6 +418,28 @@ is the router's own count.
      - +0.0 (flat, FF)
      - not run
      - not run
+   * - engine-signoff-6
+     - 57a2850
+     - engine
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - 47,966 (and fill)
+     - 55.7%
+     - +83.2 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-signoff-10
+     - 57a2850
+     - cluster
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (mutation score 90%)
+     - 38,966 (and fill)
+     - 81.8%
+     - +16.4 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
    * - cluster-cells-D
      - bc2d7ca
      - cluster

@@ -154,3 +154,28 @@ whole run was not repeated with the new bench.
    * - mutation score
      - passed
      - 83.3% (90% with the new bench, CI run of 0b34fc2)
+
+cluster-signoff-10: the frozen design from a clean checkout
+-----------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 57a2850, with an empty build
+folder, built both levels from the committed files, ran the sign-off with
+``--record`` on the engine (engine-signoff-6) and then on the cluster, and
+then the project's own checks. The layout is identical to cluster-signoff-9's
+(same cells and slacks at every stage); the bench is the one with the
+soft-read cases. Both levels signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1874 s
+   PASS  drc          3 of 3 items passed, 2423 s
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The mutation score was 90% (27 of 30 caught, one more proved equivalent) and
+100% on the control draw. The other figures equal cluster-signoff-9's: setup
++16.4 ps at SS, hold +2.1 ps at FF, port skew 32 ps, IR drop 0.91% on VDD and
+1.14% on VSS, 400.1 cycles per codeword against 425, 405.7 mW. The target
+``make signoff`` itself ended with an error, because the own check of RC
+correlation failed as before (signoff/pending, row rc_correlation_slack); the
+other own checks passed.

@@ -116,3 +116,12 @@ its proof, and shift mode times the scan ports at 5 ns.
    * - cycles per codeword, retry
      - 6,398
      - 9,523
+
+engine-signoff-6
+----------------
+
+The engine's part of ``make signoff`` in a fresh clone of commit 57a2850
+(see cluster-signoff-10) gave SIGNOFF PASS with the figures of
+engine-signoff-5: the layout was rebuilt from the committed files and came
+out the same, setup +83.2 ps at SS, hold +5.6 ps at FF, 3,110 cycles per
+codeword against 3,400, 49.0 mW.
