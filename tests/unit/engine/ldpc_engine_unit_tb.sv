@@ -1,6 +1,6 @@
 module ldpc_engine_unit_tb;
 
-  localparam int MaxWords = 96;
+  localparam int MaxWords = 128;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -37,8 +37,33 @@ module ldpc_engine_unit_tb;
   int           errors = 0;
   int           results = 0;
   int           seen [MaxWords];
+  int           sent [MaxWords];
+  int           sent_total = 0;
+  bit           sending = 1'b1;
+  string        stream_name;
+  int           stream_start;
+  int           stream_words = 0;
+  string        stream_flip_name;
+  int           stream_flip_start;
+  int           stream_flip_words = 0;
+  bit           stall_to_done = 1'b0;
+  bit           stall = 1'b0;
   longint       cycle = 0;
   longint       first_beat [MaxWords];
+  int           stream_count = 0;
+
+  longint fa_wait_bound = 820;
+  longint fa_done_cycle = -1;
+  logic [7:0] fa_tag;
+  int     fa_ahead_at_done;
+  longint fa_wait_worst = -1;
+  logic [7:0] fa_worst_tag;
+  int     fa_worst_ahead;
+  int     fa_copies = 0;
+  int     fa_passed_over = 0;
+  bit     fa_late = 1'b0;
+  longint fa_leave_cycle [256];
+  longint fa_leave_worst = -1;
 
   always #0.5 clk = !clk;
   always #5 ring_clk = !ring_clk;
@@ -79,6 +104,8 @@ module ldpc_engine_unit_tb;
     while (!cw_tready) begin
       @(posedge clk);
     end
+    sent[n]++;
+    sent_total++;
     for (int b = 0; b <= last; b++) begin
       while ($urandom_range(99) < gap_percent) begin
         cw_tvalid <= 1'b0;
@@ -156,8 +183,36 @@ module ldpc_engine_unit_tb;
       end
       words = main_words + follow_words;
     end
+
+    // codewords sent back to back behind each codeword of the first set, until its result has left
+    if ($value$plusargs("stream=%s", stream_name)) begin
+      stream_start = words;
+      $readmemh({case_dir, "/", stream_name, ".beats.hex"}, beats, stream_start * 128);
+      $readmemh({case_dir, "/", stream_name, ".meta.hex"}, meta, stream_start);
+      $readmemh({case_dir, "/", stream_name, ".result.hex"}, expected, stream_start * 64);
+      while (stream_start + stream_words < MaxWords && meta[stream_start + stream_words] != 40'hffffffffff) begin
+        stream_words++;
+      end
+      words = stream_start + stream_words;
+    end
+    if (stream_words > 0 && $value$plusargs("stream_flip=%s", stream_flip_name)) begin
+      stream_flip_start = words;
+      $readmemh({case_dir, "/", stream_flip_name, ".beats.hex"}, beats, stream_flip_start * 128);
+      $readmemh({case_dir, "/", stream_flip_name, ".meta.hex"}, meta, stream_flip_start);
+      $readmemh({case_dir, "/", stream_flip_name, ".result.hex"}, expected, stream_flip_start * 64);
+      while (stream_flip_start + stream_flip_words < MaxWords
+             && meta[stream_flip_start + stream_flip_words] != 40'hffffffffff) begin
+        stream_flip_words++;
+      end
+      words = stream_flip_start + stream_flip_words;
+    end
+    stall_to_done = $test$plusargs("stall_to_done");
     for (int n = 0; n < MaxWords; n++) begin
       seen[n] = 0;
+      sent[n] = 0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      fa_leave_cycle[t] = -1;
     end
 
     repeat (4) @(posedge ring_clk);
@@ -179,11 +234,27 @@ module ldpc_engine_unit_tb;
     rst_n <= 1'b1;
 
     for (int n = 0; n < main_words; n++) begin
+      // A stall that begins with a flip-stage result still queued would hold
+      // this codeword's own flip passes, so the engine is emptied first.
+      while (stall_to_done && results < sent_total) begin
+        @(posedge clk);
+      end
+      stall = stall_to_done;
       send_word(n);
       for (int f = n * follow_each; f < (n + 1) * follow_each && f < follow_words; f++) begin
         send_word(main_words + f);
       end
+      for (int k = 0; stream_words > 0 && seen[n] == 0; k++) begin
+        // the second one from the flip set, so that a flip-stage result can form behind the first
+        if (stream_flip_words > 0 && k == 1) begin
+          send_word(stream_flip_start + stream_count % stream_flip_words);
+        end else begin
+          send_word(stream_start + stream_count % stream_words);
+        end
+        stream_count++;
+      end
     end
+    sending = 1'b0;
   end
 
   // results: compare by tag
@@ -193,13 +264,24 @@ module ldpc_engine_unit_tb;
   logic [15:0]  result_user;
 
   always @(posedge clk) begin
+    // held low from the first beat of a codeword of the first set to the stage's done
     if (rst_n) begin
-      res_tready <= $urandom_range(99) < ready_percent;
+      if (dut.u_sequencer.fa_done) begin
+        stall = 1'b0;
+      end
+      res_tready <= !stall && $urandom_range(99) < ready_percent;
     end
     if (rst_n && res_tvalid && res_tready) begin
       if (beat_index == 0) begin
         result_tid = res_tid;
         result_user = res_tuser;
+        // first beat of a finite-alphabet result, counted from its done
+        if (res_tuser[8] && fa_leave_cycle[res_tid] >= 0) begin
+          if (cycle - fa_leave_cycle[res_tid] > fa_leave_worst) begin
+            fa_leave_worst = cycle - fa_leave_cycle[res_tid];
+          end
+          fa_leave_cycle[res_tid] = -1;
+        end
       end else if (res_tid != result_tid || res_tuser != result_user) begin
         $display("tid or tuser changed inside a result at beat %0d", beat_index);
         errors++;
@@ -251,24 +333,32 @@ module ldpc_engine_unit_tb;
   endtask
 
   // wait of a finished finite-alphabet result for its copy into u_dec_out
-  longint fa_wait_bound = 820;
-  longint fa_done_cycle = -1;
-  longint fa_wait_worst = -1;
-
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.u_sequencer.fa_done) begin
         fa_done_cycle <= cycle;
+        fa_tag <= dut.u_sequencer.fa_ctx_tag;
+        fa_ahead_at_done <= int'(dut.u_sequencer.u_results.count) + int'(dut.u_sequencer.out_busy);
+        fa_leave_cycle[dut.u_sequencer.fa_ctx_tag] <= cycle;
+        fa_late <= 1'b0;
       end
       if (dut.u_sequencer.copy_go && dut.u_sequencer.head_source == 2'd2 && fa_done_cycle >= 0) begin
+        fa_copies++;
+        // a flip-stage or zero-pass result was ready too, and the older one went first
+        if (dut.u_sequencer.u_results.count != 3'd0) begin
+          fa_passed_over++;
+        end
         if (cycle - fa_done_cycle > fa_wait_worst) begin
           fa_wait_worst <= cycle - fa_done_cycle;
-        end
-        if (ready_percent == 100 && cycle - fa_done_cycle > fa_wait_bound) begin
-          $display("cycle %0d: finite-alphabet result waited %0d cycles for its copy", cycle, cycle - fa_done_cycle);
-          errors++;
+          fa_worst_tag <= fa_tag;
+          fa_worst_ahead <= fa_ahead_at_done;
         end
         fa_done_cycle <= -1;
+      end else if (fa_done_cycle >= 0 && ready_percent == 100 && !fa_late && cycle - fa_done_cycle > fa_wait_bound) begin
+        $display("cycle %0d: finite-alphabet result %02x not copied %0d cycles after its done",
+                 cycle, fa_tag, cycle - fa_done_cycle);
+        fa_late <= 1'b1;
+        errors++;
       end
     end
   end
@@ -280,22 +370,25 @@ module ldpc_engine_unit_tb;
       limit = 200000;
     end
     wait (rst_n);
-    while (results < words && cycle < limit) begin
+    while ((sending || results < sent_total) && cycle < limit) begin
       @(posedge clk);
     end
     for (int n = 0; n < words; n++) begin
-      if (seen[n] != 1) begin
-        $display("tag %02x returned %0d times", meta[n][7:0], seen[n]);
+      if (seen[n] != sent[n] || (stream_words == 0 && sent[n] != 1)) begin
+        $display("tag %02x sent %0d times, returned %0d times", meta[n][7:0], sent[n], seen[n]);
         errors++;
       end
     end
     // the first two codewords find both slots free, so steady state starts at the third
-    if (words > 3 && follow_words == 0) begin
+    if (words > 3 && follow_words == 0 && stream_words == 0) begin
       total = first_beat[words-1] - first_beat[2];
       $display("FIGURE cycles_per_codeword %0d", total / longint'(words - 3));
     end
     if (fa_wait_worst >= 0) begin
       $display("FIGURE fa_result_wait_worst %0d", fa_wait_worst);
+      $display("worst wait: tag %02x, %0d results ahead at its done; %0d finite-alphabet copies, %0d taken before a ready flip-stage result",
+               fa_worst_tag, fa_worst_ahead, fa_copies, fa_passed_over);
+      $display("FIGURE fa_result_leave_worst %0d", fa_leave_worst);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
