@@ -5,7 +5,7 @@ include scripts/scan.mk
 include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency cases ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all engine cluster images latency holdback cases ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -20,7 +20,7 @@ ci-signoff:
 	signoff run signoff/engine.toml --only lock,design,bench,mutants -j 8
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 8
 
-ci-latency: latency
+ci-latency: latency holdback
 
 ci-flow: build/engine/3_3_detail_place.odb
 
@@ -63,6 +63,10 @@ cases:
 # ingress and message latency bounds, measured at the SRAM wrapper pins
 latency:
 	scripts/latency.sh
+
+# wait of a finished finite-alphabet result behind flip-stage results, engine and cluster
+holdback:
+	scripts/holdback.sh
 
 # the project's own checks beside sign-off: SLVT share, engine utilization,
 # four-state reset and scan shift
