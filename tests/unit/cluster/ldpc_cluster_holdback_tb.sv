@@ -168,7 +168,7 @@ module ldpc_cluster_holdback_tb;
       fa_done_at[t] = -1;
     end
 
-    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     repeat (4) @(posedge ring_clk);
     repeat (10) @(posedge clk);
