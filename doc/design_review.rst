@@ -327,9 +327,13 @@ plan, and V1 to V6 from the review of the changed specification.
      - Results are copied oldest-ready first. A flip-stage result goes first
        only when both become ready in the same cycle.
      - engine bench's result-wait run (zero-pass codewords behind a stalled
-       finite-alphabet result, at most three results ahead of it) and the
-       engine unit bench's fa_follow run (every wait held to 820 cycles,
-       worst 217); the reviewer's exact sequence was not reproduced
+       finite-alphabet result, at most three results ahead of it), the
+       engine unit bench's fa_follow run (worst 217 cycles), and the
+       reviewer's sequence as run fa_stream of ``make holdback`` (zero-pass
+       codewords back to back behind each of 16 finite-alphabet codewords,
+       every result copied, worst wait 386 cycles, run result-holdback-1).
+       With flip-stage results served first, the second result was never
+       copied
    * - V2
      - The stated hold-back bound rested on the removed rewrite, left out
        the stall of a copy behind a whole ingress at the channel SRAM, and
@@ -337,8 +341,11 @@ plan, and V1 to V6 from the review of the changed specification.
      - medium
      - The bound is stated at the engine's ``res_tready`` under the raw-slot
        rule, with the ingress stall counted.
-     - engine unit bench (820 cycles at the engine); the cluster's bound of
-       3,508 cycles is derived, not measured
+     - ``make holdback``, run result-holdback-1: worst wait 651 cycles
+       against 820 at the engine and 2,851 against 3,508 at the cluster,
+       with three results ahead and ``res_tready`` high from the done. The
+       bound ends at the copy start, and the first beat reached the
+       cluster's port up to 3,596 cycles after the done
    * - V3
      - A ring reset alone carries the reset configuration to the core in the
        middle of a codeword, so a stage that read its limits live would stop

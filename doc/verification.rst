@@ -245,3 +245,115 @@ margin. The records are runs rc-correlation-1 and stage-margins-1.
 
 Bad inputs: the table with every value 10% high, and the margins that the
 flow used before the table.
+
+
+Result hold-back
+----------------
+
+``make holdback`` (part of ``make ci`` through ``ci-latency``) runs
+``scripts/holdback.sh``, which measures how long a finished finite-alphabet
+result waits behind flip-stage results. The wait counts from the cycle of the
+stage's done to the cycle in which its copy into ``u_dec_out`` starts, which is
+where the specification's bound ends (specification, "Latency and
+throughput"). The bound is 820 cycles at the engine and 3,508 at the cluster.
+A run fails on any wait over the bound, also on a result that is still waiting
+there, on a result that does not come back, and on a result whose data or
+status differ from the case set. Each run also reports the wait up to the
+first beat of the result at the level's ``res_tvalid`` and ``res_tready``,
+which has no bound in the specification and is not checked.
+
+The engine runs use the engine unit testbench. Each of the 16 codewords of
+the fa_converge set is followed by zero-pass codewords of the clean set, sent
+back to back until its result has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - traffic
+     - result ready
+   * - fa_stream
+     - zero-pass codewords back to back, so that a younger result is
+       often ready when ``u_dec_out`` frees
+     - high
+   * - fa_stream_full
+     - the second codeword after each finite-alphabet codeword has three
+       flip passes, and the engine is emptied before each finite-alphabet
+       codeword
+     - low from that codeword's first beat to the stage's done, so that
+       ``u_dec_out``, a flip-stage result and a zero-pass result are all
+       ahead at the done, and high from then on
+   * - fa_stream_ready50
+     - as fa_stream
+     - high in half the cycles at random, bound not checked
+
+The cluster run (``tests/unit/cluster/ldpc_cluster_holdback_tb.sv``)
+simulates ``ldpc_cluster`` with its eight engines at the RTL. Zero-pass
+codewords are sent back to back with a three-pass codeword every third, and
+16 finite-alphabet codewords one at a time. ``res_tready`` is held low from
+the hand-over of each finite-alphabet codeword to its stage's done, which
+fills every engine, and is held high from the done on, so that each of the
+three egress steps ahead of the result waits for the collector behind the
+other seven engines. The stall starts at the hand-over because a stall that
+begins earlier holds the codeword's own flip passes behind a waiting result.
+
+Run result-holdback-1 (commit 577c4a5, about 80 s with both builds at three
+threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 16 32
+
+   * - run
+     - bound
+     - worst wait
+     - to the first beat
+     - the worst case
+   * - engine fa_stream
+     - 820
+     - 386
+     - 522
+     - one result ahead at the done; 3 of 16 copies taken while a younger
+       result was ready
+   * - engine fa_stream_full
+     - 820
+     - 651
+     - 787
+     - three results ahead; all 16 copies taken while a younger result was
+       ready
+   * - engine fa_stream_ready50
+     - not checked
+     - 455
+     - 594
+     - two results ahead; all 16 copies taken while a younger result was
+       ready
+   * - cluster
+     - 3,508
+     - 2,851
+     - 3,596
+     - engine 7, three results ahead at the done, 23 results left the
+       cluster during the wait; waits of 2,143 to 2,851 cycles in the 5 of
+       16 cases with three results ahead
+
+The first beat of a finite-alphabet result at the cluster's port came up to
+3,596 cycles after the done, more than 3,508, because the result's own copy
+and its own wait for the collector come after the copy starts. The
+specification bounds only the copy start.
+
+Bad inputs, applied to a copy and not committed: the cluster run with the
+bound lowered to 2,800 cycles (``+bound=2800``) failed with "engine 7,
+finite-alphabet result 00 not copied 2801 cycles after its done". With the
+result queue changed to copy a finite-alphabet result only when no
+flip-stage result is queued (``take_fa = fa_queued && count == 3'd0``), the
+engine's fa_stream run failed at the second codeword: its result was never
+copied while 1,905 zero-pass codewords passed it, which is the starvation of
+design review row V1. fa_stream_full and fa_stream_ready50 failed the same
+way, and the cluster run failed with waits of up to 8,184 cycles, nine of
+them over 3,508.
+
+Zero-pass codewords sent back to back slow the finite-alphabet stage at the
+engine. In fa_stream a codeword of two or three iterations took about 113,000
+to 167,000 cycles from its first beat to its result, because the ingress
+writes and the copies out of the channel slot take the channel SRAM from the
+stage's reads. The specification gives no figure for this case.
