@@ -5,7 +5,7 @@ include scripts/scan.mk
 include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency cases ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all engine cluster images latency cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -63,6 +63,10 @@ cases:
 # ingress and message latency bounds, measured at the SRAM wrapper pins
 latency:
 	scripts/latency.sh
+
+# unit proofs for two mutants that no bench can catch, each also run on a bad input
+proofs:
+	tests/formal/run.sh
 
 # the project's own checks beside sign-off: SLVT share, engine utilization,
 # four-state reset and scan shift
