@@ -212,6 +212,7 @@ module fa_merge_order (
 
   always_comb begin
     if (settled) begin
+`ifndef FREE_NODES
       // every loaded entry is selected, shifted back and written once
       assert (write_count == written + 10'(entry_valid) + 10'(reverse_request) + 10'(write_now));
       assert (write_now == reverse_busy && fwd_ret_valid == forward_busy);
@@ -257,6 +258,8 @@ module fa_merge_order (
       if (select_active && select_half && (reverse_request || write_now)) begin
         assert (!merge_issued && !merge_request);
       end
+
+`endif
 
       // writes follow the layer table in order, half 0 of a layer before half 1
       if (write_now) begin

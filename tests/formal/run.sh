@@ -31,6 +31,9 @@ for proof in ${PROOFS:-vnode_level check_reply fa_merge}; do
     log="$build/$proof.$task.log"
     sby -f -d "$build/$proof.$task" "$proof.sby" "$task" > "$log" 2>&1 || true
     result=$(grep -o "DONE ([A-Z]*" "$log" | tail -n 1 | sed 's/DONE (//')
+    if grep -q "did not match any object" "$log"; then
+      result=UNMATCHED
+    fi
     case "$task:$result" in
       proof:PASS | fault:FAIL) verdict=ok ;;
       *) verdict=wrong; status=1 ;;
