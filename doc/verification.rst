@@ -245,3 +245,89 @@ margin. The records are runs rc-correlation-1 and stage-margins-1.
 
 Bad inputs: the table with every value 10% high, and the margins that the
 flow used before the table.
+
+
+Proofs for mutants that no bench can catch
+-------------------------------------------
+
+Two mutants of the cluster's sign-off draw survive every bench run, and the
+sign-off command's own prover leaves both undecided. ``make proofs``
+(``tests/formal/run.sh``) proves with SymbiYosys that neither can change what
+the engine computes, and then runs each proof on a bad input, on which it must
+fail. The proofs run outside ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - proof
+     - units
+     - property
+     - bad input
+   * - ``vnode_level``
+     - ``ldpc_vnode`` and its mutant
+     - both decisions are equal, and the message is equal except that the
+       mutant may give level 1 where the design gives level 2, with the same
+       sign
+     - a mutant that moves extrinsic -5 from level 3 to level 2
+   * - ``check_reply``
+     - two ``ldpc_check``
+     - the replies are equal when any message that one check receives at
+       level 2 reaches the other at level 1
+     - level 1 messages replaced by level 0
+   * - ``fa_merge``
+     - ``ldpc_fa_stage``
+     - the merge read of every half-1 position reads the word that half 0 of
+       the same position wrote, and that word holds its 32 lanes twice
+     - half 0 keeps lanes of the merge word, so its word is no longer doubled
+
+The variable node mutant (``ldpc_vnode``, ``extrinsic <= -3`` stuck at 0)
+puts extrinsic values of -3 and -4 at level 1 instead of level 2. The min
+check's reply maps levels 1 and 2 alike, and its reply to an edge depends only
+on the smallest level of the other edges, so the reply does not change.
+``vnode_level`` and ``check_reply`` prove the two halves of that argument by
+property-directed reachability (abc pdr), with every clock and control input
+free and both sides starting from zero. They assume that the message passes
+unchanged from the node to the check, through the forward queue registers and
+shifter a, which only move it.
+
+The merge fold mutant (``ldpc_fa_stage``, constant 19 read as 27 in lane 19 of
+``g_merge_fold``) makes lane 19 of the merge word take lane 19 of the word read
+back where the design takes lane 51, for merge shifts 20 to 27, and the
+reverse for shifts 52 to 59 (119 of the 512 circulants of the code have such a
+shift). It cannot change the merge word. Half 0 writes the 32 lanes of the
+reverse shift into both halves of the 64-lane word, and the merge read of every
+half-1 position returns that word, so lanes q and q + 32 are always equal and
+either choice of the fold gives the same lane. The same holds for every lane of
+the fold. ``fa_merge`` proves this by k-induction (smtbmc with z3, depth 3) on
+the stage with these properties, all from the first reset on:
+
+* message writes follow the layer table in order, and a write in half 0 holds
+  the same 32 lanes in both halves of the word,
+* a merge read comes after every write before its position, never together
+  with a write, and addresses the entry of the next write, whose table entry
+  is that of the half-0 write 32 positions earlier,
+* the 32 columns of a layer are distinct, so no write in between touches that
+  word, and
+* a fold of a word whose halves are equal gives its lower half for any shift.
+
+Further invariants of the select and reverse-shift counters make the
+properties inductive. Every data input of the stage (channel, edge and decision
+read data, shifter returns) is free. The grants and returns of both shifters
+follow ``ldpc_shift_grant`` and ``ldpc_shifter`` (a grant only to a request and
+the return one cycle later), and resets are free after the first. The link
+from these properties to the merge word takes the SRAM to return the last word
+written to an address (the project's wrapper model). The engine bench and the
+cluster bench both reach the mutated lane with such shifts, since every
+finite-alphabet codeword merges every circulant in every iteration.
+
+The bad input of ``fa_merge`` is checked by bounded model checking to 60
+steps with the variable nodes' output valid, position and half left free, so
+that a half layer can reach the select within a few cycles. The proof's
+helper invariants are left out of that run, since free node outputs break
+them. It fails at the first half-0 write, on the doubled-word property.
+
+In run mutant-proofs-1 (``make proofs`` on the committed RTL) the three
+proofs passed, ``fa_merge`` by k-induction in 129 s and the other two in under
+a second, and each bad input failed (``fa_merge``'s at step 13 of its
+bounded run).

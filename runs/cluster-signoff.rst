@@ -124,8 +124,10 @@ finite-alphabet codewords whose soft-read magnitudes decide the result
 (``fa_soft``), sent to every engine in turn. It kills the check-sign and
 ingress-bit survivors, and the sign-off's mutation check in the CI run of
 commit 0b34fc2 passed with 27 of 30 caught (90%). Two survivors remain
-(signoff/pending, row bench_cluster_survivors) besides the crossing's. The
-whole run was not repeated with the new bench.
+(signoff/pending, row bench_cluster_survivors) besides the crossing's, and
+the unit proofs of run mutant-proofs-1 show that neither changes the engine's
+messages (see the verification manual, section "Proofs for mutants that no
+bench can catch"). The whole run was not repeated with the new bench.
 
 .. list-table::
    :header-rows: 1
