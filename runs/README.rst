@@ -462,6 +462,28 @@ is the router's own count.
      - +6.4 (flat, FF)
      - not run
      - not run
+   * - engine-signoff-8
+     - 31b5b3f
+     - engine
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - 47,966 (and fill)
+     - 55.7%
+     - +83.2 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-signoff-12
+     - 31b5b3f
+     - cluster
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (mutation score 90%)
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

@@ -181,3 +181,63 @@ The mutation score was 90% (27 of 30 caught, one more proved equivalent) and
 ``make signoff`` itself ended with an error, because the own check of RC
 correlation failed as before (signoff/pending, row rc_correlation_slack); the
 other own checks passed.
+
+cluster-signoff-12: the release from a clean checkout
+------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 31b5b3f ran on the layout of
+cluster-cells-D (port delays cleared before each second constraint read), the
+engine bench with its ring-reset run, and the cluster bench of
+cluster-signoff-10. The engine's part is engine-signoff-8; the names -11 and
+-7 belong to the runs of the 64-lane baseline in the cluster grid record.
+Both levels signed off, and ``--record`` wrote the new cluster figures to
+runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2491 s
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff-10
+     - cluster-signoff-12
+   * - setup at SS, func
+     - +16.4 ps
+     - +9.4 ps
+   * - hold at FF, func
+     - +2.1 ps
+     - +3.5 ps
+   * - port skew of clk at SS
+     - 32.1 ps
+     - 35.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.91%, 1.14%
+     - 0.91%, 1.14%
+   * - top cells after detailed route
+     - 38,966
+     - 38,144
+   * - cell area at the top
+     - 4,762.7 um2
+     - 4,676.9 um2
+   * - power, workload
+     - 405.7 mW
+     - 405.7 mW
+   * - cycles per codeword, workload and retry
+     - 400.1, 554.8
+     - 400.1, 554.8
+   * - mutation score, all and control
+     - 90%, 100%
+     - 90%, 100%
+
+The survivors are the three of cluster-signoff-10: the variable node's level
+term and the merge fold's constant, both proven equivalent at the unit level
+by ``make proofs`` (run mutant-proofs-1, one link of the node's proof not
+checked by a tool) but undecided by the sign-off's own prover, and the ring
+crossing's capture term. The own checks passed, flat timing among them (setup
+-0.0 ps at SS with no endpoint below 0, hold +6.4 ps at FF; flat clock 553 ps
+and 58 ps at SS), except the RC correlation (6 endpoints over 20 ps, up to
+61.4 ps), so the target ended with an error as before.

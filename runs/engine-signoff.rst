@@ -125,3 +125,12 @@ The engine's part of ``make signoff`` in a fresh clone of commit 57a2850
 engine-signoff-5: the layout was rebuilt from the committed files and came
 out the same, setup +83.2 ps at SS, hold +5.6 ps at FF, 3,110 cycles per
 codeword against 3,400, 49.0 mW.
+
+engine-signoff-8
+----------------
+
+The engine's part of the release run (cluster-signoff-12, commit 31b5b3f)
+gave SIGNOFF PASS on the same layout as engine-signoff-5, now with the bench's
+ring-reset run with programmed registers: setup +83.2 ps at SS, hold +5.6 ps
+at FF, 30 of 30 drawn mutants caught, 3,110 cycles per codeword against
+3,400, 49.0 mW.

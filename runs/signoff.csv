@@ -3,19 +3,19 @@ cluster,bench_cycles_per_codeword,400.1
 cluster,bench_retry_cycles_per_codeword,554.8
 cluster,bench_workload_end_ns,15068
 cluster,bench_workload_start_ns,5866
-cluster,cell_area_um2,4762.66
+cluster,cell_area_um2,4676.86
 cluster,core_area_um2,267082
 cluster,die_area_um2,269227
 cluster,excepted_endpoints,5618
 cluster,exceptions,9
-cluster,hold_slack_ns,0.002115
+cluster,hold_slack_ns,0.003456
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,405.676
-cluster,setup_slack_ns,0.016363
+cluster,power_mw,405.717
+cluster,setup_slack_ns,0.009396
 cluster,synth_cells,16736
 cluster,timed_endpoints,20172
-cluster,wire_length_um,763403
+cluster,wire_length_um,764392
 engine,bench_cycles_per_codeword,3110
 engine,bench_retry_cycles_per_codeword,9523.4
 engine,bench_retry_cycles_per_codeword_weights41,9824.7
