@@ -55,6 +55,20 @@ proc read_constraints {} {
     set_dont_use $tech(dont_use)
 }
 
+# The port delays count from the registers nearest the mean clock arrival,
+# which move as the tree is built and the wires are estimated anew. A minimum
+# delay is added beside the maximum one, so a second read keeps the old
+# minimum next to the new, and hold repair then pads the ports against the
+# older of the two. The cluster's tree stage padded them against the ideal
+# clock's 0 ps (503 ps of false hold misses).
+proc reread_constraints {} {
+    foreach clock {clk ring_clk} {
+        unset_input_delay -clock [get_clocks $clock] [all_inputs]
+        unset_output_delay -clock [get_clocks $clock] [all_outputs]
+    }
+    read_sdc $::env(SDC)
+}
+
 # rising clock arrivals in ps at the clock pins of a clock's registers and
 # macros, as a dict from pin name, at one scene, midway between early and late
 proc clock_arrivals {clock scene} {

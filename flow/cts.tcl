@@ -126,7 +126,7 @@ estimate_parasitics -placement
 
 # port budgets against the built tree
 set clock_tree_built 1
-read_sdc $::env(SDC)
+reread_constraints
 estimate_parasitics -placement
 
 # setup and hold at both corners

@@ -18,7 +18,7 @@ set routed_globally 1
 
 # port budgets against the tree on routed wires
 estimate_parasitics -global_routing
-read_sdc $::env(SDC)
+reread_constraints
 estimate_parasitics -global_routing
 set channel [open [file join $report_dir 5_1_global_route_corners.rpt] w]
 corner_slacks $channel "before repair"

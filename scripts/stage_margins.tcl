@@ -32,7 +32,7 @@ switch -glob $stage {
         load_stage $stage
         read_table
         estimate_parasitics -placement
-        read_sdc $::env(SDC)
+        reread_constraints
         estimate_parasitics -placement
     }
     5_1_global_route {
@@ -40,7 +40,7 @@ switch -glob $stage {
         load_stage $stage
         read_table
         estimate_parasitics -global_routing
-        read_sdc $::env(SDC)
+        reread_constraints
         estimate_parasitics -global_routing
     }
     6_final {

@@ -428,7 +428,7 @@ for {set round 0} {$round < 14} {incr round} {
 
 # port budgets against the built tree
 set clock_tree_built 1
-read_sdc $::env(SDC)
+reread_constraints
 estimate_parasitics -placement
 
 # setup and hold at both corners
