@@ -147,31 +147,31 @@ foreach iterm $registers {
     dict lappend groups ${zone}_$column $iterm
 }
 
-# chain of buffers from a place to another along the channels, a buffer at
-# the start and one each repeat length, ending on the net that reaches the end
-proc feed_route {name input x0 y0 x1 y1 vertical_first} {
-    if {$vertical_first} {
-        set corners [list $x0 $y0 $x0 $y1 $x1 $y1]
-    } else {
-        set corners [list $x0 $y0 $x1 $y0 $x1 $y1]
+# chain of buffers along a path of corners in the channels and bands, a
+# buffer at the start and one each repeat length, ending on the net that
+# reaches the last corner
+proc feed_route {name input corners} {
+    set legs {}
+    set length 0.0
+    foreach {ax ay} [lrange $corners 0 end-2] {bx by} [lrange $corners 2 end] {
+        set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+        lappend legs [list $ax $ay $bx $by $leg]
+        set length [expr {$length + $leg}]
     }
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count [expr {max(1, int(ceil($length / $::repeat_length)))}]
     set net $input
     for {set i 0} {$i < $count} {incr i} {
         set along [expr {$length * $i / $count}]
-        lassign $corners ax ay bx by cx cy
-        set first [expr {abs($bx - $ax) + abs($by - $ay)}]
-        if {$along <= $first} {
-            set share [expr {$first > 0 ? $along / $first : 0}]
-            set x [expr {$ax + ($bx - $ax) * $share}]
-            set y [expr {$ay + ($by - $ay) * $share}]
-        } else {
-            set second [expr {abs($cx - $bx) + abs($cy - $by)}]
-            set share [expr {($along - $first) / $second}]
-            set x [expr {$bx + ($cx - $bx) * $share}]
-            set y [expr {$by + ($cy - $by) * $share}]
+        foreach leg $legs {
+            lassign $leg ax ay bx by leg_length
+            if {$along <= $leg_length} {
+                break
+            }
+            set along [expr {$along - $leg_length}]
         }
+        set share [expr {$leg_length > 0 ? $along / $leg_length : 0}]
+        set x [expr {$ax + ($bx - $ax) * $share}]
+        set y [expr {$ay + ($by - $ay) * $share}]
         set net [tree_buffer ${name}_$i $::tap_cell $x $y $net]
     }
     return $net
@@ -217,8 +217,19 @@ dict for {group iterms} $groups {
     set hub [expr {[string match south_* $group] ? "south" : "centre"}]
     dict set group_hub $group $hub
     lassign $hub_place($hub) hub_x hub_y
-    set in_band [expr {$tap_y < $row0_bottom || $tap_y > $row1_top}]
-    set feed [feed_route clk_feed_$group $hub_net($hub) $hub_x $hub_y $tap_x $tap_y $in_band]
+    # A feed from the south hub to a tap between the rows goes down to the
+    # south band first and up its own column. Sideways from the hub it would
+    # cross the engines, where no repeater can stand. The west band's feed did
+    # so, its repeaters were pushed side by side into one channel, and its
+    # registers came out 71 ps before the port registers' mean at sign-off.
+    if {$tap_y < $row0_bottom || $tap_y > $row1_top} {
+        set corners [list $hub_x $hub_y $hub_x $tap_y $tap_x $tap_y]
+    } elseif {$hub eq "south"} {
+        set corners [list $hub_x $hub_y $hub_x $band_y $tap_x $band_y $tap_x $tap_y]
+    } else {
+        set corners [list $hub_x $hub_y $tap_x $hub_y $tap_x $tap_y]
+    }
+    set feed [feed_route clk_feed_$group $hub_net($hub) $corners]
     set tap [tree_buffer clk_tap_$group $tap_cell $tap_x $tap_y $feed]
     foreach iterm $iterms {
         $iterm connect $tap
