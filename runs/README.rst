@@ -330,6 +330,39 @@ is the router's own count.
      - +12.5 (sign-off, FF)
      - 0
      - DRC not finished
+   * - cluster-skew-1
+     - ea9d922
+     - cluster
+     - sign-off of timing and clocks, port skew 70.8 ps against 50
+     - 50,140
+     - 82.4%
+     - +12.7 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0
+   * - engine-signoff-7
+     - 269fa97 (layout of engine-signoff-3)
+     - engine
+     - sign-off with --record, SIGNOFF PASS
+     - 58,064 (and fill)
+     - 56.1% (97.4% with fill)
+     - +66.3 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-signoff-11
+     - 269fa97
+     - cluster
+     - sign-off with --record, SIGNOFF PASS (port skew 39.3 ps)
+     - 49,343 (and fill)
+     - 82.4%
+     - +26.5 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at ecfc21f (see the RTL freeze record).

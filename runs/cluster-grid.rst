@@ -156,3 +156,168 @@ sign-off's pending list; the ir check fails until it is. The port skew miss is
 new. The grid change moved the top's placement and clock tree, and 17 of the
 596 port registers of ``clk`` now arrive over 50 ps from the mean, the worst
 of them in ``u_ring`` 69 ps early. It was not worked on here.
+
+Run cluster-signoff-8 repeated run cluster-signoff-7 on the same layout with
+the pending row removed (commit e9dc6ff). It ended in SIGNOFF FAIL with 28
+checks passed, DRC (the stacked cuts included) and IR among them, and
+``clocks`` failed on the port skew above.
+
+Port skew at the west band
+--------------------------
+
+Commit ea9d922 clears the port delays before the constraints are read again
+after the tree and at global route. Without it the tree stage's hold repair
+padded every input port against the ideal clock's delays. The cluster rebuilt
+from it (run cluster-skew-1, ``--only timing,clocks``) kept the miss:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.070751 ns (at most 0.05), u_ring.count_accepted[6]$_SDFF_PP0_/CLK at 0.5037, mean 0.5745; 17 of 596 port registers over
+
+The 17 registers over the limit all belong to one group of the top's tree,
+``south_0``. It holds the 30 registers nearest column 0 below the lower row's
+clock pins: 24 in the west band, beside the scan and ring pins (the scan
+chains' last flip-flops in ``u_ring.count_accepted`` and
+``u_ring.u_crossing.hold_status``, the core reset synchronizer and
+``scan_lockup_ring``), and 6 more of ``hold_status`` in the south band. The group
+hangs on the south hub, which stands in the middle channel halfway up the
+lower row, and its feed left the hub sideways across ``u_engine1`` and
+``u_engine0``. No repeater can stand on an engine, so two of the feed's four
+repeaters were legalized side by side into the channel between the two
+engines, and the feed had two unrepeated spans of about 175 um. The group's
+trim line was empty, the shortest way the tree offers, yet the tree stage's
+estimate still put the group 14 ps after its target at the slow corner.
+Extraction reads the clock's wires faster than the estimate does, most where
+the way is long: 49 ps earlier for this group, 6 to 35 ps for the others. The
+group therefore came out 71 ps before the port registers' mean. The layout of
+the 32-lane cluster has the same feed across the same two engines, with spans
+of about 160 um, and its port skew was 32 ps (run cluster-signoff-9). Which
+register set it there was not read.
+
+A feed from the south hub to a tap between the rows now goes down the middle
+channel to the south band, along the band, and up its own column, so that
+every repeater stands in a band or channel (commit 269fa97). This concerns
+``south_0`` and ``south_1``. The way is longer, and it puts ``south_0`` 21 ps
+later at the slow corner. Mean arrivals of the groups at the slow corner, from
+the flow's extraction of the final layout, midway between early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - ea9d922, tree stage estimate
+     - ea9d922, extracted
+     - 269fa97, tree stage estimate
+     - 269fa97, extracted
+   * - south_0
+     - 30
+     - 553.2 ps
+     - 504.4 ps
+     - 579.3 ps
+     - 525.3 ps
+   * - south_1
+     - 76
+     - 565.4 ps
+     - 535.1 ps
+     - 581.4 ps
+     - 545.6 ps
+   * - middle_0
+     - 20
+     - 577.0 ps
+     - 542.5 ps
+     - 577.1 ps
+     - 541.6 ps
+   * - south_2
+     - 1,206
+     - 584.0 ps
+     - 562.9 ps
+     - 584.1 ps
+     - 563.2 ps
+   * - north_2
+     - 1,720
+     - 587.4 ps
+     - 581.3 ps
+     - 585.9 ps
+     - 563.0 ps
+
+The estimate still reads ``south_0`` 54 ps slower than extraction, so the
+group stays the earliest, 39 ps before the port registers' mean against the
+limit of 50. Balancing the groups against routed wires was not tried.
+
+Sign-off of the 64-lane cluster
+-------------------------------
+
+Run engine-signoff-7 (``make signoff-engine``, ``--record``) judged the
+engine's layout built at commit 269fa97, which equals that of run
+engine-signoff-3, and run cluster-signoff-11 (``make signoff-cluster``,
+``--record``) the cluster built at the same commit. Both levels signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  clocks       16 of 16 items passed, 531 s
+   PASS  ir           2 of 2 items passed, 611 s
+   PASS  mutants      2 of 2 items passed, 1635 s
+   PASS  drc          3 of 3 items passed, 2403 s
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff-8
+     - cluster-skew-1
+     - cluster-signoff-11
+   * - commit
+     - e9dc6ff
+     - ea9d922
+     - 269fa97
+   * - checks run
+     - all
+     - timing and clocks
+     - all
+   * - port skew, func, SS, clk
+     - 69.2 ps
+     - 70.8 ps
+     - 39.3 ps
+   * - clock skew
+     - not read
+     - 84.0 ps
+     - 47.9 ps
+   * - setup slack, func, SS
+     - +10.7 ps
+     - +12.7 ps
+     - +26.5 ps
+   * - hold slack, func, FF and SS
+     - +12.5 ps and +35.9 ps
+     - +10.9 ps and +31.7 ps
+     - +8.2 ps and +25.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.84% and 1.05%
+     - not run
+     - 0.84% (5.87 mV) and 1.05% (7.38 mV)
+   * - top cells after detailed route
+     - 50,700
+     - 50,140
+     - 49,343
+   * - result
+     - SIGNOFF FAIL, clocks failed
+     - SIGNOFF FAIL, clocks failed
+     - SIGNOFF PASS, 29 passed
+
+The engine's figures equal those of run engine-signoff-4: setup +66.3 ps at
+SS, hold +6.1 ps at FF, IR drop 0.18% on both rails, 50.4 mW. In run
+cluster-signoff-11 the mutation score was 96.7% (95% on the control draw),
+the bench read 199.7 cycles per codeword, and the cluster drew 419.0 mW. The
+IR drop peaks lie on the lower row's middle line, at ``u_engine2`` for VDD and
+``u_engine3`` for VSS. Both runs wrote their figures to runs/signoff.csv. The
+figures of run cluster-signoff-8 other than the port skew are those that run
+cluster-signoff-7 read on the same layout.
+
+The layout was built while a comment in the tree script still had an earlier
+wording. Rebuilt at commit 269fa97, its final DEF is the same byte for byte.
+
+Hold at the fast corner fell by 2.7 ps with the new tree and is the
+narrowest margin of the cluster (+8.2 ps). The group ``south_0`` is 11 ps
+inside the port skew limit.
