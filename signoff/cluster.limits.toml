@@ -52,3 +52,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 425
+
+# outline of the cluster with the 32-lane engines and 10.8 um channels (676.94 x 397.71 um)
+[[goal]]
+figure = "die_area_um2"
+max = 269230

@@ -35,3 +35,8 @@ fakeram7_128x64 = 1.2
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 3400
+
+# outline of the engine frozen at 32 lanes, 53% utilization (155.09 x 172.26 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26720
