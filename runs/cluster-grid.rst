@@ -157,8 +157,8 @@ new. The grid change moved the top's placement and clock tree, and 17 of the
 596 port registers of ``clk`` now arrive over 50 ps from the mean, the worst
 of them in ``u_ring`` 69 ps early. It was not worked on here.
 
-Run cluster-signoff-7 ended with its helper session before DRC and the mutants
-had run. Run cluster-signoff-8 repeated it on the same layout with the pending
+Run cluster-signoff-7 was stopped when the working session that had started
+it ran out of time, before DRC and the mutants had run, so it gave no verdict. Run cluster-signoff-8 repeated it on the same layout with the pending
 row removed (commit e9dc6ff). It ended in SIGNOFF
 FAIL with 28 checks passed, DRC (the stacked cuts included) and the mutants
 among them, and ``clocks`` failed on the port skew above, so the 64-lane design
