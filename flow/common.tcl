@@ -93,17 +93,6 @@ proc clock_arrivals {clock scene} {
     return $arrivals
 }
 
-# setup margin of a stage's timing repair, from the margin table
-proc setup_margin {stage} {
-    set channel [open flow/stage_margins.txt]
-    set table [read $channel]
-    close $channel
-    if {![regexp -line "^$stage (\\d+)\$" $table -> margin]} {
-        error "the margin table has no row for $stage"
-    }
-    return $margin
-}
-
 proc set_layers {} {
     global tech
     set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]

@@ -5,7 +5,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $placed_setup_margin
 detailed_placement
 check_placement
 set legalized 1

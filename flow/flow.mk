@@ -43,7 +43,7 @@ build/%/synth/synth.v: build/%/tech.tcl build/%/sources.f constraints/%.sdc cons
 	@! grep -E '$(SYNTH_UNMATCHED)' build/$*/synth/synth.log || (echo "synthesis: a constraint fails"; rm -f $@; false)
 
 define stage_rule
-build/%/$(1).odb: build/%/$(2) build/%/tech.tcl $$$$(call stage_script,$$$$*,$(1)) flow/common.tcl flow/layer_rc.tcl flow/stage_margins.txt flow/$$$$*/settings.tcl constraints/$$$$*.sdc constraints/$$$$*_flow.sdc
+build/%/$(1).odb: build/%/$(2) build/%/tech.tcl $$$$(call stage_script,$$$$*,$(1)) flow/common.tcl flow/layer_rc.tcl flow/$$$$*/settings.tcl constraints/$$$$*.sdc constraints/$$$$*_flow.sdc
 	$$(call stage_env,$$*) $$(PNR) $$(call stage_script,$$*,$(1)) > build/$$*/$(1).log 2>&1 || (tail -30 build/$$*/$(1).log; false)
 	@! grep -E '$$(PNR_UNMATCHED)' build/$$*/$(1).log || (echo "$(1): a constraint matches nothing"; rm -f $$@; false)
 endef

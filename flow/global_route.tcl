@@ -26,7 +26,7 @@ corner_slacks $channel "before repair"
 # setup and hold at both corners
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [setup_margin 5_1_global_route]
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

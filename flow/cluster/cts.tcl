@@ -432,7 +432,7 @@ reread_constraints
 estimate_parasitics -placement
 
 # setup and hold at both corners
-repair_timing -setup -setup_margin [setup_margin 4_1_cts]
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -25,6 +25,9 @@ set row_min_width 4.0
 
 # placement
 set place_density 0.55
+# Setup repair aims at the same margins as in the engine, not at the larger
+# measured margins of the top's stages, which the margin check holds.
+set placed_setup_margin 0
 
 # clock tree
 # A delay line grows by one buffer of about 14 ps at the slow corner and 8 at
@@ -41,8 +44,10 @@ set group_skew 20
 set target_bias(slow) 0.0
 set target_bias(fast) 10.0
 set repeat_length 100.0
+set tree_setup_margin 60
 
 # routing
+set global_route_setup_margin 20
 # The routed repair keeps 25 ps of setup. The sign-off timer read the ingress
 # pins up to 18 ps worse than this one, where it took another register as
 # the ports' reference.

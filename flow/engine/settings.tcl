@@ -21,7 +21,15 @@ set scan_block_chains 0
 
 # placement
 set place_density 0.62
+# Setup repair aims at these margins, not at the larger measured margins of
+# the stages, which the margin check holds. An aim of 170 ps at placement took
+# the placed utilization out of the floorplan's range.
+set placed_setup_margin 0
+
+# clock tree
+set tree_setup_margin 60
 
 # routing
+set global_route_setup_margin 20
 # The routed repair keeps 15 ps of setup over what this timer reads.
 set routed_setup_margin 15
