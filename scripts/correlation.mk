@@ -1,12 +1,13 @@
 # Wire estimates against extraction on the routed engine, and the setup margin
-# of each stage against the final extracted timing.
+# of each stage of both levels against the final extracted timing.
 .PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault
 
 CORR_DIR := build/corr
 CORR_ENGINE ?= build/engine
+CORR_CLUSTER ?= build/cluster
 CORR_RUN ?= the last engine run
 RC_TABLE ?= flow/layer_rc.tcl
-STAGE_MARGINS ?= flow/stage_margins.txt
+STAGE_MARGINS ?= scripts/stage_margins.txt
 # an RC table to time the stages with in place of the flow's, where given
 STAGE_MARGINS_RC ?=
 
@@ -14,8 +15,9 @@ corr_inputs = $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE)/6_final.odb $(CORR_ENGINE)/
 rc_args = --tech $(CORR_ENGINE)/tech.tcl --engine-db $(CORR_ENGINE)/6_final.odb \
 	--engine-spef $(CORR_ENGINE)/6_final.spef --upper-db $(CORR_DIR)/upper/route.odb \
 	--upper-spef $(CORR_DIR)/upper/route.spef
-margin_args = --build $(CORR_ENGINE) --tech $(CORR_ENGINE)/tech.tcl --netlist $(CORR_ENGINE)/synth/synth.v \
-	--spef $(CORR_ENGINE)/6_final.spef $(if $(STAGE_MARGINS_RC),--rc $(STAGE_MARGINS_RC))
+margin_inputs = $(foreach dir,$(CORR_ENGINE) $(CORR_CLUSTER),$(dir)/tech.tcl $(dir)/synth/synth.v $(dir)/6_final.odb)
+margin_args = --level $(1) --build $(2) --tech $(2)/tech.tcl --netlist $(2)/synth/synth.v --spef $(2)/6_final.spef \
+	$(if $(filter cluster,$(1)),--blocks $(CORR_ENGINE)/handoff) $(if $(STAGE_MARGINS_RC),--rc $(STAGE_MARGINS_RC))
 
 # the engine's clock tree database routed again on M2 to M7, for the upper layers
 $(CORR_DIR)/upper/route.odb: $(corr_inputs) scripts/rc_correlation.tcl
@@ -39,15 +41,23 @@ rc-correlation-fault: $(corr_inputs) $(CORR_DIR)/upper/route.odb $(RC_TABLE)
 	grep "RC CORRELATION FAIL: engine M3 wire delay off by" $(CORR_DIR)/fault/rc_correlation.log
 	@echo "the RC correlation fails on a table 10% high, as it must"
 
-stage-margins: $(corr_inputs) $(CORR_ENGINE)/synth/synth.v $(STAGE_MARGINS)
-	PNR="$(PNR)" python3 scripts/stage_margins.py $(margin_args) --margins $(STAGE_MARGINS) --work $(CORR_DIR)/margins
+# The cluster top is timed with the engine's hand-off views, as its flow reads
+# them.
+stage-margins: $(margin_inputs) $(STAGE_MARGINS)
+	@status=0; \
+	PNR="$(PNR)" python3 scripts/stage_margins.py $(call margin_args,engine,$(CORR_ENGINE)) --margins $(STAGE_MARGINS) \
+		--work $(CORR_DIR)/margins/engine || status=1; \
+	PNR="$(PNR)" python3 scripts/stage_margins.py $(call margin_args,cluster,$(CORR_CLUSTER)) --margins $(STAGE_MARGINS) \
+		--work $(CORR_DIR)/margins/cluster || status=1; \
+	exit $$status
 
-# The check must fail on the repair margins that the flow had when the
-# margins were first measured.
-stage-margins-fault: $(corr_inputs) $(CORR_ENGINE)/synth/synth.v
+# The check must fail on the margins adopted before the rule counted every
+# endpoint, which lets the engine's clock tree stage lose more than its 60 ps.
+stage-margins-fault: $(margin_inputs)
 	@mkdir -p $(CORR_DIR)/fault
-	printf 'synth 0\n2_6_scan_swap 0\n3_3_detail_place 0\n4_1_cts 10\n5_1_global_route 5\n' > $(CORR_DIR)/fault/stage_margins.txt
-	! PNR="$(PNR)" python3 scripts/stage_margins.py $(margin_args) --margins $(CORR_DIR)/fault/stage_margins.txt \
-		--work $(CORR_DIR)/fault/margins > $(CORR_DIR)/fault/stage_margins.log 2>&1
-	grep "STAGE MARGINS FAIL: clock tree: .* meeting the margin of 10.0 ps" $(CORR_DIR)/fault/stage_margins.log
-	@echo "the stage margin check fails on the flow's first repair margins, as it must"
+	printf 'engine synth 200\nengine 2_6_scan_swap 190\nengine 3_3_detail_place 170\nengine 4_1_cts 60\nengine 5_1_global_route 20\n' \
+		> $(CORR_DIR)/fault/stage_margins.txt
+	! PNR="$(PNR)" python3 scripts/stage_margins.py $(call margin_args,engine,$(CORR_ENGINE)) \
+		--margins $(CORR_DIR)/fault/stage_margins.txt --work $(CORR_DIR)/fault/margins > $(CORR_DIR)/fault/stage_margins.log 2>&1
+	grep "STAGE MARGINS FAIL: engine clock tree: .* meeting the margin of 60.0 ps lose more" $(CORR_DIR)/fault/stage_margins.log
+	@echo "the stage margin check fails on the margins of the 100 ps band, as it must"

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set_thread_count 4
 set stage $::env(MARGIN_STAGE)
 
 # An RC table under study replaces the flow's before any wire is estimated.
@@ -57,4 +58,15 @@ switch -glob $stage {
 
 # setup slack of every endpoint at the slow corner
 report_checks -path_delay max -scenes slow -format end -group_path_count 1000000 -digits 3 > $::env(MARGIN_OUT)
+
+# the margin that the stage's own repair aims at
+set repair_settings {3_3_detail_place placed_setup_margin 4_1_cts tree_setup_margin
+    5_1_global_route global_route_setup_margin 6_final routed_setup_margin}
+set repair none
+if {[dict exists $repair_settings $stage]} {
+    set repair [set [dict get $repair_settings $stage]]
+}
+set channel [open $::env(MARGIN_OUT) a]
+puts $channel "repair setup margin $repair"
+close $channel
 puts [format "%s wns %.1f" $stage [worst_slack -max -scene slow]]
