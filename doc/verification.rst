@@ -47,8 +47,10 @@ error) fails as well.
      - estimated wire delay within 5% of extracted on each layer, and slack
        within 20 ps on the worst 200 paths
    * - ``stage-margins``
-     - engine databases of every stage, final extraction, margin table
-     - no endpoint that meets its stage's margin loses more than it
+     - databases of every stage of both levels, final extraction, margin
+       table
+     - no core-clock endpoint that meets its stage's margin loses more than
+       it
 
 The constraints set no limit on clock-path transition, so the clock-pin slew
 is left to the sign-off command's own clock check.
@@ -238,13 +240,17 @@ rc-correlation``): on each layer the summed estimated wire delay of the nets
 routed mostly there must lie within 5% of the extracted one, and the worst 200
 setup endpoints must read within 20 ps by estimate and by extraction. M6 and
 M7 come from the engine's clock-tree database routed again up to M7.
-``scripts/stage_margins.py`` times every setup endpoint at each stage from
-synthesis to global route and at the final extraction, and checks that no
-endpoint that met its stage's margin by less than 100 ps lost more than the
-margin. The records are runs rc-correlation-1 and stage-margins-1.
+``scripts/stage_margins.py`` times every setup endpoint of the engine and of
+the cluster top (with the engine's hand-off views) at each stage from
+synthesis to global route and at the final extraction. It checks that no
+core-clock endpoint whose slack at a stage is at least that stage's margin
+loses more than the margin by the final timing. Scan enable and scan-data
+pins, which the flow bounds by the shift period, other clocks and the ring
+crossings are left out and counted. The records are runs rc-correlation-1
+and stage-margins-4.
 
-Bad inputs: the table with every value 10% high, and the margins that the
-flow used before the table.
+Bad inputs: the table with every value 10% high, and the margins adopted
+when only endpoints within 100 ps above the margin were counted.
 
 
 Configuration across a ring reset

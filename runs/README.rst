@@ -517,6 +517,28 @@ is the router's own count.
      - +3.5 (sign-off, FF)
      - 0
      - 0
+   * - stage-margins-4
+     - 1971a30 (layout of engine-signoff-8)
+     - engine
+     - stage margins against extraction, every endpoint
+     - 47,966
+     - 55.7%
+     - +77.0 (extracted)
+     - 0
+     - not compared
+     - not applicable
+     - not applicable
+   * - stage-margins-4
+     - 1971a30 (layout of cluster-signoff-12)
+     - cluster
+     - stage margins against extraction, every endpoint
+     - 38,144
+     - 81.8%
+     - +0.0 (extracted, a borrowing lockup latch)
+     - 0
+     - not compared
+     - not applicable
+     - not applicable
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

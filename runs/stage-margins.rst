@@ -1,173 +1,337 @@
 Setup margin of each stage
 ==========================
 
-Every stage times the engine with less than the final layout has: synthesis
+Every stage times its level with less than the final layout has: synthesis
 and floorplan without wires and with ideal clocks, placement with estimated
 wires, the clock tree with its propagated clock on estimated wires, and
-global route with wires estimated from its routes. Run stage-margins-1 times
-the databases of run engine-signoff-1 (build of commit 72e90fd) as each
-stage's own report does, and the final layout (``6_final.odb`` with
-``6_final.spef``) as the finish step does, all at SS. Endpoints are matched by
-name, which survives the flow, and the loss of an endpoint is its slack at the
-stage minus its final slack. The floorplan row is ``2_6_scan_swap``, the last
-floorplan database, with the scan flip-flops in. ``2_1_floorplan`` times
-exactly as the synthesized netlist.
+global route with wires estimated from its routes. ``make stage-margins``
+times the databases of each stage as the stage's own report does, and the
+final layout (``6_final.odb`` with ``6_final.spef``) as the finish step does,
+all at SS with the flow's constraints and RC table. The floorplan row is
+``2_6_scan_swap``, the last floorplan database, with the scan flip-flops in.
+The cluster top is timed with the engine's hand-off views (LEF and Liberty),
+as its flow reads them, so an engine's pins are endpoints of the top and its
+inside is not. Endpoints are matched by name and path group, which survive
+the flow.
 
-Definition
-----------
+Rule
+----
 
-An endpoint meets a stage's margin M when its slack at that stage is at
-least M. The margin of a stage is the smallest M for which no endpoint of
-the core clock with stage slack from M to M + 100 ps loses more than M. The
-band is one tenth of the clock period. Above it, losses come from slack
-that later steps spend on purpose, such as hold buffers on short paths and
-the tree's insertion at clock-gate enables, and every such endpoint still
-ends with at least 99 ps. Endpoints that fail at the stage itself are left
-out (11,157 scan enables before the ``scan_en`` tree is built). The
-margins used by the flow go in ``scripts/stage_margins.txt``, and ``make
-stage-margins`` fails where an endpoint meeting one of them loses more.
+The loss of an endpoint is its slack at the stage minus its final slack. An
+endpoint meets a stage's margin M when its slack at that stage is at least M.
+The margin of a stage is the smallest M for which no core-clock endpoint that
+meets M loses more than M, over every such endpoint. The margins adopted for
+each level are kept in ``scripts/stage_margins.txt``, and ``make
+stage-margins`` fails where an endpoint that meets its stage's adopted margin
+loses more than it.
 
-Results
--------
+Runs stage-margins-1 to -3 counted only endpoints with stage slack from M to
+M + 100 ps. That band figure is still reported beside the margin. It misses
+the endpoints that lose most, because they are the ones with the most slack
+at the stage.
 
-The databases were built with the kit's RC table. They are timed with it
-(as built) and with the project's table, which the flow now sources (see
-RC table of the engine against extraction).
+Endpoints left out
+------------------
 
-.. list-table:: Loss in ps by stage, run stage-margins-1
+The check keeps the endpoints of the ``clk`` path group that are timed
+against the core period. The counts below are of the final layout, one per
+endpoint and path group.
+
+.. list-table:: Endpoints of the final layouts, run stage-margins-4
+   :header-rows: 1
+
+   * - class
+     - engine
+     - cluster top
+     - reason
+   * - core clock, kept
+     - 9,815
+     - 7,196
+     - the endpoints that the rule covers
+   * - scan enable and scan-data pins (``SE``, ``SI``, and at the top the
+       engines' ``scan_en`` and ``scan_in``)
+     - 17,483
+     - 10,820
+     - The flow bounds them by the 10 ns shift period (required time near
+       10 ns), not by the core period. Their worst final slack is 8,202 ps
+       at the engine and 7,195 ps at the top.
+   * - ``ring_clk`` path group
+     - 307
+     - 253
+     - another clock (100 MHz)
+   * - ``path delay`` group, the ring crossing's registers and
+       synchronizers
+     - 59
+     - 26
+     - Bounded to one core period without clock latency. At the engine 21 of
+       these registers also have a core-clock check, which is kept.
+   * - ``asynchronous`` group
+     - 0
+     - 4
+     - recovery of the two reset synchronizers
+   * - absent at synthesis and floorplan
+     - 9
+     - 33
+     - Before the scan stitch after global placement, the scan outputs (8
+       and 32) have no timed path and the lockup latch
+       ``scan_lockup_ring`` does not exist.
+   * - failing at the stage
+     - 29 at the floorplan
+     - 0
+     - They meet no margin. At the engine's floorplan 29 egress data
+       registers (``u_egress.res_tdata``) miss by up to 2.6 ps behind the
+       unbuffered enable from ``res_tready`` (fanout 161), which placement
+       buffers.
+
+The last two rows are core-clock endpoints that drop out only at the stages
+named. At the floorplan the scan enables fail as well (8,795 at the engine and
+5,382 at the top), since the ``scan_en`` tree is not yet built. They are
+among the shift-bound pins above.
+
+Run stage-margins-4
+-------------------
+
+The release build of commit 31b5b3f (layouts of engine-signoff-8 and
+cluster-signoff-12) was measured with the check of commit 1971a30. Losses
+are in ps. Median, 99th percentile and max are over the kept endpoints that
+pass at the stage.
+
+.. list-table:: Engine, run stage-margins-4
    :header-rows: 1
 
    * - stage
-     - endpoints matched
+     - endpoints
      - median
      - 99th percentile
      - max
-     - margin, kit table
-     - margin, project table
-     - flow's repair margin
+     - margin
+     - margin, 100 ps band
      - adopted
+     - repair aims at
    * - synthesis
-     - 12,273
-     - 78.0
-     - 377.4
-     - 1,028.5
-     - 199.7
-     - 199.7
-     - none
-     - 200
+     - 9,806
+     - 63.3
+     - 268.5
+     - 478.3
+     - 478.3
+     - 0.0
+     - 480
+     - 0 (the constraints)
    * - floorplan
-     - 23,220
-     - 41.7
-     - 246.9
-     - 822.2
-     - 187.0
-     - 187.0
-     - no repair step
-     - 190
+     - 9,806
+     - 40.6
+     - 259.0
+     - 476.9
+     - 477.0
+     - 0.0
+     - 480
+     - no repair
    * - placement
-     - 34,386
-     - 30.9
-     - 135.8
-     - 378.1
-     - 166.7
-     - 153.0
+     - 9,815
+     - 18.6
+     - 196.3
+     - 264.6
+     - 264.6
+     - 12.0
+     - 265
      - 0
-     - 170
    * - clock tree
-     - 34,386
-     - 1.8
-     - 41.3
-     - 110.6
-     - 56.7
-     - 38.8
-     - 10
+     - 9,815
+     - -1.1
+     - 41.6
+     - 88.9
+     - 89.0
+     - 14.9
+     - 90
      - 60
    * - global route
-     - 34,386
-     - -3.2
-     - 10.4
-     - 73.4
-     - 18.1
-     - 12.6
-     - 5
+     - 9,815
+     - -1.7
+     - 20.2
+     - 85.6
+     - 85.6
+     - 2.8
+     - 90
      - 20
 
-Median, 99th percentile and max are with the kit's table. With the project's
-table they are 22.6, 127.1 and 371.0 ps at placement, -2.7, 33.3 and 101.5 ps
-at the clock tree, and -0.1, 30.3 and 85.8 ps at global route.
+.. list-table:: Cluster top, run stage-margins-4
+   :header-rows: 1
+
+   * - stage
+     - endpoints
+     - median
+     - 99th percentile
+     - max
+     - margin
+     - margin, 100 ps band
+     - adopted
+     - repair aims at
+   * - synthesis
+     - 7,163
+     - 105.9
+     - 589.9
+     - 643.2
+     - 643.2
+     - 0.0
+     - 645
+     - 0 (the constraints)
+   * - floorplan
+     - 7,163
+     - 86.9
+     - 577.1
+     - 630.2
+     - 630.3
+     - 332.1
+     - 635
+     - no repair
+   * - placement
+     - 7,196
+     - 59.1
+     - 272.1
+     - 360.0
+     - 360.1
+     - 0.0
+     - 365
+     - 0
+   * - clock tree
+     - 7,196
+     - 7.2
+     - 198.9
+     - 375.8
+     - 375.8
+     - 254.6
+     - 380
+     - 60
+   * - global route
+     - 7,196
+     - -0.5
+     - 135.9
+     - 157.3
+     - 157.4
+     - 146.4
+     - 160
+     - 20
+
+Each adopted margin is the measured one rounded up to 5 ps. The routed
+repair after detailed route aims at 15 ps in the engine and 25 ps in the top.
+The final flow slack is +77.0 ps at the engine and +0.0 ps at the top, where
+the lockup latch ``scan_lockup_ring`` borrows 21.3 ps (the next endpoint has
++11.9 ps).
 
 .. code-block:: text
 
-   clock tree    4_1_cts             34386       0     -2.7     33.3    101.5    38.8    60.0  pass
-                                   above the band: 33687 endpoints, largest loss 101.5 ps, smallest final slack 106.3 ps
-   global route  5_1_global_route    34386       0     -0.1     30.3     85.8    12.6    20.0  pass
-   final worst slack 33.6 ps over 34695 endpoints
-   STAGE MARGINS FAIL: clock tree: 19 endpoints meeting the margin of 10.0 ps lose more, up to 38.8 ps (stage slack 106.5 ps)
+   clock tree    4_1_cts              9815      0       0    -1.1    41.6    88.9    89.0   14.9    90.0     60  pass
+                   margin set by u_ingress.in_data[141]$_DFF_P_/D: stage slack 185.2 ps, final 96.3 ps
+                   bounded by the shift period: 17483 at the stage, 0 failing there, largest loss 131.1 ps
+   global route  5_1_global_route     9815      0       0    -1.7    20.2    85.6    85.6    2.8    90.0     20  pass
+                   margin set by u_fa.landed_channel[36]$_DFF_P_/D: stage slack 598.0 ps, final 512.4 ps
+   STAGE MARGINS PASS: engine
+   clock tree    4_1_cts              7196      0       0     7.2   198.9   375.8   375.8  254.6   380.0     60  pass
+                   margin set by g_result[1].g_channel.u_slice.out_data[132]$_DFFE_PP_/D: stage slack 476.6 ps, final 100.8 ps
+   global route  5_1_global_route     7196      0       0    -0.5   135.9   157.3   157.4  146.4   160.0     20  pass
+                   margin set by g_result[1].g_channel.u_slice.out_data[128]$_DFFE_PP_/D: stage slack 398.1 ps, final 240.8 ps
+   STAGE MARGINS PASS: cluster
 
-The last line is the check on the flow's present margins. The adopted
-margins cover both tables: ``repair_timing -setup_margin`` 170 ps after
-detailed placement, 60 ps after the clock tree and 20 ps after global route.
-Synthesis should close its netlist without wires with 200 ps to spare, and
-the floorplan's report is read against 190 ps. The engine closed with the
-flow's smaller margins (final worst slack +33.6 ps) because each later repair
-took back what the stage before had lost, so the adopted margins buy
-certainty, at a cost in area that was not measured.
+Every margin is set by one endpoint with a few hundred ps of slack at the
+stage, where later steps spend slack on purpose. The paths of those
+endpoints at the stage and in the final layout show where it goes:
+
+* Engine, placement (``u_syndrome.g_row[3].u_next_gate`` enable, 584.4 to
+  319.8 ps). The built tree clocks this clock gate 157 ps ahead of the
+  register that launches its enable, and the enable's last wire grew from
+  0.5 to 9.6 fF.
+* Engine, clock tree (``u_ingress.in_data[141]``, 185.2 to 96.3 ps). The
+  ingress input buffer was resized from BUFx5 (SLVT) to BUFx2 (RVT) and a
+  hold buffer of 108 ps was added behind it.
+* Engine, global route (``u_fa.landed_channel[36]``, 598.0 to 512.4 ps).
+  The read-data wire from ``u_chan_lo`` loads 47.0 fF extracted against
+  27.8 fF estimated, and its delay rose from 60.6 to 145.5 ps.
+* Cluster top, clock tree and global route (``out_data`` of the result slice
+  ``g_result[1]``, 476.6 to 100.8 ps and 398.1 to 240.8 ps). The routed
+  repair put six hold buffers (150 to 160 ps) at each D pin, which delay the
+  long path from ``skid_valid`` as well, and later repairs spread the loads
+  of the net from ``skid_valid`` over more and smaller buffers.
+* Cluster top, synthesis to placement (engine ingress pins ``cw_tdata``). At
+  ``u_engine3/cw_tdata[117]`` (402.8 to 42.8 ps) the built tree clocks the
+  launching register 592 ps later than the ideal clock and the engine's
+  clock pin only 462 ps later, and four hold buffers (114 ps) and smaller
+  buffers added 253 ps of data delay.
+
+The old adopted margins fail under the rule at every stage. At the engine's
+clock tree, 40 endpoints that met 60 ps lost more, up to 88.9 ps, and that is
+the bad input of ``make stage-margins-fault``. The 131.1 ps that run
+stage-margins-3 found at the clock tree belongs to a scan enable (stage slack
+8,742 ps), now among the shift-bound pins.
+
+Repair aims and the layouts
+---------------------------
+
+The measured margins are far above what the flow's repairs aim at, and the
+flow keeps its aims: 0 ps after detailed placement, 60 ps after the clock
+tree and 20 ps after global route, at both levels. An aim of 170 ps at
+placement took the engine's placed utilization out of the floorplan's range
+(run stage-margins-2), and both levels closed with the smaller aims
+(engine-signoff-8 and cluster-signoff-12). The aims used to be read from the
+margin table. They are now set in each level's settings of the flow
+(``placed_setup_margin``, ``tree_setup_margin``,
+``global_route_setup_margin``), and the table holds the measured margins
+alone. Detailed placement, clock tree and global route of both levels were
+run again from the release's databases with the new settings and wrote DEFs
+identical to the release's byte for byte, so the layouts are unchanged.
 
 Not checked
 -----------
 
-One build and one placement seed were measured, with the kit's table; the
-margins with the project's table are timed on those databases and must be
-measured again once the engine is rebuilt with it. The margins depend on
-the band. With 50 ps they fall to 0 to 17 ps and with 200 ps they rise to 24
-to 303 ps, because an endpoint's loss grows with the slack it has at the
-stage. Synthesis was timed in the router without wires, not with the
-synthesis tool's own estimate. The global route database timed on its own
-gives a worst slack of 24.0 ps against the 26.5 ps that the stage printed
-in the session that built it. Hold margins were not measured.
+One build and one placement seed of each level were measured. The cluster's
+figures rest on the engine's Liberty model, so paths inside an engine are
+not part of them (the flat timing check covers those only in the final
+layout). Paths to and from the SRAMs are timed with the kit's abstract,
+typical-only SRAM models at every stage, so the losses of those endpoints,
+among them the margins of the engine's synthesis, floorplan and global
+route, are estimates. Synthesis was timed in the router without wires, not
+with the synthesis tool's own estimate. The shift-bound pins are held to
+their own bound by the flow and not by this rule. Hold margins were not
+measured.
 
-Run stage-margins-2
--------------------
+Earlier runs
+------------
 
-The engine was rebuilt with the project's RC table and with the adopted
-margins at the clock tree (60 ps) and global route (20 ps), and its clock tree
-aims at a leaf slew of 40 ps (run engine-signoff-3). ``make stage-margins``
-measured it again against the adopted margins, with the flow's table:
+Runs stage-margins-1 to -3 used the 100 ps band. Run 1 timed the 64-lane
+engine of engine-signoff-1 (commit 72e90fd) with the kit's RC table, run 2
+the 64-lane engine of engine-signoff-3 with the project's table and the
+adopted margins in the flow, and run 3 the 32-lane engine of
+engine-signoff-5. The adopted margins were 200, 190, 170, 60 and 20 ps.
 
-============  =========  ======  =========  ========  ========  ========
-stage         matched    median  99th       max       margin    adopted
-============  =========  ======  =========  ========  ========  ========
-synthesis     12,273     74.5    386.3      1,012.6   0.0       200
-floorplan     34,377     41.2    255.8      788.1     107.1     190
-placement     34,386     24.4    127.2      279.1     44.4      170
-clock tree    34,386     -4.9    43.6       120.1     53.4      60
-global route  34,386     -0.9    18.6       95.8      19.8      20
-============  =========  ======  =========  ========  ========  ========
+.. list-table:: Band margins in ps, engine
+   :header-rows: 1
 
-Every stage passes. The placement stage's repair does not aim at its 170 ps:
-with that margin the engine's placed utilization rose to 54.1%, out of the
-53% plus or minus 1 point that the floorplan check holds, so placement
-repairs to 0 ps and the clock tree stage, where the tree's skew is known,
-repairs to its 60 ps. Global route keeps only 0.2 ps in hand.
+   * - stage
+     - stage-margins-1
+     - stage-margins-2
+     - stage-margins-3
+   * - synthesis
+     - 199.7
+     - 0.0
+     - 0.0
+   * - floorplan
+     - 187.0
+     - 107.1
+     - 0.0
+   * - placement
+     - 166.7
+     - 44.4
+     - 11.9
+   * - clock tree
+     - 56.7
+     - 53.4
+     - 14.9
+   * - global route
+     - 18.1
+     - 19.8
+     - 2.8
 
-Run stage-margins-3
--------------------
-
-``make stage-margins`` on the 32-lane engine of engine-signoff-5, built with
-the RC table of rc-correlation-3, passed every stage with the same margins:
-
-.. code-block:: text
-
-   stage         database          matched failing   median     99th      max  margin adopted  check
-   synthesis     synth                9913       0     63.8    414.0    816.2     0.0   200.0  pass
-   floorplan     2_6_scan_swap       27289    8824     36.7    230.8    729.8     0.0   190.0  pass
-   placement     3_3_detail_place    27298       0     33.3    198.8    264.6    11.9   170.0  pass
-   clock tree    4_1_cts             27298       0     -2.8     74.3    131.1    14.9    60.0  pass
-   global route  5_1_global_route    27298       0     -1.2     12.8     85.6     2.8    20.0  pass
-   final worst slack 77.0 ps over 27607 endpoints
-   STAGE MARGINS PASS
-
-The measured margins fell (placement 11.9 ps against 44.4 on the 64-lane
-engine), since the final slack is larger, so the adopted table still holds
-with room. The placement stage still repairs to 0 ps rather than its 170 ps,
-as above.
+Run 1 measured the flow's repair margins of that time (10 ps at the clock
+tree, 5 ps at global route) as too small, and the flow then took 60 and
+20 ps. In run 2 the placement stage's 170 ps raised the placed utilization to
+54.1%, out of the 53% plus or minus 1 point that the floorplan check holds,
+so placement has repaired to 0 ps since.
