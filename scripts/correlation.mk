@@ -53,7 +53,7 @@ stage-margins: $(margin_inputs) $(STAGE_MARGINS)
 
 # The check must fail on the margins adopted before the rule counted every
 # endpoint, which lets the engine's clock tree stage lose more than its 60 ps.
-stage-margins-fault: $(margin_inputs)
+stage-margins-fault: $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE)/synth/synth.v $(CORR_ENGINE)/6_final.odb
 	@mkdir -p $(CORR_DIR)/fault
 	printf 'engine synth 200\nengine 2_6_scan_swap 190\nengine 3_3_detail_place 170\nengine 4_1_cts 60\nengine 5_1_global_route 20\n' \
 		> $(CORR_DIR)/fault/stage_margins.txt
