@@ -987,10 +987,16 @@ the ingress port for 128 cycles and each result holds the egress port for 128
 cycles, so both ports are 128 / 387.75 = 33% busy. The workload case set of
 the engine unit testbench measures 3,110 cycles per codeword.
 
-The egress never holds an engine back in this steady state. A result can wait
-for the collector behind seven others of 128 cycles each, so it has left
-1,024 cycles after it was ready at the latest, and the next copy into
-``u_dec_out`` comes about 3,102 cycles after the last.
+The egress never holds an engine back in this steady state. The collector
+serves whole results by a rotating pointer, and a result holds it for at most
+128 cycles (64 beats at the engine's rate of one every 2 cycles). From its
+position the pointer passes every other engine at most once before it reaches
+a waiting result, so that result waits for the rest of the result under way and
+then for at most one result of each of the other seven engines. The engine
+under way can be among those seven again with its next result, so this wait W
+is at most 8 x 128 = 1,024 cycles. A result has therefore left 1,152 cycles
+after it was ready at the latest, and the next copy into ``u_dec_out`` comes
+about 3,102 cycles after the last.
 
 A finite-alphabet iteration reads 16 x 2 x 32 positions at two read cycles
 each, 2,048 cycles. Every half-0 message write takes one cycle from the
@@ -1045,9 +1051,36 @@ slot. With the engine's ``res_tready`` held high, its own copy starts at most
      -
 
 The figure holds at the engine's ``res_tready``. In the cluster each of the
-three egress steps can also wait for the collector behind the other seven
-engines, 7 x 128 = 896 cycles, so there the bound is 820 + 3 x 896 = 3,508
-cycles.
+three egress steps can also wait W for the collector, so there the bound is
+820 + 3 x 1,024 = 3,892 cycles.
+
+The result's own copy then ends 130 cycles after its start (128 reads, one
+cycle ahead of them and two behind), and its first beat is in the engine's
+output register 6 cycles later (the load into the egress, two reads and the
+beat register). The egress starts at once, because the previous result had
+left ``u_dec_out`` before the copy began. With ``res_tready`` held high from
+the stage's done, the first beat is therefore at the engine's port at most
+820 + 136 = 956 cycles after the done. In the cluster the beat also passes the
+slices on its way to the collector and out of it, and waits W once more.
+
+.. list-table:: Wait of a finished finite-alphabet result up to the cluster's result port
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - from the stage's done to the start of its copy, in the cluster
+     - 3,892
+   * - copy, load into the egress and the first beat at the engine's port
+     - 136
+   * - channel slice of row 0 and the collector's input slice
+     - 2
+   * - wait for the collector, W
+     - 1,024
+   * - output slice to ``res_tvalid``
+     - 1
+   * - bound
+     - 5,055
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
 N``. N is the mean number of cycles between the first beats of consecutive

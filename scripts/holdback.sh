@@ -1,6 +1,7 @@
 #!/bin/sh
 # Wait of a finished finite-alphabet result behind flip-stage results, at the
-# engine and at the cluster, against the specification's bounds.
+# engine and at the cluster, against the specification's bounds up to the copy
+# and up to the result port.
 set -e
 cd "$(dirname "$0")/.."
 threads=${THREADS:-3}
@@ -25,7 +26,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-DECLFILENA
 engine_run() {
   name=$1
   shift
-  "$out/obj/sim" +cases=tests/cases +set=fa_converge +stream=clean +limit=4000000 "$@" > "$out/$name.log" 2>&1 || true
+  "$out/obj/sim" +cases=tests/cases +set=fa_converge +stream=clean +limit=4000000 +fa_leave_bound=956 "$@" \
+    > "$out/$name.log" 2>&1 || true
   verdict "$out/$name.log" "engine $name"
 }
 

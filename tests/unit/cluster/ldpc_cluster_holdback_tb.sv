@@ -62,7 +62,8 @@ module ldpc_cluster_holdback_tb;
 
   longint cycle = 0;
   int     errors = 0;
-  longint bound = 3508;
+  longint bound = 3892;
+  longint port_bound = 5055;
   int     flip_each;
   int     fa_total;
   bit     sending = 1'b1;
@@ -144,7 +145,10 @@ module ldpc_cluster_holdback_tb;
   initial begin
     int count;
     if (!$value$plusargs("bound=%d", bound)) begin
-      bound = 3508;
+      bound = 3892;
+    end
+    if (!$value$plusargs("port_bound=%d", port_bound)) begin
+      port_bound = 5055;
     end
     if (!$value$plusargs("flip_each=%d", flip_each)) begin
       flip_each = 3;
@@ -166,6 +170,7 @@ module ldpc_cluster_holdback_tb;
     for (int t = 0; t < 256; t++) begin
       tag_busy[t] = 1'b0;
       fa_done_at[t] = -1;
+      port_late[t] = 1'b0;
     end
 
     repeat (8) @(posedge ring_clk);
@@ -212,6 +217,11 @@ module ldpc_cluster_holdback_tb;
   logic [15:0]  result_user;
   longint       leave_worst = -1;
   logic [7:0]   leave_worst_tag;
+  bit           port_late [256];
+  longint       engine_beat_at [256];
+  int           engine_beat_results [256];
+  longint       collector_worst = -1;
+  int           collector_worst_results;
 
   always @(posedge clk) begin
     if (rst_n && res_tvalid && res_tready) begin
@@ -223,7 +233,12 @@ module ldpc_cluster_holdback_tb;
             leave_worst = cycle - fa_done_at[res_tid];
             leave_worst_tag = res_tid;
           end
+          if (engine_beat_at[res_tid] >= 0 && cycle - engine_beat_at[res_tid] > collector_worst) begin
+            collector_worst = cycle - engine_beat_at[res_tid];
+            collector_worst_results = results - engine_beat_results[res_tid];
+          end
           fa_done_at[res_tid] = -1;
+          port_late[res_tid] = 1'b0;
         end
       end else if (res_tid != result_tid || res_tuser != result_user) begin
         $display("cycle %0d: tid or tuser changed inside a result at beat %0d", cycle, beat_index);
@@ -279,7 +294,12 @@ module ldpc_cluster_holdback_tb;
   logic [7:0]         fa_tag [Engines];
   int                 fa_ahead [Engines];
 
+  logic [Engines-1:0] engine_valid;
+  logic [7:0]         engine_tid [Engines];
+
 `define PROBE(e) \
+  assign engine_valid[e] = dut.engine_res_tvalid[e]; \
+  assign engine_tid[e] = dut.engine_res_tid[e]; \
   assign fa_start[e] = dut.u_engine``e.u_sequencer.fa_start; \
   assign fa_done[e] = dut.u_engine``e.u_sequencer.fa_done; \
   assign fa_copy[e] = dut.u_engine``e.u_sequencer.copy_go && dut.u_engine``e.u_sequencer.head_source == 2'd2; \
@@ -324,6 +344,12 @@ module ldpc_cluster_holdback_tb;
           done_results[e] = results;
           late[e] = 1'b0;
           fa_done_at[fa_tag[e]] = cycle;
+          engine_beat_at[fa_tag[e]] = -1;
+        end
+        // first beat at the engine's own port
+        if (engine_valid[e] && fa_done_at[engine_tid[e]] >= 0 && engine_beat_at[engine_tid[e]] < 0) begin
+          engine_beat_at[engine_tid[e]] = cycle;
+          engine_beat_results[engine_tid[e]] = results;
         end
         if (fa_copy[e] && done_cycle[e] >= 0) begin
           waits++;
@@ -341,6 +367,14 @@ module ldpc_cluster_holdback_tb;
           $display("cycle %0d: engine %0d, finite-alphabet result %02x not copied %0d cycles after its done",
                    cycle, e, done_tag[e], cycle - done_cycle[e]);
           late[e] = 1'b1;
+          errors++;
+        end
+      end
+      for (int t = 0; t < 256; t++) begin
+        if (fa_done_at[t] >= 0 && !port_late[t] && cycle - fa_done_at[t] > port_bound) begin
+          $display("cycle %0d: finite-alphabet result %02x not at the result port %0d cycles after its done",
+                   cycle, t[7:0], cycle - fa_done_at[t]);
+          port_late[t] = 1'b1;
           errors++;
         end
       end
@@ -364,12 +398,15 @@ module ldpc_cluster_holdback_tb;
       $display("%0d finite-alphabet waits measured, %0d codewords sent", waits, fa_total);
       errors++;
     end
-    $display("%0d codewords, %0d finite-alphabet results, bound %0d cycles", sent_total, waits, bound);
+    $display("%0d codewords, %0d finite-alphabet results, bound %0d cycles to the copy and %0d to the port",
+             sent_total, waits, bound, port_bound);
     if (waits > 0) begin
       $display("FIGURE fa_result_wait_worst %0d", wait_worst);
       $display("worst wait: engine %0d, tag %02x, %0d results ahead at its done, %0d results left the cluster meanwhile",
                worst_engine, worst_tag, worst_ahead, worst_results);
       $display("FIGURE fa_result_leave_worst %0d (tag %02x)", leave_worst, leave_worst_tag);
+      $display("worst wait from the engine's first beat to the result port: %0d cycles, %0d results sent meanwhile",
+               collector_worst, collector_worst_results);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

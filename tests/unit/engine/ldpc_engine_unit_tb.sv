@@ -64,6 +64,8 @@ module ldpc_engine_unit_tb;
   bit     fa_late = 1'b0;
   longint fa_leave_cycle [256];
   longint fa_leave_worst = -1;
+  longint fa_leave_bound = 0;
+  bit     leave_late [256];
 
   always #0.5 clk = !clk;
   always #5 ring_clk = !ring_clk;
@@ -154,6 +156,7 @@ module ldpc_engine_unit_tb;
     if (!$value$plusargs("fa_wait_bound=%d", fa_wait_bound)) begin
       fa_wait_bound = 820;
     end
+    void'($value$plusargs("fa_leave_bound=%d", fa_leave_bound));
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
@@ -213,6 +216,7 @@ module ldpc_engine_unit_tb;
     end
     for (int t = 0; t < 256; t++) begin
       fa_leave_cycle[t] = -1;
+      leave_late[t] = 1'b0;
     end
 
     repeat (4) @(posedge ring_clk);
@@ -281,6 +285,7 @@ module ldpc_engine_unit_tb;
             fa_leave_worst = cycle - fa_leave_cycle[res_tid];
           end
           fa_leave_cycle[res_tid] = -1;
+          leave_late[res_tid] = 1'b0;
         end
       end else if (res_tid != result_tid || res_tuser != result_user) begin
         $display("tid or tuser changed inside a result at beat %0d", beat_index);
@@ -359,6 +364,20 @@ module ldpc_engine_unit_tb;
                  cycle, fa_tag, cycle - fa_done_cycle);
         fa_late <= 1'b1;
         errors++;
+      end
+    end
+  end
+
+  // first beat of a finished finite-alphabet result at res_tvalid, where res_tready has been high since its done
+  always @(posedge clk) begin
+    if (rst_n && fa_leave_bound > 0 && ready_percent == 100) begin
+      for (int t = 0; t < 256; t++) begin
+        if (fa_leave_cycle[t] >= 0 && !leave_late[t] && cycle - fa_leave_cycle[t] > fa_leave_bound) begin
+          $display("cycle %0d: finite-alphabet result %02x not at res_tvalid %0d cycles after its done",
+                   cycle, t[7:0], cycle - fa_leave_cycle[t]);
+          leave_late[t] = 1'b1;
+          errors++;
+        end
       end
     end
   end
