@@ -5,7 +5,7 @@ include scripts/scan.mk
 include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency holdback cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all engine cluster images latency holdback fa-progress cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -55,6 +55,11 @@ signoff: engine-handoff cluster-handoff
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Progress of the finite-alphabet stage under back-to-back zero-pass codewords,
+# a known limitation of this release: the run fails and stays outside ci.
+fa-progress:
+	scripts/fa_progress.sh
 
 # code tables and test cases, rebuilt and compared with the committed ones
 cases:

@@ -1087,6 +1087,49 @@ N``. N is the mean number of cycles between the first beats of consecutive
 accepted codewords at that level's ingress, in steady state, with every
 codeword needing exactly three flip passes and ``res_tready`` held high.
 
+Progress of the finite-alphabet stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This release bounds the time of the finite-alphabet stage only through the
+traffic at its engine, which is a known limitation. The stage's channel read
+has the lowest rank at the channel SRAMs (see "Port schedules"), and the stage
+issues no circulant read of a position before its channel word has been
+granted. It therefore advances only in cycles in which no ingress write, flip
+pass-1 read or zero-pass copy read takes the port, and it needs 1,024 such
+reads an iteration, at most one every second cycle. The engine limits neither
+how often those users come nor the share of the port left to the stage.
+
+While the stage holds one slot, the engine's other codewords pass through the
+other slot one at a time. A codeword that converges in the flip stage holds
+the port for its 128 beats and for pass 1's 128 reads, one every 8 cycles, and
+leaves the stage most cycles of its 1,034-cycle passes. A codeword that fails
+the flip stage waits there and stops the engine's ingress until the stage is
+free. A zero-pass codeword holds the port for 256 cycles (its 128 beats and
+the 128 reads of its copy), and the next codeword can start only when the copy
+has released the slot. Sent back to back, zero-pass codewords follow each other
+every 265 cycles. The port is then free only for the 5 cycles from a
+codeword's last beat to its copy (loader, result queue and copy start) and the
+4 cycles from the copy's last read to the next first beat (slot release,
+credit register and input register). The stage makes 5 channel reads in those
+9 cycles, so an iteration lasts about 1,024 / 5 = 205 codewords, or about
+54,300 cycles, 15 times its 3,584 cycles without contention. The stage is
+never stopped for good, since every zero-pass codeword leaves it those cycles,
+but its time grows with the number of codewords that arrive while it decodes,
+up to FA_ITERATIONS such iterations for a codeword that does not converge.
+
+A user would expect the stage to take at most twice its uncontended time under
+any traffic. That is what the arbiter gives it at the shifters with its reset
+weights, where the stage has at least every other contested cycle, and it is
+7,168 cycles an iteration. The release does not meet this bound. ``make
+fa-progress`` runs the engine unit testbench with zero-pass codewords back to
+back behind each of 16 finite-alphabet codewords and fails on it. Run
+fa-progress-1 measured 53,732 cycles an iteration, against 3,614 to 3,623 in
+the same testbench without the zero-pass codewords.
+
+At the cluster the dispatcher spreads codewords over every engine that can
+take one, so a single engine receives codewords back to back only while no
+other engine is available.
+
 
 Floorplan
 ---------

@@ -67,6 +67,17 @@ module ldpc_engine_unit_tb;
   longint fa_leave_bound = 0;
   bit     leave_late [256];
 
+  longint fa_iteration_bound = 0;
+  longint fa_start_cycle = -1;
+  bit     fa_slow = 1'b0;
+  longint fa_stage_worst = -1;
+  int     fa_stage_worst_count;
+  longint fa_busy_cycles = 0;
+  longint fa_port_free = 0;
+  longint fa_port_grants = 0;
+  longint fa_busy_accepted = 0;
+  int     fa_stages = 0;
+
   always #0.5 clk = !clk;
   always #5 ring_clk = !ring_clk;
 
@@ -157,6 +168,7 @@ module ldpc_engine_unit_tb;
       fa_wait_bound = 820;
     end
     void'($value$plusargs("fa_leave_bound=%d", fa_leave_bound));
+    void'($value$plusargs("fa_iteration_bound=%d", fa_iteration_bound));
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
@@ -382,6 +394,55 @@ module ldpc_engine_unit_tb;
     end
   end
 
+  // Stage time from hand-over to done against fa_iteration_bound cycles an iteration, and the
+  // channel SRAM cycles that the users ranked above the stage left it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_sequencer.fa_start) begin
+        fa_start_cycle <= cycle;
+        fa_slow <= 1'b0;
+      end
+      if (dut.u_sequencer.fa_active) begin
+        fa_busy_cycles++;
+        if (!dut.u_sequencer.u_ports.ing_wr_en && !dut.u_sequencer.u_ports.flip_chan_req
+            && !dut.u_sequencer.u_ports.copy_chan_req) begin
+          fa_port_free++;
+        end
+        if (dut.u_sequencer.fa_chan_gnt) begin
+          fa_port_grants++;
+        end
+        if (dut.u_sequencer.ing_start) begin
+          fa_busy_accepted++;
+        end
+        if (fa_iteration_bound > 0 && !fa_slow && fa_start_cycle >= 0
+            && cycle - fa_start_cycle > longint'(dut.u_sequencer.fa_limit) * fa_iteration_bound) begin
+          $display("cycle %0d: finite-alphabet stage still busy %0d cycles after its hand-over, limit %0d iterations",
+                   cycle, cycle - fa_start_cycle, dut.u_sequencer.fa_limit);
+          fa_slow <= 1'b1;
+          errors++;
+        end
+      end
+      if (dut.u_sequencer.fa_done && fa_start_cycle >= 0) begin
+        fa_stages++;
+        if (cycle - fa_start_cycle > fa_stage_worst) begin
+          fa_stage_worst <= cycle - fa_start_cycle;
+          fa_stage_worst_count <= int'(dut.u_sequencer.fa_count);
+        end
+        $display("cycle %0d: finite-alphabet stage done after %0d cycles and %0d iterations, %0d cycles an iteration",
+                 cycle, cycle - fa_start_cycle, dut.u_sequencer.fa_count,
+                 (cycle - fa_start_cycle) / longint'(dut.u_sequencer.fa_count));
+        if (fa_iteration_bound > 0 && !fa_slow
+            && cycle - fa_start_cycle > longint'(dut.u_sequencer.fa_count) * fa_iteration_bound) begin
+          $display("cycle %0d: finite-alphabet stage took %0d cycles for %0d iterations, over %0d",
+                   cycle, cycle - fa_start_cycle, dut.u_sequencer.fa_count,
+                   longint'(dut.u_sequencer.fa_count) * fa_iteration_bound);
+          errors++;
+        end
+        fa_start_cycle <= -1;
+      end
+    end
+  end
+
   initial begin
     longint limit;
     longint total;
@@ -408,6 +469,18 @@ module ldpc_engine_unit_tb;
       $display("worst wait: tag %02x, %0d results ahead at its done; %0d finite-alphabet copies, %0d taken before a ready flip-stage result",
                fa_worst_tag, fa_worst_ahead, fa_copies, fa_passed_over);
       $display("FIGURE fa_result_leave_worst %0d", fa_leave_worst);
+    end
+    if (fa_iteration_bound > 0) begin
+      if (fa_stages == 0) begin
+        $display("no finite-alphabet stage ended");
+        errors++;
+      end else begin
+        $display("FIGURE fa_stage_worst %0d cycles for %0d iterations, %0d an iteration against %0d",
+                 fa_stage_worst, fa_stage_worst_count, fa_stage_worst / longint'(fa_stage_worst_count),
+                 fa_iteration_bound);
+      end
+      $display("stage busy %0d cycles: channel SRAM free of the users above it in %0d, stage reads %0d, codewords accepted %0d",
+               fa_busy_cycles, fa_port_free, fa_port_grants, fa_busy_accepted);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
