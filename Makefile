@@ -5,7 +5,7 @@ include scripts/scan.mk
 include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency holdback fa-progress cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all engine cluster images latency holdback fa-progress counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -56,11 +56,6 @@ signoff: engine-handoff cluster-handoff
 	done; \
 	exit $$status
 
-# Progress of the finite-alphabet stage under back-to-back zero-pass codewords,
-# a known limitation of this release: the run fails and stays outside ci.
-fa-progress:
-	scripts/fa_progress.sh
-
 # code tables and test cases, rebuilt and compared with the committed ones
 cases:
 	python3 model/make_cases.py --check
@@ -69,9 +64,18 @@ cases:
 latency:
 	scripts/latency.sh
 
-# wait of a finished finite-alphabet result behind flip-stage results, engine and cluster
+# wait of a finished finite-alphabet result up to its copy and up to the result port, engine and cluster
 holdback:
 	scripts/holdback.sh
+
+# Progress of the finite-alphabet stage under back-to-back zero-pass codewords,
+# a known limitation of this release: the run fails and stays outside ci.
+fa-progress:
+	scripts/fa_progress.sh
+
+# every counter past 255, outside ci for its length
+counter-wrap:
+	scripts/counter_wrap.sh
 
 # unit proofs for two mutants that no bench can catch, each also run on a bad input
 proofs:

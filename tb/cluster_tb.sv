@@ -113,6 +113,7 @@ module ldpc_cluster_tb;
       "resets": begin watchdog = 1000000; env.run_resets(); end
       "one_engine": begin watchdog = 200000; env.run_one_engine(); end
       "egress_stall": begin watchdog = 200000; env.run_egress_stall(); end
+      "counter_wrap": begin watchdog = 200000; env.run_counter_wrap(); end
       default: fail($sformatf("unknown run %s", test));
     endcase
     env.wait_clk(10);

@@ -97,6 +97,7 @@ module ldpc_engine_tb;
       "ring": begin watchdog = 200000; env.run_ring(); end
       "resets": begin watchdog = 1500000; env.run_resets(); end
       "ring_reset_config": begin watchdog = 100000; env.run_ring_reset_config(); end
+      "counter_wrap": begin watchdog = 14000000; env.run_counter_wrap(); end
       default: fail($sformatf("unknown run %s", test));
     endcase
     env.wait_clk(10);

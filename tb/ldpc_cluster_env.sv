@@ -194,6 +194,19 @@ package ldpc_cluster_env_pkg;
                        sum_flip, sum_fa, sum_failed, board.results_flip, board.results_fa, board.results_failed));
     endtask
 
+    // COUNT_ACCEPTED and COUNT_RESULTS of the cluster taken past 255 with zero-pass codewords, read at
+    // 255 and again 5 past the wrap
+    task run_counter_wrap();
+      start();
+      send_list(SET_CLEAN, 0, 255);
+      board.drain(20000, "zero-pass codewords");
+      check_counters("255 zero-pass codewords");
+      send_list(SET_CLEAN, 255, 5);
+      board.drain(20000, "zero-pass codewords");
+      check_counters("260 zero-pass codewords");
+      note($sformatf("counters past the wrap: %0d accepted, %0d results", accepted, board.results_moved));
+    endtask
+
     task configure_all(logic [7:0] passes, logic [7:0] threshold, logic [7:0] iterations);
       for (int node = 1; node <= ENGINES; node++) configure(node, passes, threshold, iterations);
       settle_config();

@@ -385,6 +385,28 @@ package ldpc_engine_env_pkg;
       check_counters("retry counters, weights 0x41");
     endtask
 
+    // Every counter is taken past 255: zero-pass codewords for COUNT_ACCEPTED and COUNT_FLIP, then
+    // codewords that converge in the finite-alphabet stage, then codewords that it stops unconverged.
+    // The counters are read at 255 and again 5 past the wrap.
+    task wrap_set(int set, string what);
+      for (int i = 0; i < 255; i++) send(set, i);
+      board.drain(200000, what);
+      check_counters({what, ", 255 codewords"});
+      for (int i = 255; i < 260; i++) send(set, i);
+      board.drain(200000, what);
+      check_counters({what, ", 260 codewords"});
+    endtask
+
+    task run_counter_wrap();
+      start();
+      wrap_set(SET_CLEAN, "zero-pass codewords");
+      note($sformatf("counters past the wrap: %0d accepted, %0d flip-stage results", accepted, board.results_flip));
+      wrap_set(SET_FA_CONVERGE, "finite-alphabet codewords");
+      wrap_set(SET_FA_FAIL, "unconverged codewords");
+      note($sformatf("counters past the wrap: %0d accepted, %0d flip, %0d finite-alphabet, %0d failed", accepted,
+                     board.results_flip, board.results_fa, board.results_failed));
+    endtask
+
     task run_backpressure();
       longint unsigned stall_start;
       int count_before;
