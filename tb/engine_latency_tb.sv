@@ -4,6 +4,7 @@
 module ldpc_engine_latency_tb;
   import ldpc_tb_pkg::*;
   import ldpc_engine_env_pkg::*;
+  import ldpc_bound_pkg::*;
 
   localparam int INGRESS_BOUND = 2;
   localparam int MESSAGE_BOUND = 8;
@@ -51,7 +52,7 @@ module ldpc_engine_latency_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (cycle > 600000) begin
+    if (cycle > 1000000) begin
       fail("watchdog");
       $display("BENCH FAIL");
       $finish;
@@ -321,6 +322,107 @@ module ldpc_engine_latency_tb;
 
   localparam int ITERATION_DERIVED = 3584;
 
+  // Codeword A fails the flip stage and B, a three-pass codeword, follows A's first beat by a searched
+  // number of cycles, until the flip-stage result of B and the finite-alphabet result of A complete in
+  // one cycle. At the reset weights the two completions move in steps of 4 cycles and pass over that
+  // cycle, so the search uses weights of 2 finite-alphabet grants to 1. Each trial starts from a core
+  // reset, so that every trial finds the arbiter in the same state.
+  localparam int COMPLETION_START = 11000;
+  localparam logic [7:0] COMPLETION_WEIGHTS = 8'h21;
+  int completion_trials = 0;
+
+  task automatic completion_trial(int offset, bit armed, output longint gap, output bit flip_first);
+    longint unsigned first;
+    int together;
+    logic [7:0] fa_tag;
+    logic [7:0] flip_tag;
+    env.core_reset(CORE_RESET_MIN);
+    flip_completion = 0;
+    fa_completion = 0;
+    together = completions_together;
+    completions_armed = armed;
+    env.send(SET_FA_CONVERGE, 0);
+    fa_tag = env.next_tag - 8'd1;
+    first = env.first_beats[env.first_beats.size() - 1];
+    while (cycle < first + longint'(offset)) @(posedge clk);
+    env.send(SET_WORKLOAD, 33);
+    flip_tag = env.next_tag - 8'd1;
+    env.board.order.delete();
+    env.board.drain(40000, $sformatf("completion search, offset %0d", offset));
+    completions_armed = 1'b0;
+    completion_trials++;
+    if (flip_completion == 0 || fa_completion == 0)
+      fail($sformatf("completion search, offset %0d: a completion was not seen", offset));
+    gap = longint'(flip_completion) - longint'(fa_completion);
+    flip_first = env.board.order.size() == 2 && env.board.order[0] == flip_tag && env.board.order[1] == fa_tag;
+    if (armed && completions_together == together)
+      fail($sformatf("completion search, offset %0d: the two completions fell %0d cycles apart", offset, gap));
+  endtask
+
+  // The search ends on offset tie, where both complete in one cycle, with offset below it one less,
+  // where they do not. The last trial runs at the tie, with the check bound into the sequencer armed.
+  task automatic completion_search();
+    longint gap;
+    bit flip_first;
+    int offset;
+    int below;
+    longint below_gap;
+    int tie;
+    int middle;
+    int skew;
+    if (!$value$plusargs("completion_skew=%d", skew)) skew = 0;
+    env.ring.write(0, REG_ARB_WEIGHTS, COMPLETION_WEIGHTS);
+    env.settle_config();
+
+    offset = COMPLETION_START;
+    below = -1;
+    completion_trial(offset, 1'b0, gap, flip_first);
+    for (int step = 0; step < 8 && gap != 0; step++) begin
+      if (gap < 0) begin
+        below = offset;
+        below_gap = gap;
+      end
+      offset -= int'(gap);
+      completion_trial(offset, 1'b0, gap, flip_first);
+    end
+    for (int near = 1; near <= 12 && gap != 0; near++) begin
+      if (gap < 0) begin
+        below = offset;
+        below_gap = gap;
+      end
+      offset += (near % 2 == 1) ? near : -near;
+      completion_trial(offset, 1'b0, gap, flip_first);
+    end
+    if (gap != 0 || below < 0 || below >= offset) begin
+      fail($sformatf("completion search: no offset with both completions in one cycle after %0d trials",
+                     completion_trials));
+      return;
+    end
+
+    tie = offset;
+    while (tie - below > 1) begin
+      middle = (below + tie) / 2;
+      completion_trial(middle, 1'b0, gap, flip_first);
+      if (gap == 0) begin
+        tie = middle;
+      end else begin
+        below = middle;
+        below_gap = gap;
+      end
+    end
+
+    completion_trial(tie + skew, 1'b1, gap, flip_first);
+    if (!flip_first)
+      fail($sformatf("completion search, offset %0d: the flip-stage result did not leave first", tie + skew));
+    $display("FIGURE completion_offset %0d", tie);
+    note($sformatf("completion search: both complete in one cycle at offset %0d, %0d cycles apart at offset %0d, %0d trials",
+                   tie, below_gap, below, completion_trials));
+    note($sformatf("completion search: in the last trial, at offset %0d, the completions were %0d cycles apart",
+                   tie + skew, gap));
+    if (flip_first) note("completion search: the flip-stage result left first");
+    env.ring.write(0, REG_ARB_WEIGHTS, 8'h11);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     env = new(pins, period_ns);
@@ -372,6 +474,10 @@ module ldpc_engine_latency_tb;
                      real'(iteration_shared_sum) / real'(iteration_shared_count), iteration_shared_count,
                      real'(iteration_shared_sum) / real'(iteration_shared_count) / real'(ITERATION_DERIVED),
                      ITERATION_DERIVED));
+
+    // after the figures above, which it would otherwise change
+    completion_search();
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

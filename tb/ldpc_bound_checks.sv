@@ -1,5 +1,13 @@
 // bound into the design, so for the latency benches only, since the sign-off bench may not reach inside
 
+// cycles of the last completions, for the engine latency bench's completion search
+package ldpc_bound_pkg;
+  longint unsigned flip_completion = 0;
+  longint unsigned fa_completion = 0;
+  int completions_together = 0;
+  bit completions_armed = 1'b0;
+endpackage
+
 // The ring side samples the holding register while its request is high, and the core samples the
 // launch register: each must stay as captured from its capture to the end of the handshake. Both
 // are sampled between edges, so a change at any edge of the interval is seen.
@@ -65,6 +73,31 @@ module ldpc_handover_checks (
   end
 endmodule
 
+// A flip-stage result completes when its pass ends converged and a finite-alphabet result at the
+// stage's done. While armed, every completion of either kind must fall in one cycle with one of the
+// other kind.
+module ldpc_completion_checks (
+  input logic clk,
+  input logic rst_n,
+  input logic flip_ok,
+  input logic fa_done
+);
+  import ldpc_tb_pkg::*;
+  import ldpc_bound_pkg::*;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (flip_ok === 1'b1) flip_completion = cycle;
+      if (fa_done === 1'b1) fa_completion = cycle;
+      if (flip_ok === 1'b1 && fa_done === 1'b1) completions_together++;
+      if (completions_armed && flip_ok === 1'b1 && fa_done !== 1'b1)
+        fail($sformatf("%m: a flip-stage result completed with no finite-alphabet result in the same cycle"));
+      if (completions_armed && fa_done === 1'b1 && flip_ok !== 1'b1)
+        fail($sformatf("%m: a finite-alphabet result completed with no flip-stage result in the same cycle"));
+    end
+  end
+endmodule
+
 bind ldpc_ring_crossing ldpc_crossing_checks #(
   .CONFIG_WIDTH(CONFIG_WIDTH),
   .STATUS_WIDTH(STATUS_WIDTH)
@@ -84,4 +117,11 @@ bind ldpc_sequencer ldpc_handover_checks u_handover_checks (
   .flip_ctx_slot(flip_ctx_slot),
   .fa_active(fa_active),
   .fa_ctx_slot(fa_ctx_slot)
+);
+
+bind ldpc_sequencer ldpc_completion_checks u_completion_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .flip_ok(flip_ok),
+  .fa_done(fa_done)
 );
