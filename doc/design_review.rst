@@ -333,7 +333,9 @@ plan, and V1 to V6 from the review of the changed specification.
        codewords back to back behind each of 16 finite-alphabet codewords,
        every result copied, worst wait 386 cycles, run result-holdback-1).
        With flip-stage results served first, the second result was never
-       copied
+       copied. The same-cycle case is run by the completion search of ``make
+       latency`` (both completions in one cycle at offset 11,566, flip-stage
+       result first, run completion-search-1)
    * - V2
      - The stated hold-back bound rested on the removed rewrite, left out
        the stall of a copy behind a whole ingress at the channel SRAM, and
@@ -341,11 +343,11 @@ plan, and V1 to V6 from the review of the changed specification.
      - medium
      - The bound is stated at the engine's ``res_tready`` under the raw-slot
        rule, with the ingress stall counted.
-     - ``make holdback``, run result-holdback-1: worst wait 651 cycles
-       against 820 at the engine and 2,851 against 3,508 at the cluster,
-       with three results ahead and ``res_tready`` high from the done. The
-       bound ends at the copy start, and the first beat reached the
-       cluster's port up to 3,596 cycles after the done
+     - ``make holdback``, run result-holdback-2: worst wait to the copy 651
+       cycles against 820 at the engine and 2,851 against 3,892 at the
+       cluster, and to the first beat at the port 787 against 956 and 3,596
+       against 5,055, with three results ahead and ``res_tready`` high from
+       the done
    * - V3
      - A ring reset alone carries the reset configuration to the core in the
        middle of a codeword, so a stage that read its limits live would stop

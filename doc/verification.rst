@@ -330,15 +330,14 @@ Result hold-back
 
 ``make holdback`` (part of ``make ci`` through ``ci-latency``) runs
 ``scripts/holdback.sh``, which measures how long a finished finite-alphabet
-result waits behind flip-stage results. The wait counts from the cycle of the
-stage's done to the cycle in which its copy into ``u_dec_out`` starts, which is
-where the specification's bound ends (specification, "Latency and
-throughput"). The bound is 820 cycles at the engine and 3,508 at the cluster.
-A run fails on any wait over the bound, also on a result that is still waiting
-there, on a result that does not come back, and on a result whose data or
-status differ from the case set. Each run also reports the wait up to the
-first beat of the result at the level's ``res_tvalid`` and ``res_tready``,
-which has no bound in the specification and is not checked.
+result waits behind flip-stage results. Each wait counts from the cycle of the
+stage's done, once to the cycle in which its copy into ``u_dec_out`` starts and
+once to the cycle in which its first beat moves at the level's result port.
+The specification's bounds (specification, "Latency and throughput") are 820
+and 956 cycles at the engine and 3,892 and 5,055 at the cluster. A run fails
+on any wait over a bound, also on a result that is still waiting there, on a
+result that does not come back, and on a result whose data or status differ
+from the case set.
 
 The engine runs use the engine unit testbench. Each of the 16 codewords of
 the fa_converge set is followed by zero-pass codewords of the clean set, sent
@@ -364,7 +363,7 @@ back to back until its result has left.
        ahead at the done, and high from then on
    * - fa_stream_ready50
      - as fa_stream
-     - high in half the cycles at random, bound not checked
+     - high in half the cycles at random, bounds not checked
 
 The cluster run (``tests/unit/cluster/ldpc_cluster_holdback_tb.sv``)
 simulates ``ldpc_cluster`` with its eight engines at the RTL. Zero-pass
@@ -373,68 +372,164 @@ codewords are sent back to back with a three-pass codeword every third, and
 the hand-over of each finite-alphabet codeword to its stage's done, which
 fills every engine, and is held high from the done on, so that each of the
 three egress steps ahead of the result waits for the collector behind the
-other seven engines. The stall starts at the hand-over because a stall that
-begins earlier holds the codeword's own flip passes behind a waiting result.
+other engines. The stall starts at the hand-over because a stall that begins
+earlier holds the codeword's own flip passes behind a waiting result. The run
+also reports the worst wait from the result's first beat at its engine's port
+to its first beat at the cluster's port, with the number of results that left
+the cluster meanwhile.
 
-Run result-holdback-1 (commit 577c4a5, about 80 s with both builds at three
+Run result-holdback-2 (commit f940c89, 83 s with both builds at three
 threads):
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 14 16 32
+   :widths: 24 10 10 10 10 36
 
    * - run
-     - bound
-     - worst wait
-     - to the first beat
+     - copy bound
+     - worst to the copy
+     - port bound
+     - worst to the port
      - the worst case
    * - engine fa_stream
      - 820
      - 386
+     - 956
      - 522
      - one result ahead at the done; 3 of 16 copies taken while a younger
        result was ready
    * - engine fa_stream_full
      - 820
      - 651
+     - 956
      - 787
      - three results ahead; all 16 copies taken while a younger result was
        ready
    * - engine fa_stream_ready50
      - not checked
      - 455
+     - not checked
      - 594
      - two results ahead; all 16 copies taken while a younger result was
        ready
    * - cluster
-     - 3,508
+     - 3,892
      - 2,851
+     - 5,055
      - 3,596
      - engine 7, three results ahead at the done, 23 results left the
-       cluster during the wait; waits of 2,143 to 2,851 cycles in the 5 of
-       16 cases with three results ahead
+       cluster during the wait; 737 cycles at most from an engine's port to
+       the cluster's, with 6 results sent meanwhile
 
-The first beat of a finite-alphabet result at the cluster's port came up to
-3,596 cycles after the done, more than 3,508, because the result's own copy
-and its own wait for the collector come after the copy starts. The
-specification bounds only the copy start.
+In both engine runs with ``res_tready`` high the worst wait to the port is
+the worst wait to the copy plus 136 cycles, as the specification derives. The collector's wait W reached 737
+of its 1,024 cycles, so the run does not show the bound to be tight. Run
+result-holdback-1 (commit 577c4a5) gave the same figures against a cluster
+copy bound of 3,508, whose collector wait of 7 x 128 cycles left out the rest
+of the result under way, and no port bound.
 
-Bad inputs, applied to a copy and not committed: the cluster run with the
-bound lowered to 2,800 cycles (``+bound=2800``) failed with "engine 7,
-finite-alphabet result 00 not copied 2801 cycles after its done". With the
-result queue changed to copy a finite-alphabet result only when no
-flip-stage result is queued (``take_fa = fa_queued && count == 3'd0``), the
-engine's fa_stream run failed at the second codeword: its result was never
-copied while 1,905 zero-pass codewords passed it, which is the starvation of
-design review row V1. fa_stream_full and fa_stream_ready50 failed the same
-way, and the cluster run failed with waits of up to 8,184 cycles, nine of
-them over 3,508.
+Bad inputs, applied by plusargs and not committed: the engine's fa_stream_full
+run with a port bound of 780 cycles (``+fa_leave_bound=780``) failed 16 times,
+first with "finite-alphabet result 48 not at res_tvalid 781 cycles after its
+done", and the cluster run with a port bound of 3,590 (``+port_bound=3590``)
+failed with "finite-alphabet result 00 not at the result port 3591 cycles after
+its done". In run result-holdback-1 the cluster run with the copy bound at 2,800
+cycles (``+bound=2800``) failed with "engine 7, finite-alphabet result 00 not
+copied 2801 cycles after its done". With the result queue changed to copy a
+finite-alphabet result only when no flip-stage result is queued (``take_fa =
+fa_queued && count == 3'd0``), the engine's fa_stream run failed at the second
+codeword: its result was never copied while 1,905 zero-pass codewords passed
+it, which is the starvation of design review row V1. fa_stream_full and
+fa_stream_ready50 failed the same way, and the cluster run failed with waits of
+up to 8,184 cycles.
 
-Zero-pass codewords sent back to back slow the finite-alphabet stage at the
-engine. In fa_stream a codeword of two or three iterations took about 113,000
-to 167,000 cycles from its first beat to its result, because the ingress
-writes and the copies out of the channel slot take the channel SRAM from the
-stage's reads. The specification gives no figure for this case.
+
+Progress of the finite-alphabet stage
+-------------------------------------
+
+``make fa-progress`` runs the engine unit testbench as in fa_stream, with
+zero-pass codewords back to back behind each of the 16 codewords of the
+fa_converge set, and times the finite-alphabet stage from its hand-over to its
+done. It fails when a codeword of n iterations takes more than n x 7,168
+cycles, the bound that the specification gives as a user's expectation
+("Progress of the finite-alphabet stage"), and when the stage is still busy
+after FA_ITERATIONS times that. It also counts, while the stage is busy, the
+cycles in which none of ingress, flip pass 1 and the zero-pass copy asks for
+the channel SRAMs, the stage's channel reads and the codewords accepted. The
+release does not meet the bound, so the target fails and stays outside
+``make ci``.
+
+Run fa-progress-1 (commit f940c89, 23 s with the build) failed on all 16
+codewords:
+
+::
+
+   FIGURE fa_stage_worst 161196 cycles for 3 iterations, 53732 an iteration against 7168
+   stage busy 2416557 cycles: channel SRAM free of the users above it in 82096, stage reads 45587, codewords accepted 9129
+
+That is one zero-pass codeword every 264.7 cycles, with 9.0 free cycles and
+5.0 stage reads each, as the specification derives. The same testbench
+without the zero-pass codewords (``+set=fa_converge +fa_iteration_bound=7168``)
+passed with 3,614 to 3,623 cycles an iteration, so the check fails on the
+traffic and not on the stage's own time.
+
+
+Counter wrap
+------------
+
+``make counter-wrap`` runs ``+test=counter_wrap`` of both sign-off testbenches,
+which the sign-off command does not run because of its length. At the engine
+it sends 255 zero-pass codewords, reads every counter (COUNT_ACCEPTED and
+COUNT_FLIP at 255), sends 5 more and reads them again (4), and then does the
+same with codewords that converge in the finite-alphabet stage (COUNT_FA) and
+with codewords that it stops unconverged (COUNT_FAILED), 780 codewords in all.
+At the cluster it does the same with 260 zero-pass codewords for the cluster's
+COUNT_ACCEPTED and COUNT_RESULTS. Each read is compared with the codewords sent
+and the results received, modulo 256, as the interface specification gives
+them, and every result is checked against its case.
+
+In run counter-wrap-1 (commit f940c89) both passed. The engine run took
+12,175,804 cycles (133 s) and the cluster run 45,832 cycles (4 s). The engine
+counters inside the cluster run stay below 256. Bad inputs, applied to copies
+of the RTL and not committed: with the engine's COUNT_ACCEPTED held at 255 once
+there, the engine run failed with "zero-pass codewords, 260 codewords: node 0
+register 08 reads ff, expected 04", and with the cluster's COUNT_RESULTS held
+the same way the cluster run failed with "260 zero-pass codewords, cluster:
+node 0 register 09 reads ff, expected 04".
+
+
+Completions in one cycle
+------------------------
+
+A flip-stage result and a finite-alphabet result that complete in the same
+cycle go flip-stage result first (interface specification, "Shared
+resources"). The ports cannot show that both completed in one cycle, so the
+sign-off bench only searches for the offset at which the order of the two
+results swaps and checks both results on either side of it. The engine
+latency bench (``make latency``) runs the same search with a check bound into
+the sequencer. Codeword A fails the flip stage and B, a three-pass codeword,
+follows A's first beat by a searched offset. Each trial starts from a core
+reset, so that every trial finds the arbiter in the same state, and reads the
+cycle of B's converged pass and of A's done. The search ends on an offset at
+which both fall in one cycle, with one cycle less giving two cycles. Its last
+trial runs at that offset with the check armed, which fails on any completion
+of either kind that has no completion of the other kind in the same cycle, and
+the result of B must leave first.
+
+At the reset weights (0x11) the two completions move together in steps of 4
+cycles, and a sweep of the offsets around the swap in a copy of the bench
+(11,740 to 11,810) found the gap jumping from -12 to +16 cycles with no offset
+at 0. With weights 0x12 two of 101 offsets gave 0, and with 0x21 twenty of
+101, so the search runs at 0x21 and restores 0x11 after it.
+
+In run completion-search-1 (``make latency`` at commit f940c89, 79 s with both
+builds at three threads) the search took 15 trials. Both completions fell in
+one cycle at offset 11,566 and 4 cycles apart at 11,565, and the flip-stage
+result left first. The search adds 2.6 s to the engine latency run. Bad inputs,
+not committed: the last trial one cycle early (``+completion_skew=-1``) failed
+on both completions, and a result queue that lets a finite-alphabet result
+pass a flip-stage result of the same cycle (``fa_ahead <= count -
+flip_pop``) failed with "the flip-stage result did not leave first".
 
 
 Proofs for mutants that no bench can catch
