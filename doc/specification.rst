@@ -778,7 +778,8 @@ schedule.
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
      - the finite-alphabet stage waits with its position while a user above
-       holds the port
+       holds the port, with no bound on its share (see "Progress of the
+       finite-alphabet stage")
 
 .. list-table:: Edge banks (each a hi and lo pair)
    :header-rows: 1
@@ -1106,11 +1107,11 @@ leaves the stage most cycles of its 1,034-cycle passes. A codeword that fails
 the flip stage waits there and stops the engine's ingress until the stage is
 free. A zero-pass codeword holds the port for 256 cycles (its 128 beats and
 the 128 reads of its copy), and the next codeword can start only when the copy
-has released the slot. Sent back to back, zero-pass codewords follow each other
-every 265 cycles. The port is then free only for the 5 cycles from a
+has released the slot. Offered back to back, zero-pass codewords follow each
+other every 265 cycles. The port is then free only for the 5 cycles from a
 codeword's last beat to its copy (loader, result queue and copy start) and the
-4 cycles from the copy's last read to the next first beat (slot release,
-credit register and input register). The stage makes 5 channel reads in those
+4 cycles from the copy's last read to the write of the next first beat (slot
+release, credit register and input register). The stage makes 5 channel reads in those
 9 cycles, so an iteration lasts about 1,024 / 5 = 205 codewords, or about
 54,300 cycles, 15 times its 3,584 cycles without contention. The stage is
 never stopped for good, since every zero-pass codeword leaves it those cycles,
