@@ -778,7 +778,8 @@ schedule.
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
      - the finite-alphabet stage waits with its position while a user above
-       holds the port
+       holds the port, with no bound on its share (see "Progress of the
+       finite-alphabet stage")
 
 .. list-table:: Edge banks (each a hi and lo pair)
    :header-rows: 1
@@ -987,10 +988,16 @@ the ingress port for 128 cycles and each result holds the egress port for 128
 cycles, so both ports are 128 / 387.75 = 33% busy. The workload case set of
 the engine unit testbench measures 3,110 cycles per codeword.
 
-The egress never holds an engine back in this steady state. A result can wait
-for the collector behind seven others of 128 cycles each, so it has left
-1,024 cycles after it was ready at the latest, and the next copy into
-``u_dec_out`` comes about 3,102 cycles after the last.
+The egress never holds an engine back in this steady state. The collector
+serves whole results by a rotating pointer, and a result holds it for at most
+128 cycles (64 beats at the engine's rate of one every 2 cycles). From its
+position the pointer passes every other engine at most once before it reaches
+a waiting result, so that result waits for the rest of the result under way and
+then for at most one result of each of the other seven engines. The engine
+under way can be among those seven again with its next result, so this wait W
+is at most 8 x 128 = 1,024 cycles. A result has therefore left 1,152 cycles
+after it was ready at the latest, and the next copy into ``u_dec_out`` comes
+about 3,102 cycles after the last.
 
 A finite-alphabet iteration reads 16 x 2 x 32 positions at two read cycles
 each, 2,048 cycles. Every half-0 message write takes one cycle from the
@@ -1045,14 +1052,84 @@ slot. With the engine's ``res_tready`` held high, its own copy starts at most
      -
 
 The figure holds at the engine's ``res_tready``. In the cluster each of the
-three egress steps can also wait for the collector behind the other seven
-engines, 7 x 128 = 896 cycles, so there the bound is 820 + 3 x 896 = 3,508
-cycles.
+three egress steps can also wait W for the collector, so there the bound is
+820 + 3 x 1,024 = 3,892 cycles.
+
+The result's own copy then ends 130 cycles after its start (128 reads, one
+cycle ahead of them and two behind), and its first beat is in the engine's
+output register 6 cycles later (the load into the egress, two reads and the
+beat register). The egress starts at once, because the previous result had
+left ``u_dec_out`` before the copy began. With ``res_tready`` held high from
+the stage's done, the first beat is therefore at the engine's port at most
+820 + 136 = 956 cycles after the done. In the cluster the beat also passes the
+slices on its way to the collector and out of it, and waits W once more.
+
+.. list-table:: Wait of a finished finite-alphabet result up to the cluster's result port
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - from the stage's done to the start of its copy, in the cluster
+     - 3,892
+   * - copy, load into the egress and the first beat at the engine's port
+     - 136
+   * - channel slice of row 0 and the collector's input slice
+     - 2
+   * - wait for the collector, W
+     - 1,024
+   * - output slice to ``res_tvalid``
+     - 1
+   * - bound
+     - 5,055
 
 The workload run of each level's testbench prints ``FIGURE cycles_per_codeword
 N``. N is the mean number of cycles between the first beats of consecutive
 accepted codewords at that level's ingress, in steady state, with every
 codeword needing exactly three flip passes and ``res_tready`` held high.
+
+Progress of the finite-alphabet stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This release bounds the time of the finite-alphabet stage only through the
+traffic at its engine, which is a known limitation. The stage's channel read
+has the lowest rank at the channel SRAMs (see "Port schedules"), and the stage
+issues no circulant read of a position before its channel word has been
+granted. It therefore advances only in cycles in which no ingress write, flip
+pass-1 read or zero-pass copy read takes the port, and it needs 1,024 such
+reads an iteration, at most one every second cycle. The engine limits neither
+how often those users come nor the share of the port left to the stage.
+
+While the stage holds one slot, the engine's other codewords pass through the
+other slot one at a time. A codeword that converges in the flip stage holds
+the port for its 128 beats and for pass 1's 128 reads, one every 8 cycles, and
+leaves the stage most cycles of its 1,034-cycle passes. A codeword that fails
+the flip stage waits there and stops the engine's ingress until the stage is
+free. A zero-pass codeword holds the port for 256 cycles (its 128 beats and
+the 128 reads of its copy), and the next codeword can start only when the copy
+has released the slot. Offered back to back, zero-pass codewords follow each
+other every 265 cycles. The port is then free only for the 5 cycles from a
+codeword's last beat to its copy (loader, result queue and copy start) and the
+4 cycles from the copy's last read to the write of the next first beat (slot
+release, credit register and input register). The stage makes 5 channel reads in those
+9 cycles, so an iteration lasts about 1,024 / 5 = 205 codewords, or about
+54,300 cycles, 15 times its 3,584 cycles without contention. The stage is
+never stopped for good, since every zero-pass codeword leaves it those cycles,
+but its time grows with the number of codewords that arrive while it decodes,
+up to FA_ITERATIONS such iterations for a codeword that does not converge.
+
+A user would expect the stage to take at most twice its uncontended time under
+any traffic. That is what the arbiter gives it at the shifters with its reset
+weights, where the stage has at least every other contested cycle, and it is
+7,168 cycles an iteration. The release does not meet this bound. ``make
+fa-progress`` runs the engine unit testbench with zero-pass codewords back to
+back behind each of 16 finite-alphabet codewords and fails on it. Run
+fa-progress-1 measured 53,732 cycles an iteration, against 3,614 to 3,623 in
+the same testbench without the zero-pass codewords.
+
+At the cluster the dispatcher spreads codewords over every engine that can
+take one, so a single engine receives codewords back to back only while no
+other engine is available.
 
 
 Floorplan
