@@ -3,6 +3,7 @@ include flow/flow.mk
 include scripts/flat.mk
 include scripts/scan.mk
 include scripts/correlation.mk
+include scripts/handoff.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
@@ -141,5 +142,6 @@ own-checks-fault: build/engine/$(SLVT_STAGE)_functional.v build/engine/3_3_detai
 	sed -E "0,/\.SE\([^)]*\)/s//.SE(1'b0)/" build/engine/6_final.v > $(OWN_DIR)/fault_scan_enable.v
 	! python3 scripts/scan_inputs.py build/engine/tech.tcl ldpc_engine $(OWN_DIR)/fault_scan_enable.v > $(OWN_DIR)/fault_scan_enable.log 2>&1
 	grep "SCAN INPUTS FAIL: .*/SE does not come from scan_en" $(OWN_DIR)/fault_scan_enable.log
-	$(MAKE) --no-print-directory flat-fault scan-shift-cluster-fault rc-correlation-fault stage-margins-fault
+	$(MAKE) --no-print-directory flat-fault scan-shift-cluster-fault rc-correlation-fault stage-margins-fault \
+		handoff-sdc-fault
 	@echo "every own check fails on its bad input, as it must"

@@ -120,9 +120,13 @@ build/$(1)/handoff/$(TOP_$(1)).v: build/$(1)/6_final.odb
 	cp build/$(1)/6_final.v $$@
 build/$(1)/handoff/$(TOP_$(1)).spef: build/$(1)/6_final.odb
 	cp build/$(1)/6_final.spef $$@
-build/$(1)/handoff/constraints/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/$(1).sdc
+build/$(1)/handoff/constraints/$(1)_%.sdc: build/$(1)/6_final.odb flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/$(1)_%.sdc constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	cp constraints/$(1).sdc $$< $$(@D)
+	rm -f $$(@D)/$(1).sdc
+	$$(call stage_env,$(1)) MODE=$$* $$(PNR) flow/handoff_sdc.tcl > build/$(1)/handoff/$$*.log 2>&1 || (tail -20 build/$(1)/handoff/$$*.log; false)
+	@! grep -E '$$(PNR_UNMATCHED)' build/$(1)/handoff/$$*.log || (echo "$$@: a constraint matches nothing"; false)
+	tclsh scripts/check_sdc.tcl $$@.new
+	mv $$@.new $$@
 .PHONY: $(1)-handoff
 $(1)-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,build/$(1)/handoff/$(TOP_$(1))$(view)) \
 	$(foreach mode,func shift,build/$(1)/handoff/constraints/$(1)_$(mode).sdc)
