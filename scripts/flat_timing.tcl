@@ -180,6 +180,16 @@ if {[file size $setup_file] > 0} {
 puts [format "flat view read and timed in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 # slack by path group: setup at the slow corner, hold at both
+# Slacks are signed, and a zero that the timer returns as -0.0 is shown as
+# +0.0. A latch that borrows time has no slack at its input, so where the
+# worst path ends at one, its slack against the opening edge is given beside
+# the borrowed time.
+proc signed {value} {
+    if {$value == 0} {
+        set value 0.0
+    }
+    format %+.1f $value
+}
 set checks {hold min}
 if {$corner eq "slow"} {
     set checks {setup max hold min}
@@ -189,6 +199,7 @@ foreach {kind delay} $checks {
     set report [file join $report_dir ${kind}_${mode}_$corner.rpt]
     file delete $report
     puts [format "%-6s %-15s %10s %12s %10s  %s" $kind group "wns (ps)" "tns (ps)" violating worst]
+    set overall {}
     foreach group $groups {
         set worst [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1]
         if {![llength $worst]} {
@@ -196,12 +207,18 @@ foreach {kind delay} $checks {
             continue
         }
         set slack [get_property $worst slack]
+        set start [get_full_name [get_property $worst startpoint]]
+        set end [get_full_name [get_property $worst endpoint]]
+        set latch [[lindex $worst 0] is_latch_check]
+        if {![llength $overall] || $slack < [lindex $overall 0]} {
+            set overall [list $slack $group $start $end $latch]
+        }
         set failing [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max 0]
         set tns 0.0
         set count 0
-        foreach end $failing {
-            set value [get_property $end slack]
+        foreach path_end $failing {
+            set value [get_property $path_end slack]
             if {$value < 0} {
                 set tns [expr {$tns + $value}]
                 incr count
@@ -210,17 +227,34 @@ foreach {kind delay} $checks {
         if {$slack < 0} {
             lappend negative [format "%s %s %.1f ps" $kind $group $slack]
         }
-        puts [format "%-6s %-15s %10.1f %12.1f %10d  %s -> %s" $kind $group $slack $tns $count \
-            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+        puts [format "%-6s %-15s %10s %12.1f %10d  %s -> %s" $kind $group [signed $slack] $tns $count $start $end]
         report_checks -path_delay $delay -path_group $group -group_path_count 10 -format full_clock_expanded \
             -fields {slew capacitance fanout} -digits 1 >> $report
     }
     set wns [worst_slack -$delay]
     set tns [total_negative_slack -$delay]
-    puts [format "%-6s %-15s %10.1f %12.1f" $kind all $wns $tns]
+    puts [format "%-6s %-15s %10s %12.1f" $kind all [signed $wns] $tns]
     if {$wns < 0 && ![llength [lsearch -all -inline $negative "$kind *"]]} {
         lappend negative [format "%s outside the groups %.1f ps" $kind $wns]
     }
+
+    # the worst path of all groups
+    if {![llength $overall]} {
+        fail "no $kind path is timed in any group"
+    }
+    lassign $overall slack group start end latch
+    set line [format "%-6s worst %s ps: %s -> %s (%s)" $kind [signed $slack] $start $end $group]
+    if {$latch && $delay eq "max"} {
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -path_group $group -group_path_count 1 -format full -digits 3
+        set text [sta::redirect_string_end]
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+time borrowed from endpoint} $text -> borrowed]} {
+            fail "the worst $kind path ends at a latch, and its report gives no borrowed time"
+        }
+        append line [format ", a latch that borrows %.1f ps, %s ps at its opening edge" $borrowed \
+            [signed [expr {$slack - $borrowed}]]]
+    }
+    puts $line
 }
 
 puts [format "session %.1f s, %.0f MB" [expr {([clock milliseconds] - $started) / 1000.0}] [expr {[sta::memory_usage] / 1048576.0}]]
