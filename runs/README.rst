@@ -517,6 +517,39 @@ is the router's own count.
      - +3.5 (sign-off, FF)
      - 0
      - 0
+   * - handoff-timing-1
+     - bfbac7d (layouts of engine-signoff-8 and cluster-signoff-12)
+     - both
+     - hand-off folders timed alone, laypnr's timer, both modes
+     - 47,966 and 38,144
+     - 55.7% and 81.8%
+     - +77.0 and +0.0 (SS, the cluster's lockup latch borrows 21.3)
+     - 0
+     - +6.4 and +6.3 (FF)
+     - not run
+     - not run
+   * - handoff-timing-2
+     - bfbac7d (layouts of engine-signoff-8 and cluster-signoff-12)
+     - both
+     - hand-off folders timed alone, OpenROAD's timer; the engine's shift mode fails on 9,226 unconstrained endpoints
+     - 47,966 and 38,144
+     - 55.7% and 81.8%
+     - +82.2 and +0.9 (SS)
+     - 0
+     - +6.4 and +6.4 (FF)
+     - not run
+     - not run
+   * - cluster-flat-7
+     - a4f0754 (layout of cluster-signoff-12)
+     - cluster
+     - flat timing of the release build, worst path signed (own checks)
+     - 421,872
+     - 81.8%
+     - +0.0 (flat, SS, lockup latch borrows 21.3, -21.3 at its opening edge)
+     - 0
+     - +6.4 (flat, FF)
+     - not run
+     - not run
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -541,3 +574,4 @@ the flow.
 * Cluster grid for the engines' IR drop
 * Stage hand-over sweep
 * Cells of the cluster's top
+* Hand-off views timed alone
