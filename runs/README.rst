@@ -517,6 +517,28 @@ is the router's own count.
      - +3.5 (sign-off, FF)
      - 0
      - 0
+   * - rc-correlation-4
+     - 31b5b3f with a 40 um wire-length limit at global route (taken out)
+     - engine
+     - RC table check on a trial layout, slack spread -43.9 to +10.8
+     - 50,080
+     - 56.2%
+     - +41.0 extracted, +25.7 estimated
+     - 0
+     - +7.4 (FF)
+     - not read
+     - 0
+   * - rc-correlation-5
+     - 31b5b3f with the pair's channel kept free of cells (taken out)
+     - engine
+     - RC table check on a trial layout, slack spread -41.6 to +20.8
+     - 47,903
+     - 55.6%
+     - +77.8 extracted, +72.0 estimated
+     - 0
+     - +7.1 (FF)
+     - not read
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
