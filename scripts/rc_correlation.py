@@ -12,6 +12,8 @@ DELAY_LIMIT = 0.05
 SLACK_LIMIT = 20.0
 WORST_PATHS = 200
 MINIMUM_NETS = 20
+BREAKDOWN_ENDPOINTS = 10
+BREAKDOWN_NETS = 3
 
 
 class Miss(Exception):
@@ -232,16 +234,52 @@ def read_endpoints(path):
     return slacks
 
 
+# Worst paths, one for each endpoint: the clock arrivals at launch and
+# capture with the reconvergence credit, and for each net its name, loads,
+# driver delay and wire delay to the next pin of the path.
+def read_paths(path):
+    paths = {}
+    endpoint = None
+    for line in open(path):
+        if line.startswith('endpoint '):
+            endpoint = line.split()[1]
+            paths[endpoint] = {'clock': [], 'credit': 0.0, 'nets': []}
+            stage = None
+            continue
+        if endpoint is None:
+            continue
+        entry = paths[endpoint]
+        words = line.split()
+        if 'clock network delay' in line:
+            entry['clock'].append(float(words[0]))
+        elif 'clock reconvergence pessimism' in line:
+            entry['credit'] = float(words[0])
+        elif len(words) == 2 and words[1] == '(net)' and stage is not None:
+            stage['net'] = words[0]
+        elif len(words) >= 8 and words[5] in ('^', 'v'):
+            stage = {'loads': int(words[0]), 'driver': float(words[3])}
+        elif len(words) >= 6 and words[3] in ('^', 'v') and stage is not None and 'net' in stage:
+            stage['wire'] = float(words[1])
+            entry['nets'].append(stage)
+            stage = None
+    for endpoint, entry in paths.items():
+        if not entry['nets']:
+            raise Miss('the path to %s in %s cannot be read' % (endpoint, path))
+    if not paths:
+        raise Miss('no path in %s' % path)
+    return paths
+
+
 # runs of the place-and-route tool
 
 def run_tool(arguments, step, database, out, tables=(), placement=(), slack_table='', spef='', clock_spef='',
-             data_spef=''):
+             data_spef='', endpoints=''):
     environment = dict(os.environ)
     environment.update(LEVEL='engine', TOP='ldpc_engine', BUILD_DIR=out, TECH=arguments.tech,
                        SDC='constraints/engine_flow.sdc', BLOCK_DIR='', CORR_STEP=step, CORR_DB=database,
                        CORR_OUT=out, CORR_TABLES=' '.join(tables), CORR_PLACEMENT_TABLES=' '.join(placement),
                        CORR_SLACK_TABLE=slack_table, CORR_SPEF=spef, CORR_CLOCK_SPEF=clock_spef,
-                       CORR_DATA_SPEF=data_spef)
+                       CORR_DATA_SPEF=data_spef, CORR_ENDPOINTS=endpoints)
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, '%s.log' % step), 'w') as log:
         status = subprocess.call(arguments.pnr.split() + ['scripts/rc_correlation.tcl'], env=environment,
@@ -529,10 +567,56 @@ def compare(database, table_path, report):
         placed_differences = [placement[pin] - extracted[pin] for pin in ends if pin in placement and pin in extracted]
         report.append('  placement estimate minus extracted: %.1f to %+.1f ps, mean %+.1f ps  shown' % (
             min(placed_differences), max(placed_differences), sum(placed_differences) / len(placed_differences)))
+        if outside:
+            report += breakdown(database, table_path, estimated,
+                                sorted((pin for value, pin in differences if abs(value) > SLACK_LIMIT),
+                                       key=lambda pin: -abs(estimate[pin] - extracted[pin]))[:BREAKDOWN_ENDPOINTS],
+                                {pin: estimate[pin] - extracted[pin] for _, pin in differences})
         if verdict == 'FAIL':
             misses.append('%s slack of %d of the worst endpoints off by more than %.0f ps, up to %.1f ps' %
                           (database.label, outside, SLACK_LIMIT, largest))
     return misses
+
+
+# The endpoints off by more than the limit, with the clock part of their
+# difference and the nets whose driver and wire delay differ most, where
+# the worst path is the same both ways.
+def breakdown(database, table_path, estimated, endpoints, differences):
+    listing = os.path.join(database.out, 'endpoints_off.txt')
+    with open(listing, 'w') as channel:
+        channel.write(''.join(pin + '\n' for pin in endpoints))
+    run_tool(database.arguments, 'paths', database.database, database.out, slack_table=table_path,
+             spef=database.spef, endpoints=listing)
+    estimate = read_paths(os.path.join(database.out, 'paths_estimated.txt'))
+    extracted = read_paths(os.path.join(database.out, 'paths_extracted.txt'))
+    lines = ['  endpoints off by more than %.0f ps, the nets that differ most (driver and wire delay, wire '
+             'capacitance estimated and extracted, global and routed length)  shown' % SLACK_LIMIT]
+    for pin in endpoints:
+        if pin not in estimate or pin not in extracted:
+            raise Miss('no path to %s' % pin)
+        first, second = estimate[pin], extracted[pin]
+        if [stage['net'] for stage in first['nets']] != [stage['net'] for stage in second['nets']]:
+            lines.append('    %s  %+.1f ps, the worst paths differ' % (pin, differences[pin]))
+            continue
+        if len(first['clock']) == 2 and len(second['clock']) == 2:
+            launch = second['clock'][0] - first['clock'][0]
+            capture = first['clock'][1] - second['clock'][1] + first['credit'] - second['credit']
+            clock = 'clock %+.1f ps' % (launch + capture)
+        else:
+            clock = 'clock not read'
+        lines.append('    %s  %+.1f ps, %s' % (pin, differences[pin], clock))
+        stages = sorted(zip(first['nets'], second['nets']),
+                        key=lambda pair: -(pair[0]['driver'] + pair[0]['wire'] - pair[1]['driver'] - pair[1]['wire']))
+        for one, other in stages[:BREAKDOWN_NETS]:
+            name = one['net']
+            capacitance = '%.2f %.2f fF' % (estimated[name][0], database.extracted[name][0]) \
+                if name in estimated and name in database.extracted else 'no wire'
+            length = '%.1f %.1f um' % (sum(database.global_lengths[name].values()), sum(database.lengths[name].values())) \
+                if name in database.global_lengths and name in database.lengths else 'no route'
+            change = one['driver'] + one['wire'] - other['driver'] - other['wire']
+            lines.append('      %-14s %3d %-5s  %+6.1f ps  %s  %s' % (
+                name, one['loads'], 'load' if one['loads'] == 1 else 'loads', change, capacitance, length))
+    return lines
 
 
 def databases(arguments):

@@ -66,6 +66,36 @@ if {$step eq "geometry"} {
     exit
 }
 
+# worst paths of the listed endpoints, estimated and extracted
+if {$step eq "paths"} {
+    set channel [open $::env(CORR_ENDPOINTS)]
+    set endpoints [split [string trim [read $channel]] \n]
+    close $channel
+    source $::env(CORR_SLACK_TABLE)
+    estimate_parasitics -global_routing
+    foreach kind {estimated extracted} {
+        if {$kind eq "extracted"} {
+            foreach corner {slow fast} {
+                read_spef -corner $corner $::env(CORR_SPEF)
+            }
+        }
+        set report [open [file join $out paths_$kind.txt] w]
+        foreach endpoint $endpoints {
+            set pin [get_pins -quiet $endpoint]
+            if {$pin eq ""} {
+                set pin [get_ports $endpoint]
+            }
+            with_output_to_variable text {
+                report_checks -path_delay max -scenes slow -to $pin -fields {cap slew fanout input_pins nets} -digits 2
+            }
+            puts $report "endpoint $endpoint"
+            puts $report $text
+        }
+        close $report
+    }
+    exit
+}
+
 # wires estimated from the global routes and from the placement, one SPEF for each table
 foreach table $::env(CORR_TABLES) {
     source $table
