@@ -89,7 +89,7 @@ OWN_DIR := build/ownchecks
 SLVT_STAGE ?= 3_3_detail_place
 
 OWN_CHECKS := slvt-share engine-utilization fourstate scan-shift scan-shift-cluster scan-inputs \
-	flat-timing flat-clock handoff-timing rc-correlation stage-margins
+	flat-timing flat-clock handoff-timing handoff-sdc-compare rc-correlation stage-margins
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -152,5 +152,5 @@ own-checks-fault: build/engine/$(SLVT_STAGE)_functional.v build/engine/3_3_detai
 	! python3 scripts/scan_inputs.py build/engine/tech.tcl ldpc_engine $(OWN_DIR)/fault_scan_enable.v > $(OWN_DIR)/fault_scan_enable.log 2>&1
 	grep "SCAN INPUTS FAIL: .*/SE does not come from scan_en" $(OWN_DIR)/fault_scan_enable.log
 	$(MAKE) --no-print-directory flat-fault scan-shift-cluster-fault rc-correlation-fault stage-margins-fault \
-		handoff-sdc-fault handoff-timing-fault
+		handoff-sdc-fault handoff-timing-fault handoff-compare-fault
 	@echo "every own check fails on its bad input, as it must"

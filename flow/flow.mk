@@ -120,16 +120,21 @@ build/$(1)/handoff/$(TOP_$(1)).v: build/$(1)/6_final.odb
 	cp build/$(1)/6_final.v $$@
 build/$(1)/handoff/$(TOP_$(1)).spef: build/$(1)/6_final.odb
 	cp build/$(1)/6_final.spef $$@
-build/$(1)/handoff/constraints/$(1)_%.sdc: build/$(1)/6_final.odb flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/$(1)_%.sdc constraints/$(1).sdc
+# The constraints of each mode stand in three files: one for each corner with
+# numeric port delays, which the integrator times, and one for both corners
+# whose port delays name their reference registers.
+build/$(1)/handoff/constraints/$(1)_%_slow.sdc build/$(1)/handoff/constraints/$(1)_%_fast.sdc build/$(1)/handoff/constraints/$(1)_%_reference_pin.sdc: \
+		build/$(1)/6_final.odb flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/$(1)_%.sdc constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	rm -f $$(@D)/$(1).sdc
+	rm -f $$(@D)/$(1).sdc $$(@D)/$(1)_$$*.sdc
 	$$(call stage_env,$(1)) MODE=$$* $$(PNR) flow/handoff_sdc.tcl > build/$(1)/handoff/$$*.log 2>&1 || (tail -20 build/$(1)/handoff/$$*.log; false)
 	@! grep -E '$$(PNR_UNMATCHED)' build/$(1)/handoff/$$*.log || (echo "$$@: a constraint matches nothing"; false)
-	tclsh scripts/check_sdc.tcl $$@.new
-	mv $$@.new $$@
+	tclsh scripts/check_sdc.tcl $$(@D)/$(1)_$$*_reference_pin.sdc.new
+	tclsh scripts/check_sdc.tcl -numeric $$(@D)/$(1)_$$*_slow.sdc.new $$(@D)/$(1)_$$*_fast.sdc.new
+	for form in slow fast reference_pin; do mv $$(@D)/$(1)_$$*_$$$$form.sdc.new $$(@D)/$(1)_$$*_$$$$form.sdc; done
 .PHONY: $(1)-handoff
 $(1)-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,build/$(1)/handoff/$(TOP_$(1))$(view)) \
-	$(foreach mode,func shift,build/$(1)/handoff/constraints/$(1)_$(mode).sdc)
+	$(foreach mode,func shift,$(foreach form,slow fast reference_pin,build/$(1)/handoff/constraints/$(1)_$(mode)_$(form).sdc))
 endef
 $(eval $(call handoff_rules,engine))
 $(eval $(call handoff_rules,cluster))

@@ -1,8 +1,9 @@
-# Usage: tclsh scripts/check_sdc.tcl FILE...
+# Usage: tclsh scripts/check_sdc.tcl ?-numeric? FILE...
 # A hand-off constraint file must stand alone: plain SDC commands with literal
 # values, and nothing that sources, reads or computes. Each file is run in an
 # interpreter that knows only those commands, so a source, a variable, a proc
-# or any other Tcl fails it.
+# or any other Tcl fails it. With -numeric a port delay must also count from
+# its clock alone and name no reference pin.
 
 set commands {
     current_design set_units create_clock create_generated_clock set_clock_uncertainty set_clock_latency
@@ -20,8 +21,17 @@ set numbers {
     set_load -pin_load set_driving_cell {-input_transition_rise -input_transition_fall}
 }
 
+set numeric 0
+if {[lindex $argv 0] eq "-numeric"} {
+    set numeric 1
+    set argv [lrange $argv 1 end]
+}
+
 proc sdc_command {name args} {
-    global numbers
+    global numbers numeric
+    if {$numeric && $name in {set_input_delay set_output_delay} && "-reference_pin" in $args} {
+        error "$name names a reference pin where its delay must be a number"
+    }
     set values {}
     if {[dict exists $numbers $name]} {
         set where [dict get $numbers $name]
