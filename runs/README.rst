@@ -572,6 +572,17 @@ is the router's own count.
      - +6.4 (flat, FF)
      - not run
      - not run
+   * - handoff-timing-3
+     - e02c48c (layouts of engine-signoff-8 and cluster-signoff-12)
+     - both
+     - hand-off folders timed alone with the numeric constraints of each corner, both modes; port slacks within 0.11 ps of the reference-pin form
+     - 47,966 and 38,144
+     - 55.7% and 81.8%
+     - +77.0 and +0.0 (SS, the cluster's lockup latch borrows 21.3)
+     - 0
+     - +6.4 and +6.3 (FF)
+     - not run
+     - not run
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

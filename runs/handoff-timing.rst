@@ -9,10 +9,14 @@ of the sign-off installation, sourced by absolute path, so that no other
 timer could read them. They are now read once on the routed level, with its
 parasitics at the slow and fast corners, and written back by the timer
 (``flow/handoff_sdc.tcl``). Every clock, port delay, driver, load, derate and
-exception then stands as a number or a name, and each port delay names its
-reference register. ``scripts/check_sdc.tcl`` runs each written file in an
-interpreter that knows only plain SDC commands, and fails on the committed
-constraints (``make handoff-sdc-fault``).
+exception then stands as a number or a name. From run handoff-timing-3 on,
+each mode is written once a corner with the port delays in numbers
+(``LEVEL_MODE_slow.sdc`` and ``LEVEL_MODE_fast.sdc``), which are the hand-off's
+constraints, and once for both corners with each port delay naming its
+reference register (``LEVEL_MODE_reference_pin.sdc``).
+``scripts/check_sdc.tcl`` runs each written file in an interpreter that knows
+only plain SDC commands, and fails on the committed constraints
+(``make handoff-sdc-fault``).
 
 Runs handoff-timing-1 and handoff-timing-2 time the hand-off folders of the
 release build (commit 31b5b3f, runs engine-signoff-8 and cluster-signoff-12)
@@ -180,6 +184,267 @@ that condition is removed. laypnr keeps the arc on the kit's file, so
 with OpenROAD's timer meets the same fault. At the cluster the engines are
 Liberty views without gates, and OpenROAD times both modes.
 
+Numeric port delays
+-------------------
+
+The port delays of runs handoff-timing-1 and -2 still counted from a register
+inside the level (``-reference_pin [get_pins {.../CLK}]``). A chip-level timer
+that uses the cluster as a block has no such pin, and an integrator must read
+the budget against a clock arrival in ps. The two timers also read such a
+delay differently on an output, as the section on timers above shows for
+``cw_tready``.
+
+Each mode is therefore also written once a corner with the reference
+register's clock arrival at that corner folded into the port delays, the way
+OpenROAD's timer and sign-off apply ``-reference_pin``. An input delay gains
+the late arrival for ``-max`` and the early one for ``-min``, and an output
+delay loses them. The clock then starts at 0 ps at the ports, and each file
+gives the arrivals it holds in its first lines::
+
+    # clk at u_flip.g_column_entry[0].entry[78]$_DFF_P_/CLK: 284.7813 ps late, 236.1145 ps early
+    # ring_clk at u_ring.u_crossing.ring_status[17]$_SDFFE_PP0P_/CLK: 101.9282 ps late, 84.3107 ps early
+    set_input_delay 236.1145 -clock [get_clocks {clk}] -min -add_delay [get_ports {cw_tdata[0]}]
+    set_input_delay 884.7813 -clock [get_clocks {clk}] -max -add_delay [get_ports {cw_tdata[0]}]
+
+The files are the constraints that the integrator times, one for the corner of
+each session. The reference-pin form stays beside them for a timer that reads
+the whole level at both corners at once. Every file passes the constraint
+check, and the numeric ones also pass it with ``-numeric``, which fails on a
+port delay that names a pin.
+
+The reference registers and their arrivals, from the release build's routed
+databases (commit e02c48c on the layouts of engine-signoff-8 and
+cluster-signoff-12), are the same in both modes. Each port delay is its budget
+plus the arrival for an input, or its budget less the arrival for an output.
+
+.. list-table:: Reference clock arrival of the port budgets, in ps
+   :header-rows: 1
+
+   * - level
+     - ports
+     - clock
+     - reference register
+     - SS late (max)
+     - SS early (min)
+     - FF late (max)
+     - FF early (min)
+   * - cluster
+     - ``cw_*``, ``res_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     - ``engine_reset_stage[7]``
+     - 584.9
+     - 498.4
+     - 354.9
+     - 302.4
+   * - cluster
+     - ``ring_in``, ``ring_out``
+     - ring_clk
+     - ``u_ring.u_node.reg_addr[0]``
+     - 405.0
+     - 354.6
+     - 250.2
+     - 219.5
+   * - engine
+     - ``cw_*``, ``res_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     - ``u_flip.g_column_entry[0].entry[78]``
+     - 284.8
+     - 236.1
+     - 168.9
+     - 143.0
+   * - engine
+     - ``ring_in``, ``ring_out``, ``ring_rst_n``
+     - ring_clk
+     - ``u_ring.u_crossing.ring_status[17]``
+     - 101.9
+     - 84.3
+     - 62.3
+     - 52.5
+
+``make handoff-sdc-compare`` times both forms with OpenROAD's timer, from
+each hand-off folder alone, and compares the setup and hold slack at every
+data port. The slacks agree within 0.11 ps.
+
+.. list-table:: Port slacks, numeric against reference-pin form (OpenROAD's timer)
+   :header-rows: 1
+
+   * - level, mode
+     - corner
+     - slacks compared
+     - largest difference (ps)
+   * - engine, func
+     - SS
+     - 778
+     - 0.059 (``scan_en`` setup)
+   * - engine, func
+     - FF
+     - 778
+     - 0.021 (``cw_tdata[0]`` setup)
+   * - cluster, func
+     - SS
+     - 848
+     - 0.075 (``ring_out[0]`` setup)
+   * - cluster, func
+     - FF
+     - 848
+     - 0.108 (``ring_out[1]`` setup)
+   * - cluster, shift
+     - SS
+     - 880
+     - 0.075 (``ring_out[0]`` setup)
+   * - cluster, shift
+     - FF
+     - 880
+     - 0.108 (``ring_out[1]`` setup)
+
+The differences are those of the arrivals themselves. The flow's timer takes
+them when it writes the files, and its clock arrival at a register differs
+from OpenROAD's by up to 0.11 ps (at SS 284.7813 against 284.8398 ps at the
+engine's clk reference, at FF 0.107 ps at the cluster's ring register). The
+check's limit is therefore 0.2 ps. A wrongly folded arrival moves a slack by
+far more, and ``make handoff-compare-fault``, which times the fast corner's
+numbers at the slow corner, fails on 778 slacks (``cw_tdata[0]`` setup
++112.9 ps against +228.8 ps).
+
+The engine's shift mode cannot be compared in OpenROAD's timer. Its clk
+reference register sits behind a clock gate whose arc that timer drops while
+``scan_en`` is 1, so the reference-pin form leaves every clk port untimed
+there (738 of 772 slacks). In the flow's timer, which keeps the arc, the input
+slacks of both forms agree within 0.001 ps at SS and FF, and its clock
+arrivals in shift mode equal those of the functional mode. Its outputs differ
+there for the reason below.
+
+In the flow's timer the numeric files remove the difference on outputs. It
+reads ``-reference_pin`` on an output delay with the register's early
+arrival for setup and its late one for hold, each with a reconvergence credit,
+where OpenROAD's timer and sign-off take the late arrival for setup and the
+early one for hold without credit.
+
+.. list-table:: Output slacks of the two forms in both timers, in ps
+   :header-rows: 1
+
+   * - port, check
+     - flow's timer, reference pin
+     - flow's timer, numeric
+     - OpenROAD, reference pin
+     - OpenROAD, numeric
+     - sign-off
+   * - cluster ``cw_tready``, setup at SS
+     - +31.9
+     - +103.0
+     - +103.0
+     - +103.0
+     - +102.1
+   * - cluster ``cw_tready``, hold at SS
+     - +84.6
+     - +155.7
+     - +155.7
+     - +155.7
+     - not read
+   * - engine ``res_tlast``, setup at FF
+     - +212.2
+     - +232.1
+     - +232.1
+     - +232.1
+     - not read
+
+Run handoff-timing-3
+--------------------
+
+Run handoff-timing-3 is ``make handoff-timing`` at commit e02c48c, which
+times the numeric files of both modes at SS and FF with the flow's timer, on
+the release build's hand-off views (the netlists, SPEF, LEF and Liberty views
+of engine-signoff-8 and cluster-signoff-12, copied unchanged). OpenROAD's
+timer read the same folders for the second column (``HANDOFF_TIMER``). Every
+session passes in the flow's timer. OpenROAD's still fails the engine's shift
+mode on the gated clocks, as in run handoff-timing-2.
+
+.. list-table:: Engine, worst slack in ps
+   :header-rows: 1
+
+   * - check
+     - sign-off
+     - handoff-timing-1
+     - handoff-timing-3, flow's timer
+     - handoff-timing-3, OpenROAD
+   * - setup, functional, SS
+     - +83.2
+     - +77.0
+     - +77.0
+     - +82.2
+   * - setup, functional, FF
+     - +216.4
+     - +212.2 (``res_tlast``)
+     - +215.5 (``res_tready``)
+     - +215.6
+   * - setup, shift, SS
+     - +771.4
+     - +769.2
+     - +769.2
+     - not timed
+   * - setup, shift, FF
+     - +891.1
+     - +890.0
+     - +890.0
+     - not timed
+   * - hold, both modes, SS
+     - +20.6
+     - +21.2
+     - +21.2
+     - +21.2 (functional)
+   * - hold, both modes, FF
+     - +5.6
+     - +6.4
+     - +6.4
+     - +6.4 (functional)
+
+.. list-table:: Cluster, worst slack in ps
+   :header-rows: 1
+
+   * - check
+     - sign-off
+     - handoff-timing-1
+     - handoff-timing-3, flow's timer
+     - handoff-timing-3, OpenROAD
+   * - setup, functional, SS
+     - +9.4
+     - +0.0 (latch borrows 21.3)
+     - +0.0 (latch borrows 21.3)
+     - +0.9
+   * - setup, functional, FF
+     - +152.8
+     - +153.2
+     - +153.2
+     - +153.2
+   * - setup, shift, SS
+     - +783.1
+     - +781.0
+     - +781.0
+     - +781.1
+   * - setup, shift, FF
+     - +897.4
+     - +896.5
+     - +896.5
+     - +896.5
+   * - hold, both modes, SS
+     - +31.0
+     - +29.6
+     - +29.6
+     - +30.0
+   * - hold, both modes, FF
+     - +3.5
+     - +6.3
+     - +6.3
+     - +6.4
+
+Only the engine's setup at FF moves. Its worst path was the output
+``res_tlast``, read against the reference register's early arrival, and is
+now the port path from ``res_tready`` to ``u_egress.res_tdata[7]``
+(+215.5 ps, sign-off +216.4 ps). Every other worst path is internal or an
+input, which both forms read alike, so the figures of run handoff-timing-1
+stand and their differences from sign-off keep the causes given above
+(parasitics, reference registers, and the two timers' data-path arcs).
+
 Flat worst setup path
 ---------------------
 
@@ -259,6 +524,10 @@ folder with a 900 ps clock (``setup -23.0 ps``) and with one loaded net taken
 out of its SPEF, and both fail. The flat checks still fail on their own bad
 inputs (``make flat-fault``).
 
+``make handoff-sdc-fault`` also runs the check with ``-numeric`` on the
+engine's reference-pin file, which fails on its first port delay, and
+``make handoff-compare-fault`` fails as given above.
+
 Not checked
 -----------
 
@@ -267,3 +536,8 @@ databases, not in a ``make signoff`` run with the new rules. The typical
 corner, for which the folders also carry a Liberty view, was not timed. The
 LEF views were read only as far as linking the netlists needs them, and the
 GDS was not read.
+
+No numeric file is written for the typical corner. The engine's shift mode
+was compared in the flow's timer only, and there on inputs alone. The
+functional mode's exceptions that remove setup into the scan-data pins still
+name those pins, which a timer that reads the level as a block does not need.
