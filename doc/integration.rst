@@ -1,17 +1,19 @@
 LDPC decoder cluster integration notes
 ======================================
 
-The cluster is delivered as one hard block of about 625 x 395 um with its eight
-engines and 72 SRAMs inside. It is not signed off yet, so every view below is
-provisional until a sign-off run passes at both levels. Two clusters serve the
-controller's sixteen flash channels, and both are placed from the same views.
+The cluster is delivered as one hard block of 676.94 x 397.71 um with its eight
+engines and 72 SRAMs inside. Two clusters serve the controller's sixteen flash
+channels, and both are placed from the same views. The figures below come from
+the sign-off runs named with them, on the layouts that the release run built
+(see the README's table for the release).
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases of both levels. None of
-them is committed, so each is rebuilt from the checkout.
+The Makefile builds every view from the routed databases of both levels into
+``build/cluster/handoff`` and ``build/engine/handoff``. None of them is
+committed, so each is rebuilt from the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +28,21 @@ them is committed, so each is rebuilt from the checkout.
        on M9
    * - Liberty
      - timing views of the cluster at SS (0.63 V, 100 C), FF and typical,
-       each written in a session with only that corner loaded
+       each written in a session with only that corner loaded and without
+       port drivers
    * - netlist
      - gate-level Verilog of both levels with the scan chains stitched
    * - SPEF
-     - parasitics of both levels at each corner
+     - extracted parasitics of both levels
    * - SDC
-     - the cluster's constraints for the func and shift modes
+     - the cluster's constraints for the func and shift modes, with every
+       clock, port delay and port reference written as numbers, so that they
+       read without any other file
 
-Any timing in these views that passes an SRAM rests on the kit's single typical
-SRAM view and is an estimate.
+Every timing figure of these views that passes an SRAM rests on the kit's
+SRAM view, which is an abstract with a single typical timing table used at
+every corner, and so is an estimate. The same holds for the IR drop, which
+takes the SRAMs' power from the requirements and not from a model.
 
 
 Placement and pins
@@ -51,7 +58,7 @@ whole area, so no chip wire may cross it. Its pins lie on three edges.
    * - edge
      - pins
    * - south
-     - ``clk`` at the middle of the edge, and ``cw_*``
+     - ``clk`` on M7 at x = 347.1 um, and ``cw_*``
    * - north
      - ``res_*``
    * - west
@@ -60,36 +67,166 @@ whole area, so no chip wire may cross it. Its pins lie on three edges.
    * - east
      - none
 
-The soft-read combiner sits across the die and its wire takes the rest of the
-cycle, which is why the ingress port gives the outside 650 ps each way. The
-result sink has 450 ps each way and the ring master 5 ns. The exact pin
-positions and layers are in the LEF.
+The exact pin positions and layers are in the LEF.
 
 
-Clock alignment
----------------
+Clocks
+------
 
-The port budgets count from the mean clock arrival at the cluster's port
-registers, as the interface specification states in its section "Clock
-alignment". The chip's clock tree must clock the combiner, the result sink and
-the ring master so that their edges coincide with those arrivals. Each arrival is
-at most 595 ps after the cluster's clock pin and within 100 ps of every other
-register of that clock. The arrivals have not been measured yet, because the
-cluster has not been routed, and they will be given here from the first routed
-sign-off run.
+``clk`` enters at the middle of the south edge and drives an H-tree in the
+channels to the eight engine clock pins. The top's own registers hang on hubs
+of the same tree, with delay lines that balance them to the engines'
+registers. ``ring_clk`` has a tree of its own from the west edge. The
+figures below are flat, from each clock pin through both levels to every
+register and SRAM clock pin (run cluster-signoff-12, own checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - ``clk`` insertion, largest
+     - 595 ps
+     - 553.4 ps
+     - 389.9 ps
+   * - ``clk`` skew
+     - 100 ps
+     - 57.8 ps
+     - 71.5 ps
+   * - top's share, pin to engine clock pins
+     - 295 ps
+     - 278.0 ps
+     - 217.6 ps
+   * - engine's share, engine pin to its registers
+     - 300 ps
+     - 271.1 ps
+     - 172.3 ps
+   * - ``ring_clk`` insertion, largest
+     - 595 ps
+     - 387.0 ps
+     - 248.6 ps
+   * - ``ring_clk`` skew
+     - 100 ps
+     - 22.4 ps
+     - 17.4 ps
 
 ``clk`` and ``ring_clk`` are asynchronous in the func mode. In shift mode both
 must run at 100 MHz from one source and in phase.
 
 
-Reset sequencing
-----------------
+Port budgets and alignment
+--------------------------
+
+Every budget counts from the clock arrival at a reference register of the
+cluster's clock tree, as the interface specification states in its section
+"Clock alignment". The chip's clock tree must clock the soft-read combiner, the
+result sink and the ring master so that their edges coincide with the arrivals
+below. The reference of each clock is the register nearest the mean arrival
+of that clock over all its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 14 14 14 14
+
+   * - clock
+     - reference register
+     - SS, late
+     - SS, early
+     - FF, late
+     - FF, early
+   * - ``clk``
+     - ``engine_reset_stage[7]``
+     - 584.9 ps
+     - 498.4 ps
+     - 354.9 ps
+     - 302.4 ps
+   * - ``ring_clk``
+     - ``u_ring.u_node.reg_addr[0]``
+     - 405.0 ps
+     - 354.6 ps
+     - 250.2 ps
+     - 219.5 ps
+
+The hand-off constraints come in one file for each mode and corner, in which
+each input delay is its budget plus the reference's late arrival for setup and
+its early arrival for hold, and each output delay is its budget minus them. A
+file's first lines list the arrivals that it holds. A third file for each mode
+names the reference register instead, for a timer that reads the whole level
+at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - ports
+     - budget
+     - register behind the port
+   * - ``cw_tdata``, ``cw_tvalid``, ``cw_tlast``, ``cw_tid``
+     - 650 ps in
+     - the ingress skid buffer (``u_ingress``, ``out_data`` and
+       ``skid_data``)
+   * - ``cw_tready``
+     - 650 ps out
+     - ``u_ingress`` ``in_ready``, through one AND gate with the registered
+       reset
+   * - ``res_tready``
+     - 450 ps in
+     - the collector's output buffer (``u_collector.u_output``)
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tid``,
+       ``res_tuser``
+     - 450 ps out
+     - ``u_collector.u_output`` ``out_data`` and ``out_valid``, the valid and
+       last through one AND gate with the registered reset
+   * - ``ring_in``
+     - 5 ns in
+     - the cluster's ring node (``u_ring.u_node``)
+   * - ``ring_out``
+     - 5 ns out
+     - the ring node of ``u_engine7``, the last node of the ring
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 500 ps each way
+     - the scan enable's buffer tree, and the first and last flip-flop of
+       each chain, shift mode only
+
+Every port register is within 50 ps of the reference arrival (port skew
+35.4 ps, run cluster-signoff-12). Minimum delays are 0 on every port. The
+resets have no port delay, and a bound of 1 ns to their synchronizers
+without a hold check. Run handoff-timing-3 timed both levels from their
+hand-off folders alone with these files and found every slack positive in
+both modes at SS and FF.
+
+OpenROAD's timer cannot time the engine's shift mode on the kit's stock
+Liberty. With ``scan_en`` at 1 it drops the clock gate's CLK to GCLK arc,
+which the kit's clock-gate model makes conditional, and leaves the gated
+registers unclocked. A chip-level timer must keep that arc in shift mode.
+
+
+Resets
+------
 
 Both resets are active low and asynchronous, and each may be asserted at any
-time and released in any order. ``rst_n`` must stay low for at least 16 ``clk``
-cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock of
-that domain running throughout. A reset of one domain alone leaves the other
-running, with the outcomes given in the cluster specification, section "Resets".
+time and released in any order. Each enters through a two-flip-flop
+synchronizer and one more register on its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum low
+     - condition
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk`` running throughout
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - ``ring_clk`` running throughout
+
+A reset of one domain alone leaves the other running, with the outcomes given
+in the cluster specification, section "Resets".
 
 After a core reset every engine waits for a configuration transfer over the ring
 before it takes a codeword. ``ring_clk`` must therefore run, and ``ring_rst_n``
@@ -106,8 +243,8 @@ reset values shortly after its release, so the settings must then be written
 again.
 
 
-Ring use
---------
+Ring
+----
 
 The ring has nine nodes, the cluster node (node 0) and ``u_engine0`` to
 ``u_engine7`` (nodes 1 to 8). There is no broadcast, so each engine is
@@ -118,8 +255,9 @@ and examples are in the interface specification, section "Register ring".
 
 The counters count modulo 256 and are read as snapshots at most 16 ``ring_clk``
 cycles old, so software that tracks totals must read them more often than 256
-events can pass. At the full rate of one codeword every 196 ``clk`` cycles, 256
-codewords take about 50 us at the cluster.
+events can pass. A codeword is 128 beats, so at most one codeword enters every
+128 ``clk`` cycles, and 256 codewords take at least 32.8 us. Run counter-wrap-1
+took every counter past 255 and read it back modulo 256.
 
 
 Codewords and results
@@ -129,7 +267,12 @@ The combiner may offer codewords back to back. The cluster accepts every beat
 that moves at its pins and returns exactly one result for each codeword. Results
 come back in completion order, and the controller must match them by tag. A
 result can be held back on ``res_tready`` for any time without loss, but a long
-stall stops ingress to the engines whose results wait. The formats, the framing
+stall stops ingress to the engines whose results wait. With ``res_tready``
+high, the first beat of a finished finite-alphabet result reaches the result
+port at most 5,055 cycles after the stage's done, since it may wait behind
+flip-stage results and for the collector (cluster specification, section
+"Latency and throughput"). The worst wait measured was 3,596 cycles (run
+result-holdback-2). The formats, the framing
 rules and the status bits are in the interface specification, sections
 "Codeword ingress" and "Result egress".
 
@@ -137,15 +280,37 @@ rules and the status bits are in the interface specification, sections
 Power
 -----
 
-Static IR drop is at most 3% per rail inside the cluster, 2% from its M9 supply
-pins to the engine pins and 1% inside the engines. The chip's own drop to the
-cluster's M9 pins comes on top of that and belongs to the chip's budget. The
-chip's grid joins the cluster's M9 straps at its edges.
+The cluster's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a
+10.8 um pitch, over the whole block. The chip's grid joins them at the
+block's edges.
+Under M9 the cluster has an M8 mesh at the same pitch, M6 and M7 straps, and
+via stacks down to each engine's M5 supply straps.
 
-The cluster's 72 SRAMs are taken at 148.8 mW for the IR analysis (3 mW per
-256x128, 2 mW per 256x64 and 1.2 mW per 128x64). The standard cells' power comes
-from the activity of the cluster testbench's workload run, which has not run on
-a routed cluster yet.
+Static IR drop is at most 3% per rail inside the cluster: 2% for the top, from
+the M9 pins to the engine pins, and 1% inside the engines. The chip's own drop
+to the M9 pins comes on top and belongs to the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - share
+     - limit
+     - VDD
+     - VSS
+   * - top, M9 pins to engine pins
+     - 2%
+     - 0.91%
+     - 1.14%
+   * - engine, its pins to cells and SRAMs
+     - 1%
+     - 0.18%
+     - 0.18%
+
+The figures come from runs cluster-signoff-12 and engine-signoff-8. They are
+estimates, since the SRAMs' 148.8 mW is taken from the requirements and the
+solver draws each engine's current at the middle of its pins. The cluster
+takes 405.7 mW at SS in the workload run of its testbench.
 
 
 Test
@@ -158,3 +323,22 @@ inverts along its length, because the library's scan flip-flop has only an
 inverted output, so a chain returns the complement of what was shifted in when
 its length is odd. The chains cross between ``clk`` and ``ring_clk`` only at
 lockup latches. The chain lengths and their order come with the netlist.
+
+
+Known limitations
+-----------------
+
+The following hold for this release. The first and the last stand with their
+figures in the project's list of open items.
+
+* The finite-alphabet stage reads the channel SRAMs at the lowest priority of
+  that port, so its time depends on the traffic at its engine. With zero-pass
+  codewords back to back at one engine, an iteration took 53,732 cycles
+  against the 7,168 that a user would expect (run fa-progress-1, cluster
+  specification, section "Progress of the finite-alphabet stage"). At the
+  cluster this happens only while no other engine can take a codeword.
+* Timing through the SRAMs, the IR drop and the power rest on the typical-only
+  SRAM views and on the requirements' SRAM power, so they are estimates.
+* The wire estimate that the flow uses for the engine differs from extraction
+  on a few paths by more than 20 ps of slack. Sign-off timing is on extracted
+  parasitics and is not affected.
