@@ -342,7 +342,12 @@ plan, and V1 to V6 from the review of the changed specification.
        named no level.
      - medium
      - The bound is stated at the engine's ``res_tready`` under the raw-slot
-       rule, with the ingress stall counted.
+       rule, with the ingress stall counted. Deriving the bound at the result
+       port later showed that the cluster's collector wait had been counted
+       as 7 x 128 cycles, while the collector can serve the engine whose
+       result is under way once more before a waiting one, so the wait is
+       8 x 128 cycles and the cluster's copy bound 3,892, not 3,508. No run
+       has reached the full wait (737 of 1,024 cycles).
      - ``make holdback``, run result-holdback-2: worst wait to the copy 651
        cycles against 820 at the engine and 2,851 against 3,892 at the
        cluster, and to the first beat at the port 787 against 956 and 3,596
