@@ -79,11 +79,17 @@ check-floorplan-fault: build/engine/fault_floorplan.odb
 	@echo "the floorplan check fails on the faulty placement, as it must"
 
 # layout pictures for the documents
+IMAGE_WIDTH_engine := 720
+IMAGE_LABEL_engine := 8
+IMAGE_WIDTH_cluster := 640
+IMAGE_LABEL_cluster := 12
+image_env = $(call stage_env,$(1)) IMAGE_STAGE=$(2) IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) IMAGE_LABEL_SIZE=$(IMAGE_LABEL_$(1)) \
+	QT_QPA_PLATFORM=offscreen
 doc/images/%_placed.png: build/%/3_3_detail_place.odb flow/image.tcl
-	$(call stage_env,$*) IMAGE_STAGE=3_3_detail_place IMAGE_OUT=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	$(call image_env,$*,3_3_detail_place) IMAGE_OUT=$@ \
 		openroad -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || (tail -20 build/$*/image.log; false)
 doc/images/%_final.png: build/%/6_final.odb flow/image.tcl
-	$(call stage_env,$*) IMAGE_STAGE=6_final IMAGE_OUT=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	$(call image_env,$*,6_final) IMAGE_OUT=$@ \
 		openroad -exit -no_init flow/image.tcl > build/$*/image.log 2>&1 || (tail -20 build/$*/image.log; false)
 images: doc/images/engine_placed.png doc/images/cluster_placed.png doc/images/engine_final.png doc/images/cluster_final.png
 

@@ -12,4 +12,30 @@ if {[info exists env(BLOCK_DIR)] && $env(BLOCK_DIR) ne ""} {
 }
 read_def $env(BUILD_DIR)/$env(IMAGE_STAGE).def
 
-save_image -width $env(IMAGE_WIDTH) $env(IMAGE_OUT)
+# The picture is saved from inside the viewer, because labels and selections
+# are drawn only there.
+gui::show {
+  # cells without wires, supplies, fill or taps
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+
+  # Without the detailed view, cells smaller than a pixel are left out.
+  gui::set_display_controls "Misc/Detailed view" visible true
+
+  # macros as outlines with their names
+  gui::set_display_controls "Instances/Macro" visible false
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    gui::selection_add_inst [$inst getName]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -color white -size $env(IMAGE_LABEL_SIZE) \
+      [regsub {\.u_macro$} [$inst getName] {}]
+  }
+
+  save_image -width $env(IMAGE_WIDTH) $env(IMAGE_OUT)
+} false
