@@ -6,6 +6,7 @@ include scripts/correlation.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -14,11 +15,43 @@ engine: build/engine/3_3_detail_place.odb
 cluster: build/cluster/3_3_detail_place.odb
 
 # the checks of every landing
-ci: ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+# Three parts run side by side, each into its own log in build/ci, and the
+# logs are printed in turn once all have ended. Their thread counts share out
+# the machine's 15 cores: 8 for the cluster's sign-off checks, 4 for the
+# engine's with the benches, and the engine's layout, which peaks at 8 but
+# runs on one thread most of its time.
+CI_PARTS := ci-signoff-cluster ci-benches ci-layout
+CI_DIR := build/ci
 
-ci-signoff:
-	signoff run signoff/engine.toml --only lock,design,bench,mutants -j 8
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 8
+ci:
+	@mkdir -p $(CI_DIR)
+	@for part in $(CI_PARTS); do \
+		rm -f $(CI_DIR)/$$part.status; \
+		( start=$$(date +%s); $(MAKE) -k --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; \
+			echo $$? $$(( $$(date +%s) - start )) > $(CI_DIR)/$$part.status ) & \
+	done; \
+	wait
+	@status=0; \
+	for part in $(CI_PARTS); do \
+		echo "==== $$part ($(CI_DIR)/$$part.log)"; \
+		cat $(CI_DIR)/$$part.log; \
+	done; \
+	for part in $(CI_PARTS); do \
+		read code seconds < $(CI_DIR)/$$part.status || { code=none; seconds=?; }; \
+		if [ "$$code" = 0 ]; then echo "$$part passed in $$seconds s"; \
+		else echo "$$part FAILED in $$seconds s (exit $$code), see its log above"; status=1; fi; \
+	done; \
+	exit $$status
+
+ci-benches: ci-signoff-engine ci-latency
+ci-layout: ci-flow ci-equiv ci-early ci-floorplan
+ci-signoff: ci-signoff-engine ci-signoff-cluster
+
+ci-signoff-engine:
+	signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/engine
+
+ci-signoff-cluster:
+	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff/cluster
 
 ci-latency: latency holdback
 
@@ -28,8 +61,8 @@ ci-equiv: build/engine/3_3_detail_place_functional.v
 	$(EQUIV) engine $<
 
 ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/handoff/ldpc_engine_typical.lib build/engine/handoff/ldpc_engine_fast.lib build/engine/final.gds
-	signoff run signoff/engine.toml --early build/engine/3_3_detail_place.def
-	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v
+	signoff run signoff/engine.toml --early build/engine/3_3_detail_place.def -j 4
+	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v -j 4
 
 ci-floorplan: build/engine/3_3_detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-engine
