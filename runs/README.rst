@@ -541,3 +541,4 @@ the flow.
 * Cluster grid for the engines' IR drop
 * Stage hand-over sweep
 * Cells of the cluster's top
+* CI time

@@ -1,0 +1,96 @@
+CI time
+=======
+
+CI (``.ci/run``, which calls ``make ci``) ran its checks one after the other
+and took 22.5 minutes from a fresh clone, against the requirements' aim of 20.
+Each target was timed on its own, in the order of ``make ci``, in a fresh clone
+of commit 8d61949 with an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - target
+     - what it runs
+     - time (s)
+   * - ci-signoff
+     - lock, design, testbench and mutant checks, engine then cluster, at -j 8
+     - 1,000 (engine 86, cluster 911)
+   * - ci-latency
+     - latency and hold-back benches
+     - 133
+   * - ci-flow
+     - engine synthesis through detailed placement
+     - 40
+   * - ci-equiv
+     - equivalence of the placed netlist with the RTL
+     - 15
+   * - ci-early
+     - engine route, hand-off views and GDS, cluster synthesis, early
+       sign-off of both levels
+     - 158
+   * - ci-floorplan
+     - floorplan and scan targets, and the check's bad input
+     - 2
+   * - total
+     -
+     - 1,348
+
+The cluster's mutant check alone took 910 s. About 5 minutes of it, at its
+end, go to the proofs of the three survivors, which run on one core whatever
+-j is. Everything apart from the cluster's checks took 7 minutes and seldom
+kept more than a few cores busy.
+
+``make ci`` now runs three parts side by side, each with a pinned thread count
+and its own log in build/ci. The logs are printed one after the other once all
+parts have ended, followed by a line for each part with its verdict and time. A
+part goes on past a failed target (``make -k``), and ``make ci`` fails if any
+part failed. The two ``--only`` runs write to build/ci/signoff, so that they
+never empty the folder of a sign-off run. Nothing was dropped from CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 12 18
+
+   * - part
+     - targets
+     - threads
+     - time (s)
+   * - ci-signoff-cluster
+     - the cluster's lock, design, testbench and mutant checks
+     - 8
+     - 919
+   * - ci-benches
+     - the engine's lock, design, testbench and mutant checks, then the
+       latency and hold-back benches
+     - 4
+     - 284
+   * - ci-layout
+     - ci-flow, ci-equiv, ci-early and ci-floorplan
+     - 8 at the flow's peak, -j 4 for the early checks
+     - 278
+
+The whole ``.ci/run``, with its package install, took 921 s (15.4 minutes) in
+a fresh clone of commit 6e1472d with an empty HOME. The cluster's part sets it,
+and its mutant check took 918 s against 910 s before, so running the other
+parts beside it cost it little.
+
+Other sessions' placement, routing and simulation runs shared the machine's 15
+cores during both measurements, so the figures can vary by a minute or more.
+The failure check below ran the same parts under a heavier load and took
+998 s.
+
+A throwaway copy with the engine latency bench's message bound lowered from 8
+to 7 cycles was run the same way. Its last lines were:
+
+.. code-block:: text
+
+   ci-signoff-cluster passed in 996 s
+   ci-benches FAILED in 402 s (exit 2), see its log above
+   ci-layout passed in 408 s
+   make: *** [Makefile:29: ci] Error 1
+
+``.ci/run`` ended with exit code 2. The log of ci-benches showed
+``engine latency: BENCH FAIL``, and the hold-back benches of that part still
+ran. The reasons of a failing bench stay in its own run log under build/, which
+CI does not keep.
