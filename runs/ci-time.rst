@@ -36,7 +36,8 @@ of commit 8d61949 with an empty HOME:
      -
      - 1,348
 
-The cluster's mutant check alone took 910 s. About 5 minutes of it, at its
+Other sessions' runs shared the machine meanwhile, at about the load of the
+first run below. The cluster's mutant check alone took 910 s. About 5 minutes of it, at its
 end, go to the proofs of the three survivors, which run on one core whatever
 -j is. Everything apart from the cluster's checks took 7 minutes and seldom
 kept more than a few cores busy.
@@ -50,35 +51,55 @@ never empty the folder of a sign-off run. Nothing was dropped from CI.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 12 18
+   :widths: 22 58 20
 
    * - part
      - targets
      - threads
-     - time (s)
    * - ci-signoff-cluster
      - the cluster's lock, design, testbench and mutant checks
      - 8
-     - 919
    * - ci-benches
      - the engine's lock, design, testbench and mutant checks, then the
        latency and hold-back benches
      - 4
-     - 284
    * - ci-layout
      - ci-flow, ci-equiv, ci-early and ci-floorplan
-     - 8 at the flow's peak, -j 4 for the early checks
+     - 8 at the flow's peak, 4 for the early checks
+
+The whole ``.ci/run``, with its package install, was timed three times from a
+fresh clone with an empty HOME. Other sessions' placement, routing, simulation
+and sign-off runs shared the machine's 15 cores each time, so the figures
+vary with their load. The first run, on the lightest load, took 921 s (15.4
+minutes), and its cluster mutant check took 918 s against 910 s before, so
+running the other parts beside it cost that check little. The last ran while a whole sign-off run
+of the cluster went on beside it, and the cluster's testbench alone took 112 s
+against 54 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - .ci/run (s)
+     - ci-signoff-cluster (s)
+     - ci-benches (s)
+     - ci-layout (s)
+   * - commit 6e1472d
+     - 921
+     - 919
+     - 284
      - 278
-
-The whole ``.ci/run``, with its package install, took 921 s (15.4 minutes) in
-a fresh clone of commit 6e1472d with an empty HOME. The cluster's part sets it,
-and its mutant check took 918 s against 910 s before, so running the other
-parts beside it cost it little.
-
-Other sessions' placement, routing and simulation runs shared the machine's 15
-cores during both measurements, so the figures can vary by a minute or more.
-The failure check below ran the same parts under a heavier load and took
-998 s.
+   * - failure check (below)
+     - 998
+     - 996
+     - 402
+     - 408
+   * - commit b639641
+     - 1,158
+     - 1,156
+     - 447
+     - 449
 
 A throwaway copy with the engine latency bench's message bound lowered from 8
 to 7 cycles was run the same way. Its last lines were:
