@@ -631,3 +631,4 @@ the flow.
 * Cells of the cluster's top
 * Stage progress, port wait, counter wrap and completion ties
 * Hand-off views timed alone
+* CI time
