@@ -3,9 +3,9 @@ LDPC decoder cluster integration notes
 
 The cluster is delivered as one hard block of 676.94 x 397.71 um with its eight
 engines and 72 SRAMs inside. Two clusters serve the controller's sixteen flash
-channels, and both are placed from the same views. The figures below come from
-the sign-off runs named with them, on the layouts that the release run built
-(see the README's table for the release).
+channels, and both are placed from the same views. This is release 1.0, and
+the figures below come from its sign-off run (runs engine-signoff-9 and
+cluster-signoff-13) and its own checks.
 
 
 Hand-off views
@@ -78,7 +78,7 @@ channels to the eight engine clock pins. The top's own registers hang on hubs
 of the same tree, with delay lines that balance them to the engines'
 registers. ``ring_clk`` has a tree of its own from the west edge. The
 figures below are flat, from each clock pin through both levels to every
-register and SRAM clock pin (run cluster-signoff-12, own checks).
+register and SRAM clock pin (run cluster-signoff-13, own checks).
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ at both corners.
        each chain, shift mode only
 
 Every port register is within 50 ps of the reference arrival (port skew
-35.4 ps, run cluster-signoff-12). Minimum delays are 0 on every port. The
+35.4 ps, run cluster-signoff-13). Minimum delays are 0 on every port. The
 resets have no port delay, and a bound of 1 ns to their synchronizers
 without a hold check. Run handoff-timing-3 timed both levels from their
 hand-off folders alone with these files and found every slack positive in
@@ -307,7 +307,7 @@ to the M9 pins comes on top and belongs to the chip's budget.
      - 0.18%
      - 0.18%
 
-The figures come from runs cluster-signoff-12 and engine-signoff-8. They are
+The figures come from runs cluster-signoff-13 and engine-signoff-9. They are
 estimates, since the SRAMs' 148.8 mW is taken from the requirements and the
 solver draws each engine's current at the middle of its pins. The cluster
 takes 405.7 mW at SS in the workload run of its testbench.

@@ -605,6 +605,28 @@ is the router's own count.
      - +6.4 and +6.3 (FF)
      - not run
      - not run
+   * - engine-signoff-9
+     - 726e558
+     - engine
+     - release run, ``make signoff`` from a clean checkout with the die-area goal, SIGNOFF PASS; layout identical to engine-signoff-8
+     - 47,966 (and fill)
+     - 55.7%
+     - +83.2 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-signoff-13
+     - 726e558
+     - cluster
+     - release run, ``make signoff`` from a clean checkout with the die-area goal, SIGNOFF PASS (mutation score 90%); layout identical to cluster-signoff-12
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -632,3 +654,4 @@ the flow.
 * Stage progress, port wait, counter wrap and completion ties
 * Hand-off views timed alone
 * CI time
+* Release run

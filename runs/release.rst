@@ -1,0 +1,101 @@
+Release run
+===========
+
+Runs engine-signoff-9 and cluster-signoff-13 are one ``make signoff
+SIGNOFF_JOBS=8`` in a clean clone of commit 726e558, with the die-area goals of
+the locked limits in force. It took 87 minutes on a machine shared with a CI
+run. Both levels were rebuilt from the committed files, and the routed DEF and
+SPEF files of both levels came out identical to those of engine-signoff-8 and
+cluster-signoff-12 (same SHA-256), although the stage scripts changed, since
+the repair margins moved into the settings with the same values.
+
+Both levels gave SIGNOFF PASS. The lock check is N/A in the clone, which has no
+locked limits beside it, and passed in the working checkout (``signoff lock``,
+LOCK PASS). The make target exits with status 2, because one own check fails.
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 2181 s
+   PASS  drc          3 of 3 items passed, 2940 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - engine-signoff-9
+     - cluster-signoff-13
+   * - die area
+     - 26,715 um2 (goal 26,720)
+     - 269,227 um2 (goal 269,230)
+   * - setup slack, SS
+     - +83.2 ps
+     - +9.4 ps
+   * - hold slack, FF
+     - +5.6 ps
+     - +3.5 ps
+   * - port skew
+     - 10.1 ps
+     - 35.4 ps
+   * - IR drop, worst rail
+     - 0.18%
+     - 1.14%
+   * - three-pass throughput
+     - 3,110 cycles per codeword
+     - 400.1 cycles per codeword
+   * - retry throughput
+     - 9,523.4 cycles per codeword
+     - 554.8 cycles per codeword
+   * - mutation score
+     - 100%
+     - 90%
+   * - line and branch coverage
+     - 100% and 100%
+     - 99.8% and 99.8%
+   * - power, workload run
+     - 49.0 mW
+     - 405.7 mW
+
+Own checks
+----------
+
+Every own check ran. All passed except the RC correlation, which stays in
+signoff/pending with its three attempts.
+
+.. code-block:: text
+
+   SLVT CHECK PASS: SLVT share 3.6%, limit 35%
+   SLVT CHECK PASS: SLVT share 4.4%, limit 35%
+   UTILIZATION CHECK PASS: utilization 53.6% against 53% +- 1 point
+   XCHECK PASS engine
+   XCHECK PASS cluster
+   SCAN SHIFT PASS: 8 chains, 1355 clocks
+   SCAN SHIFT PASS: 32 chains, 2624 clocks
+   setup  worst +0.0 ps: u_collector.u_output.out_data[70]$_DFFE_PP_/QN -> scan_lockup_ring/D (inside_top), a latch that borrows 21.3 ps, -21.3 ps at its opening edge
+   FLAT TIMING PASS: func at the slow corner
+     insertion 553.4 ps against 595, skew 57.8 ps against 100
+     top share 278.0 ps against 295, engine share 271.1 ps against 300
+   FLAT CLOCK PASS: func at the slow corner
+   HANDOFF TIMING PASS: cluster, func at the slow corner
+   PORT SLACKS PASS: build/handoff_compare/cluster_func_slow_slow.txt gives the slacks of build/handoff_compare/cluster_func_slow_reference_pin.txt within 0.2 ps
+     estimated minus extracted: -61.4 to +7.1 ps, mean -6.8 ps, 6 endpoints over 20 ps  FAIL
+   RC CORRELATION FAIL: engine slack of 6 of the worst endpoints off by more than 20 ps, up to 61.4 ps
+   STAGE MARGINS PASS: engine
+   STAGE MARGINS PASS: cluster
+
+The flat worst setup path ends at the scan lockup latch, which borrows 21.3 ps
+and so reads +0.0 ps. In the cluster's sign-off the same path has +9.4 ps. The
+difference comes from the timers' reconvergence credit and from the flow's
+parasitics against the sign-off's own extraction (record "Hand-off views timed
+alone"). The worst flip-flop endpoint of the flat run has +16.6 ps. The
+hand-off folders timed alone gave the figures of run handoff-timing-3 again.
+The port-slack comparison of the engine's shift mode did not run, because
+OpenROAD's timer drops the clock gate's arc with ``scan_en`` at 1.
+
+Not run here: the own checks' fault targets (``make own-checks-fault``, which
+each check's author saw fail), ``make proofs``, ``make fa-progress`` and
+``make counter-wrap``. Their last runs are in the records named in the README.
