@@ -4,6 +4,7 @@ include scripts/flat.mk
 include scripts/scan.mk
 include scripts/correlation.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback fa-progress counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
