@@ -1,7 +1,7 @@
 #!/bin/bash
-# Usage: tools/fourstate.sh LEVEL [PLUSARG ...]
-# Runs scripts/xcheck_tb.sv on the level's RTL in poppy, in four states from
-# an unknown start. Only a run that ends on the pass line passes.
+# Usage: tools/fourstate.sh DESIGN [PLUSARG ...]
+# Runs scripts/xcheck_tb.sv on the RTL of designs/DESIGN.json in poppy, in four
+# states from an unknown start. Only a run that ends on the pass line passes.
 set -uo pipefail
 level=$1
 shift
@@ -9,8 +9,8 @@ out=build/ownchecks/xcheck_$level
 mkdir -p "$out"
 
 case $level in
-    engine) define="" ;;
-    cluster) define="+define+XCHECK_CLUSTER" ;;
+    engine|engine_eco1) define="" ;;
+    cluster|cluster_eco1) define="+define+XCHECK_CLUSTER" ;;
     *) echo "fourstate: unknown level $level"; exit 2 ;;
 esac
 
@@ -23,7 +23,7 @@ poppy sim -f "$out/files.f" $define --top ldpc_xcheck_tb --threads 4 --build-thr
 status=$?
 grep "^XCHECK" "$out/run.log"
 verdict=$(grep -E "^XCHECK (PASS|FAIL)" "$out/run.log" | tail -n 1)
-if [ $status -ne 0 ] || [ "${verdict%% *}" != XCHECK ] || [ "$verdict" != "XCHECK PASS $level" ]; then
+if [ $status -ne 0 ] || [ "${verdict%% *}" != XCHECK ] || [ "$verdict" != "XCHECK PASS ${level%_eco1}" ]; then
     echo "four-state check of $level failed (poppy exit $status), see $out/run.log"
     exit 1
 fi
