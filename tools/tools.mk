@@ -13,6 +13,8 @@ PNR = $(PNR_TOOL) -exit
 
 # equivalence of a netlist against the RTL, in that netlist's folder
 EQUIV = tools/equiv.sh
+# the same job for a netlist that an ECO changed, against the patched sources
+EQUIV_ECO = tools/equiv_eco.sh
 
 # Log lines of a constraint that matches nothing; a stage whose log has one fails.
 PNR_UNMATCHED := STA-[0-9]+\] .*(not found\.|does nothing)
