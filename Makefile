@@ -7,8 +7,8 @@ include scripts/handoff.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency holdback fa-progress counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster
+.PHONY: all engine cluster images latency holdback fa-progress fa-progress-release counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster ci-signoff-engine-eco1
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -45,7 +45,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-benches: ci-signoff-engine ci-latency
+ci-benches: ci-signoff-engine ci-signoff-engine-eco1 ci-latency
 ci-layout: ci-flow ci-equiv ci-early ci-floorplan
 ci-signoff: ci-signoff-engine ci-signoff-cluster
 
@@ -54,6 +54,10 @@ ci-signoff-engine:
 
 ci-signoff-cluster:
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff/cluster
+
+# release 1.1: the engine's ECO on the patched copy
+ci-signoff-engine-eco1: eco1-src
+	signoff run signoff/engine_eco1.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/engine_eco1
 
 ci-latency: latency holdback
 
@@ -84,9 +88,9 @@ signoff-engine: engine-handoff
 signoff-cluster: cluster-handoff
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --record
 
-signoff: engine-handoff cluster-handoff
+signoff: engine-handoff cluster-handoff eco1-engine-handoff eco1-cluster-handoff
 	@status=0; \
-	for check in signoff-engine signoff-cluster own-checks; do \
+	for check in signoff-engine signoff-cluster own-checks signoff-engine-eco1 signoff-cluster-eco1 own-checks-eco1; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -104,8 +108,12 @@ holdback:
 	scripts/holdback.sh
 
 # Progress of the finite-alphabet stage under back-to-back zero-pass codewords,
-# a known limitation of this release: the run fails and stays outside ci.
-fa-progress:
+# on release 1.1's patched copy. Release 1.0 does not meet the bound, so its
+# run fails and stays outside ci.
+fa-progress: eco1-src
+	$(ECO1_SRC)/scripts/fa_progress.sh
+
+fa-progress-release:
 	scripts/fa_progress.sh
 
 # every counter past 255, outside ci for its length

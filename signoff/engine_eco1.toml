@@ -1,4 +1,4 @@
-include = "signoff/engine_eco1.limits.toml"
+include = ["signoff/engine_eco1.limits.toml", "signoff/engine_eco1_frozen.toml"]
 design = "designs/engine_eco1.json"
 
 [files]
