@@ -7,7 +7,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all engine cluster images latency holdback fa-progress fa-progress-release counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all engine cluster images latency holdback fa-progress fa-progress-release port-schedule counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
 .PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster ci-signoff-engine-eco1
 
 # both levels as far as the flow reaches, with their pictures
@@ -59,7 +59,7 @@ ci-signoff-cluster:
 ci-signoff-engine-eco1: eco1-src
 	signoff run signoff/engine_eco1.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/engine_eco1
 
-ci-latency: latency holdback
+ci-latency: latency holdback latency-eco1 holdback-eco1 port-schedule
 
 ci-flow: build/engine/3_3_detail_place.odb
 
@@ -119,6 +119,13 @@ fa-progress-release:
 # every counter past 255, outside ci for its length
 counter-wrap:
 	scripts/counter_wrap.sh
+
+# the channel port schedule's model, which must fail on release 1.0's rule
+port-schedule:
+	python3 model/port_schedule.py
+	@mkdir -p build
+	! python3 model/port_schedule.py --rule 1.0 > build/port_schedule_1.0.log
+	grep "port schedule: FAIL" build/port_schedule_1.0.log
 
 # unit proofs for two mutants that no bench can catch, each also run on a bad input
 proofs:

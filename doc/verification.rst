@@ -480,6 +480,168 @@ passed with 3,614 to 3,623 cycles an iteration, so the check fails on the
 traffic and not on the stage's own time.
 
 
+
+Finite-alphabet iteration time at the ports (release 1.1)
+---------------------------------------------------------
+
+Release 1.1 changes the order at the channel SRAM port so that the
+finite-alphabet stage keeps a share of it under zero-pass traffic. The ECO's
+sign-off bench runs the engine testbench, with the ECO's test patch, over the
+patched copy of the sources, and holds the stage to the specification's bound
+of 7,168 cycles an iteration. Every run that decodes a codeword in the
+finite-alphabet stage prints ``FIGURE fa_iteration_cycles N`` and fails when N
+is above the bound. The sign-off command takes the largest N over the runs as
+``bench_max_fa_iteration_cycles``. The cluster's testbench prints no such
+figure, since the cluster has no goal on it.
+
+The testbench may not look inside the design, so N comes from STATUS bit 1,
+which is high from the stage's start to its done and leaves out the wait for
+its result copy. While a finite-alphabet codeword is in flight the testbench
+reads STATUS back to back, and every STATUS read that a run makes for its own
+checks is used as well. A value read was sampled in the core at most 16
+``ring_clk`` cycles before its data byte passes the node (interface
+specification, "Crossing to the core"). A window therefore opens 16
+``ring_clk`` cycles (161 ``clk`` cycles) before the start of the last read
+that showed the stage idle, and closes when the first read that shows it idle
+again has come back. A probe in a scratch copy of the testbench, which is not
+kept because the sign-off bench may not reach inside the design, found each of
+the 56 decodes of runs ``fa_progress``, ``retry``, ``framing`` and
+``ring_reset_config`` inside its window, and every window 204 to 306 cycles
+longer than its decode.
+
+Windows and finite-alphabet results both come in decode order, and each
+window takes the iteration count of the next finite-alphabet result from
+``res_tuser``. In run ``fa_progress`` FA_ITERATIONS is 1 for the timed
+codewords, so every window is exactly one iteration and N is the longest
+window. In the other runs N is the longest window divided by the iteration
+count of its decode. That figure is a mean over one decode and not its longest
+iteration, so a single slow iteration can hide behind faster ones. A run also
+fails when the numbers of windows and of finite-alphabet results differ at its
+end, because a missed idle read would join two decodes in one window. With
+the second window of each run never closed, a bad input in a scratch copy of
+the testbench, run ``retry`` failed with "STATUS gave 1 finite-alphabet windows
+for 34 results, one still open".
+
+The polls share the ring with each run's own frames. The ring agent sends one
+frame at a time, and a frame of the run goes ahead of a waiting poll. Polls
+stop while a reset is applied and during the reset sweeps of run ``resets``,
+whose resets are aimed at given cycles and which carry no finite-alphabet
+codeword. A read that starts less than 20 ``ring_clk`` cycles after a reset is
+not used, since it may return the value from before a core reset or 0 after a
+ring reset. A core reset drops the windows and results of the decodes that it
+cancels.
+
+Run ``fa_progress`` has two parts, each with zero-pass codewords of the clean
+set offered back to back behind every finite-alphabet codeword until that
+codeword's result has left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - FA_ITERATIONS
+     - codewords
+     - checks
+   * - 1
+     - fa_converge 0 to 7
+     - Each stops unconverged after one iteration. Its data has no reference,
+       so only its status is compared. Every window must also be at most 5,700
+       cycles, the specification's figure for this traffic (section
+       "Progress of the finite-alphabet stage").
+   * - 10
+     - fa_converge 8 to 10
+     - Each converges, and its data and status are compared.
+
+The 5,700 cycles stand above the longest window of release 1.1 (5,377) and
+below that of the design with either half of the port change taken out. Bad
+designs, applied to a scratch copy of the patched sources and not kept, gave
+these results in run ``fa_progress``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - bad design (port scheduler and sequencer)
+     - N
+     - result
+   * - ``fa_share_met`` stuck at 1, or left out of ``accept_ok``
+     - 6,129
+     - fails, longest window over 5,700
+   * - ``fa_share_met`` on ``fa_grants[5]`` (32 reads)
+     - 6,129
+     - fails, longest window over 5,700
+   * - ``fa_grants`` not cleared by an ingress write
+     - 6,129
+     - fails, longest window over 5,700
+   * - ``fa_first`` stuck at 0
+     - 6,781
+     - fails, longest window over 5,700
+   * - ``!fa_busy`` inverted in ``fa_share_met``
+     - none
+     - fails, no first credit after reset
+   * - ``fa_first`` left out of the channel address select
+     - 5,377
+     - fails, the three converging codewords come back wrong
+   * - ``fa_waited`` set by every request, granted or not
+     - 5,377
+     - passes, and every other run passes too
+
+The first five pass every other run of the bench, and would pass
+``fa_progress`` on the bound of 7,168 alone. The last one only changes the
+order when the stage asks in two consecutive cycles with a grant in the first,
+which the stage's channel reads (at most one every 2 cycles, specification,
+"Port schedules") should never do. The probe above saw
+no grant of the stage's channel read followed by a request in the next cycle
+among the 240,029 grants of its four runs. That argument has not been proved,
+so the mutant is listed as a survivor of the changed logic.
+
+Figures of the sign-off bench run eco1-bench-h (``signoff run
+signoff/engine_eco1.toml --only design,bench``):
+
+=========================  ========  ======================================
+run                        time (s)  N
+=========================  ========  ======================================
+``workload``               0.6       none, no finite-alphabet decode
+``retry``                  8.7       3,782
+``backpressure``           7.7       3,748
+``framing``                3.5       3,698
+``ring``                   2.3       3,682
+``resets``                 3.2       3,665
+``ring_reset_config``      0.5       3,742
+``fa_progress``            3.4       5,377, one iteration
+=========================  ========  ======================================
+
+The eight runs took 30.0 s together and the sign-off command gave
+``bench_max_fa_iteration_cycles`` 5,377 against the goal of 7,168. The seven
+runs of release 1.0's bench took 21.2 s on the same patched sources in run
+eco1-bench-0, on a less loaded machine. The polls cost 3.8% more instructions
+in run ``ring_reset_config`` (counted with callgrind), and the rest of the
+difference is the new run and the load of the machine, which varied between
+runs. In a run under heavier load (eco1-mut-h-seed3) the eight runs took 40 s.
+
+On the RTL of release 1.0, with the same testbench, run ``fa_progress``
+failed with N = 44,444 in its first part ("fa progress: 8 one-iteration
+windows, longest 44444 cycles, expected 8 of at most 5700" and "a
+finite-alphabet iteration took up to 44444 cycles, over 7168"). It ends there,
+since the second part would not finish within the watchdog. The other seven
+runs passed with the figures above (``framing`` 3,715).
+
+On the patched copy of the sources the unit testbench of the previous section
+(``scripts/fa_progress.sh`` of that copy) passed with ``FIGURE fa_stage_worst 15616
+cycles for 3 iterations, 5205 an iteration against 7168``, and the same script
+on the sources of release 1.0 still failed with 53,732 cycles an iteration, as
+in run fa-progress-1.
+
+The mutant check of the ECO's configuration caught 30 of 30 drawn mutants and
+20 of 20 in control logic, with 100% of lines and branches covered (run
+eco1-mut-h). The draws of seeds 2 and 3 caught 28 of 30 and 18 of 20, and 29 of
+30 and 18 of 20. Their seven survivors lie outside the changed logic (ring
+node, ring crossing, result port of ``u_dec_fa``, the finite-alphabet queue,
+the flip fetch and the shifter arbiter), and each one also survives the bench
+of release 1.0 on the same mutated RTL. The mutants that these draws placed in
+the changed logic were caught.
+
+
 Counter wrap
 ------------
 

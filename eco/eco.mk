@@ -4,7 +4,7 @@
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_INPUTS := $(shell find rtl tb tests scripts -type f -not -name '*.pyc' 2>/dev/null)
+ECO1_INPUTS := $(shell find rtl tb tests scripts designs -type f -not -name '*.pyc' 2>/dev/null)
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/.patched
@@ -27,6 +27,11 @@ build/eco1/engine/synth/synth.v: build/engine/tech.tcl build/eco1/engine/sources
 	$(SYNTH) build/engine/tech.tcl ldpc_engine build/eco1/engine/sources.f constraints/engine_flow.sdc build/eco1/engine/synth \
 		> build/eco1/engine/synth/synth.log 2>&1 || (tail -20 build/eco1/engine/synth/synth.log; false)
 	@! grep -E '$(SYNTH_UNMATCHED)' build/eco1/engine/synth/synth.log || (echo "synthesis: a constraint fails"; rm -f $@; false)
+
+# the release's latency and hold-back benches on the patched sources
+.PHONY: latency-eco1 holdback-eco1
+latency-eco1 holdback-eco1: eco1-src
+	cd $(ECO1_SRC) && scripts/$(@:-eco1=).sh
 
 # The change list: the patched engine's logic against the release's routed
 # netlist, and the ECO's [frozen] table written from it, which must equal the
@@ -112,7 +117,7 @@ signoff-cluster-eco1: eco1-cluster-handoff $(ECO1_CLUSTER)/final.gds
 ECO1_OWN_DIR := $(ECO1)/ownchecks
 ECO1_ENGINE_ROUTED := $(ECO1)/engine/6_final
 
-OWN_CHECKS_ECO1 := eco1-plan-check eco1-places eco1-places-fault slvt-share-eco1 engine-utilization-eco1 fourstate-eco1 scan-shift-eco1 scan-shift-cluster-eco1 \
+OWN_CHECKS_ECO1 := eco1-plan-check eco1-places eco1-places-fault latency-eco1 holdback-eco1 slvt-share-eco1 engine-utilization-eco1 fourstate-eco1 scan-shift-eco1 scan-shift-cluster-eco1 \
 	scan-inputs-eco1 flat-eco1 handoff-timing-eco1
 own-checks-eco1:
 	@status=0; \
