@@ -388,3 +388,87 @@ plan, and V1 to V6 from the review of the changed specification.
      - Both texts corrected; no stall without contention still holds.
      - finite-alphabet unit bench (no scoreboard stall in the table's order,
        8,144 stall cycles on the reversed order)
+
+Review of the release 1.1 channel port schedule
+-----------------------------------------------
+
+Release 1.1 changes the schedule of the channel SRAM port, so that the
+finite-alphabet stage makes progress under any traffic. A reviewer who had no
+part in the change was given the requirements, the specification and the
+ECO's plan, worked its cases through the patched RTL in simulation, and
+recomputed its bounds. The patch did what the plan said, with every collision
+at the port giving correct results, no refused beat and no deadlock. The
+faults were in the plan's analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - E1
+     - The plan claimed 6,784 cycles an iteration under any traffic, but
+       counted the channel port only. With three-pass codewords back to
+       back in the other slot, each shift of the stage can wait one cycle
+       at the shifters, 2,048 an iteration, and the sum rises to 8,832. At
+       ARB_WEIGHTS 0x1F an iteration took 17,679 cycles, at 0x12 4,742 and
+       at the reset weights 3,851.
+     - medium
+     - The bound is stated for the channel port and for the reset weights.
+       Under the retry workload the derived sum (7,424) is above 7,168 and
+       the case rests on the port schedule model and the testbench, which
+       the specification says. Weights that favour the flip stage are
+       outside the bound.
+     - retry run of the engine's sign-off bench, which prints the figure at
+       the reset weights; ``make fa-progress`` with ``+stream=workload``
+       (3,706 cycles, run fa-progress-3); the model's retry case (3,683)
+   * - E2
+     - The plan's base of 3,584 cycles is not an upper bound: 3,614 to 3,623
+       were measured, and 3,666 for a first iteration.
+     - low
+     - The specification adds the drain of about 90 cycles once a decode,
+       so n iterations take at most n x 6,784 + 90 cycles.
+     - run fa-progress-1 without the zero-pass codewords
+   * - E3
+     - The plan said that the slower zero-pass copy lengthens the waits of a
+       finished finite-alphabet result. It does not, because after its done
+       the stage makes no channel read and the credit rule is off, and the
+       274-cycle copy case cannot occur while the stage holds a slot.
+     - low
+     - The bounds of 820 and 956 cycles at the engine and 3,892 and 5,055 at
+       the cluster stay, with that reason.
+     - ``make holdback`` on the patched sources
+   * - E4
+     - The plan gave a zero-pass copy of up to 256 cycles and a zero-pass
+       codeword about every 360 cycles while the stage is busy. The stage's
+       next request comes two cycles after a grant and then loses, so it
+       wins at most one cycle in three, and the copy takes at most 192
+       cycles. About 329 cycles a codeword were measured.
+     - low
+     - Both figures corrected in the specification (at most 192 cycles, one
+       codeword every 332 cycles).
+     - port schedule model (longest copy 183 cycles), run fa-progress-2
+       (332.5 cycles)
+   * - E5
+     - The later credit is seen at the ports, but the plan left the
+       interface specification as it was. With zero-pass codewords 40
+       cycles apart the rule alone held a credit for 25,960 cycles in 409
+       waits, the longest 159 cycles.
+     - medium
+     - The interface specification gives the third condition of the credit
+       and its bounds at the ports, and its table of shared resources the
+       new order at the channel SRAMs.
+     - fa_progress run of the engine's sign-off bench
+   * - E6
+     - The first measurement was a decode's mean with ``res_tready`` always
+       high. The same run's iterations took 5,021, 5,264 and 5,330 cycles,
+       and with ``res_tready`` high half the time the worst iteration was
+       6,114 cycles.
+     - low
+     - The sign-off bench measures single iterations at the ports, with the
+       iteration limit at 1, and every run that decodes in the stage checks
+       its figure against 7,168.
+     - fa_progress run of the engine's sign-off bench

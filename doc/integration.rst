@@ -276,6 +276,19 @@ result-holdback-2). The formats, the framing
 rules and the status bits are in the interface specification, sections
 "Codeword ingress" and "Result egress".
 
+In release 1.1 the finite-alphabet stage takes its share of the channel SRAM
+port under any traffic. The port's contention bounds an iteration at 6,784
+cycles, against 7,168 that a user would expect, and 5,205 were measured with
+zero-pass codewords back to back at one engine (run fa-progress-2, 53,732 in
+release 1.0) and 3,706 under the retry workload (run fa-progress-3). In exchange, an engine whose
+finite-alphabet stage is busy raises its credit for the next codeword only
+after 64 channel reads of that stage, so it takes zero-pass codewords about
+every 332 cycles instead of every 265. ``cw_tready`` still never falls inside
+a codeword, and the dispatcher only sees a later credit. The three-pass and
+retry throughputs, the result bounds, the registers and the results are those
+of release 1.0 (cluster specification, section "Progress of the
+finite-alphabet stage").
+
 
 Power
 -----
@@ -328,8 +341,9 @@ lockup latches. The chain lengths and their order come with the netlist.
 Known limitations
 -----------------
 
-The following hold for this release. The first and the last stand with their
-figures in the project's list of open items.
+The following hold for release 1.0. The first and the last stand with their
+figures in the project's list of open items. Release 1.1 removes the first,
+and the others hold for it as well.
 
 * The finite-alphabet stage reads the channel SRAMs at the lowest priority of
   that port, so its time depends on the traffic at its engine. With zero-pass

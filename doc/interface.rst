@@ -411,9 +411,21 @@ allows gaps. A beat with ``cw_tvalid`` high outside a codeword and without the
 credit is ignored.
 
 The engine raises ``cw_tready`` when a channel slot is free and pass 1 of the
-codeword in the flip stage, if any, has read its hard decisions. After a core
-reset the credit also waits for the first configuration transfer (see the
-cluster specification, section "Resets").
+codeword in the flip stage, if any, has read its hard decisions. While the
+finite-alphabet stage decodes, the credit also waits until the stage has made
+64 channel reads since the last channel write of ingress (a beat or an erasure
+column). After a core reset the credit also waits for the first configuration
+transfer (see the cluster specification, section "Resets").
+
+The ports do not show the stage's reads, so the rule is seen at the ports as a
+later credit. While a codeword decodes in the finite-alphabet stage, the credit
+for the next codeword comes at least 128 cycles after the last beat of the
+codeword before (the stage reads at most every second cycle). Once the other
+conditions hold, it comes no later than the stage's 64th read after that beat
+or the stage's done. Release
+1.0 had no such wait. ``cw_tready`` still falls only in the cycle after the
+first beat of a codeword, never inside one, and no beat of a codeword is
+refused. No register, counter, status bit or result changes.
 
 Dispatch
 ~~~~~~~~
@@ -736,6 +748,11 @@ timing differs.
        other slot, because both slots share one port. Each stalled user
        resumes with the access it was refused, so no result depends on the
        stall.
+   * - channel SRAMs
+     - a pass-1 read, the zero-pass copy and a finite-alphabet read
+     - A finite-alphabet read refused in the cycle before goes first, then
+       pass 1, then the copy, then the finite-alphabet read. Only the timing
+       depends on the order.
    * - edge SRAMs (four)
      - a finite-alphabet read and a message write in one cycle
      - The write wins and the read stalls.

@@ -765,21 +765,34 @@ schedule.
      - one a beat, up to 128 consecutive cycles
      - always wins, so no beat inside a codeword is refused
    * - 2
+     - finite-alphabet channel read that was refused in the cycle before
+       (fa_first)
+     - at most one a position, and only after a refusal
+     - waits only for ingress
+   * - 3
      - flip pass 1, decision read
      - one a column, every 8 cycles
      - never meets ingress, because the credit for the next codeword follows
        pass 1's last read
-   * - 3
+   * - 4
      - zero-pass result copy, read
      - one a cycle for 128 cycles
-     - waits while ingress or pass 1 holds the port, at most 274 cycles for
-       the copy (see below)
-   * - 4
+     - waits while a user above holds the port, at most 274 cycles for the
+       copy (see below)
+   * - 5
      - finite-alphabet channel read
      - one a position and half layer, at most every 2 cycles
-     - the finite-alphabet stage waits with its position while a user above
-       holds the port, with no bound on its share (see "Progress of the
-       finite-alphabet stage")
+     - waits one cycle behind pass 1 or the copy, and then has rank 2
+
+The scheduler keeps two registers for the stage. ``fa_waited`` is set in every
+cycle in which the stage asked for the port and was refused, and a request in
+the next cycle then has rank 2. ``fa_grants`` (7 bits) counts the stage's
+grants, is cleared by every ingress write and stops at 64. While the stage is
+busy, the engine raises its credit for the next codeword only when
+``fa_grants`` has reached 64, so every codeword that arrives while the stage
+decodes is preceded by 64 of its channel reads (see "Progress of the
+finite-alphabet stage"). Release 1.0 had neither register and ranked the port
+ingress, pass 1, copy, stage.
 
 .. list-table:: Edge banks (each a hi and lo pair)
    :header-rows: 1
@@ -810,7 +823,13 @@ slot still waits for ingress into the other. The longest zero-pass copy starts
 with the ingress of the next codeword into the other slot. Its 128 beats take
 the port for 128 cycles, and the next codeword's pass 1 then takes one cycle in
 8 from the copy's remaining 128 reads, which end after another 146 cycles, 274
-in all.
+in all. The finite-alphabet stage cannot take part in that case, because it
+would need one of the two slots. While the stage holds a slot the copy holds
+the other, so no ingress or pass 1 can meet the copy, and the stage is its only
+competitor. A stage read goes ahead of the copy only in the cycle after a
+refusal, and the stage's next request comes two cycles after that grant at the
+earliest, so the stage takes at most one cycle in three and the copy ends
+within 128 + 64 = 192 cycles. The bound of 274 cycles therefore stands.
 
 The merge read of position 0 of a half 1 is made in the cycle in which position
 31 enters the min checks. Position 31 enters only after the half layer before
@@ -1091,41 +1110,142 @@ codeword needing exactly three flip passes and ``res_tready`` held high.
 Progress of the finite-alphabet stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This release bounds the time of the finite-alphabet stage only through the
-traffic at its engine, which is a known limitation. The stage's channel read
-has the lowest rank at the channel SRAMs (see "Port schedules"), and the stage
-issues no circulant read of a position before its channel word has been
-granted. It therefore advances only in cycles in which no ingress write, flip
-pass-1 read or zero-pass copy read takes the port, and it needs 1,024 such
-reads an iteration, at most one every second cycle. The engine limits neither
-how often those users come nor the share of the port left to the stage.
+A user expects the stage to take at most twice its uncontended time under any
+traffic, which is 7,168 cycles an iteration. The arbiter gives it that share of
+the shifters at its reset weights, where the stage has at least every other
+contested cycle, and the channel SRAM schedule (see "Port schedules") gives it
+a share of the channel port. A channel read of the stage waits at most one
+cycle behind pass 1 or the zero-pass copy, since a refused read has rank 2 in
+the next cycle, and otherwise only for ingress writes. The credit rule bounds
+the ingress, because each codeword that starts while the stage is busy needs
+64 channel reads of the stage after the last ingress write before it.
 
-While the stage holds one slot, the engine's other codewords pass through the
-other slot one at a time. A codeword that converges in the flip stage holds
-the port for its 128 beats and for pass 1's 128 reads, one every 8 cycles, and
-leaves the stage most cycles of its 1,034-cycle passes. A codeword that fails
-the flip stage waits there and stops the engine's ingress until the stage is
-free. A zero-pass codeword holds the port for 256 cycles (its 128 beats and
-the 128 reads of its copy), and the next codeword can start only when the copy
-has released the slot. Offered back to back, zero-pass codewords follow each
-other every 265 cycles. The port is then free only for the 5 cycles from a
-codeword's last beat to its copy (loader, result queue and copy start) and the
-4 cycles from the copy's last read to the write of the next first beat (slot
-release, credit register and input register). The stage makes 5 channel reads in those
-9 cycles, so an iteration lasts about 1,024 / 5 = 205 codewords, or about
-54,300 cycles, 15 times its 3,584 cycles without contention. The stage is
-never stopped for good, since every zero-pass codeword leaves it those cycles,
-but its time grows with the number of codewords that arrive while it decodes,
-up to FA_ITERATIONS such iterations for a codeword that does not converge.
+An iteration makes R = 16 x 2 x 32 = 1,024 channel reads. Without contention
+it takes 3,584 cycles of edge-bank work (see "Latency and throughput"). A
+position's circulant read is issued in the cycle after its channel grant, and
+writes and merge reads, which need no channel word, go on while a channel read
+waits. A refused cycle therefore costs the stage at most one cycle, and none
+when a write or merge read holds the edge banks in it. Ingress writes are at
+most 128 per codeword. Consecutive codewords are separated by at least 64
+grants of the stage, so at most R / 64 + 1 = 17 codewords can write during one
+iteration, the first of them credited or arriving before the iteration began.
 
-A user would expect the stage to take at most twice its uncontended time under
-any traffic. That is what the arbiter gives it at the shifters with its reset
-weights, where the stage has at least every other contested cycle, and it is
-7,168 cycles an iteration. The release does not meet this bound. ``make
-fa-progress`` runs the engine unit testbench with zero-pass codewords back to
-back behind each of 16 finite-alphabet codewords and fails on it. Run
-fa-progress-1 measured 53,732 cycles an iteration, against 3,614 to 3,623 in
-the same testbench without the zero-pass codewords.
+.. list-table:: Bound on one iteration, channel port
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - edge-bank work, 2,048 circulant reads and 16 x 96 writes and merge
+       reads
+     - 3,584
+   * - one cycle behind pass 1 or the copy, for each of 1,024 channel reads
+     - 1,024
+   * - ingress of 17 codewords of 128 beats
+     - 2,176
+   * - bound
+     - 6,784
+
+Once in each decode the stage also writes its last half layer after its last
+read and drains its pipeline, which takes about 90 cycles. A decode of n
+iterations thus takes at most n x 6,784 + 90 cycles, under n x 7,168. The sum
+is not reached, because the 17 codewords and the 1,024 refusals cannot all
+occur in one iteration. Zero-pass codewords back to back give the fastest
+turnover of the other slot, and with them the stage loses about 1,600 cycles
+an iteration.
+
+The bound covers the channel port only. While a flip pass runs it asks for
+both shifters in every cycle, and at the reset weights each forward and
+reverse shift of the stage can then wait one cycle, 2,048 shifts an
+iteration. Under the retry workload, where each codeword in the other slot
+holds it for at least 128 beats and one pass of 1,034 cycles, at most 7
+codewords start in 7,168 cycles, and the sum 3,584 + 7 x (128 + 128) + 2,048 =
+7,424 is above the bound. This case therefore rests on the port schedule model (reference
+model description, section "Port schedule") and on the testbench, which show
+that almost every wait falls in a cycle in which the edge banks are busy with
+writes. A larger ARB_FLIP than ARB_FA lengthens the stage's shifts in
+proportion and is outside the bound.
+
+.. list-table:: Iteration of the finite-alphabet stage, 3-iteration decodes
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - traffic at the engine while the stage decodes
+     - model
+     - testbench
+     - run
+   * - none
+     - 3,613
+     - 3,614 to 3,623
+     - fa-progress-1, without the zero-pass codewords
+   * - zero-pass codewords back to back
+     - 5,241
+     - 5,205
+     - fa-progress-2 (``make fa-progress``)
+   * - codewords of one flip pass at the full ingress rate
+     - 3,825
+     - not run
+     -
+   * - retry workload, three-pass codewords back to back
+     - 3,683
+     - 3,706
+     - fa-progress-3 (``+stream=workload``), also 3,706 on release 1.0
+
+With FA_ITERATIONS at 1 and zero-pass codewords back to back, the model's
+decode takes 5,195 cycles. A decode timed at the ports from STATUS is read as
+at most 310 cycles longer than it is (verification checks, section
+"Finite-alphabet iteration time at the ports"), so in this case every
+one-iteration decode must be read as at most 5,700 cycles. A port schedule
+without the credit rule or without the priority of a refused read gives 6,100
+cycles or more there, while still under 7,168.
+
+Release 1.0 ranked the stage's channel read below ingress, pass 1 and the copy
+and had no credit rule. Zero-pass codewords back to back then left the stage
+only 9 cycles of the port in each 265, and an iteration took 53,732 cycles
+(run fa-progress-1, 54,315 in the model).
+
+The change costs the other users little. The three-pass workload and the
+retry throughput do not change, because a codeword with flip passes holds the
+other slot far longer than 64 reads of the stage, and when the stage is idle
+the credit rule does not apply. Zero-pass codewords at an engine whose stage
+is busy now follow each other every 332 cycles on average. After the 128
+beats of one, the next credit waits for the end of its copy (at most 192
+cycles, see "Port schedules") and for 64 reads of the stage, which at the
+stage's own pace of one read in 3.5 cycles come about 200 cycles after the
+last beat, and the next beat follows 3 cycles later. The stage makes about 65
+channel reads for each codeword. After its done the stage makes no channel
+read, so the waits of a finished finite-alphabet result (820 and 3,892 cycles
+to its copy, 956 and 5,055 to the result port) and the zero-pass copy bound of
+274 cycles are those of release 1.0.
+
+.. list-table:: Figures that the change touches
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - source
+   * - zero-pass codewords at an engine while the stage is busy
+     - one every 265 cycles
+     - one every 332 cycles
+     - fa-progress-2 (332.5), model (331.7)
+   * - zero-pass copy while the stage is busy
+     - 128 cycles
+     - at most 192 cycles
+     - derived, model 183
+   * - zero-pass copy, any traffic
+     - at most 274 cycles
+     - at most 274 cycles
+     - derived
+   * - three-pass workload, engine
+     - 3,110 cycles per codeword
+     - 3,110 cycles per codeword
+     - engine sign-off testbench
+   * - retry, engine
+     - 9,523.4 cycles per codeword
+     - 9,523.4 cycles per codeword
+     - engine sign-off testbench
 
 At the cluster the dispatcher spreads codewords over every engine that can
 take one, so a single engine receives codewords back to back only while no
