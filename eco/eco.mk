@@ -66,9 +66,9 @@ ECO1_CLUSTER := $(ECO1)/cluster
 ECO1_ENGINE_HANDOFF := $(ECO1)/engine/handoff
 ECO1_ENGINE_VIEWS := $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO1_ENGINE_HANDOFF)/ldpc_engine$(view))
 
-$(ECO1_CLUSTER)/6_final.%: build/cluster/6_final.%
+$(ECO1_CLUSTER)/6_final.%: build/cluster/6_final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp build/cluster/6_final.$* $@
 
 $(ECO1_CLUSTER)/final.gds: $(ECO1_CLUSTER)/6_final.def build/cluster/tech.tcl flow/merge_gds.py $(ECO1)/engine/final.gds $(ECO1_ENGINE_HANDOFF)/ldpc_engine.lef
 	klayout -b -r flow/merge_gds.py -rd tech_file=build/cluster/tech.tcl -rd def_file=$(ECO1_CLUSTER)/6_final.def \
