@@ -3,7 +3,7 @@ design = "designs/cluster_eco1.json"
 
 [files]
 synth = "build/cluster/synth/synth.v"
-def = "build/cluster/6_final.def"
+def = "build/eco1/cluster/6_final.def"
 gds = "build/eco1/cluster/final.gds"
 
 [[macro]]
@@ -87,3 +87,10 @@ reason = "status words of the cluster's node, held stable while the handshake th
 what = "latch"
 names = ["scan_lockup_ring", "scan_lockup_core"]
 reason = "lockup latches where the last scan chain passes between clk and ring_clk"
+
+# Release 1.1 changes the engines only. No report of the ECO'd engine views
+# asks for a change of the top, so its layout stays that of release 1.0.
+[frozen]
+start = "build/cluster/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the top of release 1.0 holds the eight engines of release 1.1 unchanged"
