@@ -99,6 +99,21 @@ $(ECO1_CLUSTER)/handoff/constraints/cluster_%_slow.sdc $(ECO1_CLUSTER)/handoff/c
 	tclsh scripts/check_sdc.tcl -numeric $(@D)/cluster_$*_slow.sdc.new $(@D)/cluster_$*_fast.sdc.new
 	for form in slow fast reference_pin; do mv $(@D)/cluster_$*_$$form.sdc.new $(@D)/cluster_$*_$$form.sdc; done
 
+# The top's layout, netlist and parasitics must be those of release 1.0, and
+# the check must fail on a copy of the layout with one cell moved.
+.PHONY: eco1-cluster-frozen eco1-cluster-frozen-fault
+eco1-cluster-frozen: $(ECO1_CLUSTER_ROUTED)
+	sha256sum build/cluster/6_final.def build/cluster/6_final.v build/cluster/6_final.spef
+	for view in def v spef; do cmp build/cluster/6_final.$$view $(ECO1_CLUSTER)/6_final.$$view || exit 1; done
+	@echo "the top of release 1.1 is that of release 1.0"
+
+eco1-cluster-frozen-fault: $(ECO1_CLUSTER)/6_final.def
+	@mkdir -p $(ECO1_CLUSTER)/fault
+	awk '!done && / PLACED \( [0-9]+ [0-9]+ \) / { sub(/ PLACED \( [0-9]+ /, " PLACED ( 0 "); done = 1 } { print }' \
+		$< > $(ECO1_CLUSTER)/fault/6_final.def
+	! cmp build/cluster/6_final.def $(ECO1_CLUSTER)/fault/6_final.def
+	@echo "the comparison fails on a layout with one cell moved, as it must"
+
 .PHONY: eco1-cluster-handoff
 eco1-cluster-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,$(ECO1_CLUSTER)/handoff/ldpc_cluster$(view)) \
 	$(foreach mode,func shift,$(foreach form,slow fast reference_pin,$(ECO1_CLUSTER)/handoff/constraints/cluster_$(mode)_$(form).sdc))
@@ -121,7 +136,7 @@ signoff-cluster-eco1: eco1-cluster-handoff $(ECO1_CLUSTER)/final.gds
 ECO1_OWN_DIR := $(ECO1)/ownchecks
 ECO1_ENGINE_ROUTED := $(ECO1)/engine/6_final
 
-OWN_CHECKS_ECO1 := eco1-plan-check eco1-places eco1-places-fault latency-eco1 holdback-eco1 slvt-share-eco1 fourstate-eco1 scan-shift-eco1 scan-shift-cluster-eco1 \
+OWN_CHECKS_ECO1 := eco1-plan-check eco1-places eco1-places-fault eco1-cluster-frozen eco1-cluster-frozen-fault latency-eco1 holdback-eco1 slvt-share-eco1 fourstate-eco1 scan-shift-eco1 scan-shift-cluster-eco1 \
 	scan-inputs-eco1 flat-eco1 handoff-timing-eco1
 own-checks-eco1:
 	@status=0; \

@@ -89,8 +89,11 @@ names = ["scan_lockup_ring", "scan_lockup_core"]
 reason = "lockup latches where the last scan chain passes between clk and ring_clk"
 
 # Release 1.1 changes the engines only. No report of the ECO'd engine views
-# asks for a change of the top, so its layout stays that of release 1.0.
+# asks for a change of the top, so its layout stays that of release 1.0. The
+# start is the release's netlist, because a start layout equal to the final
+# one is refused; make eco1-cluster-frozen holds the top's layout to the
+# release's byte for byte, which covers placement, pins and outline.
 [frozen]
-start = "build/cluster/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+start = "build/cluster/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top of release 1.0 holds the eight engines of release 1.1 unchanged"
