@@ -422,10 +422,10 @@ later credit. While a codeword decodes in the finite-alphabet stage, the credit
 for the next codeword comes at least 128 cycles after the last beat of the
 codeword before (the stage reads at most every second cycle). Once the other
 conditions hold, it comes no later than the stage's 64th read after that beat
-or the stage's done. Release
-1.0 had no such wait. ``cw_tready`` still falls only in the cycle after the
-first beat of a codeword, never inside one, and no beat of a codeword is
-refused. No register, counter, status bit or result changes.
+or the stage's done. Release 1.0 had no such wait. ``cw_tready`` still falls
+only in the cycle after the first beat of a codeword, never inside one, and no
+beat of a codeword is refused. No register, counter, status bit or result
+changes.
 
 Dispatch
 ~~~~~~~~
