@@ -189,3 +189,8 @@ handoff-timing-eco1: eco1-engine-handoff eco1-cluster-handoff
 		done; \
 	done; \
 	exit $$status
+
+# the ECO'd engine with its new cells selected
+doc/images/engine_eco1_final.png: $(ECO1)/engine/6_final.odb flow/image.tcl
+	$(call image_env,engine,6_final) BUILD_DIR=$(ECO1)/engine IMAGE_OUT=$@ IMAGE_HIGHLIGHT='eco1_cell_* u_sequencer.u_ports.*' \
+		openroad -exit -no_init flow/image.tcl > $(ECO1)/engine/image.log 2>&1 || (tail -20 $(ECO1)/engine/image.log; false)

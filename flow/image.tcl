@@ -37,5 +37,16 @@ gui::show {
       [regsub {\.u_macro$} [$inst getName] {}]
   }
 
+  # cells of an ECO, selected so that they stand out
+  if {[info exists env(IMAGE_HIGHLIGHT)]} {
+    foreach pattern $env(IMAGE_HIGHLIGHT) {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          gui::selection_add_inst [$inst getName]
+        }
+      }
+    }
+  }
+
   save_image -width $env(IMAGE_WIDTH) $env(IMAGE_OUT)
 } false
