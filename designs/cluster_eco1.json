@@ -86,7 +86,8 @@
       "+test=ring",
       "+test=resets",
       "+test=one_engine",
-      "+test=egress_stall"
+      "+test=egress_stall",
+      "+test=fa_progress"
     ]
   },
   "spec": "doc/specification.rst",

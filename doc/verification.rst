@@ -491,8 +491,8 @@ patched copy of the sources, and holds the stage to the specification's bound
 of 7,168 cycles an iteration. Every run that decodes a codeword in the
 finite-alphabet stage prints ``FIGURE fa_iteration_cycles N`` and fails when N
 is above the bound. The sign-off command takes the largest N over the runs as
-``bench_max_fa_iteration_cycles``. The cluster's testbench prints no such
-figure, since the cluster has no goal on it.
+``bench_max_fa_iteration_cycles``. The cluster's testbench prints the figure
+in its own run ``fa_progress`` only, and the cluster has no goal on it.
 
 The testbench may not look inside the design, so N comes from STATUS bit 1,
 which is high from the stage's start to its done and leaves out the wait for
@@ -640,6 +640,50 @@ node, ring crossing, result port of ``u_dec_fa``, the finite-alphabet queue,
 the flip fetch and the shifter arbiter), and each one also survives the bench
 of release 1.0 on the same mutated RTL. The mutants that these draws placed in
 the changed logic were caught.
+
+Run ``fa_progress`` of the cluster's testbench times the stage of one engine
+inside the cluster. Seven engines are given a codeword of the fa_fail set and
+then one of the fa_converge set, which waits for their stage, and the eighth a
+zero-pass codeword. The dispatcher grants idle engines in turn from wherever its
+search stands, so AVAILABLE must then show exactly one engine. Its FLIP_PASSES
+and FA_ITERATIONS are written to 1, and four fa_converge codewords are sent to
+it, each followed by zero-pass codewords back to back until its result has
+left. The ten iterations of fa_fail keep the other engines full meanwhile, and
+the engine's COUNT_ACCEPTED must show that it took every timed and zero-pass
+codeword. The single flip pass only shortens the wait before each decode. The
+engine's STATUS is read back to back and its windows are taken as above.
+
+Every window is one iteration, and N is the longest. The run fails when N is
+above the bound of 7,168 cycles or when STATUS gives other than four windows.
+The engine testbench's limit of 5,700 cycles is not applied, because release
+1.1 does not meet it in the cluster. Its windows read 5,898 to 6,029 cycles,
+and a probe of the stage's busy signal in a scratch copy of the testbench (not
+kept) measured each decode at 5,529 to 5,533 cycles, against 5,195 in the model
+for zero-pass codewords back to back at the engine's pins. The cause of the
+difference has not been found. Against the bound the run catches the survivor
+of the changed logic, with a margin of only 164 cycles between the mutant's
+shortest window (7,332) and the bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - design (cluster, run ``fa_progress``)
+     - N
+     - result
+   * - release 1.1
+     - 6,029
+     - passes
+   * - ``fa_waited`` stuck at 0, in a scratch copy of the patched sources
+     - 7,463
+     - fails, "a finite-alphabet iteration took up to 7463 cycles, over 7168"
+
+In run cl-fa-bench (``signoff run signoff/cluster_eco1.toml --only
+design,bench``) the nine runs of the cluster's testbench passed and took 60.6 s
+together, against 52.5 s for the eight runs of eco1-cluster-bench-h. Run
+``fa_progress`` took 5.8 s for 59,593 cycles. The sign-off command notes that
+the runs are over its 40 s, which slows gate simulation and the mutant check.
+The cluster's mutant check has not been run with this testbench.
 
 
 Counter wrap

@@ -10,6 +10,16 @@
  set -e
  cd "$(dirname "$0")/.."
  threads=${THREADS:-4}
+--- a/tb/cluster_tb.sv
++++ b/tb/cluster_tb.sv
+@@ -114,6 +114,7 @@
+       "one_engine": begin watchdog = 200000; env.run_one_engine(); end
+       "egress_stall": begin watchdog = 200000; env.run_egress_stall(); end
+       "counter_wrap": begin watchdog = 200000; env.run_counter_wrap(); end
++      "fa_progress": begin watchdog = 150000; env.run_fa_progress(); end
+       default: fail($sformatf("unknown run %s", test));
+     endcase
+     env.wait_clk(10);
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
 @@ -98,8 +98,10 @@
@@ -23,6 +33,151 @@
      env.wait_clk(10);
      if (errors == 0) begin
        $display("BENCH PASS");
+--- a/tb/ldpc_cluster_env.sv
++++ b/tb/ldpc_cluster_env.sv
+@@ -8,6 +8,8 @@
+   localparam int CORE_RESET_MIN = 16;
+   localparam int RING_RESET_MIN = 8;
+   localparam int WARM_UP = 24;
++  // the specification's bound on a finite-alphabet iteration under any traffic
++  localparam int FA_ITERATION_BOUND = 7168;
+ 
+   class ldpc_cluster_env extends ldpc_env;
+     real ring_period_ns = 10.03;
+@@ -16,6 +18,12 @@
+     int sweep_step = 5;
+     int ring_sweep_offsets = 4;
+ 
++    // finite-alphabet stage windows of one engine
++    bit polls_on = 1'b0;
++    bit polls_done = 1'b0;
++    bit fa_open = 1'b0;
++    longint unsigned fa_windows [$];
++
+     function new(virtual ldpc_tb_pins vif, real period_ns, real ring_period_ns);
+       super.new(vif, NODES, period_ns);
+       this.ring_period_ns = ring_period_ns;
+@@ -535,6 +543,120 @@
+       check_counters("one free engine counters");
+     endtask
+ 
++    // Reads one engine's STATUS back to back. A window of its finite-alphabet stage opens 16 ring cycles
++    // before the start of the last read that showed the stage idle, since that value may be that old, and
++    // closes when the first read that shows it idle again comes back.
++    task watch_fa_stage(int node);
++      logic [7:0] value;
++      longint unsigned sent;
++      longint unsigned last_idle;
++      longint unsigned opened;
++      longint unsigned age;
++      age = longint'($ceil(16.0 * ring_period_ns / period_ns));
++      last_idle = cycle;
++      opened = 0;
++      while (polls_on) begin
++        sent = cycle;
++        ring.read(node, REG_STATUS, value);
++        if (ring.lost) continue;
++        if (value[1] === 1'b0) begin
++          if (fa_open) fa_windows.push_back(cycle - opened);
++          fa_open = 1'b0;
++          last_idle = sent;
++        end else if (value[1] === 1'b1 && !fa_open) begin
++          fa_open = 1'b1;
++          opened = (last_idle > age) ? last_idle - age : 0;
++        end
++      end
++      polls_done = 1'b1;
++    endtask
++
++    // One engine is left as the only one available, so zero-pass codewords offered back to back all reach
++    // it while its finite-alphabet stage decodes. FA_ITERATIONS at 1 makes each of its windows exactly one
++    // iteration.
++    task run_fa_progress();
++      int engine = -1;
++      int node;
++      int ones = 0;
++      int decodes = 4;
++      int zero_pass = 0;
++      int tag;
++      int waited;
++      logic [7:0] value;
++      longint unsigned longest;
++      start();
++
++      // The dispatcher grants idle engines in turn from wherever its search stands. Seven engines take an
++      // fa_fail codeword, the eighth a zero-pass one, and the first seven then a second codeword that waits
++      // for their stage, so only the eighth stays available.
++      for (int e = 0; e < ENGINES - 1; e++) send(SET_FA_FAIL, e);
++      send(SET_CLEAN, 0);
++      for (int e = 0; e < ENGINES - 1; e++) send(SET_FA_CONVERGE, 8 + e);
++      wait_clk(600);
++      ring.read(0, REG_AVAILABLE, value);
++      for (int e = 0; e < ENGINES; e++) begin
++        if (value[e]) begin
++          ones++;
++          engine = e;
++        end
++      end
++      if (ones != 1) begin
++        fail($sformatf("fa progress: the setup left %0d engines available, not one (AVAILABLE %02h)", ones, value));
++        return;
++      end
++      node = engine + 1;
++
++      // One flip pass brings each timed codeword to the stage sooner, so that the four decodes end well
++      // within the ten iterations of fa_fail that hold the other engines full.
++      ring.write(node, REG_FLIP_PASSES, 8'd1);
++      ring.write(node, REG_FA_ITERATIONS, 8'd1);
++      settle_config();
++      polls_on = 1'b1;
++      fork
++        watch_fa_stage(node);
++      join_none
++
++      for (int d = 0; d < decodes; d++) begin
++        send(SET_FA_CONVERGE, d);
++        tag = int'(next_tag) - 1;
++        board.early_stop_from[tag] = 1;
++        while (board.pending[tag]) begin
++          send(SET_CLEAN, zero_pass % cases.count(SET_CLEAN));
++          zero_pass++;
++        end
++      end
++
++      // the last window closes at the first idle read after the stage's done
++      waited = 0;
++      while (fa_open && waited < 200) begin
++        ring.wait_cycles(1);
++        waited++;
++      end
++      polls_on = 1'b0;
++      wait (polls_done);
++      ring.read(node, REG_COUNT_ACCEPTED, value);
++      if (value != 8'(decodes + zero_pass + 1))
++        fail($sformatf("engine %0d took %0d codewords, not the %0d timed and zero-pass ones", engine, value,
++                       decodes + zero_pass + 1));
++
++      longest = 0;
++      foreach (fa_windows[i])
++        if (fa_windows[i] > longest) longest = fa_windows[i];
++      note($sformatf("fa progress: %0d one-iteration windows of engine %0d, longest %0d cycles, %0d zero-pass codewords",
++                     fa_windows.size(), engine, longest, zero_pass));
++      $display("FIGURE fa_iteration_cycles %0d", longest);
++      if (fa_windows.size() != decodes || fa_open)
++        fail($sformatf("STATUS of engine %0d gave %0d finite-alphabet windows for %0d decodes%s", engine,
++                       fa_windows.size(), decodes, fa_open ? ", one still open" : ""));
++      // Only the bound applies here. One iteration of release 1.1 reads up to about 6,000 cycles behind the
++      // dispatcher, above the 5,700 that the engine testbench holds it to.
++      if (longest > FA_ITERATION_BOUND)
++        fail($sformatf("a finite-alphabet iteration took up to %0d cycles, over %0d", longest, FA_ITERATION_BOUND));
++
++      board.drain(60000, "fa progress");
++      check_counters("fa progress counters");
++    endtask
++
+     // every engine sends while res_tready toggles
+     task run_egress_stall();
+       int periods [3] = '{2, 3, 0};
 --- a/tb/ldpc_engine_env.sv
 +++ b/tb/ldpc_engine_env.sv
 @@ -12,6 +12,13 @@
