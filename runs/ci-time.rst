@@ -115,3 +115,20 @@ to 7 cycles was run the same way. Its last lines were:
 ``engine latency: BENCH FAIL``, and the hold-back benches of that part still
 ran. The reasons of a failing bench stay in its own run log under build/, which
 CI does not keep.
+
+Release 1.1 adds the engine ECO's lock, design, testbench and mutant checks,
+and the latency and hold-back benches on the patched sources, to the part
+ci-benches, and the port schedule model with its failing rule to ci-latency.
+``make ci`` in a fresh clone of commit 856c7b7, with an empty HOME, run at a
+lower priority while a whole ``make signoff`` of release 1.1 shared the
+machine, took 21.5 minutes:
+
+.. code-block:: text
+
+   ci-signoff-cluster passed in 1293 s
+   ci-benches passed in 932 s
+   ci-layout passed in 617 s
+
+The part ci-benches took 350 to 450 s in the release 1.0 runs above, under a
+lighter load, and stays shorter than ci-signoff-cluster, which sets the time of
+CI.
