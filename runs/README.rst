@@ -627,6 +627,83 @@ is the router's own count.
      - +3.5 (sign-off, FF)
      - 0
      - 0
+   * - fa-progress-2
+     - 32fbd2a
+     - engine
+     - release 1.1's port schedule in the engine unit testbench, zero-pass codewords back to back: 5,205 cycles an iteration against 7,168 (53,732 in release 1.0)
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - fa-progress-3
+     - 32fbd2a
+     - engine
+     - the same under the retry workload (``+stream=workload``): 3,706 cycles an iteration, as in release 1.0
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - eco1-plan-1
+     - c425828
+     - engine
+     - release 1.1's change list: 55 changed points and 8 new registers, 119 cells out and 368 in, proven equal to the patched RTL
+     - 48,215 (netlist, taps included)
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - eco1-layout-1
+     - c425828
+     - engine
+     - layout ECO on the routed release engine, no start cell moved, only the changed nets routed again
+     - 48,215 (and fill)
+     - 55.8%
+     - +77.0 (flow, SS)
+     - 0
+     - +6.4 (flow, FF)
+     - 0
+     - 0
+   * - engine-eco1-signoff-1
+     - 32fbd2a
+     - engine
+     - sign-off of release 1.1's engine in the working checkout: 29 checks passed, the record failed for want of its row
+     - 48,215 (and fill)
+     - 55.8%
+     - +83.5 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-eco1-signoff-1
+     - 32fbd2a
+     - cluster
+     - sign-off of release 1.1's cluster in the working checkout: 28 checks passed, levels failed on engine-eco1-signoff-1's verdict and the record for want of its row
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+   * - cl-fa-bench
+     - a5d345f
+     - cluster
+     - the cluster testbench's fa_progress run: one-iteration decodes at one engine read 5,898 to 6,029 cycles against 7,168; the cluster draw's survivor in the changed logic reads 7,463
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -655,3 +732,4 @@ the flow.
 * Hand-off views timed alone
 * CI time
 * Release run
+* Release 1.1: the channel port ECO
