@@ -641,49 +641,74 @@ the flip fetch and the shifter arbiter), and each one also survives the bench
 of release 1.0 on the same mutated RTL. The mutants that these draws placed in
 the changed logic were caught.
 
-Run ``fa_progress`` of the cluster's testbench times the stage of one engine
-inside the cluster. Seven engines are given a codeword of the fa_fail set and
-then one of the fa_converge set, which waits for their stage, and the eighth a
-zero-pass codeword. The dispatcher grants idle engines in turn from wherever its
-search stands, so AVAILABLE must then show exactly one engine. Its FLIP_PASSES
-and FA_ITERATIONS are written to 1, and four fa_converge codewords are sent to
-it, each followed by zero-pass codewords back to back until its result has
-left. The ten iterations of fa_fail keep the other engines full meanwhile, and
-the engine's COUNT_ACCEPTED must show that it took every timed and zero-pass
-codeword. The single flip pass only shortens the wait before each decode. The
-engine's STATUS is read back to back and its windows are taken as above.
+Run ``fa_progress`` of the cluster's testbench times the stage of each of the
+eight engines inside the cluster, one engine at a time. The mutant check
+places a mutant of the engine in one instance only, and the engine that a fill leaves free depends
+on where the dispatcher's search stopped when the credits returned after the
+last reset. Before each fill, zero-pass codewords are therefore sent one at a
+time, and each is drained, until the COUNT_ACCEPTED of the engine to be timed
+shows that it has taken one. The search then stands at the next engine. In the
+fill, seven engines are given a codeword of the fa_fail set and then one of the
+fa_converge set, which waits for their stage, and the engine to be timed gets a
+zero-pass codeword. AVAILABLE must then show that engine alone, or the run
+fails with the value read and the engine expected.
 
-Every window is one iteration, and N is the longest. The run fails when N is
-above the bound of 7,168 cycles or when STATUS gives other than four windows.
-The engine testbench's limit of 5,700 cycles is not applied, because release
-1.1 does not meet it in the cluster. Its windows read 5,898 to 6,029 cycles,
-and a probe of the stage's busy signal in a scratch copy of the testbench (not
-kept) measured each decode at 5,529 to 5,533 cycles, against 5,195 in the model
-for zero-pass codewords back to back at the engine's pins. The cause of the
-difference has not been found. Against the bound the run catches the survivor
-of the changed logic, with a margin of only 164 cycles between the mutant's
-shortest window (7,332) and the bound:
+The engine's FLIP_PASSES and FA_ITERATIONS are written to 1, and one
+fa_converge codeword is sent to it, followed by zero-pass codewords back to
+back until its result has left. The ten iterations of fa_fail keep the other
+engines full meanwhile, and the engine's COUNT_ACCEPTED must show that it took
+the timed codeword and every zero-pass one. The single flip pass only shortens
+the wait before the decode. The engine's STATUS is read back to back and its
+window is taken as above. Both settings are then written back to their reset
+values, because they outlast a core reset, and a core reset of the minimum
+length clears the fill before the next engine.
+
+Every window is one iteration, and N is the longest over the eight engines. The
+run fails when N is above the bound of 7,168 cycles or when STATUS gives other
+than one window for an engine. The engine testbench's limit of 5,700 cycles is
+not applied, because release 1.1 does not meet it in the cluster. A probe of
+the stage's busy signal in a scratch copy of the testbench (not kept), made
+when the run timed only one engine, measured each decode at 5,529 to 5,533
+cycles, against 5,195 in the model for zero-pass codewords back to back at the
+engine's pins. The cause of the difference has not been found. Changes to
+scratch copies of the patched sources, not kept, gave these results:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 40 12 48
 
-   * - design (cluster, run ``fa_progress``)
+   * - change (cluster, run ``fa_progress``)
      - N
      - result
-   * - release 1.1
-     - 6,029
-     - passes
-   * - ``fa_waited`` stuck at 0, in a scratch copy of the patched sources
-     - 7,463
-     - fails, "a finite-alphabet iteration took up to 7463 cycles, over 7168"
+   * - none, release 1.1
+     - 6,028
+     - passes, windows of 5,898 cycles (engines 0, 5 and 7) and 6,028 cycles
+       (the others)
+   * - ``fa_waited`` held at 0 in ``u_engine0`` only
+     - 7,332
+     - fails, engine 0 at 7,332 cycles and the others at 5,898 to 6,029
+   * - ``fa_waited`` held at 0 in ``u_engine5`` only
+     - 7,332
+     - fails, engine 5 at 7,332 cycles and the others at 5,898 to 6,028
+   * - testbench with the zero-pass codewords before each fill led to the
+       next engine
+     - none
+     - fails, "fa progress: the fill left AVAILABLE 02, not engine 0
+       alone"
 
-In run cl-fa-bench (``signoff run signoff/cluster_eco1.toml --only
-design,bench``) the nine runs of the cluster's testbench passed and took 60.6 s
-together, against 52.5 s for the eight runs of eco1-cluster-bench-h. Run
-``fa_progress`` took 5.8 s for 59,593 cycles. The sign-off command notes that
-the runs are over its 40 s, which slows gate simulation and the mutant check.
-The cluster's mutant check has not been run with this testbench.
+The margin between the mutant's window and the bound is only 164 cycles. With
+the same fault in every engine, the earlier form of the run, which timed four
+decodes of one engine, gave windows of 7,332 to 7,463 cycles.
+
+In run cl-fa2-bench (``signoff run signoff/cluster_eco1.toml --only
+design,bench``) the nine runs of the cluster's testbench passed and took 56.8 s
+together, and the sign-off command gave ``bench_fa_iteration_cycles`` 6,028.
+Run ``fa_progress`` took 9.8 s for 120,084 cycles, against 5.8 s for 59,593
+cycles when it timed one engine (run cl-fa-bench). The other eight runs took
+47.0 s, against 54.8 s in cl-fa-bench, on a less loaded machine. The sign-off
+command notes that the runs are over its 40 s, which slows gate simulation and
+the mutant check. The cluster's mutant check has not been run with this
+testbench.
 
 
 Counter wrap

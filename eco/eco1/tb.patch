@@ -16,7 +16,7 @@
        "one_engine": begin watchdog = 200000; env.run_one_engine(); end
        "egress_stall": begin watchdog = 200000; env.run_egress_stall(); end
        "counter_wrap": begin watchdog = 200000; env.run_counter_wrap(); end
-+      "fa_progress": begin watchdog = 150000; env.run_fa_progress(); end
++      "fa_progress": begin watchdog = 300000; env.run_fa_progress(); end
        default: fail($sformatf("unknown run %s", test));
      endcase
      env.wait_clk(10);
@@ -57,7 +57,7 @@
      function new(virtual ldpc_tb_pins vif, real period_ns, real ring_period_ns);
        super.new(vif, NODES, period_ns);
        this.ring_period_ns = ring_period_ns;
-@@ -535,6 +543,120 @@
+@@ -535,6 +543,166 @@
        check_counters("one free engine counters");
      endtask
  
@@ -89,62 +89,61 @@
 +      polls_done = 1'b1;
 +    endtask
 +
-+    // One engine is left as the only one available, so zero-pass codewords offered back to back all reach
-+    // it while its finite-alphabet stage decodes. FA_ITERATIONS at 1 makes each of its windows exactly one
-+    // iteration.
-+    task run_fa_progress();
-+      int engine = -1;
-+      int node;
-+      int ones = 0;
-+      int decodes = 4;
-+      int zero_pass = 0;
-+      int tag;
-+      int waited;
++    // Seven engines take an fa_fail codeword each and then an fa_converge one, which waits for their stage,
++    // and the engine between them a zero-pass codeword. The dispatcher grants idle engines in turn from
++    // wherever its search stands, so only that engine stays available.
++    task fill_all_but_one(output int engine);
 +      logic [7:0] value;
-+      longint unsigned longest;
-+      start();
-+
-+      // The dispatcher grants idle engines in turn from wherever its search stands. Seven engines take an
-+      // fa_fail codeword, the eighth a zero-pass one, and the first seven then a second codeword that waits
-+      // for their stage, so only the eighth stays available.
++      int ones;
 +      for (int e = 0; e < ENGINES - 1; e++) send(SET_FA_FAIL, e);
 +      send(SET_CLEAN, 0);
 +      for (int e = 0; e < ENGINES - 1; e++) send(SET_FA_CONVERGE, 8 + e);
 +      wait_clk(600);
 +      ring.read(0, REG_AVAILABLE, value);
++      ones = 0;
++      engine = -1;
 +      for (int e = 0; e < ENGINES; e++) begin
 +        if (value[e]) begin
 +          ones++;
 +          engine = e;
 +        end
 +      end
-+      if (ones != 1) begin
-+        fail($sformatf("fa progress: the setup left %0d engines available, not one (AVAILABLE %02h)", ones, value));
-+        return;
-+      end
-+      node = engine + 1;
++      if (ones != 1) engine = -1;
++    endtask
 +
-+      // One flip pass brings each timed codeword to the stage sooner, so that the four decodes end well
-+      // within the ten iterations of fa_fail that hold the other engines full.
++    // One decode of a single iteration on the only available engine, with zero-pass codewords back to back
++    // behind it until its result has left. One flip pass brings it to the stage sooner, well within the ten
++    // iterations of fa_fail that hold the other engines full.
++    task time_free_engine(int engine, int decode, ref longint unsigned longest);
++      int node;
++      int zero_pass;
++      int tag;
++      int waited;
++      logic [7:0] accepted_before;
++      logic [7:0] value;
++      node = engine + 1;
 +      ring.write(node, REG_FLIP_PASSES, 8'd1);
 +      ring.write(node, REG_FA_ITERATIONS, 8'd1);
 +      settle_config();
++      ring.read(node, REG_COUNT_ACCEPTED, accepted_before);
++      fa_windows.delete();
++      fa_open = 1'b0;
++      polls_done = 1'b0;
 +      polls_on = 1'b1;
 +      fork
 +        watch_fa_stage(node);
 +      join_none
 +
-+      for (int d = 0; d < decodes; d++) begin
-+        send(SET_FA_CONVERGE, d);
-+        tag = int'(next_tag) - 1;
-+        board.early_stop_from[tag] = 1;
-+        while (board.pending[tag]) begin
-+          send(SET_CLEAN, zero_pass % cases.count(SET_CLEAN));
-+          zero_pass++;
-+        end
++      send(SET_FA_CONVERGE, decode);
++      tag = int'(next_tag) - 1;
++      board.early_stop_from[tag] = 1;
++      zero_pass = 0;
++      while (board.pending[tag]) begin
++        send(SET_CLEAN, zero_pass % cases.count(SET_CLEAN));
++        zero_pass++;
 +      end
 +
-+      // the last window closes at the first idle read after the stage's done
++      // the window closes at the first idle read after the stage's done
 +      waited = 0;
 +      while (fa_open && waited < 200) begin
 +        ring.wait_cycles(1);
@@ -153,25 +152,72 @@
 +      polls_on = 1'b0;
 +      wait (polls_done);
 +      ring.read(node, REG_COUNT_ACCEPTED, value);
-+      if (value != 8'(decodes + zero_pass + 1))
-+        fail($sformatf("engine %0d took %0d codewords, not the %0d timed and zero-pass ones", engine, value,
-+                       decodes + zero_pass + 1));
++      if (value != 8'(accepted_before + zero_pass + 1))
++        fail($sformatf("engine %0d took %0d codewords, not the %0d timed and zero-pass ones", engine,
++                       8'(value - accepted_before), zero_pass + 1));
 +
-+      longest = 0;
-+      foreach (fa_windows[i])
++      foreach (fa_windows[i]) begin
++        note($sformatf("fa progress: engine %0d, one-iteration window of %0d cycles, %0d zero-pass codewords",
++                       engine, fa_windows[i], zero_pass));
 +        if (fa_windows[i] > longest) longest = fa_windows[i];
-+      note($sformatf("fa progress: %0d one-iteration windows of engine %0d, longest %0d cycles, %0d zero-pass codewords",
-+                     fa_windows.size(), engine, longest, zero_pass));
++      end
++      if (fa_windows.size() != 1 || fa_open)
++        fail($sformatf("STATUS of engine %0d gave %0d finite-alphabet windows for one decode%s", engine,
++                       fa_windows.size(), fa_open ? ", one still open" : ""));
++
++      // Back to the reset values, because the settings outlast a core reset and the engine must hold its
++      // codewords of the next fills as long as the others do.
++      ring.write(node, REG_FLIP_PASSES, 8'd5);
++      ring.write(node, REG_FA_ITERATIONS, 8'd10);
++    endtask
++
++    // The dispatcher's search stops at whichever engine it has reached when the credits return after a
++    // reset. Zero-pass codewords are sent one at a time until the engine has taken one, so the search
++    // stands at the next engine and the fill leaves this one free.
++    task lead_to(int engine);
++      logic [7:0] start_count;
++      logic [7:0] value;
++      ring.read(engine + 1, REG_COUNT_ACCEPTED, start_count);
++      value = start_count;
++      for (int i = 0; i < ENGINES && value == start_count; i++) begin
++        send(SET_CLEAN, i);
++        board.drain(4000, "fa progress, leading codewords");
++        ring.read(engine + 1, REG_COUNT_ACCEPTED, value);
++      end
++      if (value == start_count)
++        fail($sformatf("fa progress: engine %0d took none of %0d zero-pass codewords", engine, ENGINES));
++    endtask
++
++    // Every engine in turn is left as the only available one and timed, with a core reset in between to
++    // clear the fill.
++    task run_fa_progress();
++      int engine;
++      logic [7:0] value;
++      longint unsigned longest;
++      start();
++      longest = 0;
++
++      for (int e = 0; e < ENGINES; e++) begin
++        if (e > 0) begin
++          core_reset(CORE_RESET_MIN);
++          wait_engines(2000, "fa progress, engines after a core reset");
++        end
++        lead_to(e);
++        fill_all_but_one(engine);
++        if (engine != e) begin
++          ring.read(0, REG_AVAILABLE, value);
++          fail($sformatf("fa progress: the fill left AVAILABLE %02h, not engine %0d alone", value, e));
++          return;
++        end
++        time_free_engine(e, e, longest);
++      end
++
 +      $display("FIGURE fa_iteration_cycles %0d", longest);
-+      if (fa_windows.size() != decodes || fa_open)
-+        fail($sformatf("STATUS of engine %0d gave %0d finite-alphabet windows for %0d decodes%s", engine,
-+                       fa_windows.size(), decodes, fa_open ? ", one still open" : ""));
-+      // Only the bound applies here. One iteration of release 1.1 reads up to about 6,000 cycles behind the
-+      // dispatcher, above the 5,700 that the engine testbench holds it to.
 +      if (longest > FA_ITERATION_BOUND)
 +        fail($sformatf("a finite-alphabet iteration took up to %0d cycles, over %0d", longest, FA_ITERATION_BOUND));
 +
-+      board.drain(60000, "fa progress");
++      core_reset(CORE_RESET_MIN);
++      wait_engines(2000, "fa progress, engines after the last core reset");
 +      check_counters("fa progress counters");
 +    endtask
 +
