@@ -1,5 +1,96 @@
-LDPC decoder cluster release 1.0
-================================
+LDPC decoder cluster releases
+=============================
+
+Release 1.1
+-----------
+
+Release 1.1 bounds the time of the finite-alphabet stage under any traffic at
+its engine. At the channel SRAM port a read of the stage that was refused goes
+ahead of flip pass 1 and the zero-pass copy in the next cycle, and while the
+stage decodes the engine raises its credit for the next codeword only after
+64 channel reads of the stage since the last ingress write (cluster
+specification, sections "Port schedules" and "Progress of the finite-alphabet
+stage"). With zero-pass codewords back to back at one engine an iteration now
+takes 5,205 cycles (run fa-progress-2) against 53,732 in release 1.0, and the
+sign-off bench read 5,377 at the ports against the bound of 7,168.
+
+The change is an ECO of release 1.0. Its RTL and test changes are patches in
+eco/eco1 that make applies to a copy of the frozen sources, the patched engine
+is synthesized with the release's script, and flow/eco1.tcl applies the
+difference (119 cells replaced by 368, 8 of them new scan flip-flops) to the
+routed release engine without moving any of its cells. The cluster top is that
+of release 1.0, with the eight ECO'd engines.
+
+What the integrator sees:
+
+* ``cw_tready`` can come later while an engine's finite-alphabet stage
+  decodes (interface specification, section "Engine ingress"). It still never
+  falls inside a codeword, and the dispatcher only sees a later credit.
+  Zero-pass codewords at such an engine follow each other about every 332
+  cycles instead of 265.
+* The three-pass and retry throughputs, the bounds on a finished
+  finite-alphabet result's wait, the registers, the results, the pins, the
+  outlines and the top's layout are those of release 1.0.
+* The hand-off views of the ECO'd engine and of the cluster with it are
+  written to build/eco1/engine/handoff and build/eco1/cluster/handoff.
+
+One ``make signoff`` in a clean clone built release 1.0 and release 1.1 and
+gave SIGNOFF PASS at the engine, the cluster, engine_eco1 and cluster_eco1
+(record "Release 1.1 run"). Release 1.0's layouts came out identical to its
+release run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - limit
+     - engine (engine-eco1-signoff-2)
+     - cluster (cluster-eco1-signoff-3)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - finite-alphabet iteration at the ports
+     - 7,168 cycles
+     - 5,377
+     - 6,028
+   * - setup slack, SS
+     - >= 0
+     - +83.5 ps
+     - +9.4 ps
+   * - hold slack, FF
+     - >= 0
+     - +5.6 ps
+     - +3.5 ps
+   * - three-pass throughput
+     - 3,400 and 425 cycles per codeword
+     - 3,110
+     - 400.1
+   * - static IR drop, worst rail
+     - 1% and 2%
+     - 0.18%
+     - 1.14%
+   * - mutation score
+     - 85%
+     - 100%
+     - CL_MUT_SCORE
+   * - frozen check
+     - the table of each configuration
+     - 368 cells added, 119 removed, none moved
+     - unchanged
+
+Open for release 1.1, each in signoff/pending: the iteration bound under the
+retry workload rests on the port model and the testbench, since the derived
+sum there is 7,424 cycles; one hand-made fault of the changed logic, which
+sets the priority bit on every request, passes every bench and is argued, not
+proved, to change no order; and a one-iteration decode in the cluster reads
+about 5,530 cycles against 5,170 at the engine alone, for a cause not yet
+found. The items of release 1.0 below stand for release 1.1 as well, except
+the progress of the finite-alphabet stage.
+
+Release 1.0
+-----------
 
 Release 1.0 is the cluster of eight 32-lane engines with the RTL frozen at
 commit e881ffc. It was signed off by one ``make signoff`` in a clean checkout
@@ -12,7 +103,7 @@ and SPEF contents).
 
 
 Signed off
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +161,7 @@ stays open, as below. The run record "Release run" holds the report lines.
 
 
 Open
-----
+~~~~
 
 These items stand in signoff/pending with their figures.
 
@@ -94,7 +185,7 @@ rounds.
 
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 The integration notes list the limitations that concern the chip, in their
 section "Known limitations". Figures that pass the SRAMs rest on the kit's

@@ -704,6 +704,72 @@ is the router's own count.
      - not timed
      - not run
      - not run
+   * - cl-fa2-bench
+     - 208c3b7
+     - cluster
+     - the cluster testbench's fa_progress run over all eight engines: windows 5,898 to 6,028 cycles; the port fault in u_engine0 alone or u_engine5 alone reads 7,332 and fails
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - engine-signoff-10
+     - be2023e
+     - engine
+     - release 1.0 rebuilt in release 1.1's run, SIGNOFF PASS; layout identical to engine-signoff-9
+     - 47,966 (and fill)
+     - 55.7%
+     - +83.2 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-signoff-14
+     - be2023e
+     - cluster
+     - release 1.0 rebuilt in release 1.1's run, SIGNOFF PASS; layout identical to cluster-signoff-13
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+   * - engine-eco1-signoff-2
+     - be2023e
+     - engine
+     - release 1.1's run, SIGNOFF PASS; layout identical to eco1-layout-1
+     - 48,215 (and fill)
+     - 55.8%
+     - +83.5 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-eco1-signoff-2
+     - a5d345f
+     - cluster
+     - release 1.1's run, SIGNOFF PASS with the first form of the cluster's fa_progress run (one engine timed; the draw's survivor in u_engine0's port scheduler survived)
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-eco1-signoff-3
+     - 208c3b7
+     - cluster
+     - ``make signoff-cluster-eco1`` again in the release run's clone with the fa_progress run over all eight engines, CL3_VERDICT
+     - 38,144 (and fill)
+     - 81.8%
+     - +9.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

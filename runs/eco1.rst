@@ -157,3 +157,38 @@ check refused the release's top layout as start ("frozen.start is the final
 layout itself"), so it compares the top's netlist, clock tree and logic with
 the release's netlist (4 of 4 pass), and ``make eco1-cluster-frozen`` holds
 the DEF, netlist and parasitics to the release's.
+
+
+Cluster testbench (cl-fa-bench, cl-fa2-bench)
+---------------------------------------------
+
+The cluster's sign-off on the patched sources drew a mutant that survived
+every cluster run: fa_waited's next state held at 0 in u_engine0, so that a
+refused read of the stage never goes first. It only slows the stage, and the
+cluster testbench timed nothing of it. Its fa_progress run now leaves one
+engine available at a time, steering the dispatcher with single zero-pass
+codewords, and times a one-iteration decode there with zero-pass codewords
+back to back behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - longest window (cycles)
+     - run fa_progress
+   * - release 1.1
+     - 6,028 (5,898 to 6,028 over the eight engines)
+     - passes
+   * - fault in u_engine0 alone
+     - 7,332
+     - fails, over 7,168
+   * - fault in u_engine5 alone
+     - 7,332
+     - fails, over 7,168
+
+The first form of the run (cl-fa-bench, release run cluster-eco1-signoff-2)
+timed only the engine that the dispatcher happened to leave free, engine 1,
+and the mutant in u_engine0 survived there. A one-iteration decode reads
+about 5,530 cycles in the cluster against 5,170 at the engine alone, and the
+cause has not been found (signoff/pending). The margin between the fault and
+the bound is 164 cycles.

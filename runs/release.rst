@@ -99,3 +99,94 @@ OpenROAD's timer drops the clock gate's arc with ``scan_en`` at 1.
 Not run here: the own checks' fault targets (``make own-checks-fault``, which
 each check's author saw fail), ``make proofs``, ``make fa-progress`` and
 ``make counter-wrap``. Their last runs are in the records named in the README.
+
+
+Release 1.1 run
+===============
+
+Runs engine-signoff-10, cluster-signoff-14, engine-eco1-signoff-2 and
+cluster-eco1-signoff-2 are one ``make signoff SIGNOFF_JOBS=8`` in a clean clone
+of commit be2023e, which builds release 1.0 and then release 1.1 and runs the
+sign-off command and the own checks of both. It took 154 minutes. While it
+ran, the cluster testbench gained its fa_progress run (commits a5d345f and
+208c3b7). The clone was fast-forwarded to a5d345f during the engine ECO's
+sign-off, so that cluster-eco1-signoff-2 ran the first form of that run, and
+``make signoff-cluster-eco1`` was run again in the same clone at 208c3b7
+(cluster-eco1-signoff-3). The commits between be2023e and 208c3b7 change only
+the cluster's testbench patch, the cluster ECO's design file, the ECO
+engine's picture and documents, so the layouts are those of the run.
+
+Release 1.0 rebuilt to the same routed DEF and SPEF files as engine-signoff-9
+and cluster-signoff-13, and the ECO to the same files as the working
+checkout's eco1-layout-1 (same MD5 sums, the ECO engine's DEF 70e0cfd4).
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check is N/A in the clone, which has no locked limits beside it, and
+passes in the working checkout. The record check wrote the ECO
+configurations' first rows to runs/signoff.csv, which is committed from the
+clone. The make target exits with status 2, because the release's RC
+correlation fails as before.
+
+.. list-table:: Sign-off figures of release 1.1
+   :header-rows: 1
+
+   * - figure
+     - engine-eco1-signoff-2
+     - cluster-eco1-signoff-3
+   * - setup slack, SS
+     - +83.5 ps
+     - CL_SETUP
+   * - hold slack, FF
+     - +5.6 ps
+     - CL_HOLD
+   * - frozen check
+     - 368 cells added, 119 removed, 0 resized, 0 moved, 862 nets rerouted
+     - ports, netlist, clock tree and logic as release 1.0
+   * - longest finite-alphabet iteration at the ports
+     - 5,377 cycles (goal 7,168)
+     - CL_FA cycles
+   * - three-pass and retry throughput
+     - 3,110 and 9,523.4 cycles per codeword
+     - CL_TPUT
+   * - IR drop, worst rail
+     - 0.18%
+     - CL_IR
+   * - mutation score, all and control
+     - 100% and 100%
+     - CL_MUT
+   * - power, workload run
+     - 49.1 mW
+     - CL_POWER
+
+Every own check of release 1.1 passed:
+
+.. code-block:: text
+
+   ECO DIFF PASS: 9924 points equal in build/eco1/engine/eco/self_test/patched_release.v
+   ECO PLACEMENT PASS: no cell of build/eco1/engine/eco1_start_places.txt moved in build/eco1/engine/6_final.odb
+   the top of release 1.1 is that of release 1.0
+   engine fa_stream         fa_result_wait_worst 265 fa_result_leave_worst 401  BENCH PASS
+   cluster                  fa_result_wait_worst 2851 fa_result_leave_worst 3596 (tag 00)  BENCH PASS
+   SLVT CHECK PASS: SLVT share 3.6%, limit 35%
+   SLVT CHECK PASS: SLVT share 4.4%, limit 35%
+   XCHECK PASS engine
+   XCHECK PASS cluster
+   SCAN SHIFT PASS: 8 chains, 1362 clocks
+   SCAN SHIFT PASS: 32 chains, 2626 clocks
+   SCAN INPUTS PASS: 8 scan inputs of ldpc_engine reach 8 scan-data pins, and all 8795 scan flip-flops take their scan enable from scan_en alone
+   FLAT TIMING PASS: func at the slow corner
+     insertion 553.4 ps against 595, skew 57.8 ps against 100
+   FLAT CLOCK PASS: func at the slow corner
+   HANDOFF TIMING PASS: cluster, func at the slow corner
+
+The change list's equivalence with the patched RTL, both latency benches and
+the moved-cell check's fault ran in the same target. The flat worst setup path
+is the release's, at the scan lockup latch, and the flat worst hold is +6.4
+ps at FF. Not run here: ``make fa-progress`` (run fa-progress-2),
+``make own-checks-fault`` and ``make proofs``.
