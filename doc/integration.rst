@@ -12,8 +12,13 @@ Hand-off views
 --------------
 
 The Makefile builds every view from the routed databases of both levels into
-``build/cluster/handoff`` and ``build/engine/handoff``. None of them is
-committed, so each is rebuilt from the checkout.
+``build/cluster/handoff`` and ``build/engine/handoff``. Release 1.1's views,
+of the ECO'd engine and of the cluster that holds it, go to
+``build/eco1/engine/handoff`` and ``build/eco1/cluster/handoff`` in the same
+form (``make eco1-engine-handoff eco1-cluster-handoff``). The cluster's
+layout, netlist, parasitics and LEF are those of release 1.0, and its timing
+views and constraints are written again with the ECO'd engine's views. None of
+them is committed, so each is rebuilt from the checkout.
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@ release run's.
    * - mutation score
      - 85%
      - 100%
-     - CL_MUT_SCORE
+     - 90%
    * - frozen check
      - the table of each configuration
      - 368 cells added, 119 removed, none moved

@@ -762,7 +762,7 @@ is the router's own count.
    * - cluster-eco1-signoff-3
      - 208c3b7
      - cluster
-     - ``make signoff-cluster-eco1`` again in the release run's clone with the fa_progress run over all eight engines, CL3_VERDICT
+     - ``make signoff-cluster-eco1`` again in the release run's clone with the fa_progress run over all eight engines, SIGNOFF PASS, mutants 27 of 30 and 20 of 20 (the three survivors of release 1.0's draw)
      - 38,144 (and fill)
      - 81.8%
      - +9.4 (sign-off, SS)

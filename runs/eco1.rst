@@ -85,7 +85,9 @@ start cell firm (largest legalization move 3.04 um), makes the new registers
 scan flip-flops on the nearest ungated ``clk`` leaf (3.1 to 5.4 um away),
 stitches them into chains 5 and 6 (1,100 and 1,106 flip-flops), routes only
 the changed nets, repairs on extracted wires without moving cells, and puts
-back every start filler that nothing covers. The stage took 14 s.
+back every start filler that nothing covers. The stage took 14 s. The
+picture doc/images/engine_eco1_final.png shows the new cells, selected, in the
+sequencer's area above the macro pair.
 
 .. list-table::
    :header-rows: 1

@@ -141,28 +141,28 @@ correlation fails as before.
      - cluster-eco1-signoff-3
    * - setup slack, SS
      - +83.5 ps
-     - CL_SETUP
+     - +9.4 ps
    * - hold slack, FF
      - +5.6 ps
-     - CL_HOLD
+     - +3.5 ps
    * - frozen check
      - 368 cells added, 119 removed, 0 resized, 0 moved, 862 nets rerouted
      - ports, netlist, clock tree and logic as release 1.0
    * - longest finite-alphabet iteration at the ports
      - 5,377 cycles (goal 7,168)
-     - CL_FA cycles
+     - 6,028 cycles, each engine in turn
    * - three-pass and retry throughput
      - 3,110 and 9,523.4 cycles per codeword
-     - CL_TPUT
+     - 400.1 and 554.8 cycles per codeword
    * - IR drop, worst rail
      - 0.18%
-     - CL_IR
+     - 1.14%
    * - mutation score, all and control
      - 100% and 100%
-     - CL_MUT
+     - 90% and 100% (the three survivors of release 1.0's draw)
    * - power, workload run
      - 49.1 mW
-     - CL_POWER
+     - 405.9 mW
 
 Every own check of release 1.1 passed:
 

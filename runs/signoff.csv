@@ -16,6 +16,24 @@ cluster,setup_slack_ns,0.009396
 cluster,synth_cells,16736
 cluster,timed_endpoints,20172
 cluster,wire_length_um,764392
+cluster_eco1,bench_cycles_per_codeword,400.1
+cluster_eco1,bench_fa_iteration_cycles,6028
+cluster_eco1,bench_retry_cycles_per_codeword,554.8
+cluster_eco1,bench_workload_end_ns,15068
+cluster_eco1,bench_workload_start_ns,5866
+cluster_eco1,cell_area_um2,4676.86
+cluster_eco1,core_area_um2,267082
+cluster_eco1,die_area_um2,269227
+cluster_eco1,excepted_endpoints,5618
+cluster_eco1,exceptions,9
+cluster_eco1,hold_slack_ns,0.003456
+cluster_eco1,max_delays_ns,1
+cluster_eco1,period_ns,1
+cluster_eco1,power_mw,405.884
+cluster_eco1,setup_slack_ns,0.009396
+cluster_eco1,synth_cells,16736
+cluster_eco1,timed_endpoints,20172
+cluster_eco1,wire_length_um,764392
 engine,bench_cycles_per_codeword,3110
 engine,bench_retry_cycles_per_codeword,9523.4
 engine,bench_retry_cycles_per_codeword_weights41,9824.7
@@ -34,3 +52,22 @@ engine,setup_slack_ns,0.083206
 engine,synth_cells,37212
 engine,timed_endpoints,28641
 engine,wire_length_um,374291
+engine_eco1,bench_cycles_per_codeword,3110
+engine_eco1,bench_fa_iteration_cycles,3782
+engine_eco1,bench_retry_cycles_per_codeword,9523.4
+engine_eco1,bench_retry_cycles_per_codeword_weights41,9824.9
+engine_eco1,bench_workload_end_ns,38684
+engine_eco1,bench_workload_start_ns,10694
+engine_eco1,cell_area_um2,7057.46
+engine_eco1,core_area_um2,23046.2
+engine_eco1,die_area_um2,26715.5
+engine_eco1,excepted_endpoints,9037
+engine_eco1,exceptions,7
+engine_eco1,hold_slack_ns,0.005564
+engine_eco1,max_delays_ns,1
+engine_eco1,period_ns,1
+engine_eco1,power_mw,49.0598
+engine_eco1,setup_slack_ns,0.083459
+engine_eco1,synth_cells,37194
+engine_eco1,timed_endpoints,28665
+engine_eco1,wire_length_um,376344
