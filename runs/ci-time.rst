@@ -132,3 +132,7 @@ machine, took 21.5 minutes:
 The part ci-benches took 350 to 450 s in the release 1.0 runs above, under a
 lighter load, and stays shorter than ci-signoff-cluster, which sets the time of
 CI.
+
+``bash .ci/run`` in a fresh clone of commit e477fa7, with an empty HOME and
+the machine otherwise idle, took 16.4 minutes with its package installs
+(ci-signoff-cluster 981 s, ci-benches 611 s, ci-layout 284 s).
