@@ -770,6 +770,17 @@ is the router's own count.
      - +3.5 (sign-off, FF)
      - 0
      - 0
+   * - hold-drift-1
+     - d724801 with ``scripts/hold_drift.py`` (release top in ``build/cluster``)
+     - cluster
+     - hold at SS and FF from global route against extraction; margin 80.5 ps at FF and 89.1 ps at SS for +3.5 ps, set by engine-launched paths
+     - 38,144
+     - 81.8%
+     - +0.0 (extracted, a borrowing lockup latch)
+     - 0
+     - +8.6 (extracted, FF)
+     - not read
+     - not read
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -787,7 +798,7 @@ the flow.
 * Engine global route and the macro pair
 * First sign-off run of the engine
 * RC table against extraction
-* Setup margins of the stages
+* Setup margins of the stages, and hold drift from global route
 * Cluster clock tree
 * RTL freeze
 * Sign-off runs of the cluster

@@ -290,8 +290,187 @@ typical-only SRAM models at every stage, so the losses of those endpoints,
 among them the margins of the engine's synthesis, floorplan and global
 route, are estimates. Synthesis was timed in the router without wires, not
 with the synthesis tool's own estimate. The shift-bound pins are held to
-their own bound by the flow and not by this rule. Hold margins were not
-measured.
+their own bound by the flow and not by this rule. Hold is measured from
+global route at the cluster top alone (run hold-drift-1 below).
+
+Hold drift from global route, run hold-drift-1
+----------------------------------------------
+
+The release top as routed in ``build/cluster`` (38,144 cells, timed with the
+engine's hand-off views in ``build/engine/handoff``) was measured with
+``make hold-drift``, which runs ``scripts/hold_drift.py``. It reads three
+databases, each timed at SS and FF with the flow's constraints and RC table:
+
+* ``5_1_global_route.odb`` with wires estimated from its global routes, as
+  the stage's own report sees it,
+* ``5_2_detail_route.odb``, the routed netlist with the router's repairs,
+  routed globally again and estimated the same way,
+* ``6_final.odb`` with ``6_final.spef`` read for each corner.
+
+The router's repair added 1,961 cells after global route (1,954 hold
+buffers) and resized or moved 142, and 2,542 nets changed, none of them on
+the clock. The same netlist is therefore compared in two ways. The global
+route database is compared with the final layout only at endpoints whose
+worst hold path runs through the same pins in both, with no cell on it
+added, resized or moved and no net on it connected anew (17,260 of 18,015
+core-clock endpoints at FF, 17,056 at SS). The routed netlist routed again
+is compared at every endpoint. On the endpoints kept, the two estimates
+differ by -1.8 to +7.9 ps at FF (mean -0.1 ps) and -3.5 to +9.8 ps at SS,
+so routing again stands for the original global route.
+
+The loss is the hold slack at global route minus the extracted one, and the
+hold margin follows the setup rule: the smallest M for which no endpoint
+with at least M of hold slack at global route loses more than M, or more
+than M - 3.5 ps for release 1.1's sign-off figure of +3.5 ps at FF. Every
+core-clock endpoint is counted, the scan data and scan enable pins too,
+since the flow repairs their hold. Losses are in ps.
+
+.. list-table:: Hold loss from global route to extraction, cluster top, run hold-drift-1
+   :header-rows: 1
+
+   * - corner and comparison
+     - endpoints
+     - mean
+     - 99th percentile
+     - worst
+     - margin to 0
+     - margin to +3.5
+   * - FF, global route, path unchanged
+     - 17,260
+     - -7.9
+     - 25.0
+     - 77.0
+     - 77.0
+     - 80.5
+   * - FF, routed again, every endpoint
+     - 18,015
+     - -7.6
+     - 25.1
+     - 77.0
+     - 77.1
+     - 80.6
+   * - SS, global route, path unchanged
+     - 17,056
+     - -5.1
+     - 44.6
+     - 85.6
+     - 85.6
+     - 89.1
+   * - SS, routed again, every endpoint
+     - 18,015
+     - -3.3
+     - 57.4
+     - 85.6
+     - 85.6
+     - 89.1
+
+Rounded up to 5 ps, the hold margin of the top's global route is 85 ps at
+FF and 90 ps at SS for the sign-off figure (80 and 90 ps for 0), against
+the 5 ps that the flow repairs to there. No endpoint of the measured netlist
+ends below +3.5 ps, because the router had repaired it, so the margins come
+from the losses alone.
+
+The margins are set by paths that an engine launches. The loss splits by
+where a path starts and ends:
+
+.. list-table:: Hold loss by path, global route with the path unchanged, run hold-drift-1
+   :header-rows: 1
+
+   * - paths
+     - FF endpoints
+     - FF mean
+     - FF worst
+     - SS endpoints
+     - SS mean
+     - SS 99th percentile
+     - SS worst
+   * - engine to top register
+     - 34
+     - 51.6
+     - 77.0
+     - 690
+     - 39.5
+     - 64.2
+     - 85.6
+   * - top register to engine
+     - 1,655
+     - -67.9
+     - -13.9
+     - 1,655
+     - -70.3
+     - -22.4
+     - 4.5
+   * - top register to top register
+     - 9,667
+     - -0.1
+     - 43.1
+     - 8,807
+     - -0.1
+     - 8.1
+     - 55.3
+   * - input port to top register
+     - 5,689
+     - -4.7
+     - 29.3
+     - 5,689
+     - 0.2
+     - 44.2
+     - 47.4
+   * - top register to output port
+     - 183
+     - 11.7
+     - 27.4
+     - 183
+     - 6.2
+     - 25.0
+     - 27.7
+   * - engine to engine (scan)
+     - 32
+     - 0.4
+     - 1.2
+     - 32
+     - 0.5
+     - 2.1
+     - 2.1
+
+The cause is the clock. The global route estimate of the H-tree's long
+wires on the clock layers is slower than extraction, so the engines' clock
+pins arrive 82 to 85 ps earlier in the final layout and the top's registers
+only 29 to 33 ps earlier:
+
+.. code-block:: text
+
+   mean clock arrival (ps)   global route   extracted
+   engine pins, SS                  349.9       265.2
+   engine pins, FF                  288.8       206.6
+   top registers, SS                572.1       539.5
+   top registers, FF                355.7       326.8
+
+   clk_root_1/Y, FF, early      60.1 ps at 27.1 fF   34.2 ps at 22.2 fF
+
+A path that an engine launches into the top therefore loses about 50 ps of
+hold, and one that the top launches into an engine gains about 70 ps. Of
+the 484 endpoints whose worst SS path went through one of the router's new
+hold buffers, 399 are engine-launched. They had 62.9 to 110.7 ps of hold at
+global route and lose 47.9 ps on average on the netlist routed again, so
+this shift is what the router padded on the result buses.
+Without the engine-launched paths the rule gives 43.1 ps at FF and 55.4 ps
+at SS, set by scan data pins with 230 and 403 ps of hold at global route,
+and no endpoint within 30 ps of hold at global route lost more than 4.8 ps.
+
+The setup margin of the same global route, by the stage margin rule, is
+157.4 ps over all 7,196 kept endpoints, as in run stage-margins-4, and the
+adopted 160 ps stands. It is set by a result slice's ``out_data[128]``,
+whose path gained the router's hold buffers. On the endpoints whose paths
+did not change the margin is 124.1 ps, and on the netlist routed again
+125.3 ps, both set by ``u_engine7/cw_tdata[180]`` (162.2 to 38.2 ps).
+
+Not checked: one layout and one global route seed. The routed netlist was
+routed again without its detailed routes, which the global router does not
+read. Paths inside the engines are not part of the figures, and the paths
+to and from the SRAMs rest on the kit's typical-only SRAM models, so their
+losses are estimates. The flow's timer was used, not the sign-off timer,
+whose worst hold at FF is +3.5 ps against the flow's +8.6 ps.
 
 Earlier runs
 ------------

@@ -1,6 +1,6 @@
 # Wire estimates against extraction on the routed engine, and the setup margin
 # of each stage of both levels against the final extracted timing.
-.PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault
+.PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault hold-drift
 
 CORR_DIR := build/corr
 CORR_ENGINE ?= build/engine
@@ -61,3 +61,11 @@ stage-margins-fault: $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE)/synth/synth.v $(CORR
 		--margins $(CORR_DIR)/fault/stage_margins.txt --work $(CORR_DIR)/fault/margins > $(CORR_DIR)/fault/stage_margins.log 2>&1
 	grep "STAGE MARGINS FAIL: engine clock tree: .* meeting the margin of 60.0 ps lose more" $(CORR_DIR)/fault/stage_margins.log
 	@echo "the stage margin check fails on the margins of the 100 ps band, as it must"
+
+# Hold slack of the top's global route against its final extracted timing,
+# with the routed netlist also routed globally again, since the router's
+# repair changes paths after global route.
+hold-drift: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/5_1_global_route.odb $(CORR_CLUSTER)/5_2_detail_route.odb \
+		$(CORR_CLUSTER)/6_final.odb scripts/hold_drift.tcl
+	PNR="$(PNR)" python3 scripts/hold_drift.py --build $(CORR_CLUSTER) --tech $(CORR_CLUSTER)/tech.tcl \
+		--spef $(CORR_CLUSTER)/6_final.spef --blocks $(CORR_ENGINE)/handoff --work $(CORR_DIR)/hold/cluster
