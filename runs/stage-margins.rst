@@ -293,6 +293,23 @@ with the synthesis tool's own estimate. The shift-bound pins are held to
 their own bound by the flow and not by this rule. Hold is measured from
 global route at the cluster top alone (run hold-drift-1 below).
 
+Revised top
+-----------
+
+The revised top of release 1.2 is built in ``build/rev2/cluster`` from the
+release's netlist and floorplan database, with release 1.1's engine views in
+``build/eco1/engine/handoff``. ``make stage-margins-rev2`` times its stages
+by the same rule, with the cluster's constraints and the revision's
+settings, and checks them against the ``cluster_rev2`` rows of
+``scripts/stage_margins.txt``. Its synthesis and floorplan rows time the
+release's netlist and floorplan database, which the revision starts from,
+against the revision's own final layout. A level without rows is measured
+all the same and fails the check, so that its rows can be written from the
+figures. ``make hold-drift-rev2`` measures the revision's hold drift from
+global route as in run hold-drift-1 below. Neither has been run on the
+revised top yet. Pointed at the release top and its engine views, both give
+the release's figures.
+
 Hold drift from global route, run hold-drift-1
 ----------------------------------------------
 

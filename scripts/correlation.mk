@@ -1,6 +1,8 @@
-# Wire estimates against extraction on the routed engine, and the setup margin
-# of each stage of both levels against the final extracted timing.
-.PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault hold-drift
+# Wire estimates against extraction on the routed engine, the setup margin of
+# each stage of both levels and the top's hold from global route against the
+# final extracted timing.
+.PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault hold-drift \
+	stage-margins-rev2 hold-drift-rev2
 
 CORR_DIR := build/corr
 CORR_ENGINE ?= build/engine
@@ -69,3 +71,21 @@ hold-drift: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/5_1_global_route.odb $(CORR
 		$(CORR_CLUSTER)/6_final.odb scripts/hold_drift.tcl
 	PNR="$(PNR)" python3 scripts/hold_drift.py --build $(CORR_CLUSTER) --tech $(CORR_CLUSTER)/tech.tcl \
 		--spef $(CORR_CLUSTER)/6_final.spef --blocks $(CORR_ENGINE)/handoff --work $(CORR_DIR)/hold/cluster
+
+# The revised top is placed and routed again from the release's netlist and
+# technology set-up with release 1.1's engine views, under the cluster's
+# constraints and its own settings. Its rows in the margin table are
+# cluster_rev2.
+CORR_REV2 ?= build/rev2/cluster
+CORR_REV2_LEVEL ?= rev2
+CORR_REV2_BLOCKS ?= build/eco1/engine/handoff
+rev2_args = --level $(CORR_REV2_LEVEL) --top ldpc_cluster --sdc constraints/cluster_flow.sdc --build $(CORR_REV2) \
+	--tech $(CORR_CLUSTER)/tech.tcl --spef $(CORR_REV2)/6_final.spef --blocks $(CORR_REV2_BLOCKS)
+
+stage-margins-rev2: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/synth/synth.v $(CORR_REV2)/6_final.odb $(STAGE_MARGINS)
+	PNR="$(PNR)" python3 scripts/stage_margins.py $(rev2_args) --label cluster_rev2 --netlist $(CORR_CLUSTER)/synth/synth.v \
+		$(if $(STAGE_MARGINS_RC),--rc $(STAGE_MARGINS_RC)) --margins $(STAGE_MARGINS) --work $(CORR_DIR)/margins/cluster_rev2
+
+hold-drift-rev2: $(CORR_CLUSTER)/tech.tcl $(CORR_REV2)/5_1_global_route.odb $(CORR_REV2)/5_2_detail_route.odb \
+		$(CORR_REV2)/6_final.odb scripts/hold_drift.tcl
+	PNR="$(PNR)" python3 scripts/hold_drift.py $(rev2_args) --label cluster_rev2 --work $(CORR_DIR)/hold/cluster_rev2

@@ -72,7 +72,7 @@ def dump(arguments, stage):
     out = os.path.join(arguments.work, stage)
     environment = dict(os.environ)
     environment.update(LEVEL=arguments.level, TOP=arguments.top, BUILD_DIR=arguments.build, TECH=arguments.tech,
-                       SDC='constraints/%s_flow.sdc' % arguments.level, BLOCK_DIR=arguments.blocks or '',
+                       SDC=arguments.sdc or 'constraints/%s_flow.sdc' % arguments.level, BLOCK_DIR=arguments.blocks or '',
                        DRIFT_STAGE=stage, DRIFT_OUT=out, DRIFT_SPEF=arguments.spef)
     log = open(os.path.join(arguments.work, stage + '.log'), 'w')
     return subprocess.Popen(arguments.pnr.split() + ['scripts/hold_drift.tcl'], env=environment, stdout=log,
@@ -167,7 +167,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--pnr', default=os.environ.get('PNR'))
     parser.add_argument('--level', default='cluster')
+    parser.add_argument('--label', help='name of the level in the report, the level by default')
     parser.add_argument('--top', default='ldpc_cluster')
+    parser.add_argument('--sdc', help='the flow\'s constraints, by default those of the level')
     parser.add_argument('--build', default='build/cluster')
     parser.add_argument('--tech', default='build/cluster/tech.tcl')
     parser.add_argument('--spef', default='build/cluster/6_final.spef')
@@ -175,6 +177,7 @@ def main():
     parser.add_argument('--work', default='build/corr/hold/cluster')
     parser.add_argument('--reuse', action='store_true', help='read the dumps of an earlier run in the work folder')
     arguments = parser.parse_args()
+    label = arguments.label or arguments.level
     report = []
     try:
         os.makedirs(arguments.work, exist_ok=True)
@@ -189,7 +192,7 @@ def main():
         final = stages[FINAL]
         report.append('%s: hold slack at SS and FF, and setup at SS, of %s (wires estimated from its global '
                       'routes) and of %s routed globally again, against %s with %s' % (
-                          arguments.level, GLOBAL, ROUTED, os.path.join(arguments.build, FINAL + '.odb'),
+                          label, GLOBAL, ROUTED, os.path.join(arguments.build, FINAL + '.odb'),
                           arguments.spef))
         changed_cells, changed_nets = changes(stages[GLOBAL], final)
         added = [name for name in changed_cells if name not in stages[GLOBAL]['cells']]
@@ -214,7 +217,7 @@ def main():
                 {'fast': 'FF', 'slow': 'SS'}[scene], CLOCK))
             report.append(heading)
             final_hold = {pin: slack for (pin, group), (slack, _) in final['hold ' + scene].items() if group == CLOCK}
-            for stage, label in ((GLOBAL, 'global route, path unchanged'), (ROUTED, 'routed again, every')):
+            for stage, comparison in ((GLOBAL, 'global route, path unchanged'), (ROUTED, 'routed again, every')):
                 figures = stages[stage]
                 stage_hold = {pin: slack for (pin, group), (slack, _) in figures['hold ' + scene].items()
                               if group == CLOCK and pin in final_hold}
@@ -226,7 +229,7 @@ def main():
                 else:
                     kept = list(stage_hold)
                 pairs = sorted((stage_hold[pin], stage_hold[pin] - final_hold[pin], pin) for pin in kept)
-                report += summary(label, pairs, targets)
+                report += summary(comparison, pairs, targets)
                 by_kind = {}
                 for pair in pairs:
                     by_kind.setdefault(kind(pair[2], figures['paths ' + scene][pair[2]]), []).append(pair)
@@ -247,12 +250,12 @@ def main():
         report.append(heading.split('  M@')[0] + '  margin')
         final_setup = {pin: slack for (pin, group), (slack, required) in final['setup'].items()
                        if group == CLOCK and required <= SHIFT_REQUIRED}
-        for stage, label in ((GLOBAL, 'global route, every'), (GLOBAL, 'global route, path unchanged'),
+        for stage, comparison in ((GLOBAL, 'global route, every'), (GLOBAL, 'global route, path unchanged'),
                              (ROUTED, 'routed again, every')):
             figures = stages[stage]
             stage_setup = {pin: slack for (pin, group), (slack, _) in figures['setup'].items()
                            if group == CLOCK and pin in final_setup and slack >= 0}
-            if label.endswith('unchanged'):
+            if comparison.endswith('unchanged'):
                 stage_setup = {pin: slack for pin, slack in stage_setup.items()
                                if unchanged(pin, 'slow', figures, final, changed_cells, changed_nets, owners)
                                and unchanged(pin, 'fast', figures, final, changed_cells, changed_nets, owners)}
@@ -261,14 +264,14 @@ def main():
             measured = margin_of([(slack, loss) for slack, loss, _ in pairs])
             setting = max((pair for pair in pairs if pair[0] >= measured - 0.001), key=lambda pair: pair[1])
             report.append('%-28s %6d %7.1f %7.1f %7.1f %7.1f  %6.1f' % (
-                label, len(pairs), statistics.mean(losses), percentile(losses, 0.5), percentile(losses, 0.99),
+                comparison, len(pairs), statistics.mean(losses), percentile(losses, 0.5), percentile(losses, 0.99),
                 losses[-1], round_up(measured)))
             report.append('%31s set by %s: stage %.1f ps, final %.1f ps' % (
                 '', setting[2], setting[0], setting[0] - setting[1]))
-        report.append('HOLD DRIFT DONE: %s' % arguments.level)
+        report.append('HOLD DRIFT DONE: %s' % label)
         status = 0
     except (Miss, OSError, KeyError, ValueError) as fault:
-        report.append('HOLD DRIFT FAIL: %s: %s' % (arguments.level, fault))
+        report.append('HOLD DRIFT FAIL: %s: %s' % (label, fault))
         status = 1
     text = '\n'.join(report)
     if os.path.isdir(arguments.work):

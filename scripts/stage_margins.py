@@ -67,17 +67,14 @@ def read_margins(path, level):
             raise Miss('%s: cannot read "%s"' % (path, line.strip()))
         if words[0] == level:
             margins[words[1]] = float(words[2])
-    missing = [stage for _, stage in STAGES if stage not in margins]
-    if missing:
-        raise Miss('%s gives no %s margin for %s' % (path, level, ' '.join(missing)))
     return margins
 
 
 def dump(arguments, stage):
     out = os.path.join(arguments.work, stage + '.txt')
     environment = dict(os.environ)
-    environment.update(LEVEL=arguments.level, TOP=TOPS[arguments.level], BUILD_DIR=arguments.build,
-                       TECH=arguments.tech, SDC='constraints/%s_flow.sdc' % arguments.level,
+    environment.update(LEVEL=arguments.level, TOP=arguments.top, BUILD_DIR=arguments.build,
+                       TECH=arguments.tech, SDC=arguments.sdc,
                        BLOCK_DIR=arguments.blocks or '', MARGIN_STAGE=stage, MARGIN_OUT=out,
                        MARGIN_NETLIST=arguments.netlist, MARGIN_SPEF=arguments.spef, MARGIN_RC=arguments.rc or '')
     with open(os.path.join(arguments.work, stage + '.log'), 'w') as log:
@@ -144,7 +141,10 @@ def band_margin_of(pairs, band):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--pnr', default=os.environ.get('PNR'))
-    parser.add_argument('--level', choices=sorted(TOPS), default='engine')
+    parser.add_argument('--level', default='engine', help='the flow\'s level, whose settings the stages ran with')
+    parser.add_argument('--label', help='name of the level\'s rows in the margin table, the level by default')
+    parser.add_argument('--top', help='top module, by default that of the level')
+    parser.add_argument('--sdc', help='the flow\'s constraints, by default those of the level')
     parser.add_argument('--build', default='build/engine')
     parser.add_argument('--tech', default='build/engine/tech.tcl')
     parser.add_argument('--netlist', default='build/engine/synth/synth.v')
@@ -155,16 +155,27 @@ def main():
     parser.add_argument('--band', type=float, default=100.0)
     parser.add_argument('--work', default='build/corr/margins/engine')
     arguments = parser.parse_args()
+    label = arguments.label or arguments.level
+    arguments.top = arguments.top or TOPS.get(arguments.level)
+    arguments.sdc = arguments.sdc or 'constraints/%s_flow.sdc' % arguments.level
     report = []
     misses = []
     try:
         if not arguments.pnr:
             raise Miss('no place-and-route command, set PNR')
+        if not arguments.top:
+            raise Miss('no top module for level %s, give --top' % arguments.level)
+        for needed in (arguments.sdc, os.path.join('flow', arguments.level, 'settings.tcl')):
+            if not os.path.isfile(needed):
+                raise Miss('no %s' % needed)
         os.makedirs(arguments.work, exist_ok=True)
-        margins = read_margins(arguments.margins, arguments.level)
+        # A level without rows is measured all the same, so that its rows can
+        # be written from the figures, and the check then fails.
+        margins = read_margins(arguments.margins, label)
+        missing = [stage for _, stage in STAGES if stage not in margins]
         final, routed_repair = dump(arguments, FINAL)
         report.append('%s: setup slack at SS of every stage against %s with %s, RC table %s' % (
-            arguments.level, os.path.join(arguments.build, FINAL + '.odb'), arguments.spef, arguments.rc or 'of the flow'))
+            label, os.path.join(arguments.build, FINAL + '.odb'), arguments.spef, arguments.rc or 'of the flow'))
 
         # endpoints of the final layout left out of every stage
         others = Counter(group for pin, group in final if group != CLOCK)
@@ -188,7 +199,7 @@ def main():
             'stage', 'database', 'matched', 'absent', 'failing', 'median', '99th', 'max', 'margin', 'band',
             'adopted', 'repair', 'check'))
 
-        for label, stage in STAGES:
+        for stage_label, stage in STAGES:
             slacks, repair = dump(arguments, stage)
             stage_core = {pin: slacks[(pin, CLOCK)][0] for pin in core if (pin, CLOCK) in slacks}
             absent = [pin for pin in core if pin not in stage_core]
@@ -199,12 +210,13 @@ def main():
             losses = sorted(loss for _, loss, _ in pairs)
             measured = margin_of([(slack, loss) for slack, loss, _ in pairs])
             band = band_margin_of([(slack, loss) for slack, loss, _ in pairs], arguments.band)
-            adopted = margins[stage]
-            over = [pair for pair in pairs if pair[0] >= adopted and pair[1] > adopted]
-            report.append('%-13s %-17s %7d %6d %7d %7.1f %7.1f %7.1f %7.1f %6.1f %7.1f %6s  %s' % (
-                label, stage, len(stage_core), len(absent), len(failing), percentile(losses, 0.5),
-                percentile(losses, 0.99), losses[-1], round_up(measured), round_up(band), adopted,
-                'none' if repair is None else '%.0f' % repair, 'FAIL' if over else 'pass'))
+            adopted = margins.get(stage)
+            over = [pair for pair in pairs if adopted is not None and pair[0] >= adopted and pair[1] > adopted]
+            report.append('%-13s %-17s %7d %6d %7d %7.1f %7.1f %7.1f %7.1f %6.1f %7s %6s  %s' % (
+                stage_label, stage, len(stage_core), len(absent), len(failing), percentile(losses, 0.5),
+                percentile(losses, 0.99), losses[-1], round_up(measured), round_up(band),
+                'none' if adopted is None else '%.1f' % adopted, 'none' if repair is None else '%.0f' % repair,
+                'FAIL' if over else 'no row' if adopted is None else 'pass'))
             setting = max((pair for pair in pairs if pair[0] >= measured - 0.001), key=lambda pair: pair[1])
             report.append('%15s margin set by %s: stage slack %.1f ps, final %.1f ps' % (
                 '', setting[2], setting[0], setting[0] - setting[1]))
@@ -222,11 +234,13 @@ def main():
             if over:
                 worst = max(over, key=lambda pair: pair[1])
                 misses.append('%s %s: %d endpoints meeting the margin of %.1f ps lose more, up to %.1f ps at %s '
-                              '(stage slack %.1f ps)' % (arguments.level, label, len(over), adopted, worst[1],
+                              '(stage slack %.1f ps)' % (label, stage_label, len(over), adopted, worst[1],
                                                          worst[2], worst[0]))
+        if missing:
+            misses.append('%s: %s gives no %s margin for %s' % (label, arguments.margins, label, ' '.join(missing)))
     except (Miss, OSError, KeyError, ValueError) as fault:
-        misses.append('%s: %s' % (arguments.level, fault))
-    report += ['STAGE MARGINS FAIL: %s' % miss for miss in misses] or ['STAGE MARGINS PASS: %s' % arguments.level]
+        misses.append('%s: %s' % (label, fault))
+    report += ['STAGE MARGINS FAIL: %s' % miss for miss in misses] or ['STAGE MARGINS PASS: %s' % label]
     text = '\n'.join(report)
     if os.path.isdir(arguments.work):
         with open(os.path.join(arguments.work, 'report.txt'), 'w') as channel:
