@@ -26,6 +26,9 @@ export FLOW_REPORT_HOOK := tools/hooks/report_stage.tcl
 # the router's own post-route repair and extraction options
 export ROUTE_HOOK ?= tools/hooks/route.tcl
 
+# the router's estimates by the extraction rules, for the revised top
+export ESTIMATE_HOOK ?= tools/hooks/estimate.tcl
+
 # gate-level simulation of a netlist: the kit's cell models without timing
 SIM_NETLIST = $(SIM_TOOL) sim -nospecify --threads 8 --build-threads 8 --seed 1
 
