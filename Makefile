@@ -5,6 +5,8 @@ include scripts/scan.mk
 include scripts/correlation.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include flow/rev2/rev2.mk
+include scripts/rev2.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback fa-progress fa-progress-release port-schedule counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
@@ -20,13 +22,16 @@ cluster: build/cluster/3_3_detail_place.odb
 # Three parts run side by side, each into its own log in build/ci, and the
 # logs are printed in turn once all have ended. Their thread counts share out
 # the machine's 15 cores: 8 for the cluster's sign-off checks, 4 for the
-# engine's with the benches, and the engine's layout, which peaks at 8 but
-# runs on one thread most of its time.
+# engine's with the benches, and the layouts, which peak at 8 but run on one
+# thread most of their time. Release 1.1's patched sources are copied first,
+# because two parts read them and two makes that write the copy at once
+# collide.
 CI_PARTS := ci-signoff-cluster ci-benches ci-layout
 CI_DIR := build/ci
 
 ci:
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco1-src > $(CI_DIR)/eco1-src.log 2>&1 || { cat $(CI_DIR)/eco1-src.log; exit 1; }
 	@for part in $(CI_PARTS); do \
 		rm -f $(CI_DIR)/$$part.status; \
 		( start=$$(date +%s); $(MAKE) -k --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; \
@@ -66,21 +71,52 @@ ci-flow: build/engine/3_3_detail_place.odb
 ci-equiv: build/engine/3_3_detail_place_functional.v
 	$(EQUIV) engine $<
 
-ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/handoff/ldpc_engine_typical.lib build/engine/handoff/ldpc_engine_fast.lib build/engine/final.gds
+# The revised top of release 1.2 is placed here, on release 1.1's engine
+# views, and its early check reads the placed DEF: lock, constraints in both
+# modes with the chains stitched, and taps. Its clock tree, hold repair,
+# routing, cell count and slack are judged only by make signoff.
+ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/handoff/ldpc_engine_typical.lib build/engine/handoff/ldpc_engine_fast.lib build/engine/final.gds \
+		$(REV2)/3_3_detail_place.odb
 	signoff run signoff/engine.toml --early build/engine/3_3_detail_place.def -j 4
 	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v -j 4
+	signoff run signoff/cluster_rev2.toml --early $(REV2)/3_3_detail_place.def -j 4
 
-ci-floorplan: build/engine/3_3_detail_place.odb
+# the revised top against its own settings: outline, pins, layers, chains and register bands
+ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-engine
 	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory check-floorplan-rev2
+	$(MAKE) --no-print-directory check-floorplan-rev2-fault
 
 # sign-off
-# Both levels from the committed files to GDS and their hand-off views, the
-# sign-off command on the engine and then on the cluster, which needs the
-# engine's run, and the project's own checks. Every part runs even where an
-# earlier one fails, and the target fails if any did.
+# Releases 1.0, 1.1 and 1.2 from the committed files to GDS and hand-off
+# views, the sign-off command on every configuration and the project's own
+# checks. The layouts of releases 1.0 and 1.1, and every file that two parts
+# read, are built first, because two makes that build one file at once
+# collide. The parts then run side by side, each into its own log in
+# build/signoff_run. A part waits for those that the rules below put before
+# it and starts even where they failed, and the target fails if any part did.
+#
+# In release 1.1's run, one after the other at -j 8, the layouts took 9
+# minutes, engine 29, cluster 44, own checks 8, engine_eco1 18, cluster_eco1
+# 40 and release 1.1's own checks 5, 154 in all, with about 7 of the 8 cores
+# busy. An engine run is bound by its cores and a cluster run by its DRC,
+# about 43 minutes on one core. Three parts at a time at -j 5 fill the 15
+# cores: release 1.0's sign-off runs in one line, release 1.1's with both
+# releases' own checks in a second, and the revised top's layout, sign-off
+# and own checks in a third, whose sign-off waits for engine_eco1's verdict.
+# At -j 5 an engine run takes about 45 minutes (engine_eco1 30) and a cluster
+# run about 50, so the lines end after about 105, 100 and 95 minutes, layouts
+# included.
 .PHONY: signoff signoff-engine signoff-cluster
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 5
+SIGNOFF_SIDE_BY_SIDE := 3
+SIGNOFF_RUN := build/signoff_run
+SIGNOFF_PARTS := signoff-engine signoff-cluster signoff-engine-eco1 signoff-cluster-eco1 own-checks-eco1 own-checks \
+	rev2-handoff signoff-cluster-rev2 own-checks-rev2
+SIGNOFF_SHARED := engine-handoff cluster-handoff eco1-engine-handoff eco1-cluster-handoff $(ECO1_CLUSTER)/final.gds \
+	build/engine/3_3_detail_place_functional.v build/engine/6_final_functional.v build/cluster/3_3_detail_place_functional.v \
+	$(ECO1_ENGINE_ROUTED)_functional.v
 
 signoff-engine: engine-handoff
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --record
@@ -88,10 +124,34 @@ signoff-engine: engine-handoff
 signoff-cluster: cluster-handoff
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --record
 
-signoff: engine-handoff cluster-handoff eco1-engine-handoff eco1-cluster-handoff
+signoff_part = $(SIGNOFF_RUN)/$(1).status
+$(call signoff_part,signoff-cluster): $(call signoff_part,signoff-engine)
+$(call signoff_part,signoff-cluster-eco1): $(call signoff_part,signoff-engine-eco1)
+$(call signoff_part,own-checks-eco1): $(call signoff_part,signoff-cluster-eco1)
+$(call signoff_part,own-checks): $(call signoff_part,own-checks-eco1)
+$(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(call signoff_part,signoff-engine-eco1)
+$(call signoff_part,own-checks-rev2): $(call signoff_part,signoff-cluster-rev2)
+
+# A part's own make runs one job at a time, as in the runs one after the
+# other, and its log's first line says so.
+$(SIGNOFF_RUN)/%.status:
+	@echo "$* started at $$(date +%T), log in $(SIGNOFF_RUN)/$*.log"
+	@start=$$(date +%s); $(MAKE) -j1 --no-print-directory $* > $(SIGNOFF_RUN)/$*.log 2>&1; \
+		echo $$? $$(( $$(date +%s) - start )) > $@
+
+signoff: $(SIGNOFF_SHARED)
+	@mkdir -p $(SIGNOFF_RUN)
+	@rm -f $(SIGNOFF_RUN)/*.status
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) $(foreach part,$(SIGNOFF_PARTS),$(call signoff_part,$(part)))
 	@status=0; \
-	for check in signoff-engine signoff-cluster own-checks signoff-engine-eco1 signoff-cluster-eco1 own-checks-eco1; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "==== $$part ($(SIGNOFF_RUN)/$$part.log)"; \
+		cat $(SIGNOFF_RUN)/$$part.log; \
+	done; \
+	for part in $(SIGNOFF_PARTS); do \
+		read code seconds < $(SIGNOFF_RUN)/$$part.status || { code=none; seconds=?; }; \
+		if [ "$$code" = 0 ]; then echo "$$part passed in $$seconds s"; \
+		else echo "$$part FAILED in $$seconds s (exit $$code), see its log above"; status=1; fi; \
 	done; \
 	exit $$status
 

@@ -1,0 +1,12 @@
+# Shared by the revised top's stages, after the flow's own.
+source flow/rev2/buses.tcl
+
+# A stage of the revised top starts from the saved database with the buses
+# on their layers, and estimates wires by the hook's rules where it has any.
+proc load_rev2_stage {stage} {
+    load_stage $stage
+    if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+        uplevel #0 [list source $::env(ESTIMATE_HOOK)]
+    }
+    bus_nets_to_upper_layers
+}
