@@ -5,8 +5,13 @@ source flow/rev2/buses.tcl
 # on their layers, and estimates wires by the hook's rules where it has any.
 proc load_rev2_stage {stage} {
     load_stage $stage
-    if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
-        uplevel #0 [list source $::env(ESTIMATE_HOOK)]
-    }
+    router_hook ESTIMATE
     bus_nets_to_upper_layers
+}
+
+# the router's own settings, where it has any
+proc router_hook {name} {
+    if {[info exists ::env(${name}_HOOK)] && $::env(${name}_HOOK) ne ""} {
+        uplevel #0 [list source $::env(${name}_HOOK)]
+    }
 }

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/rev2/common.tcl
 load_rev2_stage 3_3_detail_place
+router_hook NOISE
 set legalized 1
 
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/rev2/common.tcl
 set clock_tree_built 1
 load_rev2_stage 5_1_global_route
+router_hook NOISE
 set legalized 1
 
 # the router's own additions, where it has any

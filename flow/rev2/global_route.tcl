@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/rev2/common.tcl
 set clock_tree_built 1
 load_rev2_stage 4_1_cts
+router_hook NOISE
 set legalized 1
 
 proc corner_slacks {channel when} {
