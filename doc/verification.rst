@@ -707,8 +707,16 @@ Run ``fa_progress`` took 9.8 s for 120,084 cycles, against 5.8 s for 59,593
 cycles when it timed one engine (run cl-fa-bench). The other eight runs took
 47.0 s, against 54.8 s in cl-fa-bench, on a less loaded machine. The sign-off
 command notes that the runs are over its 40 s, which slows gate simulation and
-the mutant check. The cluster's mutant check has not been run with this
-testbench.
+the mutant check.
+
+In run cluster-eco1-signoff-3 (commit 208c3b7), the sign-off of release 1.1's
+cluster with this testbench, the mutant check caught 27 of 30 drawn mutants
+and 20 of 20 in control logic. The three survivors are those of release 1.0's
+draw: the merge fold's constant and the variable node's comparison, which
+``make proofs`` covers, and the ring crossing's capture term, which only the
+latency benches catch. The draw's mutant in the changed logic, which survived
+the first form of the run in cluster-eco1-signoff-2, is caught. The nine runs
+took 60 s together in that sign-off.
 
 
 Counter wrap

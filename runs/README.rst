@@ -542,7 +542,7 @@ is the router's own count.
    * - handoff-timing-1
      - bfbac7d (layouts of engine-signoff-8 and cluster-signoff-12)
      - both
-     - hand-off folders timed alone, laypnr's timer, both modes
+     - hand-off folders timed alone, the router's timer, both modes
      - 47,966 and 38,144
      - 55.7% and 81.8%
      - +77.0 and +0.0 (SS, the cluster's lockup latch borrows 21.3)

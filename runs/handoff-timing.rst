@@ -25,7 +25,7 @@ and the timing script of commit bfbac7d.
 Each level is read from its folder alone: the kit's LEF and Liberty, the
 level's netlist, SPEF and constraints, and at the cluster the engine's LEF
 and Liberty views (``make handoff-timing``, ``scripts/handoff_timing.tcl``).
-Run handoff-timing-1 uses laypnr's timer, handoff-timing-2 OpenROAD's.
+Run handoff-timing-1 uses the router's own timer, handoff-timing-2 OpenROAD's.
 
 Constraints
 -----------
@@ -151,21 +151,22 @@ reference register and +83.2 ps with sign-off's. At the cluster at FF the
 hand-off register's clock arrives 1.3 ps before the one that sign-off takes
 (302.3 against 303.6 ps, each with its own parasitics).
 
-Timers. On the same inputs laypnr and OpenROAD's timer differ on three
+Timers. On the same inputs the router's timer and OpenROAD's differ on three
 kinds of path, and the other worst paths of the two runs agree within
 0.4 ps.
 
-* ``_49979_`` (AO331x1) on the engine's worst path takes 60.6 ps in laypnr
-  and 56.0 ps in OpenROAD. The kit gives each input of that cell six
-  state-dependent arcs and one without a condition, and the two timers take
-  different ones, so laypnr's figure at SS is 5.2 ps lower.
+* ``_49979_`` (AO331x1) on the engine's worst path takes 60.6 ps in the
+  router's timer and 56.0 ps in OpenROAD. The kit gives each input of that
+  cell six state-dependent arcs and one without a condition, and the two
+  timers take different ones, so the router's figure at SS is 5.2 ps lower.
 * An output delay counts from its reference register's clock. For setup,
-  laypnr takes that register's early arrival and credits the reconvergence
-  of the shared tree, and OpenROAD takes its late arrival. At the cluster's
-  ``cw_tready`` at SS this gives +31.9 ps in laypnr and +103.0 ps in
-  OpenROAD (sign-off +102.1 ps), and at the engine's ``res_tlast`` at FF
-  +212.2 and +232.1 ps, which makes that output laypnr's worst FF path. Every
-  output keeps positive slack under laypnr's reading.
+  the router's timer takes that register's early arrival and credits the
+  reconvergence of the shared tree, and OpenROAD takes its late arrival. At
+  the cluster's ``cw_tready`` at SS this gives +31.9 ps in the router's timer
+  and +103.0 ps in OpenROAD (sign-off +102.1 ps), and at the engine's
+  ``res_tlast`` at FF +212.2 and +232.1 ps, which makes that output the
+  router's worst FF path. Every output keeps positive slack under the
+  router's reading.
 * At the cluster's lockup latch the two differ in the clock reconvergence
   credit, as the next section shows.
 
@@ -179,8 +180,8 @@ SE)``. Every register behind a gate then loses its clock::
     Warning: There are 9226 unconstrained endpoints.
 
 Sign-off times with its own copy of the kit's sequential Liberty, in which
-that condition is removed. laypnr keeps the arc on the kit's file, so
-``make handoff-timing`` uses its timer. An integrator who times shift mode
+that condition is removed. The router's timer keeps the arc on the kit's
+file, so ``make handoff-timing`` uses it. An integrator who times shift mode
 with OpenROAD's timer meets the same fault. At the cluster the engines are
 Liberty views without gates, and OpenROAD times both modes.
 
@@ -500,7 +501,7 @@ opening edge with no time borrowed. The flat figure at the opening edge,
      - +0.9
    * - cluster-flat-7
      - flow's
-     - laypnr
+     - the router's
      - 986.1
      - 973.8
      - 21.0
@@ -508,8 +509,8 @@ opening edge with no time borrowed. The flat figure at the opening edge,
 
 The launch is at the rising edge and the capture at the falling edge, and
 their clock paths share the tree from the clk pin to ``clk_hub_centre``.
-laypnr credits 21.0 ps of reconvergence pessimism on that shared path,
-OpenROAD's timer 43.5 ps and sign-off 43.6 ps. The timers account for
+The router's timer credits 21.0 ps of reconvergence pessimism on that
+shared path, OpenROAD's timer 43.5 ps and sign-off 43.6 ps. The timers account for
 22.2 ps of the difference, nearly all of it this credit, and the parasitics
 for the other 8.5 ps. The flat view and handoff-timing-1 give this path the
 same figures, so timing the engines flat adds nothing to it.
