@@ -42,6 +42,9 @@ error) fails as well.
    * - ``flat-clock``
      - the same
      - ``clk`` insertion at most 595 ps and skew at most 100 ps at SS and FF
+   * - ``flat-latches``
+     - the same
+     - no latch borrows time at SS, in either mode (release 1.2)
    * - ``rc-correlation``
      - routed engine, its extraction and the RC table
      - estimated wire delay within 5% of extracted on each layer, and slack
@@ -229,6 +232,35 @@ modes: setup +15.8 ps at SS (the ingress pins into the top), hold +20.8 ps at
 SS and +0.0 ps at FF (the ingress pins; +6.4 ps inside an engine), ``clk``
 insertion 554 ps at SS with 62 ps of skew and 380 ps at FF with 61 ps, and a
 top share of 267 ps against an engine share of 271 ps.
+
+
+Own checks of the revised top
+-----------------------------
+
+``make own-checks-rev2`` runs the checks above on release 1.2's top, read
+from build/rev2/cluster with release 1.1's routed engine in every instance:
+flat timing, clock arrival and latch borrowing, scan shift through the 32
+chains of the routed netlist, scan inputs, the four-state reset on release
+1.1's RTL, the SLVT share, the hand-off folder timed alone, the floorplan
+check and the stage margins. Two of them are new.
+
+``scripts/flat_latches.tcl`` reads the flat view at SS in both modes and
+reports the setup path into every latch of the hierarchy, the top's two
+lockup latches and two in each engine. A path that needs borrowed time reads
++0.0 ps in the slack check above, so this check fails where any latch borrows,
+and also where the timer finds other latches than the netlist's lockup latch
+cells. On release 1.0's top, which release 1.1 keeps, ``scan_lockup_ring``
+borrows 21.3 ps in functional mode from ``u_collector.u_output.out_data[70]``,
+and the check fails there (``make flat-latches-fault``). In shift mode no
+latch borrows.
+
+``scripts/check_floorplan_rev2.tcl`` adds the register bands of the
+revision's settings to the cluster's floorplan check. Every cell that a band's
+patterns name must lie in that band: the south band below the engines, the
+channel between the rows, or the north band above them, each across the
+core. The engines' chain lengths are read from release 1.1's chain report.
+Bad input: the placed top with one register of the collector moved to the
+south-west corner of the core (``make check-floorplan-rev2-fault``).
 
 
 RC table and stage margins
