@@ -136,3 +136,15 @@ CI.
 ``bash .ci/run`` in a fresh clone of commit e477fa7, with an empty HOME and
 the machine otherwise idle, took 16.4 minutes with its package installs
 (ci-signoff-cluster 981 s, ci-benches 611 s, ci-layout 284 s).
+
+Release 1.2 adds to the part ci-layout the revised top's placement on
+release 1.1's engine views, its early sign-off check on the placed DEF and
+its floorplan check with the band fault, and ``make ci`` now copies release
+1.1's patched sources before the parts start. ``make eco1-src`` and ``make
+ci-layout`` in a fresh clone of commit 72e0fae, with the revised top's flow
+of the working checkout copied in, run on 4 of the machine's cores at low
+priority, took 417 s. Release 1.1's engine views and the revised top's
+placement took 80 s of it, the early check of cluster_rev2 54 s and its
+floorplan checks 4 s. The part stays well under ci-signoff-cluster (981 s on
+the idle machine), which still sets the time of CI. The whole ``.ci/run`` has
+not been timed with these additions.
