@@ -100,14 +100,14 @@ ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
 # In release 1.1's run, one after the other at -j 8, the layouts took 9
 # minutes, engine 29, cluster 44, own checks 8, engine_eco1 18, cluster_eco1
 # 40 and release 1.1's own checks 5, 154 in all, with about 7 of the 8 cores
-# busy. An engine run is bound by its cores and a cluster run by its DRC,
-# about 43 minutes on one core. Three parts at a time at -j 5 fill the 15
-# cores: release 1.0's sign-off runs in one line, release 1.1's with both
-# releases' own checks in a second, and the revised top's layout, sign-off
-# and own checks in a third, whose sign-off waits for engine_eco1's verdict.
-# At -j 5 an engine run takes about 45 minutes (engine_eco1 30) and a cluster
-# run about 50, so the lines end after about 105, 100 and 95 minutes, layouts
-# included.
+# busy. Every sign-off run is bound by its cores, a cluster's mostly by its
+# DRC in 544 windows. Three parts at a time at -j 5 fill the 15 cores:
+# release 1.0's sign-off runs in one line, release 1.1's with both releases'
+# own checks in a second, and the revised top's layout, sign-off and own
+# checks in a third, whose sign-off waits for engine_eco1's verdict. At -j 5 a
+# run takes about 7/5 of its time (engine 41 minutes, engine_eco1 25, a
+# cluster 56 to 62), so the lines end after about 110, 105 and 100 minutes,
+# layouts included.
 .PHONY: signoff signoff-engine signoff-cluster
 SIGNOFF_JOBS ?= 5
 SIGNOFF_SIDE_BY_SIDE := 3
