@@ -26,10 +26,12 @@ export FLOW_REPORT_HOOK := tools/hooks/report_stage.tcl
 # the router's own post-route repair and extraction options
 export ROUTE_HOOK ?= tools/hooks/route.tcl
 
-# the router's estimates by the extraction rules, and its crosstalk cures
-# turned off from the clock tree on, for the revised top
+# the router's estimates by the extraction rules, its crosstalk cures turned
+# off from the clock tree on, and its hold repair held to the ends that miss,
+# for the revised top
 export ESTIMATE_HOOK ?= tools/hooks/estimate.tcl
 export NOISE_HOOK ?= tools/hooks/noise.tcl
+export HOLD_HOOK ?= tools/hooks/hold.tcl
 
 # gate-level simulation of a netlist: the kit's cell models without timing
 SIM_NETLIST = $(SIM_TOOL) sim -nospecify --threads 8 --build-threads 8 --seed 1
