@@ -1,4 +1,16 @@
 source flow/common.tcl
+
+# A level with stage procedures of its own (the revised top) loads each
+# stage as its flow does, with its estimates and bus layers.
+if {[file exists [file join flow $level common.tcl]]} {
+    source [file join flow $level common.tcl]
+    rename load_stage load_flow_stage
+    proc load_stage {stage} {
+        load_flow_stage $stage
+        router_hook ESTIMATE
+        bus_nets_to_upper_layers
+    }
+}
 set_thread_count 4
 set stage $::env(DRIFT_STAGE)
 set out $::env(DRIFT_OUT)

@@ -1,8 +1,8 @@
 # bus nets on the upper layers
 # The layer range of a net lasts only for the session, so every stage sets
-# it again on the nets that it finds by connectivity: each net at an
-# engine's data pins, each net that a bus register drives, and every net
-# along the chains of buffers and inverters that continue them.
+# it again on the nets that it finds by connectivity: each net that a bus
+# register or an engine's data output drives, and every net along the chains
+# of buffers and inverters that continue them.
 proc repeater {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -19,8 +19,8 @@ proc bus_nets_to_upper_layers {} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             foreach iterm [$inst getITerms] {
-                if {![regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in|scan_out)} [[$iterm getMTerm] getName]]
-                        && [bus_net [$iterm getNet]]} {
+                if {[$iterm isOutputSignal] && [bus_net [$iterm getNet]]
+                        && ![regexp {^(ring_out|scan_out)} [[$iterm getMTerm] getName]]} {
                     lappend todo [$iterm getNet]
                 }
             }
@@ -41,13 +41,26 @@ proc bus_nets_to_upper_layers {} {
         dict set found [$net getName] 1
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![repeater $inst]} {
+            if {![repeater $inst] || [$iterm isOutputSignal]} {
                 continue
             }
             foreach other [$inst getITerms] {
-                if {$other ne $iterm && [bus_net [$other getNet]]} {
+                if {[$other isOutputSignal] && [bus_net [$other getNet]]} {
                     lappend todo [$other getNet]
                 }
+            }
+        }
+    }
+
+    # The nets at an engine's pins keep every layer, so that their wires can
+    # come down to the pins' layers before the engine's edge. On M6 and M7
+    # alone they crowded the edges of both rows, where the detailed router
+    # found more nets than tracks (runs rev2-route-V and rev2-route-AA).
+    foreach name [dict keys $found] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict unset found $name
+                break
             }
         }
     }

@@ -27,7 +27,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # setup and hold on extracted wires
 # Only ends that still miss the hold target get cells here.
-repair_routed $routed_setup_margin $routed_hold_margin
+set hold_repair_options {}
+router_hook HOLD
+repair_routed $routed_setup_margin $routed_hold_margin $hold_repair_options
 
 # design rules and antennas on the final wires
 set drc_report [file join $report_dir 5_2_detail_route_drc.rpt]

@@ -30,7 +30,9 @@ corner_slacks $channel "before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $global_route_setup_margin
-repair_timing -hold -hold_margin $global_route_hold_margin
+set hold_repair_options {}
+router_hook HOLD
+repair_timing -hold -hold_margin $global_route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

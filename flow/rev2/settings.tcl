@@ -28,7 +28,12 @@ set group_hubs {
 set engine_group_offset 0.0
 
 # hold
-# Hold is repaired once, at global route, with the margin of the measured
-# drift to extraction, and after the route only where it still misses.
-set global_route_hold_margin 8
-set routed_hold_margin 4
+# Hold is repaired at global route, where estimates by the extraction rules
+# lie close to the final wires, and again on the extracted route only where
+# it misses. Global route aims 9 ps: the +3.5 ps of the sign-off and the 5.0
+# ps that the ends within 30 ps of it lost to extraction, but for the ingress
+# pins, whose reference register moves (run hold-drift-rev2-AB). After the
+# route the aim is 9 ps too: the sign-off timer read the release's ingress
+# hold 5.1 ps lower than the flow, where it took another reference register.
+set global_route_hold_margin 9
+set routed_hold_margin 9
