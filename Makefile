@@ -81,7 +81,7 @@ ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/en
 	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v -j 4
 	signoff run signoff/cluster_rev2.toml --early $(REV2)/3_3_detail_place.def -j 4
 
-# the revised top against its own settings: outline, pins, layers, chains and register bands
+# the revised top against its own settings: outline, macros, pins, layers and chains
 ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-engine
 	$(MAKE) --no-print-directory check-floorplan-fault

@@ -242,7 +242,8 @@ from build/rev2/cluster with release 1.1's routed engine in every instance:
 flat timing, clock arrival and latch borrowing, scan shift through the 32
 chains of the routed netlist, scan inputs, the four-state reset on release
 1.1's RTL, the SLVT share, the hand-off folder timed alone, the floorplan
-check and the stage margins. Two of them are new.
+check and the stage margins. The latch check is new, and the floorplan check
+runs on the top for the first time.
 
 ``scripts/flat_latches.tcl`` reads the flat view at SS in both modes and
 reports the setup path into every latch of the hierarchy, the top's two
@@ -254,13 +255,11 @@ borrows 21.3 ps in functional mode from ``u_collector.u_output.out_data[70]``,
 and the check fails there (``make flat-latches-fault``). In shift mode no
 latch borrows.
 
-``scripts/check_floorplan_rev2.tcl`` adds the register bands of the
-revision's settings to the cluster's floorplan check. Every cell that a band's
-patterns name must lie in that band: the south band below the engines, the
-channel between the rows, or the north band above them, each across the
-core. The engines' chain lengths are read from release 1.1's chain report.
-Bad input: the placed top with one register of the collector moved to the
-south-west corner of the core (``make check-floorplan-rev2-fault``).
+``scripts/check_floorplan_rev2.tcl`` holds the placed top to the cluster's
+floorplan and scan targets under the revision's settings, with the engines'
+chain lengths read from release 1.1's chain report. Bad input: the placed top
+with ``u_engine5`` mirrored and ``res_tvalid`` moved to the south edge
+(``make check-floorplan-rev2-fault``).
 
 
 RC table and stage margins

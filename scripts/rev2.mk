@@ -21,7 +21,7 @@ own-checks-rev2:
 # The checks that are new here must fail on their bad inputs. The others run
 # the scripts of the release's checks, whose fault targets stand beside them.
 own-checks-rev2-fault: flat-latches-fault check-floorplan-rev2-fault
-	@echo "the latch and band checks fail on their bad inputs, as they must"
+	@echo "the latch and floorplan checks of the revised top fail on their bad inputs, as they must"
 
 # flat timing and clock arrival through the hierarchy, and no latch borrowing
 flat-rev2: $(REV2)/6_final.v $(REV2)/6_final.spef $(ECO1_ENGINE_ROUTED).v $(ECO1_ENGINE_ROUTED).spef
@@ -86,20 +86,20 @@ handoff-timing-rev2: rev2-handoff
 	done; \
 	exit $$status
 
-# floorplan, bands and scan targets of the placed top, by the revision's settings
+# floorplan and scan targets of the placed top, by the revision's settings
 check-floorplan-rev2: $(REV2)/3_3_detail_place.odb
 	$(REV2_ENV) STAGE=3_3_detail_place $(PNR) scripts/check_floorplan.tcl
 
-# The check must fail on a placement with one register of the north band
-# moved into the south band.
+# The check must fail on a placement with an engine mirrored and a result pin
+# on the south edge.
 REV2_FAULT_DIR := $(REV2_OWN_DIR)/fault
-$(REV2_FAULT_DIR)/fault_bands.odb: $(REV2)/3_3_detail_place.odb scripts/band_fault.tcl
+$(REV2_FAULT_DIR)/fault_floorplan.odb: $(REV2)/3_3_detail_place.odb scripts/floorplan_fault_cluster.tcl
 	@mkdir -p $(@D)
-	FAULT_DB=$< FAULT_OUT=$@ $(PNR) scripts/band_fault.tcl > $(REV2_FAULT_DIR)/fault_bands.log 2>&1 \
-		|| (tail -20 $(REV2_FAULT_DIR)/fault_bands.log; rm -f $@; false)
-check-floorplan-rev2-fault: $(REV2_FAULT_DIR)/fault_bands.odb
-	! $(REV2_ENV) BUILD_DIR=$(REV2_FAULT_DIR) STAGE=fault_bands $(PNR) scripts/check_floorplan.tcl \
-		> $(REV2_FAULT_DIR)/fault_bands_check.log 2>&1
-	grep -q "FAIL bands: u_collector.* lies outside the north band" $(REV2_FAULT_DIR)/fault_bands_check.log
-	grep -q "FLOORPLAN CHECK FAIL" $(REV2_FAULT_DIR)/fault_bands_check.log
-	@echo "the floorplan check fails on a register out of its band, as it must"
+	FAULT_DB=$< FAULT_OUT=$@ $(PNR) scripts/floorplan_fault_cluster.tcl > $(REV2_FAULT_DIR)/fault_floorplan.log 2>&1 \
+		|| (tail -20 $(REV2_FAULT_DIR)/fault_floorplan.log; rm -f $@; false)
+check-floorplan-rev2-fault: $(REV2_FAULT_DIR)/fault_floorplan.odb
+	! $(REV2_ENV) BUILD_DIR=$(REV2_FAULT_DIR) STAGE=fault_floorplan $(PNR) scripts/check_floorplan.tcl \
+		> $(REV2_FAULT_DIR)/fault_floorplan_check.log 2>&1
+	grep -q "FAIL macros: u_engine5 is in MX, not R0" $(REV2_FAULT_DIR)/fault_floorplan_check.log
+	grep -q "FAIL pins: pin res_tvalid .* is not on the north edge" $(REV2_FAULT_DIR)/fault_floorplan_check.log
+	@echo "the floorplan check of the revised top fails on the faulty placement, as it must"
