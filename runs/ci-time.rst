@@ -139,7 +139,7 @@ the machine otherwise idle, took 16.4 minutes with its package installs
 
 Release 1.2 adds to the part ci-layout the revised top's placement on
 release 1.1's engine views, its early sign-off check on the placed DEF and
-its floorplan check with the band fault, and ``make ci`` now copies release
+its floorplan check with its fault, and ``make ci`` now copies release
 1.1's patched sources before the parts start. ``make eco1-src`` and ``make
 ci-layout`` in a fresh clone of commit 72e0fae, with the revised top's flow
 of the working checkout copied in, run on 4 of the machine's cores at low
