@@ -472,3 +472,82 @@ faults were in the plan's analysis.
        iteration limit at 1, and every run that decodes in the stage checks
        its figure against 7,168.
      - fa_progress run of the engine's sign-off bench
+
+
+Revised top (release 1.2)
+-------------------------
+
+The second layout revision of the top changes its clocking and hold plan, so
+it had the same review: a reviewer with no part in it worked the cases below
+through the specification's revised-top section and the trial layout of run
+rev2-cts-V, timed with the flow's timer on its global routes and its
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - T1
+     - With 6,182 nets held to M6 and M7, 1,128 of them under 10 um, the
+       detailed route stopped with 162,784 violations, 94,203 of them shorts
+       on M6 and M7 between two such nets, along the engines' pin edges.
+     - high
+     - The nets at an engine's pins keep every layer. Only the chains
+       between the bus registers and the engines stay on M6 and M7.
+     - run rev2-route-AB (DRC 0) and the sign-off's routing and DRC checks
+   * - T2
+     - The hold repair at global route padded 696 endpoints that met its
+       8 ps margin at both corners (``u_engine6/res_tdata[30]`` to its skid
+       held +40.4 and +44.0 ps and got 7 cells), and two of its rounds added
+       about 1,370 buffers each with the worst slack unchanged. Removing the
+       3,562 cells on the result buses left 23 endpoints under 8 ps.
+     - high
+     - Both hold repairs pad only the endpoints that miss the margin.
+     - run rev2-cts-AC (1,290 hold buffers against 5,476), cell record of
+       the release run
+   * - T3
+     - The margins do not reach +3.5 ps at sign-off. The flow read the
+       release's ``u_ingress.out_data[42]`` at +8.6 ps and the sign-off at
+       +3.456 ps, with another reference register, and in the trial 4,283
+       endpoints with 7.5 to 30 ps of hold at global route lost up to
+       12.2 ps.
+     - high
+     - Global route and the routed repair both aim at 9 ps, from the
+       revision's own drift (5.0 ps beside the ingress) and the 5.1 ps
+       between the flow's and the sign-off's reference.
+     - run hold-drift-rev2-AB, the sign-off's hold at FF
+   * - T4
+     - The ingress window was not derived, and the trial failed setup at
+       SS on ``cw_tvalid`` to ``u_ingress.out_valid`` (-8.15 ps): 82 ps of
+       clock between the reference register and the capturing one with no
+       common-path credit, and 117.3 ps of hold cells on the path. The plan
+       counted the ports from the port registers' mean, while the
+       constraints take the register nearest the mean of all registers.
+     - high
+     - The specification derives the window from the constraints' reference
+       (section Ingress window). The routed repair restores setup after the
+       hold cells.
+     - the sign-off's setup and hold on ``cw_*``
+   * - T5
+     - The row-1 stage stands in the south band, 3 um from the broadcast
+       stage, while the floorplan puts it in the central channel. Bit 130
+       into ``u_engine4`` lost 118.8 ps from global route to extraction, and
+       the plan gave the repeater spacing only as ratios.
+     - medium
+     - The specification gives the stage's place as it is, the layers of
+       M7 with their ratios, and the slew limit that sets the spacing.
+     - the sign-off's setup on ``u_engine4`` to ``u_engine7/cw_*``
+   * - T6
+     - Figures not backed by a run: clock arrivals "within 7 ps of
+       extraction" (the trial read up to 13.0 ps), the 8 ps margin, the
+       port-to-pin range 251 to 259 ps (258.8 to 267.1 ps extracted, 300.0 ps
+       late at ``u_engine2``), and the range of clock-tree runs.
+     - low
+     - Each figure now names its run, and the pin range is the release
+       run's flat check.
+     - flat clock check of the release run

@@ -1482,6 +1482,136 @@ integration notes publish that arrival as the alignment requirement for the
 chip's clock tree.
 
 
+Revised top
+-----------
+
+Release 1.2 places and routes the top again, inside release 1.0's outline and
+with its ports, pin shapes and pin order, around release 1.1's eight engines.
+The top's RTL, its synthesized netlist and the engines' placement are those of
+release 1.0. The revision aims at the top's cells, at most 27,000 placed cells
+without taps, fill and decaps (1.8 times the estimate of 15,000), without
+giving up the release's margins: setup at SS and hold at FF no lower than
++9.4 ps and +3.5 ps at sign-off.
+
+Register placement
+~~~~~~~~~~~~~~~~~~
+
+The bus stages and result slices are placed by the timing-driven placer, with
+no region. Bands found from the engines' outlines (the row-0 stage and the
+broadcast stage in the south band, the row-1 stage and the result slices in
+the central channel, the collector in the north band) shortened the
+distribution bus and lengthened the result buses by more, since the slices and
+skid buffers then leave their engines' pins or spread along an edge. Left
+free, the placer puts each slice next to its engine's result pins and the
+collector's skid buffers together beside its output slice. The row-1 stage
+then stands in the south band beside the broadcast stage, not in the central
+channel as in release 1.0's plan, so its bits climb to row 1 after the stage.
+Every engine still sees two register stages from the broadcast stage.
+
+Bus layers
+~~~~~~~~~~
+
+The nets that a bus register or an engine's data output drives, and the
+chains of repeaters that continue them, are routed on M6 and M7, over the
+engines, whose own routing ends at M5. The last net to an engine's pins, and
+the first from them, keep every layer, so that they come down to the pins'
+layers away from the engine's edge. Per micron, M6 has 13.1 ohm and 0.154 fF
+against 27.1 ohm and 0.165 fF on M4 and 37.7 ohm and 0.190 fF on M2, and M7
+18.6 ohm and 0.149 fF (the project's layer table). The distance between
+repeaters that keeps a wire's delay least goes as the inverse square root of
+its resistance times its capacitance, so a repeater can stand 1.5 times as far
+on M6 as on M4 and 1.9 times as far as on M2, and 1.3 and 1.6 times on M7. At
+SS the repeaters of the buses come from the slew limit of 320 ps, not from
+timing, and the repair after placement buffers the buses afresh from where
+their ends stand, not from the heaped cells of the early placement.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.0's: the H-tree to the engine pins, and the top's
+registers in groups by column and band behind two hubs on the trunk, the
+south hub for the ingress and the centre hub for the rest, each with a delay
+line. The lines are set so that each group's mean arrival meets the engines'
+registers, at both corners as closely as the cells allow. The engine view's
+own insertion is 233.4 to 265.5 ps at SS behind its pin (mean 246.8 ps) and
+139.6 to 169.3 ps at FF (mean 149.4 ps).
+
+.. list-table:: Insertion and skew shares, SS
+   :header-rows: 1
+
+   * - item
+     - budget (ps)
+     - revised top (ps)
+   * - port to engine pin
+     - 295
+     - 251 to 259
+   * - engine pin to its registers
+     - 300
+     - 233.4 to 265.5
+   * - port to the top's registers
+     - 595
+     - aim 500 at SS and 355 at FF
+   * - flat insertion
+     - 595
+     - from the flat check
+   * - flat skew
+     - 100
+     - from the flat check
+
+The top's way to its registers is mostly cells and the engines' way mostly
+wire, and cells slow down 1.7 times from FF to SS against 1.3 times for wire.
+With one delay line for both corners the top's groups come out about 30 ps
+later than the engines' registers at SS and about 30 ps earlier at FF. Groups
+on the net that feeds each column's engine pins match the engines at both
+corners but part from the other groups at the root, and then the paths among
+the top's registers and the scan chains need the hold cells instead (runs
+rev2-cts-K to rev2-cts-U).
+
+The scan lockup latch at the end of the last chain's ``clk`` part stands beside
+the flip-flop that launches into it. Its data then arrives about 680 ps after
+the rising edge at SS, against the falling edge at 965 ps that opens the
+latch, so no time is borrowed; release 1.0 placed it beside the first
+``ring_clk`` flip-flop, 606 um away.
+
+Hold
+~~~~
+
+Wires are estimated by the kit's extraction rules at every stage. The project's
+layer table alone put the H-tree's arrival at the engine pins 70 to 85 ps late
+at global route and the top's registers 29 to 33 ps late (run hold-drift-1),
+so that paths out of the engines looked safe there and the router padded them
+after extraction. With the rules the engine pins' arrivals at global route
+lay 6 to 9 ps and the top's registers 2 to 13 ps from extraction (run
+rev2-route-V).
+
+Hold is repaired at global route and again on the extracted route, each time
+only at the endpoints that miss the margin. Of the endpoints within 30 ps of
+hold at global route, those at the ingress pins lost up to 20.2 ps to
+extraction at FF and all the others at most 5.0 ps (run hold-drift-rev2-AB).
+Global route aims at 9 ps, the sign-off's +3.5 ps and those 5.0 ps. The
+routed repair aims at 9 ps too, because the sign-off timer takes its own
+reference register for the ports and read the release's ingress hold 5.1 ps
+lower than the flow.
+
+The router's own cures against crosstalk, which buffer nets that run over
+hardened blocks, are turned off from the clock tree on. No sign-off limit asks
+for them, and at global route they buffered 3,036 of the buses' nets.
+
+Ingress window
+~~~~~~~~~~~~~~
+
+The ingress pins' delays count from the register nearest the mean clock
+arrival of all the top's registers, at each corner, and timing gives that
+reference and the capturing register no common-path credit. At SS the path
+from pin to flip-flop has 1,000 - 650 - 30 = 320 ps less the setup time, less
+the capturing register's clock being earlier than the reference's, less the
+derates on both clocks: 5% of about 540 ps each way, about 54 ps. At FF the
+path must be longer than the capturing clock's lead over the reference plus
+the same derates of about 33 ps, the hold time and 8 ps of uncertainty, which
+the hold repair buys with cells on the path that setup then pays for. The
+south hub keeps the ingress registers' clock a little later at SS and earlier
+at FF than the rest, which widens the window at both ends.
+
 Power plan
 ----------
 

@@ -123,6 +123,50 @@ result paths' hold, which is set by the derates on two long ways and not by
 their mean arrival.
 
 Adopted: the release's hubs (rev2-cts-L), with hold repaired once at global
-route. The column nets remain the better place for the result registers if the
+route.
+
+Crosstalk cures and the hold margin
+-----------------------------------
+
+At global route the router's repair of rev2-cts-L reported 3,036 nets "into or
+over blocks that need sharper edges" (RSZ-9972) and put 3,076 buffers on
+3,043 nets, most of them the buses over the engines. No limit of the sign-off
+asks for these cures. Run rev2-cts-V is rev2-cts-L with them turned off from
+the clock tree on, and run rev2-cts-X is V with a hold margin of 4 ps at
+global route in place of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - repeaters and repair buffers
+     - hold buffers
+     - setup at SS, hold at FF after repair (ps)
+   * - rev2-cts-L
+     - 34,702
+     - 8,594
+     - 4,776
+     - +0.6, +8.0
+   * - rev2-cts-V
+     - 32,435
+     - 6,201
+     - 4,902
+     - -0.1, +7.7
+   * - rev2-cts-X
+     - 32,071
+     - 6,201
+     - 4,538
+     - +0.2, +4.0
+   * - rev2-cts-W
+     - 38,038
+     - 11,107
+     - 5,732
+     - +2.6, +8.0
+
+Run rev2-cts-W turned the cures off from the placement on. The placement's own
+repair then left 11,163 buffers behind, some of which the later removal could
+not take out, and the top grew by 5,098 cells at placement, so the cures go
+off only from the clock tree on. The column nets remain the better place for the result registers if the
 scan chains are stitched within clock groups and the ingress registers keep
 the mean, which was not tried.

@@ -64,12 +64,47 @@ proc bus_nets_to_upper_layers {} {
             }
         }
     }
+    # Short nets, such as those between a register and its first repeater
+    # or along a chain of hold cells, keep every layer too. Each one on M6
+    # and M7 took a stack of vias down to its pins in the crowded bands
+    # (run rev2-route-1).
+    foreach name [dict keys $found] {
+        if {[net_length [$block findNet $name]] < $::bus_min_length} {
+            dict unset found $name
+        }
+    }
     set nets [get_nets -quiet [dict keys $found]]
     if {[llength $nets] != [dict size $found]} {
         error "bus nets: [llength $nets] of [dict size $found] found"
     }
     set_net_routing -layers $bus_layers $nets
     puts "bus nets on $bus_layers: [llength $nets]"
+}
+
+# half the perimeter of a net's pins in microns, 0 before placement
+proc net_length {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isPlaced]} {
+            return 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
 }
 
 # Names are matched without the escapes of their brackets.

@@ -13,6 +13,26 @@ proc corner_slacks {channel when} {
     }
 }
 
+# pin edges of the engines
+# The detailed router brought the engines' pins up to M6 right at their
+# edges, where the wires then crowded (runs rev2-route-1 and 2). Global
+# route keeps little of M6 in a strip along each edge, so that the pins'
+# wires leave the edge on M4 and M5 first.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $dbu}]
+    set east [expr {double([$box xMax]) / $dbu}]
+    foreach edge [list [$box yMin] [$box yMax]] {
+        set y [expr {double($edge) / $dbu}]
+        set_global_routing_region_adjustment [list $west [expr {$y - $pin_edge_strip}] $east [expr {$y + $pin_edge_strip}]] \
+            -layer M6 -adjustment $pin_edge_adjustment
+    }
+}
+
 # global route
 set congestion_report [file join $report_dir 5_1_global_route_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose

@@ -14,7 +14,13 @@ set place_rebuffer 1
 # Nets that leave a band or cross an engine go on M6 and M7, whose
 # resistance per micron is a third to a half of the lower layers'.
 set bus_layers M6-M7
+set bus_min_length 40.0
 set bus_registers {u_broadcast.* g_row\[*\].* g_result\[*\].* u_collector.g_stream\[*\].*}
+
+# global route
+# M6 kept for a fifth along the engines' pin edges, 3 um to each side
+set pin_edge_strip 3.0
+set pin_edge_adjustment 0.8
 
 # clock tree
 # The release's hubs: the ingress on the south hub, the rest on the centre

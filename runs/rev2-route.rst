@@ -1,0 +1,131 @@
+Routing of the revised top
+==========================
+
+These runs take the revised top through detailed routing, fill and
+extraction (``6_final``). Cells include the 3,830 taps. DRC is the router's
+count on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells
+     - hold buffers
+     - setup at SS, hold at FF (flow, extracted)
+     - DRC
+   * - rev2-route-V
+     - every bus net on M6 and M7 (run rev2-cts-V)
+     - 32,435
+     - 4,902
+     - -8.1 ps, +3.2 ps
+     - 162,780
+   * - rev2-route-AA
+     - the nets at the engines' inputs free
+     - 35,097
+     - 3,688
+     - -4.9 ps, -10.5 ps
+     - 64,070
+   * - rev2-route-AB
+     - the nets at every engine pin free
+     - 33,277
+     - 5,478
+     - +26.2 ps, +4.9 ps
+     - 0
+
+Bus layers
+----------
+
+Run rev2-route-V put 6,068 nets on M6 and M7. Global route ended without
+overflow, but detailed routing gave up at its first pass with 162,795
+violations, 88,449 of them shorts on M6 (DRT-9984: "30223 nets met in far
+more places than rounds can part"). The worst places lay along the engines'
+edges, at y = 18 to 22 um (row 0's ingress pins) and 200 to 205 um (row 1's):
+
+.. code-block:: text
+
+   359 at ( 532.85 21.63 ) - ( 542.96 22.75 ): more nets than tracks
+   290 at ( 474.81 203.10 ) - ( 482.86 204.26 ): more nets than tracks
+
+The nets that end on an engine's pins must come down to M4 and M5 before the
+edge, and on M6 and M7 alone they did so beside the pins, all in one place.
+Leaving the nets into the engines free (rev2-route-AA) moved the crowding to
+the result pins' edges (y = 194 and 377 um), and leaving every net at an
+engine pin free (rev2-route-AB) routed clean, with 300 mm on M6 against 440 mm
+in rev2-route-V. The chains between bus registers and engines keep M6 and M7.
+
+Pin edges
+---------
+
+Run rev2-route-1 took the flow of rev2-route-AB with the hold repair held to
+missing ends, and its detailed route stopped at 33,807 violations. Runs
+rev2-route-2 (short bus nets free as well), -AD, -G1 (crosstalk cures on),
+-G2 (no net held to M6 and M7) and -G3 (global route without the estimate
+hook) all left 34,000 to 40,000. Every first pass of these had 120,000 to
+150,000 violations, against 6,574 for release 1.0's top, and the router's
+list of crowded places named the rows just inside and outside the engines'
+edges (y = 193.7 and 377.4 um), where the pins of ``res_*`` stand 2 tracks
+apart on M5:
+
+.. code-block:: text
+
+   229 at ( 462.58 377.79 ) - ( 492.59 378.75 ): more nets than tracks
+   violation type: Corner Spacing  srcs: net:_06034_ net:_06054_
+       bbox = (44.6510, 377.4400) - (44.6610, 377.4720) on Layer M6
+
+The router lifted each pin to M6 right over the edge. Run rev2-route-AB had
+routed by chance, since its hold buffers stood next to the pins. Global route
+now keeps only a fifth of M6 in a strip of 3 um to each side of every
+engine's north and south edges, and run rev2-route-GE, on rev2-route-1's
+clock tree, went from 55,757 violations at the first pass to 0.
+
+
+With the buses routable, the hold buffers were again the largest added kind
+(5,478 in rev2-route-AB). The design review (row T2) found that the global
+route's repair padded 696 endpoints that met its margin at both corners, two
+of its rounds adding about 1,370 buffers each with the worst slack unchanged.
+Run rev2-cts-AC repeated rev2-route-AB's global route with the repair held to
+the ends that miss the margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (``5_1_global_route.def``)
+     - rev2-route-AB
+     - rev2-cts-AC
+   * - repeaters, distribution bus
+     - 2,654
+     - 2,652
+   * - repeaters, result buses
+     - 1,317
+     - 1,317
+   * - other repair buffers
+     - 2,484
+     - 2,378
+   * - hold buffers
+     - 5,476
+     - 1,290
+   * - all, with taps
+     - 33,275
+     - 28,981
+   * - setup at SS, hold at SS and FF after repair
+     - +3.8, +32.3, +8.0 ps
+     - +13.6, +9.1, +8.3 ps
+
+Hold drift of the revised flow
+------------------------------
+
+``make hold-drift-rev2`` on rev2-route-AB (run hold-drift-rev2-AB) compares
+each endpoint's hold at global route, estimated by the extraction rules, with
+the extracted final layout. Of 17,714 endpoints at FF whose path did not
+change after global route, the loss of those within 30 ps of hold at global
+route was at most 20.2 ps, all of it at the ingress pins, whose reference
+register moves with the clock arrivals. Among the other groups it was at most
+5.0 ps (top to top) at FF, and none lost at SS. The margin by the setup rule
+is larger (56.1 ps at FF for +3.5 ps), but it is set by scan inputs of the
+engines with 271 ps of hold at global route, which still keep 218 ps.
+
+The global route therefore aims at 9 ps (the sign-off's +3.5 ps and the 5.0
+ps), and the routed repair, on extracted wires, aims at 9 ps as well, since
+the sign-off timer read the release's ingress hold 5.1 ps lower than the flow
+(design review, row T3).
