@@ -517,10 +517,12 @@ extracted wires.
        endpoints with 7.5 to 30 ps of hold at global route lost up to
        12.2 ps.
      - high
-     - Global route and the routed repair both aim at 9 ps, from the
-       revision's own drift (5.0 ps beside the ingress) and the 5.1 ps
-       between the flow's and the sign-off's reference.
-     - run hold-drift-rev2-AB, the sign-off's hold at FF
+     - Global route aims at 9 ps, from the revision's own drift (5.0 ps
+       beside the ingress), and the routed repair at 16 ps, from the 12.4 ps
+       by which the sign-off read a path into ``u_engine2`` lower than the
+       flow. Both pad only the ends that miss.
+     - runs hold-drift-rev2-AB and rev2-signoff-GM, the sign-off's hold at
+       FF
    * - T4
      - The ingress window was not derived, and the trial failed setup at
        SS on ``cw_tvalid`` to ``u_ingress.out_valid`` (-8.15 ps): 82 ps of

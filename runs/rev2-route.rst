@@ -126,6 +126,28 @@ is larger (56.1 ps at FF for +3.5 ps), but it is set by scan inputs of the
 engines with 271 ps of hold at global route, which still keep 218 ps.
 
 The global route therefore aims at 9 ps (the sign-off's +3.5 ps and the 5.0
-ps), and the routed repair, on extracted wires, aims at 9 ps as well, since
-the sign-off timer read the release's ingress hold 5.1 ps lower than the flow
-(design review, row T3).
+ps).
+
+Flow against sign-off
+---------------------
+
+Run rev2-route-GE aimed at 9 ps after the route as well and ended at +1.6 ps
+at FF in the flow, on the ingress pins, whose setup at SS held the repair
+back (+23.7 ps against the routed repair's 25 ps). Run rev2-route-GM
+repeated it with 24 ps at global route: 27,411 cells without taps and +2.8
+ps at FF, and ``signoff run --only slack,clocks`` on it (run
+rev2-signoff-GM) read otherwise than the flow on both sides:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000514 ns (at least 0), g_row[0].u_stage.out_data[10]$_DFF_P_/QN
+        to u_engine2/cw_tdata[10]; 1 of 12628 endpoints miss
+   setup at SS, worst: +10.0 ps at u_ingress.out_data[31]
+
+The flow timed the same hold path at +11.9 ps. Its data arrival agreed within
+1.8 ps, but the sign-off's own extraction put the clock at ``u_engine2/clk``
+at 241.4 ps against the flow's 231.0 ps, each inverter of the H-tree a little
+slower. The ingress pins, which the flow held at +2.8 ps, were not among the
+sign-off's worst hold paths. The routed repair therefore aims at 16 ps
+(3.5 + 12.4), which pads the paths into the engines that the flow reads too
+well, and the global route keeps 9 ps.

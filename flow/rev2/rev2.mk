@@ -74,3 +74,8 @@ rev2-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef
 # sign-off of release 1.2, which reads the ECO'd engine's run
 signoff-cluster-rev2: rev2-handoff $(REV2)/final.gds
 	signoff run signoff/cluster_rev2.toml -j $(SIGNOFF_JOBS) --record
+
+# the revised top, its hold cells selected
+doc/images/cluster_rev2_final.png: $(REV2)/6_final.odb flow/image.tcl
+	$(call image_env,cluster,6_final) BUILD_DIR=$(REV2) BLOCK_DIR=$(ECO1_ENGINE_HANDOFF) IMAGE_OUT=$@ IMAGE_HIGHLIGHT='hold*' \
+		openroad -exit -no_init flow/image.tcl > $(REV2)/image.log 2>&1 || (tail -20 $(REV2)/image.log; false)
