@@ -32,6 +32,30 @@ count on the final layout.
      - 5,478
      - +26.2 ps, +4.9 ps
      - 0
+   * - rev2-route-1
+     - AB with the hold repairs held to missing ends
+     - 29,016
+     - not counted
+     - +21.0 ps, -11.4 ps
+     - 33,807
+   * - rev2-route-GE
+     - 1 with a fifth of M6 along the engines' pin edges
+     - 29,415
+     - 1,691
+     - +23.7 ps, +1.6 ps
+     - 0
+   * - rev2-route-GM
+     - GE with 24 ps at global route
+     - 31,241
+     - 3,523
+     - +16.2 ps, +2.8 ps
+     - 0
+   * - rev2-route-3
+     - GE with 16 ps after the route
+     - 29,543
+     - 1,819
+     - +13.2 ps, +1.8 ps
+     - 0
 
 Bus layers
 ----------
@@ -148,6 +172,17 @@ The flow timed the same hold path at +11.9 ps. Its data arrival agreed within
 1.8 ps, but the sign-off's own extraction put the clock at ``u_engine2/clk``
 at 241.4 ps against the flow's 231.0 ps, each inverter of the H-tree a little
 slower. The ingress pins, which the flow held at +2.8 ps, were not among the
-sign-off's worst hold paths. The routed repair therefore aims at 16 ps
-(3.5 + 12.4), which pads the paths into the engines that the flow reads too
-well, and the global route keeps 9 ps.
+sign-off's worst hold paths. The routed repair therefore aimed at 16 ps
+(3.5 + 12.4) in run rev2-route-3, with 9 ps at global route: DRC 0 and
+25,713 cells without taps. ``signoff run --only slack,clocks,placement,frozen``
+on it (run rev2-signoff-3) passed every item, with the paths into
+``u_engine2`` at +6.9 ps of hold at FF, but the ingress's setup at SS at
++2.8 ps (``u_ingress.skid_data[37]``), below release 1.1's +9.4 ps: the
+routed repair had padded the ingress pins, which the flow reads with less
+hold than the sign-off does, and taken their setup to do it.
+
+Run rev2-route-4 puts the difference where it arises. The revised top's flow
+constraints (``constraints/cluster_rev2_flow.sdc``) give the engines' clock
+pins 20 ps of hold uncertainty in place of 8, the 10.4 ps by which the
+sign-off's clock reached ``u_engine2`` later and 1.6 ps more, and both hold
+repairs go back to 9 ps.

@@ -79,7 +79,7 @@ hold-drift: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/5_1_global_route.odb $(CORR
 CORR_REV2 ?= build/rev2/cluster
 CORR_REV2_LEVEL ?= rev2
 CORR_REV2_BLOCKS ?= build/eco1/engine/handoff
-rev2_args = --level $(CORR_REV2_LEVEL) --top ldpc_cluster --sdc constraints/cluster_flow.sdc --build $(CORR_REV2) \
+rev2_args = --level $(CORR_REV2_LEVEL) --top ldpc_cluster --sdc constraints/cluster_rev2_flow.sdc --build $(CORR_REV2) \
 	--tech $(CORR_CLUSTER)/tech.tcl --spef $(CORR_REV2)/6_final.spef --blocks $(CORR_REV2_BLOCKS)
 
 stage-margins-rev2: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/synth/synth.v $(CORR_REV2)/6_final.odb $(STAGE_MARGINS)

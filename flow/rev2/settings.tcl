@@ -36,12 +36,11 @@ set engine_group_offset 0.0
 # hold
 # Hold is repaired at global route, where estimates by the extraction rules
 # lie close to the final wires, and again on the extracted route, each time
-# only at the ends that miss. Global route aims 9 ps: the +3.5 ps of the
-# sign-off and the 5.0 ps that the ends within 30 ps of it lost to
-# extraction, but for the ingress pins, whose reference register moves (run
-# hold-drift-rev2-AB). After the route the aim is 16 ps: the sign-off timer
-# read the clock at the engine pins 10.4 ps later than the flow's extraction
-# at FF, and held a path from the row-0 stage into u_engine2 at -0.5 ps that
-# the flow read at +11.9 ps (run rev2-signoff-GM).
+# only at the ends that miss. Both aim at 9 ps: the +3.5 ps of the sign-off
+# and the 5.0 ps that the ends within 30 ps of it lost to extraction, but for
+# the ingress pins, whose reference register moves (run hold-drift-rev2-AB).
+# The paths into the engines keep more through the constraints of the
+# revised flow. A routed aim of 16 ps for all took the ingress's setup at
+# sign-off to +2.8 ps (run rev2-signoff-3).
 set global_route_hold_margin 9
-set routed_hold_margin 16
+set routed_hold_margin 9
