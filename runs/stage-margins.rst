@@ -306,9 +306,52 @@ release's netlist and floorplan database, which the revision starts from,
 against the revision's own final layout. A level without rows is measured
 all the same and fails the check, so that its rows can be written from the
 figures. ``make hold-drift-rev2`` measures the revision's hold drift from
-global route as in run hold-drift-1 below. Neither has been run on the
-revised top yet. Pointed at the release top and its engine views, both give
-the release's figures.
+global route as in run hold-drift-1 below. Pointed at the release top and its
+engine views, both give the release's figures. Both load the revision's
+stages as its flow does, with the estimates of the extraction rules, the
+buses' layers and the revised flow's constraints.
+
+Run stage-margins-rev2-4 measured run rev2-route-4 (25,616 cells without
+taps), and the ``cluster_rev2`` rows are its margins rounded up to 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release top (stage-margins-4)
+     - revised top (stage-margins-rev2-4)
+     - set by, revised top
+   * - synthesis
+     - 645
+     - 570 (566.2)
+     - ``u_engine4/cw_tdata[160]``, 673.2 ps to 107.1 ps
+   * - floorplan
+     - 635
+     - 555 (553.2)
+     - the same
+   * - placement
+     - 365
+     - 245 (241.5)
+     - ``u_collector.u_output.skid_valid``, 271.8 ps to 30.4 ps
+   * - clock tree
+     - 380
+     - 185 (185.0)
+     - the same, 215.4 ps to 30.4 ps
+   * - global route
+     - 160
+     - 100 (97.7)
+     - ``u_engine4/cw_tdata[104]``, 238.7 ps to 141.1 ps
+
+With the estimates of the extraction rules the clock tree's and global
+route's margins fall by more than half. The flow's own repairs keep aiming
+at 0, 60 and 20 ps at placement, clock tree and global route, as in the
+release, and the check holds the measured margins.
+
+Run hold-drift-rev2-AB (``make hold-drift-rev2`` on run rev2-route-AB) gives
+the revision's hold drift: of the endpoints within 30 ps of hold at global
+route, the ingress pins lost up to 20.2 ps at FF and all others at most 5.0
+ps; at SS none lost. The flow's hold repairs aim at 9 ps from it
+(record "Routing of the revised top").
 
 Hold drift from global route, run hold-drift-1
 ----------------------------------------------
