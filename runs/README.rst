@@ -781,6 +781,171 @@ is the router's own count.
      - +8.6 (extracted, FF)
      - not read
      - not read
+   * - rev2-place-G
+     - f8c73c6 with the settings of its record
+     - cluster (release 1.2)
+     - detailed placement
+     - 26,955
+     - 81.4%
+     - +56.0 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+   * - rev2-cts-L
+     - f8c73c6 with the settings of its record
+     - cluster (release 1.2)
+     - global route
+     - 34,702
+     - 81.6%
+     - +0.6 (estimate)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+   * - rev2-cts-V
+     - 900a57d with the settings of its record
+     - cluster (release 1.2)
+     - global route
+     - 32,435
+     - 81.6%
+     - -0.1 (estimate)
+     - -0.1
+     - +7.7 (FF)
+     - 0
+     - not run
+   * - rev2-route-V
+     - 900a57d with the settings of its record
+     - cluster (release 1.2)
+     - detailed route, stopped
+     - 32,435
+     - 81.6%
+     - -8.1 (extracted)
+     - -76.3
+     - +3.2 (FF)
+     - 0
+     - 162,780
+   * - rev2-route-AB
+     - 685e243 with the settings of its record
+     - cluster (release 1.2)
+     - final
+     - 33,277
+     - 81.6%
+     - +26.2 (extracted)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+   * - hold-drift-rev2-AB
+     - 685e243 (``make hold-drift-rev2`` on rev2-route-AB)
+     - cluster (release 1.2)
+     - hold from global route against extraction; ends within 30 ps lose at most 20.2 ps at the ingress, 5.0 ps elsewhere
+     - 33,277
+     - 81.6%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rev2-route-1
+     - 685e243
+     - cluster (release 1.2)
+     - detailed route, stopped
+     - 29,016
+     - 81.5%
+     - +21.0 (extracted)
+     - 0
+     - -11.4 (FF)
+     - 0
+     - 33,807
+   * - rev2-route-GE
+     - 1910b9d with 9 ps after the route
+     - cluster (release 1.2)
+     - detailed route
+     - 29,415
+     - 81.5%
+     - +23.7 (extracted)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+   * - rev2-signoff-GM
+     - 1910b9d with 24 ps at global route (``signoff run --only slack,clocks``)
+     - cluster (release 1.2)
+     - sign-off slack and clocks
+     - 31,241
+     - 81.6%
+     - +10.0 (sign-off)
+     - 0
+     - -0.5 (sign-off, FF)
+     - 0
+     - 0
+   * - rev2-route-3
+     - 7478f91
+     - cluster (release 1.2)
+     - final
+     - 29,543
+     - 81.5%
+     - +13.2 (extracted)
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+   * - rev2-signoff-3
+     - 7478f91 (``signoff run --only slack,clocks,placement,frozen``)
+     - cluster (release 1.2)
+     - sign-off slack, clocks, placement, frozen
+     - 29,543
+     - 81.5%
+     - +2.8 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+   * - rev2-route-4
+     - 9f45558
+     - cluster (release 1.2)
+     - final
+     - 29,446
+     - 81.5%
+     - +16.3 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+   * - rev2-signoff-4
+     - 9f45558 (``signoff run --only slack,clocks,placement,frozen``)
+     - cluster (release 1.2)
+     - sign-off slack, clocks, placement, frozen
+     - 29,446
+     - 81.5%
+     - +8.7 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+   * - rev2-route-M5
+     - 9f45558 with 7 ps at global route
+     - cluster (release 1.2)
+     - final and sign-off slack
+     - 29,549
+     - 81.5%
+     - +8.9 (sign-off)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 0
+     - 0
+   * - stage-margins-rev2-4
+     - 90a56df (``make stage-margins-rev2`` on rev2-route-4)
+     - cluster (release 1.2)
+     - setup margins of every stage: 570, 555, 245, 185 and 100 ps
+     - 29,446
+     - 81.5%
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -810,3 +975,6 @@ the flow.
 * CI time
 * Release run
 * Release 1.1: the channel port ECO
+* Placement of the revised top
+* Clock tree of the revised top
+* Routing of the revised top
