@@ -3,9 +3,10 @@ LDPC decoder cluster integration notes
 
 The cluster is delivered as one hard block of 676.94 x 397.71 um with its eight
 engines and 72 SRAMs inside. Two clusters serve the controller's sixteen flash
-channels, and both are placed from the same views. This is release 1.0, and
-the figures below come from its sign-off run (runs engine-signoff-9 and
-cluster-signoff-13) and its own checks.
+channels, and both are placed from the same views. The figures below are
+release 1.0's, from its sign-off run (runs engine-signoff-9 and
+cluster-signoff-13) and its own checks, and section "Release 1.2" gives what
+changes with release 1.2's top.
 
 
 Hand-off views
@@ -208,6 +209,48 @@ Liberty. With ``scan_en`` at 1 it drops the clock gate's CLK to GCLK arc,
 which the kit's clock-gate model makes conditional, and leaves the gated
 registers unclocked. A chip-level timer must keep that arc in shift mode.
 
+
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again around release 1.1's engines. For the
+chip, the cluster keeps release 1.0's outline of 676.94 x 397.71 um, its LEF
+pins, their shapes, layers and order, and its port budgets; the sign-off's
+frozen check holds the ports, pin shapes, pin order and outline of the
+routed top to release 1.0's. Its views are written to
+``build/rev2/cluster/handoff`` (``make rev2-handoff``), each timing view in a
+session with only its corner loaded.
+
+The clock tree keeps its form, so the chip's tree meets the same structure.
+The reference registers and their arrivals move a little, and the hand-off
+constraints carry them as numbers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 14 14 14 14
+
+   * - clock
+     - reference register
+     - SS, late
+     - SS, early
+     - FF, late
+     - FF, early
+   * - ``clk``
+     - ``engine_rst_n[3]``
+     - 572.7 ps
+     - 488.8 ps
+     - 343.7 ps
+     - 292.8 ps
+   * - ``ring_clk``
+     - ``u_ring_reset.stage[0]``
+     - 421.8 ps
+     - 371.3 ps
+     - 271.9 ps
+     - 240.1 ps
+
+The ingress pins are the tightest port paths of release 1.2: the sign-off
+reads +8.7 ps of setup at SS on them, against +9.4 ps in releases 1.0 and 1.1
+(run rev2-signoff-4), and their hold at FF is +8.2 ps.
 
 Resets
 ------

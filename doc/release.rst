@@ -1,6 +1,80 @@
 LDPC decoder cluster releases
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 lays out the cluster's top a second time, around release 1.1's
+eight engines, to cut the cells that the release top added to its netlist.
+The RTL, the synthesized netlist, the floorplan, the engines' places, the
+ports and their pins are release 1.0's, and so is the clock tree's form
+(cluster specification, section "Revised top"). The top holds 25,616 placed
+cells without taps, fill and decaps, against 34,314 in release 1.1 and the
+goal of 27,000.
+
+.. list-table:: The top's cells by kind, routed, without taps
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 (cells-D)
+     - release 1.2 (rev2-route-4)
+   * - repeaters, distribution bus
+     - 4,473
+     - 2,688
+   * - repeaters, result buses
+     - 2,732
+     - 1,360
+   * - other repair buffers
+     - 3,518
+     - 2,363
+   * - port buffers
+     - 376
+     - 377
+   * - hold buffers
+     - 5,983
+     - 1,726
+   * - clock tree
+     - 489
+     - 365
+   * - flip-flops, latches, scan-out buffers and ties
+     - 5,473
+     - 5,473
+   * - logic, with cells rebuilt by repair
+     - 11,270
+     - 11,264
+   * - all
+     - 34,314
+     - 25,616
+
+The cells came out of the flow, not the design:
+
+* The buses' nets between their registers and the engines are routed on M6
+  and M7, and the placement's early buffers are replaced once the cells have
+  settled, which took the distribution bus's repeaters from 4,473 to 2,688
+  and the result buses' from 2,732 to 1,360.
+* Wires are estimated by the kit's extraction rules. With the project's layer
+  table the H-tree read 70 to 85 ps late at global route, and hold repair
+  there and after the route padded the paths out of the engines, which
+  extraction then found safe.
+* Hold is repaired at global route and after the route only where it misses,
+  with margins from the revision's own drift, and the router's crosstalk
+  cures, which no sign-off limit asks for, are off from the clock tree on.
+* The scan lockup latch stands beside the flip-flop that launches into it, so
+  the flat path no longer borrows.
+
+What the integrator sees:
+
+* The boundary, the LEF, the pins and the port budgets of release 1.0 and
+  1.1; the sign-off's frozen check holds the ports, pin shapes, pin order and
+  outline to release 1.0's routed top.
+* The clock arrival at the port registers moves by a few picoseconds (see
+  the integration notes, section "Release 1.2").
+* The hand-off views are written to build/rev2/cluster/handoff.
+
+Release 1.2 is commit cca59df, and one ``make signoff`` in a clean clone of it
+built releases 1.0, 1.1 and 1.2 (record "Release 1.2 run").
+
+
 Release 1.1
 -----------
 
