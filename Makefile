@@ -106,8 +106,10 @@ ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
 # own checks in a second, and the revised top's layout, sign-off and own
 # checks in a third, whose sign-off waits for engine_eco1's verdict. At -j 5 a
 # run takes about 7/5 of its time (engine 41 minutes, engine_eco1 25, a
-# cluster 56 to 62), so the lines end after about 110, 105 and 100 minutes,
-# layouts included.
+# cluster 56 to 62). Three cluster sign-offs at once ran out of the 47 GB of
+# memory in release 1.2's run, whose release cluster was killed, so the
+# revised top's waits for release 1.0's cluster as well, and no more than two
+# clusters run at a time.
 .PHONY: signoff signoff-engine signoff-cluster
 SIGNOFF_JOBS ?= 5
 SIGNOFF_SIDE_BY_SIDE := 3
@@ -129,7 +131,8 @@ $(call signoff_part,signoff-cluster): $(call signoff_part,signoff-engine)
 $(call signoff_part,signoff-cluster-eco1): $(call signoff_part,signoff-engine-eco1)
 $(call signoff_part,own-checks-eco1): $(call signoff_part,signoff-cluster-eco1)
 $(call signoff_part,own-checks): $(call signoff_part,own-checks-eco1)
-$(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(call signoff_part,signoff-engine-eco1)
+$(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(call signoff_part,signoff-engine-eco1) \
+	$(call signoff_part,signoff-cluster)
 $(call signoff_part,own-checks-rev2): $(call signoff_part,signoff-cluster-rev2)
 
 # A part's own make runs one job at a time, as in the runs one after the
