@@ -1536,7 +1536,7 @@ registers, at both corners as closely as the cells allow. The engine view's
 own insertion is 233.4 to 265.5 ps at SS behind its pin (mean 246.8 ps) and
 139.6 to 169.3 ps at FF (mean 149.4 ps).
 
-.. list-table:: Insertion and skew shares, SS
+.. list-table:: Insertion and skew shares at SS, release 1.2 run
    :header-rows: 1
 
    * - item
@@ -1544,19 +1544,19 @@ own insertion is 233.4 to 265.5 ps at SS behind its pin (mean 246.8 ps) and
      - revised top (ps)
    * - port to engine pin
      - 295
-     - 251 to 259
+     - 268.6 (flat check)
    * - engine pin to its registers
      - 300
-     - 233.4 to 265.5
+     - 270.8 (flat check; 233.4 to 265.5 in the view's figures)
    * - port to the top's registers
      - 595
      - aim 500 at SS and 355 at FF
    * - flat insertion
      - 595
-     - from the flat check
+     - 545.2 (380.9 at FF)
    * - flat skew
      - 100
-     - from the flat check
+     - 56.2 (75.6 at FF)
 
 The top's way to its registers is mostly cells and the engines' way mostly
 wire, and cells slow down 1.7 times from FF to SS against 1.3 times for wire.
