@@ -553,3 +553,11 @@ extracted wires.
      - Each figure now names its run, and the pin range is the release
        run's flat check.
      - flat clock check of the release run
+
+The review also worked the scan lockup latch in both modes, the ring clock's
+paths and the static IR drop and found no fault. With the latch beside the
+flip-flop that launches into it, its data reached it 308 ps before its
+opening edge in the trial, and its hold held +30.7 ps at FF; the ring's
+ports kept over 4 ns of their 5 ns; the IR drop, 96% of whose power is the
+engines', did not depend on the top's cell count (1.14% in the release run
+as before).

@@ -71,8 +71,41 @@ What the integrator sees:
   the integration notes, section "Release 1.2").
 * The hand-off views are written to build/rev2/cluster/handoff.
 
-Release 1.2 is commit cca59df, and one ``make signoff`` in a clean clone of it
-built releases 1.0, 1.1 and 1.2 (record "Release 1.2 run").
+Release 1.2 is commit cca59df. One ``make signoff`` in a clean clone of it
+built releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS at engine, engine_eco1,
+cluster_eco1 and cluster_rev2; its release cluster part ran out of memory
+beside the two other clusters and passed when run again alone in the same
+clone (record "Release 1.2 run"). Releases 1.0 and 1.1 rebuilt to their
+release runs' layouts. Every own check of release 1.2 passed.
+
+.. list-table:: Signed off, release 1.2's top (cluster-rev2-signoff-1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - limit
+     - measured
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - placed cells
+     - 27,000 (goal)
+     - 25,616
+   * - setup slack at SS, hold slack at FF
+     - >= 0; release 1.1's +9.4 and +3.5 ps kept
+     - +8.7 ps (open) and +6.5 ps
+   * - static IR drop of the top
+     - 2%
+     - 1.14%
+   * - flat clock insertion and skew at SS
+     - 595 and 100 ps
+     - 545.2 and 56.2 ps
+   * - power of the workload run, the top's own
+     -
+     - 12.4 mW (release 1.1: 13.4 mW)
+
+Open: the top's setup at SS, +8.7 ps at sign-off against release 1.1's
++9.4 ps, on the ingress pins, after three attempts (signoff/pending).
 
 
 Release 1.1

@@ -190,3 +190,84 @@ the moved-cell check's fault ran in the same target. The flat worst setup path
 is the release's, at the scan lockup latch, and the flat worst hold is +6.4
 ps at FF. Not run here: ``make fa-progress`` (run fa-progress-2),
 ``make own-checks-fault`` and ``make proofs``.
+
+
+Release 1.2 run
+===============
+
+Runs engine-signoff-11, cluster-signoff-15, engine-eco1-signoff-3,
+cluster-eco1-signoff-4 and cluster-rev2-signoff-1 are one ``make signoff`` in
+a clean clone of commit cca59df, which builds releases 1.0, 1.1 and 1.2 and
+runs the sign-off command and the own checks of all three, three parts at a
+time at ``-j 5``. The layouts took 6 minutes. The revised top rebuilt to the
+layout of run rev2-route-4, and releases 1.0 and 1.1 to those of their
+release runs (the same DEF and SPEF files as the working checkout's).
+
+The release cluster's part was killed by the kernel 605 s in, while three
+cluster sign-offs ran side by side on the machine's 47 GB; it had passed
+placement, design, equiv, crossings, grid and rtl. ``make signoff-cluster``
+was run again alone in the same clone at the same commit
+(cluster-signoff-15). The Makefile now starts the revised top's sign-off only
+after release 1.0's cluster, so that no more than two cluster sign-offs run at
+a time.
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_rev2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures of release 1.2's top
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (cluster-eco1-signoff-4)
+     - release 1.2 (cluster-rev2-signoff-1)
+   * - placed cells, without taps, fill and decaps
+     - 34,314
+     - 25,616 (goal 27,000)
+   * - cell area
+     - 4,676.9 um2
+     - 3,884.6 um2
+   * - setup slack at SS, hold slack at FF
+     - +9.4 ps, +3.5 ps
+     - +8.7 ps, +6.5 ps
+   * - clock skew, port skew
+     - 48.4 ps, 35.4 ps
+     - 44.4 ps, 26.9 ps
+   * - static IR drop, worst rail
+     - 1.14%
+     - 1.14%
+   * - power of the workload run, the top's own
+     - 405.9 mW, 13.4 mW
+     - 404.9 mW, 12.4 mW
+   * - wire length
+     - 764,392 um
+     - 788,396 um
+   * - frozen check
+     - ports, netlist, clock tree and logic as release 1.0
+     - ports, pin shapes, pin order and outline as release 1.0
+   * - mutation score, all and control
+     - 90% and 100%
+     - 90% and 100%
+
+The revised top's setup at SS is 0.7 ps below release 1.1's and stays in
+signoff/pending (record "Routing of the revised top"). Its own checks all
+passed:
+
+.. code-block:: text
+
+   FLAT TIMING PASS: func at the slow corner     setup +10.6 ps (cw_tlast -> u_ingress.out_last), hold +9.4 ps
+   FLAT TIMING PASS: func at the fast corner     hold +6.4 ps
+   FLAT CLOCK PASS: func at the slow corner      insertion 545.2 ps against 595, skew 56.2 ps against 100
+   FLAT CLOCK PASS: func at the fast corner      insertion 380.9 ps, skew 75.6 ps
+   FLAT LATCHES PASS: func at the slow corner, 18 latches, none borrows
+   FLAT LATCHES PASS: shift at the slow corner, 18 latches, none borrows
+   SCAN SHIFT PASS: 32 chains, 2626 clocks
+   SCAN INPUTS PASS: 32 scan inputs of ldpc_cluster reach 32 scan-data pins
+   XCHECK PASS cluster
+   SLVT CHECK PASS: SLVT share 3.9%, limit 35%
+   HANDOFF TIMING PASS: cluster, func and shift at the slow and fast corners
+   FLOORPLAN CHECK PASS
+   STAGE MARGINS PASS: cluster_rev2
