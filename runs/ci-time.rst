@@ -146,5 +146,9 @@ of the working checkout copied in, run on 4 of the machine's cores at low
 priority, took 417 s. Release 1.1's engine views and the revised top's
 placement took 80 s of it, the early check of cluster_rev2 54 s and its
 floorplan checks 4 s. The part stays well under ci-signoff-cluster (981 s on
-the idle machine), which still sets the time of CI. The whole ``.ci/run`` has
-not been timed with these additions.
+the idle machine), which still sets the time of CI.
+
+``bash .ci/run`` in a fresh clone of commit 5a2ee22, with an empty HOME,
+passed in 19.2 minutes (1,149 s) while a sign-off run of the release cluster
+shared the machine (ci-signoff-cluster 1,146 s, ci-benches 768 s, ci-layout
+604 s).
