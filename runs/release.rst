@@ -217,6 +217,14 @@ a time.
    SIGNOFF PASS engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
    SIGNOFF PASS cluster_rev2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record   (run again alone)
+
+The whole run took 143 minutes. The cluster's part, run again from 15:15
+while the two other clusters were in their DRC, took 80 minutes. The record check wrote cluster_rev2's first rows
+to runs/signoff.csv, which is committed from the clone; the lock check is N/A
+in the clone, which has no locked limits beside it, and passes in the working
+checkout. Release 1.0's own checks passed but for the RC correlation, which
+fails as before (signoff/pending), and release 1.1's all passed.
 
 .. list-table:: Sign-off figures of release 1.2's top
    :header-rows: 1

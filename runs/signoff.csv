@@ -34,6 +34,24 @@ cluster_eco1,setup_slack_ns,0.009396
 cluster_eco1,synth_cells,16736
 cluster_eco1,timed_endpoints,20172
 cluster_eco1,wire_length_um,764392
+cluster_rev2,bench_cycles_per_codeword,400.1
+cluster_rev2,bench_fa_iteration_cycles,6028
+cluster_rev2,bench_retry_cycles_per_codeword,554.8
+cluster_rev2,bench_workload_end_ns,15068
+cluster_rev2,bench_workload_start_ns,5866
+cluster_rev2,cell_area_um2,3884.62
+cluster_rev2,core_area_um2,267082
+cluster_rev2,die_area_um2,269227
+cluster_rev2,excepted_endpoints,5618
+cluster_rev2,exceptions,9
+cluster_rev2,hold_slack_ns,0.006533
+cluster_rev2,max_delays_ns,1
+cluster_rev2,period_ns,1
+cluster_rev2,power_mw,404.888
+cluster_rev2,setup_slack_ns,0.0087
+cluster_rev2,synth_cells,16736
+cluster_rev2,timed_endpoints,20172
+cluster_rev2,wire_length_um,788396
 engine,bench_cycles_per_codeword,3110
 engine,bench_retry_cycles_per_codeword,9523.4
 engine,bench_retry_cycles_per_codeword_weights41,9824.7
