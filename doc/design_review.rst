@@ -517,12 +517,12 @@ extracted wires.
        endpoints with 7.5 to 30 ps of hold at global route lost up to
        12.2 ps.
      - high
-     - Global route aims at 9 ps, from the revision's own drift (5.0 ps
-       beside the ingress), and the routed repair at 16 ps, from the 12.4 ps
-       by which the sign-off read a path into ``u_engine2`` lower than the
-       flow. Both pad only the ends that miss.
-     - runs hold-drift-rev2-AB and rev2-signoff-GM, the sign-off's hold at
-       FF
+     - Both hold repairs aim at 9 ps, from the revision's own drift (5.0 ps
+       beside the ingress), and pad only the ends that miss. The flow's
+       constraints give the engines' clock pins 20 ps of hold uncertainty,
+       for the 10.4 ps by which the sign-off's clock reached ``u_engine2``
+       later. The sign-off read +6.5 ps of hold at FF.
+     - runs hold-drift-rev2-AB, rev2-signoff-GM and cluster-rev2-signoff-1
    * - T4
      - The ingress window was not derived, and the trial failed setup at
        SS on ``cw_tvalid`` to ``u_ingress.out_valid`` (-8.15 ps): 82 ps of
@@ -532,9 +532,11 @@ extracted wires.
        constraints take the register nearest the mean of all registers.
      - high
      - The specification derives the window from the constraints' reference
-       (section Ingress window). The routed repair restores setup after the
-       hold cells.
-     - the sign-off's setup and hold on ``cw_*``
+       (section Ingress window). Three attempts left the ingress's setup at
+       sign-off at +2.8, +8.7 and +8.9 ps, so it stays open 0.7 ps below
+       release 1.1's +9.4 ps (signoff/pending).
+     - the sign-off's setup and hold on ``cw_*`` (cluster-rev2-signoff-1:
+       +8.7 ps)
    * - T5
      - The row-1 stage stands in the south band, 3 um from the broadcast
        stage, while the floorplan puts it in the central channel. Bit 130

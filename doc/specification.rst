@@ -1588,13 +1588,16 @@ Hold is repaired at global route and again on the extracted route, each time
 only at the endpoints that miss the margin. Of the endpoints within 30 ps of
 hold at global route, those at the ingress pins lost up to 20.2 ps to
 extraction at FF and all the others at most 5.0 ps (run hold-drift-rev2-AB).
-Global route aims at 9 ps, the sign-off's +3.5 ps and those 5.0 ps. The
-routed repair aims at 16 ps, because the sign-off's own extraction puts the
-clock at the engine pins about 10 ps later at FF than the flow's, so that a
-path from the row-0 stage into ``u_engine2`` read +11.9 ps in the flow and
--0.5 ps at sign-off (run rev2-signoff-GM). The ingress pins go the other way:
-the sign-off takes its own reference register for the ports and read them
-with more hold than the flow.
+Global route aims at 9 ps, the sign-off's +3.5 ps and those 5.0 ps, and so
+does the routed repair. The sign-off's own extraction puts the clock at the
+engine pins about 10 ps later at FF than the flow's, so that a path from the
+row-0 stage into ``u_engine2`` read +11.9 ps in the flow and -0.5 ps at
+sign-off (run rev2-signoff-GM). The revised top's flow constraints therefore
+give the engines' clock pins 20 ps of hold uncertainty in place of 8. The
+ingress pins go the other way: the sign-off takes its own reference register
+for the ports and reads them with more hold and less setup than the flow, and
+a routed aim of 16 ps for all ends took their setup at sign-off to +2.8 ps
+(run rev2-signoff-3).
 
 The router's own cures against crosstalk, which buffer nets that run over
 hardened blocks, are turned off from the clock tree on. No sign-off limit asks

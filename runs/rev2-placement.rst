@@ -116,8 +116,10 @@ result pins (172 repair buffers between them in rev2-place-G) and the
 collector's skids together near the output slice. With the row-1 stage alone
 in the central channel (rev2-place-J) the placer moved the slices north, and
 the result paths took 513 more cells than the distribution bus saved. No band
-was kept for the whole bus. Per-slice regions, one over each row-0 engine, are
-judged with the clock tree (run rev2-place-P).
+was kept for the whole bus. Per-slice regions, one over each row-0 engine
+(run rev2-place-P, with each engine's result registers on its column net),
+gave 27,520 cells at placement, and the clock tree left setup at -75.8 ps and
+hold at -120.9 ps, so they were not kept either.
 
 Layers and estimates
 --------------------
