@@ -108,6 +108,86 @@ Open: the top's setup at SS, +8.7 ps at sign-off against release 1.1's
 +9.4 ps, on the ingress pins, after three attempts (signoff/pending).
 
 
+Targets
+~~~~~~~
+
+The figures of the second layout of the top (commit cca59df) are from the
+release run cluster-rev2-signoff-1 with its own checks. The top holds 1,726
+hold buffers against 5,983 in release 1.1 (record "Routing of the revised
+top"), and 29,446 routed cells with taps (25,616 without). Its setup at SS
+stays 0.7 ps below release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - placed cells of the top, without taps, fill and decaps
+     - at most 27,000 (goal)
+     - 25,616 (release 1.1: 34,314), of which 1,726 hold buffers (5,983)
+     - cluster-rev2-signoff-1
+   * - setup at SS and hold at FF, sign-off
+     - no lower than release 1.1's +9.4 and +3.5 ps
+     - +8.7 ps (ingress pins, signoff/pending) and +6.5 ps
+     - cluster-rev2-signoff-1
+   * - flat timing through the hierarchy
+     - setup >= 0 with no latch borrowing, hold >= 0
+     - setup +10.6 ps at SS, no latch borrows (release 1.1: +0.0 ps with
+       21.3 ps borrowed), hold +6.4 ps at FF and +9.4 ps at SS
+     - release 1.2 run (own checks)
+   * - flat clock insertion and skew, SS and FF
+     - 595 ps and 100 ps
+     - 545.2 and 56.2 ps at SS, 380.9 and 75.6 ps at FF; the top's share to
+       the engine pins 268.6 ps at SS against 295
+     - release 1.2 run (own checks)
+   * - static IR drop of the top
+     - 2%
+     - 1.14%
+     - cluster-rev2-signoff-1
+   * - SLVT share of the top
+     - 35%
+     - 3.9%
+     - release 1.2 run (own checks)
+   * - boundary: ports, pin shapes, pin order, outline
+     - release 1.0's (frozen check)
+     - unchanged; die 269,227 um2 against the goal of 269,230, channels of
+       10.8 um
+     - cluster-rev2-signoff-1
+   * - the top's own power, workload run at SS
+     - none (report)
+     - 12.4 mW of the cluster's 404.9 mW (release 1.1: 13.4 of 405.9 mW)
+     - cluster-rev2-signoff-1
+   * - scan shift, four-state reset, hand-off views timed alone
+     - pass
+     - 32 chains of 2,626 clocks, no control output unknown, every slack
+       positive in both modes at SS and FF
+     - release 1.2 run (own checks)
+   * - stage margins of the revised flow
+     - measured by the rule of the requirements
+     - 570, 555, 245, 185 and 100 ps from synthesis to global route
+     - stage-margins-rev2-4, release 1.2 run
+   * - sign-off verdict, cluster_rev2
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - cluster-rev2-signoff-1
+
+
+Closed
+~~~~~~
+
+Release 1.2 lays out the top a second time with release 1.1's engines, from
+the causes of its cells (record "Cells of the cluster's top"), with the
+specification's revised-top section, its review (rows T1 to T6), the
+revision's own flow in flow/rev2, its sign-off configuration with a frozen
+boundary, its stage margins and its own checks (records "Placement of the
+revised top", "Clock tree of the revised top", "Routing of the revised top"
+and "Release 1.2 run"). Release 1.2 keeps release 1.1's testbench unchanged,
+so the testbench's run time stays open (section "Release 1.1").
+
+
 Release 1.1
 -----------
 
@@ -141,10 +221,12 @@ What the integrator sees:
 * The hand-off views of the ECO'd engine and of the cluster with it are
   written to build/eco1/engine/handoff and build/eco1/cluster/handoff.
 
-One ``make signoff`` in a clean clone built release 1.0 and release 1.1 and
-gave SIGNOFF PASS at the engine, the cluster, engine_eco1 and cluster_eco1
-(record "Release 1.1 run"). Release 1.0's layouts came out identical to its
-release run's.
+Release 1.1 is commit 208c3b7. One ``make signoff`` in a clean clone built
+release 1.0 and release 1.1 and gave SIGNOFF PASS at the engine, the cluster,
+engine_eco1 and cluster_eco1 (record "Release 1.1 run"), and every own check
+of release 1.1 passed. Release 1.0's layouts came out identical to its release
+run's. The cluster's sign-off of release 1.1 was run once more in that clone
+after its testbench gained a timed run for every engine.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +276,94 @@ sets the priority bit on every request, passes every bench and is argued, not
 proved, to change no order; and a one-iteration decode in the cluster reads
 about 5,530 cycles against 5,170 at the engine alone, for a cause not yet
 found. The items of release 1.0 below stand for release 1.1 as well, except
-the progress of the finite-alphabet stage.
+the progress of the finite-alphabet stage. The cluster testbench's nine runs
+take 57 to 60 s together (runs cl-fa2-bench and cluster-eco1-signoff-3)
+against the 40 s that the sign-off command asks for, which slows its gate
+simulation and mutant check.
+
+
+Targets
+~~~~~~~
+
+Release 1.1, the ECO of the channel port schedule (commit 208c3b7, release
+run engine-eco1-signoff-2 and cluster-eco1-signoff-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - finite-alphabet iteration, zero-pass codewords back to back at one
+       engine
+     - 7,168 cycles (specification)
+     - 5,377 at the engine's ports, one-iteration decodes; 5,898 to 6,028 at
+       each engine of the cluster in turn; 5,205 in the engine unit testbench
+       (53,732 in release 1.0)
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3 (benches),
+       fa-progress-2
+   * - finite-alphabet iteration, retry workload
+     - 7,168 cycles (model and testbench only, signoff/pending)
+     - 3,782 at the ports, a decode's mean; 3,706 in the unit testbench
+     - engine-eco1-signoff-2 (bench), fa-progress-3
+   * - zero-pass codewords at an engine whose stage decodes
+     - none (cost of the change)
+     - one every 332.5 cycles (264.7 in release 1.0)
+     - fa-progress-2
+   * - three-pass throughput, engine and cluster
+     - 3,400 and 425 cycles per codeword
+     - 3,110 and 400.1 (retry 9,523.4 and 554.8), as in release 1.0
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3
+   * - setup at SS and hold at FF, sign-off
+     - slack >= 0
+     - engine +83.5 and +5.6 ps, cluster +9.4 and +3.5 ps
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3
+   * - flat timing and clock through the hierarchy
+     - slack >= 0, 595 ps and 100 ps
+     - setup +0.0 ps at the lockup latch (21.3 ps borrowed), hold +6.4 ps at
+       FF; insertion 553.4 ps and skew 57.8 ps at SS
+     - release 1.1 run (own checks)
+   * - the engine's frozen check
+     - ports, pins, pin order, outline, placement of every cell but the 119
+       replaced
+     - 368 cells added, 119 removed, 0 resized, 0 moved, 862 nets rerouted
+     - engine-eco1-signoff-2
+   * - the cluster top's frozen check
+     - ports, netlist, clock tree, logic; layout as release 1.0
+     - unchanged; DEF, netlist and parasitics byte-identical to release 1.0
+     - cluster-eco1-signoff-3, release 1.1 run
+   * - wait of a finished finite-alphabet result, to its copy and to the
+       result port
+     - 820 and 956 cycles at the engine, 3,892 and 5,055 at the cluster
+     - 651 and 787, 2,851 and 3,596
+     - ``make holdback-eco1``
+   * - static IR drop, engine and cluster top
+     - 1% and 2%
+     - 0.18% and 1.14%
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3
+   * - mutation score, engine and cluster
+     - 26 of 30 and 14 of 20
+     - 30 and 20 at the engine, 27 and 20 at the cluster (the survivors of
+       release 1.0's draw; the cluster's survivor in the changed logic of
+       cluster-eco1-signoff-2 is caught by the timed run of every engine)
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3
+   * - sign-off verdict, engine_eco1 and cluster_eco1
+     - SIGNOFF PASS
+     - SIGNOFF PASS at both, from the release run
+     - engine-eco1-signoff-2, cluster-eco1-signoff-3
+
+
+Closed
+~~~~~~
+
+Release 1.1 closes the progress of the finite-alphabet stage under zero-pass
+traffic by an ECO (record "Release 1.1: the channel port ECO"), with the
+specification, its review, the reference model of the port, the RTL and test
+patches, the layout ECO with its frozen checks, the hand-off views of both
+levels and the own checks on the ECO.
+
 
 Release 1.0
 -----------
@@ -267,6 +436,153 @@ and the stage margins at both levels passed. The RC correlation failed and
 stays open, as below. The run record "Release run" holds the report lines.
 
 
+Targets
+~~~~~~~
+
+Figures name the run that made them. This table is release 1.0's (commit
+726e558), from its release run unless a row names another. Sign-off figures
+are from the sign-off command on extracted layouts. Slack on paths from the
+SRAMs rests on the typical-only SRAM views with a 10% derate, and power and IR
+drop on the SRAM powers that the requirements give, so both are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - setup at SS, 0.63 V, 100 C, 1.0 GHz
+     - slack >= 0 at sign-off
+     - engine +83.2 ps, cluster +9.4 ps (sign-off); whole hierarchy flat
+       +0.0 ps at the scan lockup latch, which borrows 21.3 ps (+9.4 ps on
+       the same path in the cluster's sign-off), worst flip-flop endpoint
+       +16.6 ps
+     - engine-signoff-9, cluster-signoff-13
+   * - hold at SS and FF
+     - slack >= 0
+     - engine +5.6 ps, cluster +3.5 ps at FF (sign-off); flat +6.4 ps at FF
+     - engine-signoff-9, cluster-signoff-13
+   * - clock insertion and skew, flat
+     - 595 ps and 100 ps (engine share 300 ps, top 295 ps)
+     - 553 ps and 58 ps at SS, 390 ps and 72 ps at FF; engine share 271
+       ps, top share 278 ps at SS
+     - cluster-signoff-13 (own checks)
+   * - SLVT share of cells, each level
+     - 35%
+     - engine 3.6%, cluster 4.4% (routed netlists)
+     - engine-signoff-9, cluster-signoff-13
+   * - engine utilization
+     - 53%
+     - 53.6% after placement
+     - engine-signoff-9
+   * - cluster channels
+     - 12 um
+     - 10.8 um, outline 676.9 x 397.7 um
+     - cluster-signoff-13
+   * - die area, engine and cluster
+     - 26,720 and 269,230 um2 (frozen outlines)
+     - 26,715 and 269,227 um2
+     - engine-signoff-9, cluster-signoff-13
+   * - static IR drop per rail
+     - 3% (1% engine, 2% top)
+     - engine 0.18% on VSS and VDD, cluster top 0.91% on VDD and 1.14% on VSS
+       (sign-off; the solver draws each engine's current at the middle of
+       its pins, record "Cluster grid for the engines' IR drop")
+     - engine-signoff-9, cluster-signoff-13
+   * - port budgets (ingress, egress, ring)
+     - 650 ps, 450 ps, 5 ns
+     - met at sign-off at both levels (design review, row F3)
+     - engine-signoff-9, cluster-signoff-13
+   * - engine throughput, three-pass codewords
+     - 3,400 cycles per codeword (1,700 x 64 / 32)
+     - 3,110
+     - engine-signoff-9 (workload run)
+   * - cluster throughput, three-pass codewords
+     - 425 cycles per codeword
+     - 400.1
+     - cluster-signoff-13 (workload run)
+   * - message latency of the finite-alphabet stage, per half layer
+     - 8 cycles
+     - 8 in every uncontended half layer (900), the merge read by cycle 5 in
+       all 448 uncontended second halves; 9 to 12 in 247 half layers that
+       shared a shifter with the flip stage
+     - make latency
+   * - ingress latency, pins to channel SRAM write
+     - 6 cycles
+     - 6
+     - make latency
+   * - wait of a finished finite-alphabet result for its copy
+     - 820 cycles at the engine, 3,892 at the cluster
+     - 651 and 2,851
+     - result-holdback-2 (make holdback)
+   * - wait of a finished finite-alphabet result to its first beat at the
+       result port
+     - 956 cycles at the engine, 5,055 at the cluster
+     - 787 and 3,596
+     - result-holdback-2 (make holdback)
+   * - progress of the finite-alphabet stage under zero-pass traffic
+     - 7,168 cycles an iteration (specification, a user's expectation)
+     - 53,732 (not met, a known limitation of this release)
+     - fa-progress-1 (make fa-progress)
+   * - cells, engine and cluster top
+     - 52,000 and 30,000 (estimates 26,000 and 15,000)
+     - 37,221 and 16,736 at synthesis, 47,966 and 38,144 routed (taps
+       included, fill not); 421,872 placed in the cluster against about
+       223,000 (314,334 by the sign-off's count, which leaves out taps)
+     - engine-synthesis-3, engine-signoff-9, cluster-signoff-13
+   * - scan chains
+     - 1,300 flip-flops an engine chain
+     - 1,099 at most (8,787 in 8 chains); cluster chains 2,368 at most
+     - make ci-floorplan
+   * - wire delay, estimated against extracted
+     - 5% per layer, 20 ps on the worst 200 paths
+     - every layer within 4.6%; slack -61.4 to +7.1 ps, mean -6.8 ps, 6
+       endpoints over 20 ps (not met after three attempts,
+       signoff/pending)
+     - rc-correlation-3 to -5, cluster-signoff-13 (own checks)
+   * - setup margin per stage, synthesis to global route
+     - no endpoint meeting its stage's margin loses more than it
+     - met at both levels, with clock tree and global route margins of 90
+       and 90 ps at the engine and 380 and 160 ps at the cluster top
+       (repairs aim at 60 and 20 ps)
+     - stage-margins-4, cluster-signoff-13 (own checks)
+   * - hand-off folders timed alone, both modes, SS and FF
+     - slack >= 0
+     - engine +77.0 ps setup and +6.4 ps hold, cluster +0.0 ps at the
+       lockup latch and +6.3 ps hold
+     - handoff-timing-3, cluster-signoff-13 (own checks)
+   * - sign-off verdict, both levels
+     - SIGNOFF PASS
+     - SIGNOFF PASS at both levels from a clean checkout (cluster mutation
+       score 90%, engine 100%)
+     - engine-signoff-9, cluster-signoff-13
+
+The throughput under retry traffic, which the requirements ask to be
+reported, is 9,523 cycles per codeword at the engine (arbiter weights 0x11)
+and 554.8 at the cluster. A finite-alphabet iteration takes about 3,590
+cycles, since a column's read takes both edge banks in one cycle and each
+message write and merge read stalls it (specification, "Latency and
+throughput").
+
+
+Closed
+~~~~~~
+
+Release 1.0 closed the 32-lane specification and its review, the reference
+model with the raw-slot hand-over (run handover-sweep-1), the RTL of both
+levels (frozen at e881ffc), the self-checking benches, both levels through
+routing, GDS and hand-off views whose constraints stand alone, the cluster's
+grid (run cluster-grid-2), flat timing and the flat clock tree of the whole
+hierarchy, scan shift through every chain, the stage margin table by the
+requirements' rule, the sign-off of both levels with the die-area goals, the
+bounds on the wait of a finished finite-alphabet result for its copy and at
+the result port (run result-holdback-2), the counters' wrap (run
+counter-wrap-1) and the same-cycle completion of both stages (run
+completion-search-1).
+
+
 Open
 ~~~~
 
@@ -288,7 +604,9 @@ These items stand in signoff/pending with their figures.
 
 The cluster top has 38,144 routed cells against the estimate of 15,000, of
 which about 2,000 are hold buffers on the result buses left from earlier repair
-rounds.
+rounds. The 64-lane baseline of the cluster grid signed off after a fix to the
+top's south clock feeds (cluster-signoff-11). That fix is not in the 32-lane
+flow, whose port skew is 35.4 ps against 50.
 
 
 Known limitations
@@ -298,3 +616,95 @@ The integration notes list the limitations that concern the chip, in their
 section "Known limitations". Figures that pass the SRAMs rest on the kit's
 typical-only SRAM view, and the IR drop and power on the SRAM powers of the
 requirements, so they are estimates.
+
+
+Building and checking
+---------------------
+
+The Makefile builds and checks every release from the checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - command
+     - what it does
+   * - ``make``
+     - synthesizes and places both levels and draws their pictures
+   * - ``make signoff``
+     - builds releases 1.0 and 1.1 to GDS and their hand-off views, then runs
+       three parts at a time, each with its log in build/signoff_run: the
+       sign-off command on engine and cluster, on engine_eco1 and
+       cluster_eco1, and on the revised top of release 1.2 (cluster_rev2)
+       after its layout, and the project's own checks of each release
+       (``make own-checks``, ``make own-checks-eco1``, ``make
+       own-checks-rev2``)
+   * - ``make own-checks-rev2``
+     - the own checks of release 1.2's top: flat timing, clock arrival and
+       latch borrowing through the hierarchy, scan shift through the 32
+       chains, scan inputs, four-state reset, SLVT share, the hand-off folder
+       timed alone, the floorplan check, and the stage margins.
+       ``make own-checks-rev2-fault`` runs its new checks on bad inputs.
+   * - ``make engine-handoff``, ``make cluster-handoff``
+     - a level's GDS, LEF, Liberty view for each corner, netlist, SPEF and
+       constraints, in build/LEVEL/handoff; the constraints are written by
+       the timer for each mode and corner with every port reference as a
+       number, and read without any other file
+   * - ``make handoff-timing``
+     - times each level from its hand-off folder alone, both modes at SS and
+       FF (one of the own checks)
+   * - ``make ci``
+     - the test command that CI calls: the sign-off command's lock, design,
+       testbench and mutant checks of both levels and of the engine's ECO,
+       the latency and hold-back benches on release 1.0's and release 1.1's
+       sources, the port schedule model, the engine's flow through detailed placement, equivalence of
+       its netlist with the RTL, the revised top's placement, the early
+       sign-off check of both levels and of the revised top, and the
+       floorplan and scan target check of the engine and the revised top
+   * - ``make latency``
+     - the ingress and message latency benches, and the search for the offset
+       at which both stages complete in one cycle
+   * - ``make holdback``
+     - the wait of a finished finite-alphabet result behind flip-stage
+       results, at the engine and at the cluster, up to its copy and up to
+       the result port
+   * - ``make fa-progress``
+     - the finite-alphabet stage under back-to-back zero-pass codewords on
+       release 1.1's patched sources, outside CI; ``make fa-progress-release``
+       runs release 1.0, which fails (its known limitation)
+   * - ``make eco1-engine-handoff``, ``make eco1-cluster-handoff``
+     - release 1.1: the patched sources (``make eco1-src``), their synthesis,
+       the change list, the layout ECO of the routed engine, and both levels'
+       hand-off views, in build/eco1
+   * - ``make rev2-route``, ``make rev2-handoff``
+     - release 1.2: the top placed and routed again in build/rev2/cluster from
+       release 1.0's floorplan database with release 1.1's engine views, and
+       its hand-off views in build/rev2/cluster/handoff
+   * - ``make stage-margins-rev2``, ``make hold-drift-rev2``
+     - the revised top's setup margin of each stage against its final
+       extracted timing, and its hold drift from global route
+   * - ``make port-schedule``
+     - the cycle model of the channel port, which fails on release 1.0's rule
+   * - ``make counter-wrap``
+     - every counter past 255 at the engine and the cluster, outside CI
+       (about 4 minutes)
+   * - ``make cases``
+     - rebuilds the code tables and test cases and compares them with the
+       committed ones
+
+``.ci/run`` installs what CI needs and calls ``make ci`` with an empty HOME.
+``make ci`` runs its checks in three parts side by side, each with its own log
+in build/ci, and prints the logs in turn when all have ended. A fresh clone
+took 15.4 minutes, against 22.5 with the checks in sequence, and 19.3 minutes
+while a whole sign-off run shared the machine (record "CI time").
+With release 1.1's checks it took 16.4 minutes on an idle machine and 21.5
+minutes beside a whole sign-off run, and with release 1.2's 19.2 minutes
+beside a cluster sign-off run.
+
+The layout pictures in doc/images are drawn by flow/image.tcl (``make
+images``) from the placed and final layouts of runs engine-signoff-8 and
+cluster-signoff-12 (commit 31b5b3f), which the release run rebuilt
+identically, and the revised top's from run rev2-route-4 (``make
+doc/images/cluster_rev2_final.png``, with its hold cells selected). They show
+the cells and the outlined macros and engines, and leave out the supplies,
+wires, taps and fill.
