@@ -123,7 +123,9 @@ result paths' hold, which is set by the derates on two long ways and not by
 their mean arrival.
 
 Adopted: the release's hubs (rev2-cts-L), with hold repaired once at global
-route.
+route. The code of the other trees (groups of an engine's own registers, their
+offset and the hubs on the column nets) was taken out of the tree script after
+release 1.2, and commit 1de44c7 is the last that holds it.
 
 Crosstalk cures and the hold margin
 -----------------------------------

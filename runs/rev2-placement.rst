@@ -119,7 +119,9 @@ the result paths took 513 more cells than the distribution bus saved. No band
 was kept for the whole bus. Per-slice regions, one over each row-0 engine
 (run rev2-place-P, with each engine's result registers on its column net),
 gave 27,520 cells at placement, and the clock tree left setup at -75.8 ps and
-hold at -120.9 ps, so they were not kept either.
+hold at -120.9 ps, so they were not kept either. The code of the bands and the
+regions was taken out of the revised top's scripts after release 1.2, and
+commit 1de44c7 is the last that holds it.
 
 Layers and estimates
 --------------------

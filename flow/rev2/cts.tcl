@@ -130,25 +130,8 @@ dict for {name iterm} $engine_pins {
 # through a trim line, a feed buffer and repeaters along the channels, and
 # the tree builder makes the group's own tree below the tap. A common delay
 # line ahead of the hub brings the latest group to the engines' registers.
-proc engine_group {name} {
-    set name [string map {\\ {}} $name]
-    foreach {kind pattern engines} $::engine_groups {
-        foreach index $engines {
-            if {[string match [format $pattern $index] $name]} {
-                return engine_${index}_$kind
-            }
-        }
-    }
-    return ""
-}
-
 set groups {}
 foreach iterm $registers {
-    set group [engine_group [[$iterm getInst] getName]]
-    if {$group ne ""} {
-        dict lappend groups $group $iterm
-        continue
-    }
     lassign [centre [$iterm getInst]] x y
     set column 0
     foreach index {1 2 3} {
@@ -198,34 +181,22 @@ proc feed_route {name input x0 y0 x1 y1 vertical_first} {
 
 # hubs
 # A hub on the trunk gives the groups behind it a long common way, which
-# suits paths among the top's registers. A hub on the net that feeds the two
-# engine pins of a column gives its groups the engines' own H-tree up to
-# there, so that an engine and the registers that take its results share
-# that way and scale alike from the fast corner to the slow one. The south
-# hub halfway up the trunk is the release's, for the ingress pins: more of
-# its way is cells, so its clock comes a little later at the slow corner and
-# earlier at the fast one, which is the side on which their setup and hold
-# lie.
+# suits paths among the top's registers. The south hub halfway up the trunk
+# is the release's, for the ingress pins: more of its way is cells, so its
+# clock comes a little later at the slow corner and earlier at the fast one,
+# which is the side on which their setup and hold lie.
 set hub_place(centre) [list $port_x $centre_y]
 set hub_source(centre) $trunk
 set hub_cell(centre) $trunk_cell
 set hub_place(south) [list $port_x [expr {($band_y + $centre_y) / 2}]]
 set hub_source(south) $channel_net
 set hub_cell(south) $tap_cell
-foreach column {0 1 2 3} {
-    set hub_place(column_$column) [list [lindex $columns $column] $centre_y]
-    set hub_source(column_$column) [lindex $column_nets $column]
-    set hub_cell(column_$column) $tap_cell
-}
 set group_hub {}
 dict for {group iterms} $groups {
     foreach {pattern hub} $group_hubs {
         if {[string match $pattern $group]} {
             break
         }
-    }
-    if {$hub eq "column"} {
-        set hub column_[expr {[regexp {^engine_([0-7])} $group -> engine] ? $engine % 4 : [lindex [split $group _] end]}]
     }
     dict set group_hub $group $hub
 }
@@ -383,9 +354,8 @@ for {set round 0} {$round < 14} {incr round} {
     set figures(fast) [measure fast]
     set errors {}
     dict for {group iterms} $groups {
-        set offset [expr {[string match engine_* $group] ? $engine_group_offset : 0.0}]
-        dict set errors $group [list [expr {$target(slow) + $offset - [lindex [dict get $figures(slow) $group] 0]}] \
-            [expr {$target(fast) + $offset - [lindex [dict get $figures(fast) $group] 0]}]]
+        dict set errors $group [list [expr {$target(slow) - [lindex [dict get $figures(slow) $group] 0]}] \
+            [expr {$target(fast) - [lindex [dict get $figures(fast) $group] 0]}]]
     }
     set now_lengths [lengths]
     if {$last_kind eq "common"} {

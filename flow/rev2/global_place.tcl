@@ -2,8 +2,6 @@ source flow/common.tcl
 source flow/rev2/common.tcl
 load_rev2_stage 2_6_scan_swap
 
-source flow/rev2/bands.tcl
-
 buffer_ports
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_repair
 

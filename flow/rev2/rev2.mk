@@ -6,7 +6,7 @@ REV2 ?= build/rev2/cluster
 REV2_LEVEL ?= rev2
 REV2_ENV = LEVEL=$(REV2_LEVEL) TOP=ldpc_cluster BUILD_DIR=$(REV2) TECH=build/cluster/tech.tcl \
 	SDC=constraints/cluster_rev2_flow.sdc BLOCK_DIR=$(ECO1_ENGINE_HANDOFF)
-REV2_COMMON := flow/rev2/common.tcl tools/hooks/estimate.tcl tools/hooks/noise.tcl tools/hooks/hold.tcl tools/hooks/route.tcl flow/rev2/buses.tcl flow/rev2/bands.tcl flow/common.tcl flow/layer_rc.tcl flow/cluster/settings.tcl flow/rev2/settings.tcl \
+REV2_COMMON := flow/rev2/common.tcl tools/hooks/estimate.tcl tools/hooks/noise.tcl tools/hooks/hold.tcl tools/hooks/route.tcl flow/rev2/buses.tcl flow/common.tcl flow/layer_rc.tcl flow/cluster/settings.tcl flow/rev2/settings.tcl \
 	constraints/cluster.sdc constraints/cluster_flow.sdc constraints/cluster_rev2_flow.sdc build/cluster/tech.tcl $(ECO1_ENGINE_VIEWS)
 
 rev2_script = $(firstword $(wildcard flow/rev2/$(1).tcl) $(wildcard flow/cluster/$(1).tcl) flow/$(1).tcl)

@@ -1,11 +1,5 @@
 source flow/cluster/settings.tcl
 
-# bands
-# Placement regions for the bus registers, found from the engines' outlines.
-# None is kept: each added repeaters on the result buses (runs rev2-place-A
-# to J).
-array set band_members {}
-
 # placement
 set place_keep_repair 1
 set place_rebuffer 1
@@ -24,14 +18,11 @@ set pin_edge_adjustment 0.8
 
 # clock tree
 # The release's hubs: the ingress on the south hub, the rest on the centre
-# hub. Groups of their own for an engine's result registers, on its column
-# net, were tried (runs rev2-cts-K to U).
-set engine_groups {}
+# hub.
 set group_hubs {
     south_* south
     * centre
 }
-set engine_group_offset 0.0
 
 # hold
 # Hold is repaired at global route, where estimates by the extraction rules
