@@ -3,7 +3,8 @@
 # 1.1's checks pointed at the new layout, with a check of the lockup latches
 # beside flat timing and the floorplan check on the revision's settings.
 .PHONY: own-checks-rev2 own-checks-rev2-fault flat-rev2 flat-latches flat-latches-fault scan-shift-cluster-rev2 \
-	scan-inputs-rev2 fourstate-rev2 slvt-share-rev2 handoff-timing-rev2 check-floorplan-rev2 check-floorplan-rev2-fault
+	scan-inputs-rev2 fourstate-rev2 slvt-share-rev2 handoff-timing-rev2 check-floorplan-rev2 check-floorplan-rev2-fault \
+	coupling-share-rev2
 
 REV2_OWN_DIR ?= build/rev2/ownchecks
 REV2_HANDOFF ?= $(REV2)/handoff
@@ -85,6 +86,20 @@ handoff-timing-rev2: rev2-handoff
 		grep "^HANDOFF TIMING " $$log || { tail -5 $$log; status=1; }; \
 	done; \
 	exit $$status
+
+# Share of coupling capacitance on the routed bus nets, found again by the
+# flow's own search on the final database, and on every signal net with wires
+# on M6 or M7. It is a measurement without a limit, so it stays out of the
+# list above.
+REV2_COUPLING_DIR := $(REV2_OWN_DIR)/coupling
+coupling-share-rev2: $(REV2)/6_final.odb $(REV2)/6_final.def $(REV2)/6_final.spef scripts/bus_nets.tcl scripts/coupling_share.py
+	@mkdir -p $(REV2_COUPLING_DIR)
+	rm -f $(REV2_COUPLING_DIR)/bus_nets.txt
+	$(REV2_ENV) BUS_NETS_OUT=$(REV2_COUPLING_DIR)/bus_nets.txt $(PNR) scripts/bus_nets.tcl > $(REV2_COUPLING_DIR)/bus_nets.log 2>&1 \
+		|| (tail -20 $(REV2_COUPLING_DIR)/bus_nets.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(REV2_COUPLING_DIR)/bus_nets.log || (echo "bus nets: a constraint matches nothing"; false)
+	python3 scripts/coupling_share.py --def $(REV2)/6_final.def --spef $(REV2)/6_final.spef --nets $(REV2_COUPLING_DIR)/bus_nets.txt
+	python3 scripts/coupling_share.py --def $(REV2)/6_final.def --spef $(REV2)/6_final.spef --layers M6,M7
 
 # floorplan and scan targets of the placed top, by the revision's settings
 check-floorplan-rev2: $(REV2)/3_3_detail_place.odb
