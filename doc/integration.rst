@@ -386,6 +386,25 @@ its length is odd. The chains cross between ``clk`` and ``ring_clk`` only at
 lockup latches. The chain lengths and their order come with the netlist.
 
 
+Crosstalk
+---------
+
+Release 1.2's top is routed with the router's crosstalk cures turned off from
+the clock tree on. The cures buffer nets that run into or over hardened
+blocks, and on the revised top they put 3,076 buffers on 3,043 nets at global
+route, most of them the buses over the engines, although no sign-off limit
+asks for them (runs rev2-cts-L and rev2-cts-V). The flows of the engine and
+of the tops of releases 1.0 and 1.1 leave the cures as the router sets them.
+
+No run analyzes crosstalk, neither noise nor delta delay, at the engine or at
+the cluster, so no timing figure in these notes includes it. On release 1.2's
+routed top, 55.7% of the capacitance of the 744 bus nets on M6 and M7 is
+coupling to other nets, with a median of 55.7% and 78.3% on the worst net,
+against 47.5% on the top's other signal nets (run coupling-share-1). The top's
+parasitics hold no coupling to the engines' own wires under the buses. A
+crosstalk analysis at the chip should include these nets.
+
+
 Known limitations
 -----------------
 

@@ -946,6 +946,18 @@ is the router's own count.
      - not read
      - not read
      - not read
+   * - coupling-share-1
+     - 4bc2137 (``make coupling-share-rev2`` on rev2-route-4)
+     - cluster (release 1.2)
+     - coupling share of the parasitics: 55.7% on the 744 bus nets, 47.5% on
+       the other signal nets
+     - 29,446
+     - 81.5%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -978,3 +990,4 @@ the flow.
 * Placement of the revised top
 * Clock tree of the revised top
 * Routing of the revised top
+* Coupling share of the revised top's bus nets
