@@ -8,7 +8,9 @@ if {[file exists [file join flow $level common.tcl]]} {
     proc load_stage {stage} {
         load_flow_stage $stage
         router_hook ESTIMATE
-        bus_nets_to_upper_layers
+        if {[llength [info commands bus_nets_to_upper_layers]]} {
+            bus_nets_to_upper_layers
+        }
     }
 }
 set_thread_count 4

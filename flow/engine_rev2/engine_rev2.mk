@@ -1,0 +1,87 @@
+# Release 1.3: the engine placed and routed again from release 1.1's patched
+# sources inside release 1.0's boundary. Stages that the revision changes
+# have scripts in flow/engine_rev2, the others are the release's.
+
+ERV2 ?= build/engine_rev2
+ERV2_NETLIST := build/eco1/engine/synth/synth.v
+ERV2_FLOORPLAN := build/engine/2_3_pins.def
+ERV2_ENV = LEVEL=engine_rev2 TOP=ldpc_engine BUILD_DIR=$(ERV2) TECH=build/engine/tech.tcl \
+	SDC=constraints/engine_flow.sdc BLOCK_DIR= SYNTH_NETLIST=$(ERV2_NETLIST) RELEASE_FLOORPLAN=$(ERV2_FLOORPLAN)
+ERV2_COMMON := flow/engine_rev2/common.tcl flow/engine_rev2/settings.tcl flow/common.tcl flow/layer_rc.tcl \
+	flow/engine/settings.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl tools/hooks/route.tcl flow/engine_rev2/scan_order.tcl \
+	constraints/engine.sdc constraints/engine_flow.sdc build/engine/tech.tcl
+
+erv2_script = $(firstword $(wildcard flow/engine_rev2/$(1).tcl) $(wildcard flow/engine/$(1).tcl) flow/$(1).tcl)
+
+$(ERV2)/2_1_floorplan.odb: $(ERV2_NETLIST) $(ERV2_FLOORPLAN) $(call erv2_script,floorplan) $(ERV2_COMMON)
+	@mkdir -p $(@D)
+	$(ERV2_ENV) $(PNR) $(call erv2_script,floorplan) > $(ERV2)/2_1_floorplan.log 2>&1 || (tail -30 $(ERV2)/2_1_floorplan.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(ERV2)/2_1_floorplan.log || (echo "2_1_floorplan: a constraint matches nothing"; rm -f $@; false)
+
+define erv2_stage
+$(ERV2)/$(1).odb: $(ERV2)/$(2).odb $(call erv2_script,$(3)) $(ERV2_COMMON)
+	$(ERV2_ENV) $(PNR) $(call erv2_script,$(3)) > $(ERV2)/$(1).log 2>&1 || (tail -30 $(ERV2)/$(1).log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(ERV2)/$(1).log || (echo "$(1): a constraint matches nothing"; rm -f $$@; false)
+endef
+
+$(eval $(call erv2_stage,2_2_macros,2_1_floorplan,macros))
+$(eval $(call erv2_stage,2_3_pins,2_2_macros,pins))
+$(eval $(call erv2_stage,2_4_taps,2_3_pins,taps))
+$(eval $(call erv2_stage,2_5_pdn,2_4_taps,pdn))
+$(eval $(call erv2_stage,2_6_scan_swap,2_5_pdn,scan_swap))
+$(eval $(call erv2_stage,3_1_global_place,2_6_scan_swap,global_place))
+$(eval $(call erv2_stage,3_2_scan_stitch,3_1_global_place,scan_stitch))
+$(eval $(call erv2_stage,3_3_detail_place,3_2_scan_stitch,detail_place))
+$(eval $(call erv2_stage,4_1_cts,3_3_detail_place,cts))
+$(eval $(call erv2_stage,5_1_global_route,4_1_cts,global_route))
+$(eval $(call erv2_stage,5_2_detail_route,5_1_global_route,detail_route))
+$(eval $(call erv2_stage,6_final,5_2_detail_route,finish))
+
+.PHONY: engine-rev2-place engine-rev2-route
+engine-rev2-place: $(ERV2)/3_3_detail_place.odb
+engine-rev2-route: $(ERV2)/6_final.odb
+
+# routed views, layout and hand-off, each corner's timing view in a session
+# of its own
+ERV2_HANDOFF := $(ERV2)/handoff
+ERV2_VIEWS := $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ERV2_HANDOFF)/ldpc_engine$(view))
+erv2_handoff_env = LEVEL=engine TOP=ldpc_engine BUILD_DIR=$(ERV2) TECH=build/engine/tech.tcl \
+	SDC=constraints/engine_flow.sdc BLOCK_DIR=
+
+$(ERV2)/6_final.def $(ERV2)/6_final.v $(ERV2)/6_final.spef: $(ERV2)/6_final.odb
+
+$(ERV2)/6_final_functional.v: $(ERV2)/6_final.odb flow/netlist.tcl
+	$(erv2_handoff_env) STAGE=6_final $(PNR) flow/netlist.tcl > $(ERV2)/6_final_netlist.log 2>&1 \
+		|| (tail -20 $(ERV2)/6_final_netlist.log; false)
+
+$(ERV2)/final.gds: $(ERV2)/6_final.def build/engine/tech.tcl flow/merge_gds.py
+	klayout -b -r flow/merge_gds.py -rd tech_file=build/engine/tech.tcl -rd def_file=$(ERV2)/6_final.def \
+		-rd top=ldpc_engine -rd block_lefs="" -rd block_gds="" \
+		-rd output=$@ > $(ERV2)/final_gds.log 2>&1 || (tail -20 $(ERV2)/final_gds.log; rm -f $@; false)
+
+$(ERV2_HANDOFF)/ldpc_engine_%.lib: $(ERV2)/6_final.def $(ERV2)/6_final.spef flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(erv2_handoff_env) CORNER=$* $(PNR) flow/handoff.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+$(ERV2_HANDOFF)/ldpc_engine.lef: $(ERV2_HANDOFF)/ldpc_engine_slow.lib
+$(ERV2_HANDOFF)/ldpc_engine.gds: $(ERV2)/final.gds
+	cp $< $@
+$(ERV2_HANDOFF)/ldpc_engine.v: $(ERV2)/6_final.v
+	cp $< $@
+$(ERV2_HANDOFF)/ldpc_engine.spef: $(ERV2)/6_final.spef
+	cp $< $@
+$(ERV2_HANDOFF)/constraints/engine_%_slow.sdc $(ERV2_HANDOFF)/constraints/engine_%_fast.sdc $(ERV2_HANDOFF)/constraints/engine_%_reference_pin.sdc: \
+		$(ERV2)/6_final.def $(ERV2)/6_final.spef flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/engine_%.sdc constraints/engine.sdc
+	@mkdir -p $(@D)
+	$(erv2_handoff_env) MODE=$* $(PNR) flow/handoff_sdc.tcl > $(ERV2_HANDOFF)/$*.log 2>&1 || (tail -20 $(ERV2_HANDOFF)/$*.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(ERV2_HANDOFF)/$*.log || (echo "$@: a constraint matches nothing"; false)
+	tclsh scripts/check_sdc.tcl $(@D)/engine_$*_reference_pin.sdc.new
+	tclsh scripts/check_sdc.tcl -numeric $(@D)/engine_$*_slow.sdc.new $(@D)/engine_$*_fast.sdc.new
+	for form in slow fast reference_pin; do mv $(@D)/engine_$*_$$form.sdc.new $(@D)/engine_$*_$$form.sdc; done
+
+.PHONY: engine-rev2-handoff signoff-engine-rev2
+engine-rev2-handoff: $(ERV2)/6_final_functional.v \
+	$(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,$(ERV2_HANDOFF)/ldpc_engine$(view)) \
+	$(foreach mode,func shift,$(foreach form,slow fast reference_pin,$(ERV2_HANDOFF)/constraints/engine_$(mode)_$(form).sdc))
+
+signoff-engine-rev2: engine-rev2-handoff
+	signoff run signoff/engine_rev2.toml -j $(SIGNOFF_JOBS) --record

@@ -1,0 +1,44 @@
+source flow/common.tcl
+source flow/engine_rev2/common.tcl
+set clock_tree_built 1
+load_rev2_stage 4_1_cts
+set legalized 1
+
+proc corner_slacks {channel when} {
+    foreach scene {slow fast} {
+        puts $channel [format "%-13s %-4s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $when $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
+# global route
+set congestion_report [file join $report_dir 5_1_global_route_congestion.rpt]
+global_route -congestion_report_file $congestion_report -verbose
+set routed_globally 1
+
+# port budgets against the tree on routed wires
+estimate_parasitics -global_routing
+reread_constraints
+estimate_parasitics -global_routing
+set channel [open [file join $report_dir 5_1_global_route_corners.rpt] w]
+corner_slacks $channel "before repair"
+
+# setup and hold at both corners
+# This is the one hold repair of the flow, only at the ends that miss.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $global_route_setup_margin
+set hold_repair_options [list -setup_margin $hold_setup_margin]
+router_hook HOLD
+repair_timing -hold -hold_margin $global_route_hold_margin {*}$hold_repair_options
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement
+
+corner_slacks $channel "after repair"
+close $channel
+write_guides [file join $build_dir 5_1_global_route.guide]
+
+save_stage 5_1_global_route

@@ -1,0 +1,38 @@
+source flow/engine/settings.tcl
+
+# clock tree
+set scan_order_by_tree 1
+set tree_hold_repair 0
+set clock_root_delay BUFx6f_ASAP7_75t_L
+
+# SRAM clocks against the mean register arrival at the slow corner, in ps
+set sram_clock_offset {
+    u_chan_hi -60
+    u_chan_lo -60
+    u_dec_out -60
+    u_dec_fa -50
+    u_dec_flip -30
+    u_edge0_hi -30
+    u_edge0_lo 20
+    u_edge1_hi -10
+    u_edge1_lo 0
+}
+
+# scan
+# release 1.1's chain lengths, ring flip-flops in the last
+set scan_chain_lengths {1099 1099 1099 1099 1099 1100 1106 1094}
+# release 1.1's heads against its mean register arrival at the slow corner
+set scan_head_offset {1.4 -3.3 -4.0 -1.6 9.2 0.5 4.3 -3.6}
+
+# placement
+set place_density 0.62
+set place_rebuffer 1
+
+# hold
+set global_route_hold_margin 9
+set routed_hold_margin 8
+
+# setup at routing
+set global_route_setup_margin 90
+set routed_setup_margin 90
+set hold_setup_margin 85
