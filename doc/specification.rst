@@ -1315,6 +1315,9 @@ between the west column and the pair and 43.2 um for the variable nodes and
 min checks between the pair and the east column. The placed engine's
 utilization is 53.6% (run engine-signoff-5).
 
+Release 1.3 lays the engine out again inside this outline, with the density,
+scan order, SRAM clocks and hold repair of the section "Revised engine".
+
 The SRAM pins are all on one edge of each macro, M4 and below are blocked over a
 macro, and M5 runs north-south. Every macro therefore faces its pins toward the
 logic that uses it, and no macro column cuts the core in two. In the kit's view
@@ -1481,6 +1484,10 @@ Port budgets count from the mean clock arrival at the port registers. The
 integration notes publish that arrival as the alignment requirement for the
 chip's clock tree.
 
+In release 1.3 the SRAMs inside the engine are clocked ahead of the engine's
+registers by the offsets of the section "Revised engine", and the engine's
+port registers keep release 1.1's arrival.
+
 
 Revised top
 -----------
@@ -1617,6 +1624,216 @@ the same derates of about 33 ps, the hold time and 8 ps of uncertainty, which
 the hold repair buys with cells on the path that setup then pays for. The
 south hub keeps the ingress registers' clock a little later at SS and earlier
 at FF than the rest, which widens the window at both ends.
+
+Revised engine
+--------------
+
+Release 1.3 places and routes the engine again from release 1.1's sources
+(release 1.0's RTL with the patches of its ECO), inside release 1.0's die,
+core, rows and tracks and with its ports, pin shapes and pin order, so that
+the engine's abstract is unchanged and release 1.2's top hosts it as it
+stands. The macros stand where release 1.0's placement script puts them. The
+revision aims at the engine's cells, at most 42,500 placed cells without taps,
+end caps, fill and decaps, against the 44,977 of release 1.1, without giving
+up margin: setup at SS and hold at FF no lower than +83.5 ps and +5.6 ps at
+sign-off. The cells that the revision recovers are the hold buffers of the
+scan paths, of the SRAM inputs and of the ingress pins, and the repair buffers
+that the early placement left on the wide buses. The run record "Second
+layout revision of the engine" gives each step with its figures.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+After the scan swap the cells take 53.6% of the core with the macros and taps.
+Global placement runs at a target density of 0.62, as in the release. The
+repair buffers of the global placement, which it placed while the cells were
+still heaped, are taken out once the chains are stitched, and the nets are
+repaired again from where their ends stand: 2,341 buffers out, 1,687 timing
+and 511 design repair buffers at detailed placement against release 1.1's
+2,795 and 56. Spread placements at 0.56 and 0.54 added 231 and 285 cells at
+the end of the flow and moved the port registers' clock by up to 28 ps and
+18 ps from release 1.1's, so the density stays at 0.62.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched by location after global placement, as in the
+release, and again after the clock tree in the tree's own order. A walk from
+the clock port visits each net's flip-flops and subtrees nearest first, so
+that the flip-flops of one leaf follow each other, and the order is cut into
+release 1.1's eight chains at release 1.1's lengths (five of 1,099 and one
+each of 1,100, 1,106 and 1,094 with the ring flip-flops). Each chain keeps its
+tail, the flip-flop nearest its scan output, and its lockup latches, and the
+first lockup latch is clocked and placed beside its new launching flip-flop.
+Each chain's head, the register behind its scan input, is the flip-flop whose
+clock lies nearest release 1.1's head, counted from the mean register arrival.
+
+Of the 8,785 neighbour pairs, 8,371 share a leaf net. Two flip-flops on one
+leaf see each other's clock within a few ps, against the 32 ps that separated
+neighbours in release 1.1's chains, so a scan path from QN to SI through no
+logic needs no hold cell. The other 414 pairs cross between nearby leaves of
+one branch. Scan paths carry 26 hold buffers against release 1.1's 2,172.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs' Liberty views give 50 ps of hold and 50 ps of setup at every
+input, the views are typical only and get 10% on their own delays either way,
+and hold has 8 ps of clock uncertainty. A path from a flip-flop launched at
+arrival L into an SRAM clocked at S meets hold at FF when
+L + d >= S + 8 + 50, where d is the clock-to-output and logic delay, about 40
+to 55 ps for a register driving an SRAM input through one or two gates. In
+release 1.1 each SRAM's clock buffer hung on the tree net one level above the
+leaves, so the SRAMs were clocked 20 to 40 ps after the mean register arrival
+at SS (281 to 301 ps against 260.4 ps) and about 15 to 30 ps after at FF, and
+1,113 hold buffers stood ahead of the SRAM inputs.
+
+The revision clocks each SRAM earlier, by an offset from the mean register
+arrival at SS that its own paths can afford. Moving an SRAM's clock earlier
+by t takes t from the setup of its write and address paths and gives t to
+its read paths, so each offset splits the two where the read paths are tight
+(the edge banks) and takes at most about 60 ps where they are not. Each
+SRAM's clock buffer stands beside its pin and hangs on the net of the tree
+whose arrival, with about 30 ps for the buffer and 0.35 ps a micron of wire,
+lies nearest the aim.
+
+.. list-table:: SRAM clocks at SS, flow's extraction, run engine-rev2-6
+   :header-rows: 1
+
+   * - SRAM
+     - offset (ps)
+     - release 1.1 clock, ps after mean
+     - revised clock, ps after mean
+     - worst input setup, revised (ps)
+     - worst read setup, revised (ps)
+   * - ``u_chan_hi``
+     - -60
+     - +21.0
+     - -72.3
+     - 218.4
+     - 423.9
+   * - ``u_chan_lo``
+     - -60
+     - +21.9
+     - -58.2
+     - 235.0
+     - 629.5
+   * - ``u_dec_out``
+     - -60
+     - +19.4
+     - -95.7
+     - 312.9
+     - 684.6
+   * - ``u_dec_fa``
+     - -50
+     - +40.1
+     - -38.0
+     - 266.7
+     - 403.2
+   * - ``u_dec_flip``
+     - -30
+     - +38.7
+     - -22.3
+     - 219.5
+     - 394.1
+   * - ``u_edge0_hi``
+     - -30
+     - +24.9
+     - -19.0
+     - 212.9
+     - 128.2
+   * - ``u_edge0_lo``
+     - +20
+     - +40.2
+     - +17.2
+     - 154.5
+     - 115.8
+   * - ``u_edge1_hi``
+     - -10
+     - +35.3
+     - -20.9
+     - 122.3
+     - 128.8
+   * - ``u_edge1_lo``
+     - 0
+     - +32.8
+     - +6.5
+     - 216.8
+     - 151.1
+
+The mean register arrival is 260.4 ps in release 1.1 and 261.8 ps in the
+revision. The SRAM inputs carry 277 hold buffers against 1,113.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Release 1.2's top tree is matched to the engine's clock arrival, so the
+registers behind the engine's ports keep release 1.1's arrival: the mean of
+each port group within 10 ps at SS and at FF. The revised tree comes out about
+10 ps faster at SS than release 1.1's, and a BUFx6f ahead of its root brings
+the mean register arrival back to 261.8 ps against 260.4 ps at SS and 157.7 ps
+against 156.0 ps at FF. The own check of the port registers gives the table of
+each group at both corners.
+
+The ``cw_*`` budget times hold from a minimum input delay of 0 ps at the mean
+register arrival. A ``cw_*`` register clocked at the mean + a therefore meets
+hold at FF when the port buffer and wire (about 16 ps) exceed a + 8 ps of
+uncertainty + the register's hold time (about 3 ps). Release 1.1's ingress
+registers lie 1 to 11 ps after the mean at FF, so most of them need a few ps
+of delay and no more, which the tree's estimate at the clock-tree stage put
+at about 30 ps (the ingress registers read up to 34 ps after the mean there,
+and 5 ps at extraction). The revision keeps the registers' clock and buys
+that delay only at global route and on the extracted route, where the
+estimates lie close to extraction.
+
+The engine's own budget is not all that the top needs. Release 1.2's top
+closed hold into the engines' inputs against release 1.1's views, whose
+ingress paths held more delay than that budget asks for, and a revised engine
+repaired only to its budget raised the views' hold requirement at the
+``cw_tdata`` pins by 10.7 ps on average and by up to 29.6 ps, which left the
+top 9.3 ps short at FF. Each input on ``clk`` may therefore need no more hold
+than in release 1.1's view, plus the excess over 11.5 ps of the least hold
+slack into it in release 1.2's top with release 1.1's views, timed by the
+flow under the revised top's constraints. The 11.5 ps are release 1.2's
++6.5 ps at sign-off and 5 ps for the flow reading the tightest pin 2.6 ps
+above the sign-off. At global route each such input gets the minimum input
+delay, counted from the budget's reference register at FF, that makes the
+hold repair keep the view's requirement there, less 10 ps by which routed
+views came out above it, wherever that is tighter than the budget. 77 inputs
+are held so, and the ingress carries 450 hold buffers against release 1.1's
+532.
+
+Hold
+~~~~
+
+Wires are estimated by the kit's extraction rules at every stage from the
+clock tree on. The clock tree stage repairs setup only. Hold is repaired at
+global route with a margin of 9 ps and on the extracted route with 10 ps,
+both times only at the endpoints that miss the margin and without taking
+setup below 85 ps. Without that bound the repair at global route put a hold buffer
+on the ``res_tready`` enable net, which takes the egress's worst setup path,
+and cost it 35 ps (run engine-rev2-2). Between global route and extraction the
+engine's endpoints lost 1.0 ps of hold at FF on average and 28 ps at most,
+and those within 30 ps of the margin at most 17.6 ps from an input port and
+8.1 ps inside the engine (run hold-drift-engine-rev2-1); the routed repair
+mends what extraction takes. With an aim of 8 ps on extracted wires the flow
+ended at +8.1 ps and the sign-off at +5.7 ps (run engine-rev2-signoff-1), so
+the routed aim is 10 ps to keep the sign-off above +5.6 ps.
+
+Setup is repaired at global route and on the extracted route with a margin of
+90 ps, since the sign-off's +83.5 ps must hold. The egress's paths from
+``res_tready`` (400 ps inside the engine, through the enable of 134 result
+registers) set the worst setup at every stage.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The engine's share of the cluster's insertion is 300 ps of the 595 ps from
+its clock pin to its registers and SRAMs, and its share of the skew is part of
+the 100 ps measured flat through the hierarchy. The revised engine's
+registers are clocked 261.8 ps after its pin on average at SS (157.7 ps at
+FF), and the SRAMs, clocked earlier on purpose, lie inside the same span.
+
 
 Power plan
 ----------

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/engine_rev2/common.tcl
 set clock_tree_built 1
 load_rev2_stage 5_1_global_route
+source [file join $build_dir hosting.sdc]
 set legalized 1
 
 # the router's own additions, where it has any

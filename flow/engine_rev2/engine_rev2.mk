@@ -6,8 +6,9 @@ ERV2 ?= build/engine_rev2
 ERV2_NETLIST := build/eco1/engine/synth/synth.v
 ERV2_FLOORPLAN := build/engine/2_3_pins.def
 ERV2_ENV = LEVEL=engine_rev2 TOP=ldpc_engine BUILD_DIR=$(ERV2) TECH=build/engine/tech.tcl \
-	SDC=constraints/engine_flow.sdc BLOCK_DIR= SYNTH_NETLIST=$(ERV2_NETLIST) RELEASE_FLOORPLAN=$(ERV2_FLOORPLAN)
-ERV2_COMMON := flow/engine_rev2/common.tcl flow/engine_rev2/settings.tcl flow/common.tcl flow/layer_rc.tcl \
+	SDC=constraints/engine_flow.sdc BLOCK_DIR= SYNTH_NETLIST=$(ERV2_NETLIST) RELEASE_FLOORPLAN=$(ERV2_FLOORPLAN) \
+	TOP_HOLD=$(ERV2)/top_hold.txt
+ERV2_COMMON := flow/engine_rev2/common.tcl flow/engine_rev2/hosting.tcl build/eco1/engine/handoff/ldpc_engine_fast.lib flow/engine_rev2/settings.tcl flow/common.tcl flow/layer_rc.tcl \
 	flow/engine/settings.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl tools/hooks/route.tcl flow/engine_rev2/scan_order.tcl \
 	constraints/engine.sdc constraints/engine_flow.sdc build/engine/tech.tcl
 
@@ -33,6 +34,16 @@ $(eval $(call erv2_stage,3_1_global_place,2_6_scan_swap,global_place))
 $(eval $(call erv2_stage,3_2_scan_stitch,3_1_global_place,scan_stitch))
 $(eval $(call erv2_stage,3_3_detail_place,3_2_scan_stitch,detail_place))
 $(eval $(call erv2_stage,4_1_cts,3_3_detail_place,cts))
+# hold into each engine input of release 1.2's top with release 1.1's views,
+# under the revised top's flow constraints
+$(ERV2)/top_hold.txt: $(REV2)/6_final.odb $(REV2)/6_final.spef $(ECO1_ENGINE_VIEWS) flow/engine_rev2/top_hold.tcl \
+		constraints/cluster_rev2_flow.sdc constraints/cluster_flow.sdc constraints/cluster.sdc build/cluster/tech.tcl
+	@mkdir -p $(@D)
+	LEVEL=cluster TOP=ldpc_cluster BUILD_DIR=$(REV2) TECH=build/cluster/tech.tcl SDC=constraints/cluster_rev2_flow.sdc \
+		BLOCK_DIR=$(ECO1_ENGINE_HANDOFF) TOP_HOLD=$@ $(PNR) flow/engine_rev2/top_hold.tcl > $(ERV2)/top_hold.log 2>&1 \
+		|| (tail -20 $(ERV2)/top_hold.log; rm -f $@; false)
+
+$(ERV2)/5_1_global_route.odb: $(ERV2)/top_hold.txt
 $(eval $(call erv2_stage,5_1_global_route,4_1_cts,global_route))
 $(eval $(call erv2_stage,5_2_detail_route,5_1_global_route,detail_route))
 $(eval $(call erv2_stage,6_final,5_2_detail_route,finish))
@@ -64,10 +75,13 @@ $(ERV2_HANDOFF)/ldpc_engine_%.lib: $(ERV2)/6_final.def $(ERV2)/6_final.spef flow
 	$(erv2_handoff_env) CORNER=$* $(PNR) flow/handoff.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 $(ERV2_HANDOFF)/ldpc_engine.lef: $(ERV2_HANDOFF)/ldpc_engine_slow.lib
 $(ERV2_HANDOFF)/ldpc_engine.gds: $(ERV2)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 $(ERV2_HANDOFF)/ldpc_engine.v: $(ERV2)/6_final.v
+	@mkdir -p $(@D)
 	cp $< $@
 $(ERV2_HANDOFF)/ldpc_engine.spef: $(ERV2)/6_final.spef
+	@mkdir -p $(@D)
 	cp $< $@
 $(ERV2_HANDOFF)/constraints/engine_%_slow.sdc $(ERV2_HANDOFF)/constraints/engine_%_fast.sdc $(ERV2_HANDOFF)/constraints/engine_%_reference_pin.sdc: \
 		$(ERV2)/6_final.def $(ERV2)/6_final.spef flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/engine_%.sdc constraints/engine.sdc
@@ -85,3 +99,50 @@ engine-rev2-handoff: $(ERV2)/6_final_functional.v \
 
 signoff-engine-rev2: engine-rev2-handoff
 	signoff run signoff/engine_rev2.toml -j $(SIGNOFF_JOBS) --record
+
+# The top of release 1.3 is release 1.2's routed top with the revised
+# engines. Its routed files are copied, so that its views and checks have a
+# folder of their own.
+CRV3 := build/cluster_rev3
+CRV3_ROUTED := $(foreach view,odb def v spef,$(CRV3)/6_final.$(view))
+crv3_env = LEVEL=cluster TOP=ldpc_cluster BUILD_DIR=$(CRV3) TECH=build/cluster/tech.tcl \
+	SDC=constraints/cluster_flow.sdc BLOCK_DIR=$(ERV2_HANDOFF)
+
+$(CRV3)/6_final.%: $(REV2)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(REV2)/6_final.$* $@
+
+$(CRV3)/final.gds: $(CRV3)/6_final.def build/cluster/tech.tcl flow/merge_gds.py $(ERV2)/final.gds $(ERV2_HANDOFF)/ldpc_engine.lef
+	klayout -b -r flow/merge_gds.py -rd tech_file=build/cluster/tech.tcl -rd def_file=$(CRV3)/6_final.def \
+		-rd top=ldpc_cluster -rd block_lefs="$(abspath $(ERV2_HANDOFF)/ldpc_engine.lef)" \
+		-rd block_gds="$(abspath $(ERV2)/final.gds)" \
+		-rd output=$@ > $(CRV3)/final_gds.log 2>&1 || (tail -20 $(CRV3)/final_gds.log; rm -f $@; false)
+
+$(CRV3)/handoff/ldpc_cluster_%.lib: $(CRV3_ROUTED) $(ERV2_VIEWS) flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(crv3_env) CORNER=$* $(PNR) flow/handoff.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+$(CRV3)/handoff/ldpc_cluster.lef: $(CRV3)/handoff/ldpc_cluster_slow.lib
+$(CRV3)/handoff/ldpc_cluster.gds: $(CRV3)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(CRV3)/handoff/ldpc_cluster.v: $(CRV3)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(CRV3)/handoff/ldpc_cluster.spef: $(CRV3)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(CRV3)/handoff/constraints/cluster_%_slow.sdc $(CRV3)/handoff/constraints/cluster_%_fast.sdc $(CRV3)/handoff/constraints/cluster_%_reference_pin.sdc: \
+		$(CRV3_ROUTED) $(ERV2_VIEWS) flow/handoff_sdc.tcl scripts/check_sdc.tcl constraints/cluster_%.sdc constraints/cluster.sdc
+	@mkdir -p $(@D)
+	$(crv3_env) MODE=$* $(PNR) flow/handoff_sdc.tcl > $(CRV3)/handoff/$*.log 2>&1 || (tail -20 $(CRV3)/handoff/$*.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(CRV3)/handoff/$*.log || (echo "$@: a constraint matches nothing"; false)
+	tclsh scripts/check_sdc.tcl $(@D)/cluster_$*_reference_pin.sdc.new
+	tclsh scripts/check_sdc.tcl -numeric $(@D)/cluster_$*_slow.sdc.new $(@D)/cluster_$*_fast.sdc.new
+	for form in slow fast reference_pin; do mv $(@D)/cluster_$*_$$form.sdc.new $(@D)/cluster_$*_$$form.sdc; done
+
+.PHONY: cluster-rev3-handoff signoff-cluster-rev3
+cluster-rev3-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef,$(CRV3)/handoff/ldpc_cluster$(view)) \
+	$(foreach mode,func shift,$(foreach form,slow fast reference_pin,$(CRV3)/handoff/constraints/cluster_$(mode)_$(form).sdc))
+
+signoff-cluster-rev3: cluster-rev3-handoff $(CRV3)/final.gds
+	signoff run signoff/cluster_rev3.toml -j $(SIGNOFF_JOBS) --record

@@ -21,6 +21,8 @@ set routed_globally 1
 estimate_parasitics -global_routing
 reread_constraints
 estimate_parasitics -global_routing
+source flow/engine_rev2/hosting.tcl
+host_input_delays $global_route_hold_margin [file join $build_dir hosting.sdc]
 set channel [open [file join $report_dir 5_1_global_route_corners.rpt] w]
 corner_slacks $channel "before repair"
 

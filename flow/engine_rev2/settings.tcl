@@ -30,9 +30,19 @@ set place_rebuffer 1
 
 # hold
 set global_route_hold_margin 9
-set routed_hold_margin 8
+set routed_hold_margin 10
 
 # setup at routing
 set global_route_setup_margin 90
 set routed_setup_margin 90
 set hold_setup_margin 85
+
+# hosting
+# release 1.1's view at FF, against which release 1.2's top closed hold
+set hosting_view build/eco1/engine/handoff/ldpc_engine_fast.lib
+# Hold into the engines at release 1.2's sign-off, +6.5 ps, and 5 ps by which
+# the flow's timing of the top read the tightest ingress pin above it.
+set hosting_top_aim 11.5
+# The routed views' hold requirements came out up to 10 ps above what these
+# delays ask for at global route (run engine-rev2-8).
+set hosting_guard 10

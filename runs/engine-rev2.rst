@@ -1,0 +1,247 @@
+Second layout revision of the engine
+=====================================
+
+Release 1.3 places and routes the engine again from release 1.1's synthesized
+sources (``build/eco1/engine/synth/synth.v``) inside release 1.0's floorplan,
+with the flow in ``flow/engine_rev2`` and its results in ``build/engine_rev2``
+(``make engine-rev2-route engine-rev2-handoff``). Each run below went through
+every stage, about a minute each on 8 threads, and was judged on the cell
+record by kind (``flow/engine/cell_kinds.py``) and the flow's own timing of
+the routed engine. The figures are the flow's, at SS for setup and FF for
+hold, unless a run names the sign-off.
+
+Causes
+------
+
+The release engine's cell record (the run record "Cells of the engine") gave
+four groups of added cells. They were read before any run:
+
+- Scan paths (2,172 hold buffers). Neighbours in a chain were stitched by
+  location before the tree, and their clocks differed by up to 32 ps.
+- SRAM inputs (1,113). The SRAMs' views ask for 50 ps of hold at every
+  input. Each SRAM's clock buffer hung on the tree one level above the leaves,
+  which clocked it 20 to 40 ps after the mean register arrival at SS (281 to
+  301 ps against 260.4 ps in release 1.1's layout).
+- ``cw_*`` pins (532). The budget times hold from 0 ps at the mean register
+  arrival. The ingress registers lie 1 to 11 ps after the mean at FF on the
+  extracted release layout, but 34 ps after it in the clock-tree stage's
+  estimate, where the release repaired hold with a 10 ps margin.
+- Setup repair buffers (2,795 at detailed placement). The global placement's
+  timing repair buffered the shifters' wide buses while the cells were still
+  heaped, and the detailed placement kept those buffers.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+   * - engine-rev2-1
+     - release flow on release 1.1's sources, chains stitched again in the
+       tree's order, no hold repair at the tree
+     - 42,693
+     - +74.8
+     - +9.1
+     - 1,777 (scan chains 29)
+   * - engine-rev2-2
+     - SRAM clocks from the tree net nearest each SRAM's aim, placement's
+       early buffers replaced, estimates by the extraction rules, hold
+       repaired at global route (5 ps) and on the extracted route (5 ps) at
+       missing ends only
+     - 41,051
+     - +50.7
+     - +5.1
+     - 710
+   * - engine-rev2-3
+     - hold repair keeps 85 ps of setup, setup repaired to 90 and 85 ps at
+       global route and on the extracted route; one SRAM's clock taken from
+       ``ring_clk``'s tree by the net search, which now walks ``clk``'s tree
+       only
+     - 40,892
+     - +98.8
+     - +5.2
+     - 568
+   * - engine-rev2-4
+     - chain heads at release 1.1's arrival, BUFx4 ahead of the tree's root
+     - 40,783
+     - +95.0
+     - +5.1
+     - not read
+   * - engine-rev2-5
+     - root buffer none, BUFx2, BUFx4 and BUFx6f, from run 4's placement
+     - see below
+     - +113.6 to +87.8
+     - +5.0 to +5.3
+     - not read
+   * - engine-rev2-6
+     - BUFx6f at the root, hold margins 9 and 8 ps, density 0.62, 0.56 and
+       0.54
+     - 40,855, 41,086 and 41,140
+     - +91.9, +90.6 and +112.5
+     - +8.1
+     - 698 at 0.62
+   * - engine-rev2-signoff-1
+     - sign-off of run 6 at 0.62
+     - 40,855
+     - +91.2
+     - +5.7
+     - 698
+   * - cluster-rev3-slack-1
+     - release 1.2's top with run 6's views, slack check of the sign-off
+     - top unchanged
+     - +8.7
+     - -9.3
+     - not read
+   * - engine-rev2-7
+     - each engine input held to release 1.1's hold requirement plus the
+       top's spare over 11.5 ps, guard 10 ps, routed hold margin 10 ps
+     - 40,919
+     - +90.9
+     - +10.2
+     - 766
+
+Run 1 took the scan paths from 2,172 hold buffers to 29: of 8,785 neighbour
+pairs, 8,371 now share a leaf net. Without hold repair at the tree the engine
+kept +9.1 ps of hold after the route, with a 5 ps margin at global route.
+
+Run 2 moved every SRAM clock earlier and repaired hold only where the
+estimates lie close to extraction. Hold buffers fell to 710, but the repair
+at global route put a BUFx2 on the enable net from ``res_tready`` (fanout
+134), on the egress's worst setup path, and took 35 ps from it:
+
+.. code-block:: text
+
+   res_tready (in)                              854.7
+   input203/Y (BUFx3_ASAP7_75t_SL)       16.3   871.0
+   _42139_/Y (OR2x6_ASAP7_75t_SL)        19.2   890.2
+   hold5589/Y (BUFx2_ASAP7_75t_R)        59.3   949.5
+   load_slew3041/Y (BUFx6f_ASAP7_75t_SL) 41.5   991.0
+   ...
+   u_egress.skid_valid$_SDFFE_PP0P_/D          1124.4   slack 50.7
+
+Release 1.1's sign-off has a hold buffer on the same net (its worst path,
++83.5 ps). Run 3 gave the hold repair a setup margin of 85 ps, and the buffer
+went elsewhere.
+
+Runs 4 and 5 matched the engine's port registers to release 1.1's. The
+revised tree reaches the registers about 10 ps earlier at SS, so a buffer
+ahead of its root brings them back. Means of the registers' arrival against
+release 1.1's 260.4 ps at SS and 156.0 ps at FF, and the spread of the
+per-port difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root buffer
+     - mean SS (ps)
+     - mean FF (ps)
+     - per port SS (ps)
+     - per port FF (ps)
+   * - none
+     - 250.2
+     - 150.3
+     - -19.6 to -1.0
+     - -9.2 to +7.7
+   * - BUFx2
+     - 265.9
+     - 159.4
+     - -5.0 to +12.3
+     - -0.7 to +16.8
+   * - BUFx4
+     - 269.4
+     - 162.2
+     - -2.6 to +18.7
+     - +1.2 to +18.4
+   * - BUFx6f
+     - 261.6
+     - 157.4
+     - -10.7 to +10.0
+     - -3.9 to +13.2
+
+The BUFx6f brings the means within 1.6 ps at both corners. The per-port
+differences keep a spread of about 20 ps at SS, since the ingress registers
+are placed anew, and each port group's mean stays within 10 ps (the own check
+of the port registers).
+
+Run 6 tried spread placements. At 0.56 and 0.54 the flow ended with 231 and
+285 more cells than at 0.62, and the port registers moved by up to 27.7 ps
+and 17.8 ps from release 1.1's at SS, so the density stays at 0.62. Its
+sign-off (engine-rev2-signoff-1) passed every check with 40,855 placed cells,
++91.2 ps of setup and +5.7 ps of hold.
+
+Release 1.2's top did not host that engine. The slack check of
+``signoff/cluster_rev3.toml`` (cluster-rev3-slack-1) found 10 endpoints short
+of hold at FF, all into ``cw_tdata`` pins, worst -9.3 ps at
+``g_row[0].u_stage.out_data[22]`` to ``u_engine2/cw_tdata[22]``. The engine
+views' hold requirement at that pin rose from 118.5 ps to 137.5 ps: release
+1.1's ingress held more delay than the engine's own budget asks for, and the
+top had been closed against it. Over all cw_tdata pins the requirement rose
+by 10.7 ps on average and by up to 29.6 ps.
+
+Run 7 therefore holds each engine input to release 1.1's view. The flow times
+release 1.2's routed top with release 1.1's views under the revised top's
+flow constraints (``flow/engine_rev2/top_hold.tcl``) and takes each input's
+least hold slack over the eight engines. An input may then need no more hold
+than in release 1.1's view plus that slack's excess over 11.5 ps (release
+1.2's +6.5 ps at sign-off and the 2.6 ps by which the flow read the tightest
+pin above it, rounded up to 5 ps), and gets the minimum input delay at global
+route that makes the repair keep it there, less a guard of 10 ps by which the
+routed views first came out above the aim. 77 inputs are held so. Against the
+top's slack with release 1.1's views, the routed views leave every input
+above 11.5 ps in the flow's timing but ``scan_in[4]`` (8.7 ps), whose head
+register the tree's order chose anew.
+
+Cells by kind
+-------------
+
+Release 1.1's sign-off layout against the revision (run engine-rev2-7),
+``flow/engine/cell_kinds.py build/eco1/engine/6_final.def
+build/engine_rev2/6_final.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - revision
+   * - repair buffers, timing
+     - 2,709
+     - 1,514
+   * - repair buffers, slew, load and length
+     - 60
+     - 531
+   * - port buffers
+     - 358
+     - 377
+   * - hold buffers
+     - 3,942
+     - 766
+   * - clock tree
+     - 739
+     - 546
+   * - scan flip-flops, other flip-flops, latches and scan-out buffers
+     - 8,809
+     - 8,809
+   * - clock gates
+     - 107
+     - 107
+   * - logic, with what repair rebuilt
+     - 28,502
+     - 28,269
+   * - placed cells, without taps, end caps, fill and decaps
+     - 45,226
+     - 40,919
+
+Hold buffers by the unit of their endpoints: scan chains 2,172 to 26, SRAM
+inputs 1,113 to 277, ``u_ingress`` 532 to 450. The design repair now buffers
+the long nets that the placement's timing repair had buffered before, so its
+count rose as the timing repair's fell.
+
+Not run here: a crosstalk analysis of the engine, and the placement bands of
+the shifters' buses, which the setup repair no longer needs.
