@@ -8,6 +8,7 @@ include eco/eco.mk
 include flow/rev2/rev2.mk
 include scripts/rev2.mk
 include flow/engine_rev2/engine_rev2.mk
+include scripts/rev3.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback fa-progress fa-progress-release port-schedule counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan

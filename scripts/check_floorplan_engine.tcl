@@ -9,7 +9,10 @@ proc block_chain_length {inst index} {
 }
 
 # outline at the planned utilization, from the first synthesis
-set channel [open [file join $build_dir outline.txt]]
+if {![info exists outline_file]} {
+    set outline_file [file join $build_dir outline.txt]
+}
+set channel [open $outline_file]
 set planned [regexp -inline {utilization ([0-9.]+)} [read $channel]]
 close $channel
 if {abs([lindex $planned 1] - $utilization) > 0.005} {
