@@ -1,8 +1,8 @@
 # Wire estimates against extraction on the routed engine, the setup margin of
-# each stage of both levels and the top's hold from global route against the
-# final extracted timing.
+# each stage of every level, and the hold of the tops and the revised engine
+# from global route against the final extracted timing.
 .PHONY: layer-rc rc-correlation rc-correlation-fault stage-margins stage-margins-fault hold-drift \
-	stage-margins-rev2 hold-drift-rev2
+	stage-margins-rev2 hold-drift-rev2 stage-margins-engine-rev2 stage-margins-engine-rev2-fault hold-drift-engine-rev2
 
 CORR_DIR := build/corr
 CORR_ENGINE ?= build/engine
@@ -31,6 +31,10 @@ layer-rc: $(corr_inputs) $(CORR_DIR)/upper/route.odb
 	PNR="$(PNR)" python3 scripts/rc_correlation.py fit $(rc_args) --work $(CORR_DIR)/fit \
 		--source "$(CORR_RUN)" --output flow/layer_rc.tcl
 
+# Another routed engine is checked with CORR_ENGINE set to a folder that holds
+# its tech.tcl, 4_1_cts.odb, 6_final.odb and 6_final.spef, and CORR_DIR set to
+# a folder of its own, because the route to M7 is made from that engine's
+# clock tree database.
 rc-correlation: $(corr_inputs) $(CORR_DIR)/upper/route.odb $(RC_TABLE)
 	PNR="$(PNR)" python3 scripts/rc_correlation.py check $(rc_args) --table $(RC_TABLE) --work $(CORR_DIR)/rc
 
@@ -89,3 +93,33 @@ stage-margins-rev2: $(CORR_CLUSTER)/tech.tcl $(CORR_CLUSTER)/synth/synth.v $(COR
 hold-drift-rev2: $(CORR_CLUSTER)/tech.tcl $(CORR_REV2)/5_1_global_route.odb $(CORR_REV2)/5_2_detail_route.odb \
 		$(CORR_REV2)/6_final.odb scripts/hold_drift.tcl
 	PNR="$(PNR)" python3 scripts/hold_drift.py $(rev2_args) --label cluster_rev2 --work $(CORR_DIR)/hold/cluster_rev2
+
+# The revised engine of release 1.3 is placed and routed again from release
+# 1.1's synthesized sources with the release engine's technology set-up. Its
+# rows in the margin table are engine_rev2. It has no hardened blocks, so the
+# hold drift is given an empty block folder in place of its default.
+CORR_ENGINE_REV2 ?= build/engine_rev2
+CORR_ENGINE_REV2_NETLIST ?= build/eco1/engine/synth/synth.v
+engine_rev2_args = --level engine_rev2 --label engine_rev2 --top ldpc_engine --sdc constraints/engine_flow.sdc \
+	--build $(CORR_ENGINE_REV2) --tech $(CORR_ENGINE)/tech.tcl --spef $(CORR_ENGINE_REV2)/6_final.spef
+
+stage-margins-engine-rev2: $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE_REV2_NETLIST) $(CORR_ENGINE_REV2)/6_final.odb $(STAGE_MARGINS)
+	PNR="$(PNR)" python3 scripts/stage_margins.py $(engine_rev2_args) --netlist $(CORR_ENGINE_REV2_NETLIST) \
+		$(if $(STAGE_MARGINS_RC),--rc $(STAGE_MARGINS_RC)) --margins $(STAGE_MARGINS) --work $(CORR_DIR)/margins/engine_rev2
+
+hold-drift-engine-rev2: $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE_REV2)/5_1_global_route.odb $(CORR_ENGINE_REV2)/5_2_detail_route.odb \
+		$(CORR_ENGINE_REV2)/6_final.odb scripts/hold_drift.tcl
+	PNR="$(PNR)" python3 scripts/hold_drift.py $(engine_rev2_args) --blocks "" --work $(CORR_DIR)/hold/engine_rev2
+
+# The check must fail on the release engine's margins, since the revised
+# engine's clock tree stage loses more than their 90 ps.
+stage-margins-engine-rev2-fault: $(CORR_ENGINE)/tech.tcl $(CORR_ENGINE_REV2_NETLIST) $(CORR_ENGINE_REV2)/6_final.odb
+	@mkdir -p $(CORR_DIR)/fault
+	printf 'engine_rev2 synth 480\nengine_rev2 2_6_scan_swap 480\nengine_rev2 3_3_detail_place 265\nengine_rev2 4_1_cts 90\nengine_rev2 5_1_global_route 90\n' \
+		> $(CORR_DIR)/fault/stage_margins_engine_rev2.txt
+	! PNR="$(PNR)" python3 scripts/stage_margins.py $(engine_rev2_args) --netlist $(CORR_ENGINE_REV2_NETLIST) \
+		--margins $(CORR_DIR)/fault/stage_margins_engine_rev2.txt --work $(CORR_DIR)/fault/margins_engine_rev2 \
+		> $(CORR_DIR)/fault/stage_margins_engine_rev2.log 2>&1
+	grep "STAGE MARGINS FAIL: engine_rev2 clock tree: .* meeting the margin of 90.0 ps lose more" \
+		$(CORR_DIR)/fault/stage_margins_engine_rev2.log
+	@echo "the revised engine's stage margin check fails on the release engine's margins, as it must"

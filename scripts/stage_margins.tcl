@@ -1,14 +1,17 @@
 source flow/common.tcl
 
-# A level with stage procedures of its own (the revised top) loads each
-# stage as its flow does, with its estimates and bus layers.
+# A level with stage procedures of its own (the revised top and engine)
+# loads each stage as its flow does, with its estimates and, at the top, its
+# bus layers.
 if {[file exists [file join flow $level common.tcl]]} {
     source [file join flow $level common.tcl]
     rename load_stage load_flow_stage
     proc load_stage {stage} {
         load_flow_stage $stage
         router_hook ESTIMATE
-        bus_nets_to_upper_layers
+        if {[llength [info commands bus_nets_to_upper_layers]]} {
+            bus_nets_to_upper_layers
+        }
     }
 }
 set_thread_count 4
