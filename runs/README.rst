@@ -958,6 +958,50 @@ is the router's own count.
      - not read
      - not read
      - not read
+   * - stage-margins-engine-rev2-1
+     - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-6, layout of b6beda6)
+     - engine (release 1.3)
+     - setup margins of every stage: 402.7, 381.0, 265.5, 127.3 and 54.9 ps, superseded by run 2
+     - 40,855
+     - 54.4%
+     - +92.0 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - stage-margins-engine-rev2-2
+     - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-7, layout of 87764c5)
+     - engine (release 1.3)
+     - setup margins of every stage: 405, 385, 265, 155 and 65 ps
+     - 40,919
+     - 54.4%
+     - +91.0 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - hold-drift-engine-rev2-1
+     - 3be331b (``make hold-drift-engine-rev2`` on engine-rev2-7)
+     - engine (release 1.3)
+     - hold from global route against extraction; ends within 30 ps lose at most 5.6 ps at FF (7.3 ps routed again), 2.6 ps at SS
+     - 40,919
+     - 54.4%
+     - +91.0 (extracted)
+     - 0
+     - +9.8 (extracted, FF)
+     - not read
+     - not read
+   * - rc-correlation-6
+     - 3be331b (``make rc-correlation`` on engine-rev2-7)
+     - engine (release 1.3)
+     - RC table check, M2 1.115 and M6 0.948, slack spread -46.2 to +39.5 (37 endpoints over 20 ps)
+     - 40,919
+     - 54.4%
+     - +91.0 extracted, +93.0 estimated
+     - 0
+     - not compared
+     - not read
+     - 0 (route to M7)
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to

@@ -353,6 +353,165 @@ route, the ingress pins lost up to 20.2 ps at FF and all others at most 5.0
 ps; at SS none lost. The flow's hold repairs aim at 9 ps from it
 (record "Routing of the revised top").
 
+Revised engine
+--------------
+
+The revised engine of release 1.3 is built in ``build/engine_rev2`` from
+release 1.1's synthesized netlist (``build/eco1/engine/synth/synth.v``) with
+the release engine's technology set-up. ``make stage-margins-engine-rev2``
+times its stages by the same rule against the ``engine_rev2`` rows of
+``scripts/stage_margins.txt``, with the engine's flow constraints. Its
+synthesis row times release 1.1's netlist, which the revision starts from.
+The stages are loaded as the revised flow loads them, with the estimates of
+the extraction rules.
+
+Run stage-margins-engine-rev2-2 measured the layout of run engine-rev2-7
+(commit 87764c5, 40,919 cells without taps, final setup +91.0 ps) with the
+check of commit 3be331b, and the ``engine_rev2`` rows are its margins
+rounded up to 5 ps. ``make stage-margins-engine-rev2`` then passed on the
+same layout.
+
+.. list-table:: Setup margins in ps, run stage-margins-engine-rev2-2
+   :header-rows: 1
+
+   * - stage
+     - release engine (stage-margins-4)
+     - revised engine
+     - set by, revised engine
+   * - synthesis
+     - 480
+     - 405 (403.8)
+     - ``u_syndrome.loader_zero``, 556.7 ps to 153.0 ps
+   * - floorplan
+     - 480
+     - 385 (383.4)
+     - the same, 536.3 ps to 153.0 ps
+   * - placement
+     - 265
+     - 265 (262.3)
+     - ``u_fa.u_parity_gate.u_cell/ENA``, 730.3 ps to 468.1 ps
+   * - clock tree
+     - 90
+     - 155 (150.8)
+     - ``u_ingress.in_data[22]``, 243.5 ps to 92.7 ps
+   * - global route
+     - 90
+     - 65 (61.5)
+     - ``u_ingress.in_data[183]``, 192.0 ps to 130.5 ps
+
+The ingress sets the clock tree's and global route's margins. The revised
+flow holds each engine input to release 1.1's hold requirement at global
+route (record "Second layout revision of the engine"). The hold repair there
+put four hold buffers (``hold5485`` to ``hold5488``) between the input
+buffer of ``cw_tdata[22]`` and ``in_data[22]``, whose data then arrives at
+1,086.3 ps against 926.7 ps at the clock tree. The data of
+``in_data[183]`` arrives 49.6 ps later in the final layout than at global
+route. After global route the router added 28 hold buffers, 17 of them on
+ingress paths, and resized or moved 84 cells (run hold-drift-engine-rev2-1
+below). The path of ``in_data[183]`` was not traced further. The flow's
+setup repairs aim at 0, 60 and 90 ps at placement, clock tree and global
+route, and the check holds the measured margins.
+
+One endpoint fails at synthesis (``u_egress.skid_valid``, -43.0 ps) and six
+at the floorplan (``skid_valid``, ``res_tvalid`` and four bits of
+``res_tdata`` of ``u_egress``, up to -65.4 ps), like the release's 29 egress
+registers at its floorplan. They meet no margin.
+
+Run stage-margins-engine-rev2-1 had measured the layout of run engine-rev2-6
+(commit b6beda6), before the inputs were held to release 1.1's requirement.
+It gave 402.7, 381.0, 265.5, 127.3 and 54.9 ps, with the clock tree's margin
+set by ``u_edge0_lo.u_macro/wd_in[60]`` (313.6 ps to 186.3 ps). The input
+holding raised the clock tree's margin by 23.5 ps and global route's by 6.6
+ps. The rows are those of run engine-rev2-7, which is the layout handed over.
+
+``make stage-margins-engine-rev2-fault`` checks the check on the release
+engine's rows (480, 480, 265, 90 and 90 ps), which are too small for the
+revised engine's clock tree. It fails there as it must:
+
+.. code-block:: text
+
+   STAGE MARGINS FAIL: engine_rev2 clock tree: 112 endpoints meeting the margin of 90.0 ps lose more, up to 150.8 ps at u_ingress.in_data[22]$_DFF_P_/D (stage slack 243.5 ps)
+
+Run hold-drift-engine-rev2-1 (``make hold-drift-engine-rev2`` on the same
+layout) measures the revised engine's hold from global route as in run
+hold-drift-1 below. It is timed without block views, since the engine has
+none. The script's path classes name the engine's own registers the top.
+Losses are in ps, over the endpoints whose worst hold path did not change
+after global route:
+
+.. list-table:: Hold loss from global route to extraction, revised engine, run hold-drift-engine-rev2-1
+   :header-rows: 1
+
+   * - corner and paths
+     - endpoints
+     - mean
+     - 99th percentile
+     - worst
+     - largest loss within 30 ps of hold at global route
+   * - FF, every path
+     - 26,782
+     - -1.2
+     - 5.6
+     - 22.8
+     - 5.6
+   * - FF, input port to register
+     - 8,963
+     - -2.2
+     - 10.0
+     - 22.8
+     - 5.6
+   * - FF, register to register
+     - 17,656
+     - -0.8
+     - 3.2
+     - 13.7
+     - 4.0
+   * - FF, register to output port
+     - 163
+     - 3.0
+     - 5.7
+     - 6.5
+     - none within 30 ps
+   * - SS, every path
+     - 26,793
+     - -2.2
+     - 5.5
+     - 17.2
+     - 2.6
+   * - SS, input port to register
+     - 8,963
+     - -4.7
+     - 5.9
+     - 16.7
+     - 2.6
+   * - SS, register to register
+     - 17,667
+     - -1.0
+     - 5.1
+     - 17.2
+     - 0.3
+   * - SS, register to output port
+     - 163
+     - 4.1
+     - 8.2
+     - 10.8
+     - none within 30 ps
+
+On the routed netlist routed globally again, every one of the 27,321
+endpoints gives the same figures at FF but 7.3 ps within 30 ps of hold, at an
+input port. By the hold rule the global route needs 22.9 ps at FF and 17.3
+ps at SS (26.4 and 20.8 ps for +3.5 ps), set by a scan enable
+(``u_sequencer.u_results.entry[1][8]``, 140.2 ps to 117.4 ps) and by
+``u_syndrome.g_row[2].loader_word[11]``. No endpoint ends below +3.5 ps, and
+the final hold is +9.8 ps at FF. The endpoints near the flow's hold aim of 9
+ps at global route lose at most 7.3 ps, so that aim holds on this layout.
+The mean loss is below zero at both corners.
+
+Not checked: one layout of the revised engine was measured for its rows and
+one before it. The SRAM paths rest on the kit's typical-only models, so
+their losses are estimates, and the flow's timer was used, not the sign-off
+timer.
+
 Hold drift from global route, run hold-drift-1
 ----------------------------------------------
 
