@@ -77,18 +77,28 @@ ci-equiv: build/engine/3_3_detail_place_functional.v
 # views, and its early check reads the placed DEF: lock, constraints in both
 # modes with the chains stitched, and taps. Its clock tree, hold repair,
 # routing, cell count and slack are judged only by make signoff.
+#
+# Release 1.3's engine is placed and routed here, since release 1.3's top
+# reads its views, and its early check reads the placed DEF. Release 1.3's
+# top is release 1.2's, whose placed DEF its early check reads with the
+# revised engines.
 ci-early: build/engine/3_3_detail_place.odb build/cluster/synth/synth.v build/engine/handoff/ldpc_engine_typical.lib build/engine/handoff/ldpc_engine_fast.lib build/engine/final.gds \
-		$(REV2)/3_3_detail_place.odb
+		$(REV2)/3_3_detail_place.odb $(ERV2)/3_3_detail_place.odb $(ERV2_VIEWS) $(ERV2)/final.gds
 	signoff run signoff/engine.toml --early build/engine/3_3_detail_place.def -j 4
 	signoff run signoff/cluster.toml --early build/cluster/synth/synth.v -j 4
 	signoff run signoff/cluster_rev2.toml --early $(REV2)/3_3_detail_place.def -j 4
+	signoff run signoff/engine_rev2.toml --early $(ERV2)/3_3_detail_place.def -j 4
+	signoff run signoff/cluster_rev3.toml --early $(REV2)/3_3_detail_place.def -j 4
 
-# the revised top against its own settings: outline, macros, pins, layers and chains
-ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
+# the revised top and engine against their own settings: outline, macros,
+# pins, layers and chains
+ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb $(ERV2)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan-engine
 	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory check-floorplan-rev2
 	$(MAKE) --no-print-directory check-floorplan-rev2-fault
+	$(MAKE) --no-print-directory check-floorplan-engine-rev2
+	$(MAKE) --no-print-directory check-floorplan-engine-rev2-fault
 
 # sign-off
 # Releases 1.0, 1.1 and 1.2 from the committed files to GDS and hand-off
@@ -111,16 +121,19 @@ ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb
 # cluster 56 to 62). Three cluster sign-offs at once ran out of the 47 GB of
 # memory in release 1.2's run, whose release cluster was killed, so the
 # revised top's waits for release 1.0's cluster as well, and no more than two
-# clusters run at a time.
+# clusters run at a time. Release 1.3 adds a fourth line: the revised
+# engine's sign-off, which runs beside the other two engines', and release
+# 1.3's top, which waits for release 1.1's cluster, so that the clusters run
+# two and two.
 .PHONY: signoff signoff-engine signoff-cluster
 SIGNOFF_JOBS ?= 5
 SIGNOFF_SIDE_BY_SIDE := 3
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_PARTS := signoff-engine signoff-cluster signoff-engine-eco1 signoff-cluster-eco1 own-checks-eco1 own-checks \
-	rev2-handoff signoff-cluster-rev2 own-checks-rev2
+	rev2-handoff signoff-cluster-rev2 own-checks-rev2 signoff-engine-rev2 signoff-cluster-rev3 own-checks-rev3
 SIGNOFF_SHARED := engine-handoff cluster-handoff eco1-engine-handoff eco1-cluster-handoff $(ECO1_CLUSTER)/final.gds \
 	build/engine/3_3_detail_place_functional.v build/engine/6_final_functional.v build/cluster/3_3_detail_place_functional.v \
-	$(ECO1_ENGINE_ROUTED)_functional.v
+	$(ECO1_ENGINE_ROUTED)_functional.v engine-rev2-handoff cluster-rev3-handoff $(CRV3)/final.gds
 
 signoff-engine: engine-handoff
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --record
@@ -136,6 +149,8 @@ $(call signoff_part,own-checks): $(call signoff_part,own-checks-eco1)
 $(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(call signoff_part,signoff-engine-eco1) \
 	$(call signoff_part,signoff-cluster)
 $(call signoff_part,own-checks-rev2): $(call signoff_part,signoff-cluster-rev2)
+$(call signoff_part,signoff-cluster-rev3): $(call signoff_part,signoff-engine-rev2) $(call signoff_part,signoff-cluster-eco1)
+$(call signoff_part,own-checks-rev3): $(call signoff_part,signoff-cluster-rev3)
 
 # A part's own make runs one job at a time, as in the runs one after the
 # other, and its log's first line says so.

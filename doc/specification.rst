@@ -1689,80 +1689,94 @@ at SS (281 to 301 ps against 260.4 ps) and about 15 to 30 ps after at FF, and
 1,113 hold buffers stood ahead of the SRAM inputs.
 
 The revision clocks each SRAM earlier, by an offset from the mean register
-arrival at SS that its own paths can afford. Moving an SRAM's clock earlier
-by t takes t from the setup of its write and address paths and gives t to
-its read paths, so each offset splits the two where the read paths are tight
-(the edge banks) and takes at most about 60 ps where they are not. Each
-SRAM's clock buffer stands beside its pin and hangs on the net of the tree
-whose arrival, with about 30 ps for the buffer and 0.35 ps a micron of wire,
-lies nearest the aim.
+arrival at SS that its own paths and the cluster's skew can afford. Moving an
+SRAM's clock earlier by t takes t from the setup of its write and address
+paths and gives t to its read paths, so each offset splits the two where the
+read paths are tight (the edge banks). The cluster's skew of at most 100 ps,
+measured flat to every register and SRAM, bounds the offsets from below. The
+top's tree reaches the engines' pins between about 232 and 268 ps at SS and
+its latest registers at about 546 ps, so an SRAM of the earliest engine must
+be clocked no earlier than about 43 ps before the engine's mean register
+arrival, and one of the latest engine no later than about 11 ps after it.
+Offsets of -60 ps took the flat skew to 144.6 ps (run engine-rev2-7).
 
-.. list-table:: SRAM clocks at SS, flow's extraction, run engine-rev2-6
+Each SRAM's clock buffer stands beside the driver of the tree net that it
+hangs on, so that the net carries only the buffer's input and the buffer
+drives the wire to the macro; a buffer beside the macro put that wire on the
+trunk and moved the port registers' clock by up to 20 ps. The net is the one
+whose arrival, with about 30 ps for the buffer and 0.35 ps a micron of wire,
+lies nearest the aim. The clock then reaches the macro up to 45 ps off that
+estimate, so each SRAM that misses its aim by more than 8 ps is moved to the
+net that its miss predicts, for up to three rounds, and keeps the nearest.
+
+.. list-table:: SRAM clocks at SS, the flow's extraction, release 1.3's engine (run engine-rev2-11)
    :header-rows: 1
 
    * - SRAM
      - offset (ps)
-     - release 1.1 clock, ps after mean
-     - revised clock, ps after mean
-     - worst input setup, revised (ps)
-     - worst read setup, revised (ps)
+     - release 1.1 clock after the mean (ps)
+     - revised clock after the mean (ps)
+     - worst input setup (ps)
+     - worst read setup (ps)
    * - ``u_chan_hi``
-     - -60
+     - -30
      - +21.0
-     - -72.3
-     - 218.4
-     - 423.9
+     - -42.1
+     - 256.5
+     - 365.2
    * - ``u_chan_lo``
-     - -60
+     - -30
      - +21.9
-     - -58.2
-     - 235.0
-     - 629.5
+     - -37.2
+     - 274.3
+     - 623.1
    * - ``u_dec_out``
-     - -60
+     - -30
      - +19.4
-     - -95.7
-     - 312.9
-     - 684.6
+     - -23.6
+     - 383.3
+     - 608.8
    * - ``u_dec_fa``
-     - -50
+     - -30
      - +40.1
-     - -38.0
-     - 266.7
-     - 403.2
+     - -24.2
+     - 168.6
+     - 392.1
    * - ``u_dec_flip``
-     - -30
+     - -25
      - +38.7
-     - -22.3
-     - 219.5
-     - 394.1
+     - -13.5
+     - 167.8
+     - 389.8
    * - ``u_edge0_hi``
-     - -30
+     - -25
      - +24.9
-     - -19.0
-     - 212.9
-     - 128.2
+     - -12.9
+     - 128.1
+     - 118.7
    * - ``u_edge0_lo``
-     - +20
+     - -5
      - +40.2
-     - +17.2
-     - 154.5
-     - 115.8
+     - +2.8
+     - 146.5
+     - 100.4
    * - ``u_edge1_hi``
      - -10
      - +35.3
-     - -20.9
-     - 122.3
-     - 128.8
+     - -21.0
+     - 147.8
+     - 101.7
    * - ``u_edge1_lo``
-     - 0
+     - -5
      - +32.8
-     - +6.5
-     - 216.8
-     - 151.1
+     - -3.4
+     - 222.4
+     - 158.8
 
-The mean register arrival is 260.4 ps in release 1.1 and 261.8 ps in the
-revision. The SRAM inputs carry 277 hold buffers against 1,113.
+The clocks are the late arrivals at the macros' pins, against the mean of the
+registers' midpoint arrivals (260.4 ps in release 1.1, 264.4 ps in the
+revision). The SRAM inputs carry 586 hold buffers against 1,113. The flat
+check of release 1.3's cluster reads 97.4 ps of skew at SS and 74.8 ps at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -1770,15 +1784,19 @@ Port registers
 Release 1.2's top tree is matched to the engine's clock arrival, so the
 registers behind the engine's ports keep release 1.1's arrival: the mean of
 each port group within 10 ps at SS and at FF. The revised tree comes out about
-10 ps faster at SS than release 1.1's, and a BUFx6f ahead of its root brings
-the mean register arrival back to 261.8 ps against 260.4 ps at SS and 157.7 ps
-against 156.0 ps at FF. The own check of the port registers gives the table of
-each group at both corners.
+15 ps faster at SS than release 1.1's, and two BUFx6f ahead of its root, a
+delay element outside the tree's own buffer list, bring the mean register
+arrival to 264.4 ps against 260.4 ps at SS and 158.9 ps against 156.0 ps at
+FF. The own check of the port registers gives the table of each group at both
+corners.
 
 The ``cw_*`` budget times hold from a minimum input delay of 0 ps at the mean
-register arrival. A ``cw_*`` register clocked at the mean + a therefore meets
-hold at FF when the port buffer and wire (about 16 ps) exceed a + 8 ps of
-uncertainty + the register's hold time (about 3 ps). Release 1.1's ingress
+register arrival, counted from the reference register's early clock, while
+the capturing register's clock is read late and neither gets credit for the
+common path. A ``cw_*`` register clocked at the mean + a therefore meets hold
+at FF when the port buffer and wire (about 16 ps) exceed a + 8 ps of
+uncertainty + the register's hold time (about 3 ps) + the derates of both
+clocks, 5% of about 150 ps each way, about 15 ps. Release 1.1's ingress
 registers lie 1 to 11 ps after the mean at FF, so most of them need a few ps
 of delay and no more, which the tree's estimate at the clock-tree stage put
 at about 30 ps (the ingress registers read up to 34 ps after the mean there,
@@ -1798,10 +1816,10 @@ flow under the revised top's constraints. The 11.5 ps are release 1.2's
 +6.5 ps at sign-off and 5 ps for the flow reading the tightest pin 2.6 ps
 above the sign-off. At global route each such input gets the minimum input
 delay, counted from the budget's reference register at FF, that makes the
-hold repair keep the view's requirement there, less 10 ps by which routed
-views came out above it, wherever that is tighter than the budget. 77 inputs
-are held so, and the ingress carries 450 hold buffers against release 1.1's
-532.
+hold repair keep the view's requirement there, less 5 ps by which routed
+views came out above it, wherever that is tighter than the budget. The
+requirement is read as the largest entry of each pin's hold table. The
+ingress carries 326 hold buffers against release 1.1's 532.
 
 Hold
 ~~~~
@@ -1829,10 +1847,14 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 The engine's share of the cluster's insertion is 300 ps of the 595 ps from
-its clock pin to its registers and SRAMs, and its share of the skew is part of
-the 100 ps measured flat through the hierarchy. The revised engine's
-registers are clocked 261.8 ps after its pin on average at SS (157.7 ps at
-FF), and the SRAMs, clocked earlier on purpose, lie inside the same span.
+its clock pin to its registers and SRAMs, and the skew is at most 100 ps
+measured flat through the hierarchy, to which the engine brings its own
+spread of registers and SRAMs. The revised engine's registers are clocked
+264.4 ps after its pin on average at SS (158.9 ps at FF). In release 1.3's
+cluster the engine's share reads 280.4 ps at SS and the top's 267.7 ps, with
+548.0 ps of insertion and 97.4 ps of skew, and 171.9 ps, 208.1 ps, 380.0 ps
+and 74.8 ps at FF (make flat-rev3). The SRAMs set both ends of the span, so
+their offsets stand where the section "SRAM clocks" puts them.
 
 
 Power plan

@@ -31,15 +31,18 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech(clock_root_buffer) 
 # root delay
 # The tree comes out faster than release 1.1's, to which release 1.2's top
 # is matched, so a buffer ahead of its root brings the registers back.
-if {$clock_root_delay ne ""} {
+set stage 0
+foreach cell $clock_root_delay {
     set root [lindex [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { $iterm getInst }] 0]
     lassign [$root getLocation] x y
-    insert_buffer -buffer_cell $clock_root_delay -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_root_delay -net_name clknet_root_delay
+    insert_buffer -buffer_cell $cell -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_root_delay_$stage -net_name clknet_root_delay_$stage
+    incr stage
 }
 
 # SRAMs on the register tree
-# Each clock pin gets a buffer of its own beside the macro, fed from the tree
+# Each clock pin gets a buffer of its own, fed from the tree
 # net whose arrival, with 30 ps for the buffer and 0.35 ps for each micron to
 # the macro, lies nearest the macro's aim: the mean register arrival at the
 # slow corner and the macro's offset from it.
@@ -62,7 +65,7 @@ proc tree_nets {} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_u_* [$inst getName]]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
@@ -81,6 +84,32 @@ proc tree_nets {} {
     return $nets
 }
 
+proc driver_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    error "no driver on the net of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the tree net whose arrival with the SRAM's buffer and wire, and what that
+# SRAM's first choice missed by, lies nearest the aim
+proc nearest_net {candidates x y aim bias} {
+    set best ""
+    dict for {net entry} $candidates {
+        lassign $entry arrival position
+        lassign $position net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set predicted [expr {$arrival + 30.0 + 0.35 * $distance / $::dbu + $bias}]
+        if {$best eq "" || abs($predicted - $aim) < abs($best_predicted - $aim)} {
+            set best $net
+            set best_predicted $predicted
+        }
+    }
+    return [list $best [expr {$best_predicted - $bias}]]
+}
+
 estimate_parasitics -placement
 set register_arrivals [dict values [clock_arrivals clk slow]]
 set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
@@ -91,39 +120,78 @@ foreach {iterm root} $macro_clock_pins {
     set wrapper [lindex [split [$macro getName] .] 0]
     set aim [expr {$mean_arrival + [dict get $sram_clock_offset $wrapper]}]
     lassign [centre $iterm] x y
-    set best ""
-    dict for {net entry} $candidates {
-        lassign $entry arrival position
-        lassign $position net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        set cost [expr {abs($arrival + 30.0 + 0.35 * $distance / $dbu - $aim)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_net $candidates $x $y $aim 0.0] best predicted
     $iterm connect $best
 
-    # beside the pin, just outside the macro and its halo
-    set box [$macro getBBox]
-    set offset [expr {$macro_halo + 1.0}]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        set buffer_x [expr {double([$box xMin]) / $dbu - $offset}]
-    } else {
-        set buffer_x [expr {double([$box xMax]) / $dbu + $offset}]
-    }
+    # beside the driver of its tree net, so that the net carries the buffer's
+    # input alone and the buffer drives the wire to the macro
+    lassign [dict get $candidates $best] - position
+    lassign $position buffer_x buffer_y
     set name [string map {. _ / _} [$macro getName]]
     insert_buffer -buffer_cell [lindex $tree_buffers 0] -load_pins [get_pins [$macro getName]/clk] \
-        -location [list $buffer_x [expr {double($y) / $dbu}]] -buffer_name clkbuf_$name -net_name clknet_$name
-    lappend macro_buffers [$macro getName] $aim [$best getName] $best_distance
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name clkbuf_$name -net_name clknet_$name
+    dict set macro_buffers [$macro getName] [list $aim $predicted $x $y]
 }
+detailed_placement
 
+# The first choice misses its aim by what its wire and buffer add beyond the
+# estimate, up to 45 ps, so each SRAM that misses by more than the tolerance
+# moves to the net that its last miss predicts, for up to three rounds, and
+# ends on the net that came nearest.
+proc sram_buffer {macro} {
+    [driver_of [[[ord::get_db_block] findInst $macro] findITerm clk]] getInst
+}
+proc hang_sram {macro net candidates} {
+    set buffer [sram_buffer $macro]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        lassign [dict get $candidates $net] - position
+        $buffer setLocation {*}$position
+    }
+}
+set nearest {}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set candidates [tree_nets]
+    set moved 0
+    dict for {macro entry} $macro_buffers {
+        lassign $entry aim predicted x y
+        set arrival [pin_arrival $macro/clk]
+        set net [[[sram_buffer $macro] findITerm A] getNet]
+        if {![dict exists $nearest $macro] || abs($arrival - $aim) < abs([lindex [dict get $nearest $macro] 1] - $aim)} {
+            dict set nearest $macro [list $net $arrival]
+        }
+        if {abs($arrival - $aim) <= $sram_clock_tolerance} {
+            continue
+        }
+        lassign [nearest_net $candidates $x $y $aim [expr {$arrival - $predicted}]] best predicted
+        dict set macro_buffers $macro [list $aim $predicted $x $y]
+        hang_sram $macro $best $candidates
+        incr moved
+    }
+    detailed_placement
+    if {!$moved} {
+        break
+    }
+}
+estimate_parasitics -placement
+set candidates [tree_nets]
+dict for {macro entry} $macro_buffers {
+    lassign [dict get $nearest $macro] net arrival
+    if {abs([pin_arrival $macro/clk] - [lindex $entry 0]) > abs($arrival - [lindex $entry 0])} {
+        hang_sram $macro $net $candidates
+    }
+}
 detailed_placement
 estimate_parasitics -placement
-foreach {macro aim net distance} $macro_buffers {
-    puts [format "%s/clk from %s, %.1f um away: aim %.1f ps, arrival %.1f ps at the slow corner" \
-        $macro $net [expr {double($distance) / $dbu}] $aim [pin_arrival $macro/clk]]
+dict for {macro entry} $macro_buffers {
+    lassign $entry aim
+    set buffer [sram_buffer $macro]
+    puts [format "%s/clk from %s: aim %.1f ps, arrival %.1f ps at the slow corner" \
+        $macro [[[$buffer findITerm A] getNet] getName] $aim [pin_arrival $macro/clk]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -3,20 +3,25 @@ source flow/engine/settings.tcl
 # clock tree
 set scan_order_by_tree 1
 set tree_hold_repair 0
-set clock_root_delay BUFx6f_ASAP7_75t_L
+set clock_root_delay {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # SRAM clocks against the mean register arrival at the slow corner, in ps
+# Through the hierarchy every SRAM must stay within the cluster's skew of
+# 100 ps of the latest register, which with the top's tree leaves about 43 ps
+# before the engine's mean and 11 ps after it in the earliest and latest
+# engines.
 set sram_clock_offset {
-    u_chan_hi -60
-    u_chan_lo -60
-    u_dec_out -60
-    u_dec_fa -50
-    u_dec_flip -30
-    u_edge0_hi -30
-    u_edge0_lo 20
+    u_chan_hi -30
+    u_chan_lo -30
+    u_dec_out -30
+    u_dec_fa -30
+    u_dec_flip -25
+    u_edge0_hi -25
+    u_edge0_lo -5
     u_edge1_hi -10
-    u_edge1_lo 0
+    u_edge1_lo -5
 }
+set sram_clock_tolerance 8
 
 # scan
 # release 1.1's chain lengths, ring flip-flops in the last
@@ -43,6 +48,6 @@ set hosting_view build/eco1/engine/handoff/ldpc_engine_fast.lib
 # Hold into the engines at release 1.2's sign-off, +6.5 ps, and 5 ps by which
 # the flow's timing of the top read the tightest ingress pin above it.
 set hosting_top_aim 11.5
-# The routed views' hold requirements came out up to 10 ps above what these
-# delays ask for at global route (run engine-rev2-8).
-set hosting_guard 10
+# The routed views' hold requirements came out a few ps above what these
+# delays ask for at global route, most at the ingress's tightest pins.
+set hosting_guard 5
