@@ -563,3 +563,103 @@ opening edge in the trial, and its hold held +30.7 ps at FF; the ring's
 ports kept over 4 ns of their 5 ns; the IR drop, 96% of whose power is the
 engines', did not depend on the top's cell count (1.14% in the release run
 as before).
+
+
+Revised engine (release 1.3)
+----------------------------
+
+The second layout revision of the engine changes the engine's clocking and
+hold plan, so it had the same review: a reviewer with no part in it worked
+the cases below through the specification's revised-engine section and the
+layout of run engine-rev2-7, timed with the flow's timer on its extracted
+wires, one corner a session, and with a copy of the project's flat clock
+check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - E1
+     - The flat clock skew at SS was 144.6 ps against 100 ps, from
+       ``u_engine4/u_dec_out.u_macro/clk`` at 400.6 ps to a collector
+       register at 545.2 ps. The engine alone spanned 125.1 ps, since
+       ``u_dec_out``, ``u_chan_hi`` and ``u_chan_lo`` were clocked 107, 85
+       and 74 ps before the mean register arrival, against the plan's
+       statement that the SRAMs lie inside the registers' span.
+     - high
+     - The specification derives the SRAMs' window from the cluster's skew
+       (43 ps before to 11 ps after the mean), the offsets lie inside it,
+       and each SRAM is moved until it meets its aim within 8 ps.
+     - make flat-rev3 (97.4 ps at SS, 74.8 ps at FF on run engine-rev2-11)
+   * - E2
+     - The SRAM offsets missed their settings by up to 46.8 ps, because the
+       net search's estimate and the mean were read on different measures
+       and nothing measured the offsets after the tree. ``u_dec_out`` hung
+       on a trunk net 143.6 um away with 96.6 ps of slew.
+     - medium
+     - The SRAM's buffer stands beside its net's driver, and the clock tree
+       stage measures each SRAM's arrival and moves it for up to three
+       rounds. The specification's table gives the late arrival against the
+       registers' midpoint mean, as the flow reads them.
+     - the table of the section SRAM clocks, and make flat-rev3
+   * - E3
+     - The hosting rule reads each pin's hold requirement as the largest
+       entry of its table, at clock slews up to 320 ps, while the pins are
+       driven at about 20 ps. Timed with release 1.2's top under the flow's
+       constraints, ``u_engine4/scan_in[4]`` fell from 19.57 to 1.11 ps and
+       ``scan_in[2]`` from 17.82 to 9.08 ps, below the 11.5 ps aim, and the
+       run record gave 8.7 ps from table arithmetic.
+     - medium
+     - Open as a weakness of the method. The top's sign-off holds: +12.0 ps
+       at ``u_engine4/scan_in[4]`` in the reviewed layout, and +6.5 ps of
+       hold overall on a path inside the top. A check that times the top
+       with both sets of views is not written.
+     - the sign-off of cluster_rev3 (hold at FF at least +6.5 ps)
+   * - E4
+     - The root delay buffer (BUFx6f) is not in the tree's buffer list.
+     - low
+     - It is a delay element ahead of the tree's root, not a tree buffer;
+       the specification says so. The listed BUFx4 put the registers 9 ps
+       later than the target at SS, and BUFx8 was not tried.
+     - the port register check (make port-arrivals-engine-rev2)
+   * - E5
+     - The port register check follows buffers and inverters only, and
+       leaves out ``cw_tvalid``, ``cw_tready``, ``res_tready``,
+       ``res_tvalid`` and ``res_tlast``, whose registers sit behind logic,
+       without failing. Found through timing paths they moved +3.4 to
+       +8.1 ps at SS and +3.4 to +6.5 ps at FF in the reviewed layout.
+     - low
+     - Open: the check is not extended, and the five ports are named in the
+       run record as unchecked.
+     - none yet
+   * - E6
+     - The ``cw_*`` hold derivation left out the clocks' derates:
+       ``u_ingress.in_data[112]``, 6.4 ps after the mean at FF, needed
+       58.1 ps from pin to D, where the formula gave about 22 ps.
+     - low
+     - The derivation counts 5% of about 150 ps on each clock.
+     - the engine's sign-off hold at FF
+   * - E7
+     - The SRAMs' 50 ps setup and hold checks carry no derate, while their
+       typical-only delays get 10%. With a 10% check derate the worst SRAM
+       input hold at FF fell from +10.4 to +5.4 ps; release 1.1 has the same
+       exposure.
+     - low
+     - None: the constraints derate the macros' delays only, and the
+       estimates section says that the SRAM checks are the views' own.
+     - not run at sign-off
+
+The review also worked, on the reviewed layout, the scan paths at FF (worst
+neighbour pair on different leaf nets +10.3 ps, under two clock gates with a
+21.8 ps later capture clock, worst scan input +9.1 ps), the SRAM paths at SS
+(tightest write +134.8 ps, read +125.1 ps), the ``cw_*`` pins at FF (+6.5 ps
+against the engine's budget), shift mode (hold +28.6 ps at SS and +6.5 ps at
+FF, lockup latches +29.8 ps or more), the static IR drop (0.29% on VDD and
+0.18% on VSS at sign-off) and the insertion (545.2 ps, the engine's share
+276.2 ps), and found no fault there.
+

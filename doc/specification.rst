@@ -1922,7 +1922,8 @@ Estimates
 ---------
 
 The kit's SRAM views are a single typical view (0.7 V, 25 C) used unchanged at
-every corner with an added derate of 10%. Every timing figure that contains an
+every corner with an added derate of 10% on their delays. Their 50 ps setup
+and hold checks are used as the views give them, with no derate. Every timing figure that contains an
 SRAM access, setup or hold is therefore an estimate, including the 670 ps of the
 stage after the edge-bank read. The macro power for the IR analysis is given,
 not modelled, so the IR figures are estimates too. Cell counts, utilization,

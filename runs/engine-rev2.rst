@@ -105,6 +105,46 @@ Runs
      - +90.9
      - +10.2
      - 766
+   * - engine-rev2-signoff-2
+     - sign-off of run 7
+     - 40,919
+     - +89.1
+     - +8.9
+     - 766
+   * - engine-rev2-8
+     - SRAM offsets -50 ps for the three earliest, an SRAM clocked ahead of
+       its aim counted double
+     - 40,891
+     - +91.6
+     - +10.1
+     - not read
+   * - engine-rev2-9
+     - SRAM clock buffers beside their net's driver; then a buffer ahead of
+       the ingress registers' clock pins; then two root buffers
+     - 41,353 to 41,853
+     - +55.8 to +93.7
+     - +8.9 to +10.1
+     - not read
+   * - engine-rev2-10
+     - one round of SRAM correction; hosting guards of 7 and 5 ps; offsets
+       -50 and -40 ps
+     - 41,290 to 41,475
+     - +83.7 to +97.2
+     - +9.5 to +10.2
+     - not read
+   * - engine-rev2-11
+     - up to three rounds of SRAM correction, keeping the nearest, offsets
+       -30 to -5 ps, tolerance 8 ps, hosting guard 5 ps
+     - 41,210
+     - +91.3
+     - +10.1
+     - 967
+   * - cluster-rev3-slack-2
+     - release 1.2's top with run 11's views, slack check of the sign-off
+     - top unchanged
+     - +8.7
+     - +6.5
+     - not read
 
 Run 1 took the scan paths from 2,172 hold buffers to 29: of 8,785 neighbour
 pairs, 8,371 now share a leaf net. Without hold repair at the tree the engine
@@ -192,15 +232,57 @@ than in release 1.1's view plus that slack's excess over 11.5 ps (release
 1.2's +6.5 ps at sign-off and the 2.6 ps by which the flow read the tightest
 pin above it, rounded up to 5 ps), and gets the minimum input delay at global
 route that makes the repair keep it there, less a guard of 10 ps by which the
-routed views first came out above the aim. 77 inputs are held so. Against the
-top's slack with release 1.1's views, the routed views leave every input
-above 11.5 ps in the flow's timing but ``scan_in[4]`` (8.7 ps), whose head
-register the tree's order chose anew.
+routed views first came out above the aim. 77 inputs are held so. By the
+largest entries of the views' hold tables, every input keeps its 11.5 ps
+but ``scan_in[4]`` (8.7 ps by that arithmetic), whose head register the
+tree's order chose anew. Its sign-off (engine-rev2-signoff-2) passed with
+40,919 placed cells, +89.1 ps of setup and +8.9 ps of hold.
+
+The own checks of release 1.3's cluster then read the flat clock skew at
+144.6 ps at SS against 100 ps, from ``u_engine4/u_dec_out.u_macro/clk`` at
+400.6 ps to a collector register at 545.2 ps, and the design review found the
+same (finding E1). The SRAMs at -60 ps, with ``u_dec_out`` 96 ps early, lay
+far outside the registers' span, which the cluster's skew bounds.
+
+Run 8 raised the three earliest offsets to -50 ps. ``u_dec_out`` then hung on
+a lower trunk net, and the ingress registers, whose half of the tree no
+longer carried its wire, moved 20.1 ps earlier than release 1.1's at SS:
+
+.. code-block:: text
+
+   group      1.1 mean  rev mean   moved
+   cw_tdata      263.6     243.5   -20.1
+   scan_out      257.4     240.8   -16.6
+   PORT ARRIVALS FAIL: cw_tdata moved by -20.1 ps, scan_out moved by -16.6 ps
+
+The SRAMs' clock wires, 85 to 144 um each, had hung on the trunk and slowed
+whole branches. Run 9 put each SRAM's buffer beside the driver of its net, so
+that the trunk carries only the buffer's input. The registers then came out
+10 to 24 ps before release 1.1's at SS, all groups alike but the ingress,
+which was 12 ps earlier still. A buffer ahead of the ingress registers' clock
+pins made them 33 ps late, and was dropped; a second BUFx6f at the root
+brought every group within 8.4 ps at SS and 4.6 ps at FF. The SRAMs then
+missed their aims by up to 45 ps (``u_edge0_lo`` 63 ps after the mean), and
+the flat skew read 121.8 ps.
+
+Run 10 measured each SRAM's clock after its buffer was placed and moved it
+once to the net that its miss predicts; one such move put ``u_chan_lo``
+19 ps before its aim, and the flat skew read 105.2 ps. A hosting guard of
+5 ps in place of 10 ps gave the ingress's setup 97.2 ps against 83.7 ps,
+with every input still over 11.5 ps by the table arithmetic.
+
+Run 11 corrects up to three rounds and keeps each SRAM on the net that came
+nearest, and the offsets lie inside the window that the cluster's skew
+leaves (specification, section SRAM clocks). The SRAMs arrive 42.1 ps before
+to 2.8 ps after the mean register arrival at SS, the flat skew is 97.4 ps at
+SS and 74.8 ps at FF, every port group lies within 8 ps of release 1.1's, and
+release 1.2's top keeps +8.7 ps of setup and +6.5 ps of hold in the sign-off's
+slack check (cluster-rev3-slack-2). This is the engine of release 1.3.
 
 Cells by kind
 -------------
 
-Release 1.1's sign-off layout against the revision (run engine-rev2-7),
+Release 1.1's sign-off layout against the revision (run engine-rev2-11),
 ``flow/engine/cell_kinds.py build/eco1/engine/6_final.def
 build/engine_rev2/6_final.def``:
 
@@ -212,19 +294,19 @@ build/engine_rev2/6_final.def``:
      - revision
    * - repair buffers, timing
      - 2,709
-     - 1,514
+     - 1,634
    * - repair buffers, slew, load and length
      - 60
-     - 531
+     - 530
    * - port buffers
      - 358
      - 377
    * - hold buffers
      - 3,942
-     - 766
-   * - clock tree
+     - 967
+   * - clock tree, with the SRAMs' and the root's buffers
      - 739
-     - 546
+     - 547
    * - scan flip-flops, other flip-flops, latches and scan-out buffers
      - 8,809
      - 8,809
@@ -233,15 +315,18 @@ build/engine_rev2/6_final.def``:
      - 107
    * - logic, with what repair rebuilt
      - 28,502
-     - 28,269
+     - 28,239
    * - placed cells, without taps, end caps, fill and decaps
      - 45,226
-     - 40,919
+     - 41,210
 
 Hold buffers by the unit of their endpoints: scan chains 2,172 to 26, SRAM
-inputs 1,113 to 277, ``u_ingress`` 532 to 450. The design repair now buffers
+inputs 1,113 to 586, ``u_ingress`` 532 to 326. The design repair now buffers
 the long nets that the placement's timing repair had buffered before, so its
 count rose as the timing repair's fell.
 
-Not run here: a crosstalk analysis of the engine, and the placement bands of
-the shifters' buses, which the setup repair no longer needs.
+Not run here: a crosstalk analysis of the engine, and placement bands for the
+shifters' buses, which the setup repair no longer needs. The port register
+check does not see ``cw_tvalid``, ``cw_tready``, ``res_tready``,
+``res_tvalid`` and ``res_tlast``, whose registers sit behind logic (design
+review E5).
