@@ -252,6 +252,71 @@ The ingress pins are the tightest port paths of release 1.2: the sign-off
 reads +8.7 ps of setup at SS on them, against +9.4 ps in releases 1.0 and 1.1
 (run rev2-signoff-4), and their hold at FF is +8.2 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 lays the engine out again from release 1.1's sources and keeps
+release 1.2's routed top as it stands. For the chip nothing changes at the
+cluster's boundary: its LEF, pins, outline and port budgets are release
+1.2's, and its routed netlist, parasitics and DEF are release 1.2's byte for
+byte (``make cluster-rev3-frozen``). The cluster's views are written again to
+``build/cluster_rev3/handoff`` (``make cluster-rev3-handoff``), since they time
+the top with the revised engines.
+
+For a user of the engine alone, the engine's abstract is unchanged: the LEF
+that ``make engine-rev2-handoff`` writes to ``build/engine_rev2/handoff`` is
+release 1.1's file byte for byte, with release 1.0's die, pins, pin shapes and
+layers. The Liberty views are new. Each input's hold requirement is held, at
+FF, to no more than release 1.1's view plus what release 1.2's top has to
+spare at that pin over 11.5 ps, so a top closed against release 1.1's views
+needs no new hold cells. The views' setup and output timing follow the new
+layout.
+
+The engine's registers are clocked 264.4 ps after its clock pin on average at
+SS and 158.9 ps at FF, against 260.4 ps and 156.0 ps in release 1.1, and the
+registers behind each group of ports keep release 1.1's arrival within 8 ps
+(run engine-rev2-11, make port-arrivals-engine-rev2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.1, SS (ps)
+     - release 1.3, SS (ps)
+     - release 1.1, FF (ps)
+     - release 1.3, FF (ps)
+   * - ``cw_tdata``
+     - 263.6
+     - 255.6
+     - 162.4
+     - 159.5
+   * - ``cw_tid``, ``cw_tlast``
+     - 256.6, 257.1
+     - 256.9, 255.9
+     - 159.1, 159.6
+     - 159.4, 158.4
+   * - ``res_tdata``
+     - 255.9
+     - 260.6
+     - 159.5
+     - 162.9
+   * - ``res_tid``, ``res_tuser``
+     - 254.4, 254.6
+     - 259.1, 258.6
+     - 156.6, 156.7
+     - 161.4, 160.8
+   * - ``scan_in``, ``scan_out``
+     - 260.8, 257.4
+     - 264.8, 257.2
+     - 155.7, 159.2
+     - 160.1, 161.3
+
+The registers behind ``cw_tvalid``, ``cw_tready``, ``res_tready``,
+``res_tvalid`` and ``res_tlast`` sit behind logic and are not in the table.
+The SRAMs inside the engine are clocked up to 42 ps before the registers' mean
+at SS, on purpose, and through the hierarchy the cluster's skew stays within
+100 ps (97.4 ps at SS, 74.8 ps at FF, make flat-rev3).
+
 Resets
 ------
 

@@ -958,6 +958,94 @@ is the router's own count.
      - not read
      - not read
      - not read
+   * - engine-rev2-1
+     - working tree before b6beda6
+     - engine (release 1.3)
+     - final
+     - 42,693 without taps
+     - 54.9%
+     - +74.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+   * - engine-rev2-2
+     - working tree before b6beda6
+     - engine (release 1.3)
+     - final
+     - 41,051 without taps
+     - 54.4%
+     - +50.7
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+   * - engine-rev2-3
+     - working tree before b6beda6
+     - engine (release 1.3)
+     - final
+     - 40,892 without taps
+     - 54.4%
+     - +98.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+   * - engine-rev2-6
+     - b6beda6
+     - engine (release 1.3)
+     - final
+     - 40,855 without taps
+     - 54.4%
+     - +91.9
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+   * - engine-rev2-signoff-1
+     - b6beda6
+     - engine (release 1.3)
+     - sign-off, SIGNOFF PASS
+     - 40,855 (sign-off count)
+     - 61.5% (sign-off)
+     - +91.2
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+   * - engine-rev2-7
+     - 87764c5
+     - engine (release 1.3)
+     - final
+     - 40,919 without taps
+     - 54.4%
+     - +90.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+   * - engine-rev2-signoff-2
+     - 87764c5
+     - engine (release 1.3)
+     - sign-off, SIGNOFF PASS
+     - 40,919 (sign-off count)
+     - not read
+     - +89.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+   * - engine-rev2-11
+     - 7986aed
+     - engine (release 1.3)
+     - final
+     - 41,210 without taps
+     - not read
+     - +91.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
    * - stage-margins-engine-rev2-1
      - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-6, layout of b6beda6)
      - engine (release 1.3)
@@ -1035,3 +1123,4 @@ the flow.
 * Clock tree of the revised top
 * Routing of the revised top
 * Coupling share of the revised top's bus nets
+* Second layout revision of the engine
