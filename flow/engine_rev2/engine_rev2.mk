@@ -146,3 +146,8 @@ cluster-rev3-handoff: $(foreach view,.lef _slow.lib _fast.lib _typical.lib .gds 
 
 signoff-cluster-rev3: cluster-rev3-handoff $(CRV3)/final.gds
 	signoff run signoff/cluster_rev3.toml -j $(SIGNOFF_JOBS) --record
+
+# the revised engine, its hold cells selected
+doc/images/engine_rev2_final.png: $(ERV2)/6_final.odb flow/image.tcl
+	$(call image_env,engine,6_final) BUILD_DIR=$(ERV2) IMAGE_OUT=$@ IMAGE_HIGHLIGHT='hold*' \
+		openroad -exit -no_init flow/image.tcl > $(ERV2)/image.log 2>&1 || (tail -20 $(ERV2)/image.log; false)
