@@ -4,7 +4,7 @@
 # floorplan check of the revised engine, a check that the top is release
 # 1.2's and a comparison of the port registers' clock arrival with release
 # 1.1's engine.
-.PHONY: own-checks-rev3 own-checks-rev3-fault cluster-rev3-frozen cluster-rev3-frozen-fault flat-rev3 \
+.PHONY: hosting-rev3 hosting-rev3-fault own-checks-rev3 own-checks-rev3-fault cluster-rev3-frozen cluster-rev3-frozen-fault flat-rev3 \
 	scan-shift-engine-rev2 scan-shift-cluster-rev3 scan-inputs-rev3 fourstate-rev3 slvt-share-rev3 handoff-timing-rev3 \
 	check-floorplan-engine-rev2 check-floorplan-engine-rev2-fault port-arrivals-engine-rev2 port-arrivals-engine-rev2-fault
 
@@ -14,7 +14,7 @@ ERV2_SCAN_CHAINS := $(ERV2)/reports/scan_chains.txt
 
 OWN_CHECKS_REV3 := cluster-rev3-frozen flat-rev3 scan-shift-engine-rev2 scan-shift-cluster-rev3 scan-inputs-rev3 \
 	fourstate-rev3 slvt-share-rev3 handoff-timing-rev3 check-floorplan-engine-rev2 port-arrivals-engine-rev2 \
-	stage-margins-engine-rev2
+	stage-margins-engine-rev2 hosting-rev3
 own-checks-rev3:
 	@status=0; \
 	for check in $(OWN_CHECKS_REV3); do \
@@ -25,7 +25,7 @@ own-checks-rev3:
 # The checks that are new here must fail on their bad inputs. The others run
 # the scripts of earlier releases' checks, whose fault targets stand beside
 # them.
-own-checks-rev3-fault: cluster-rev3-frozen-fault check-floorplan-engine-rev2-fault port-arrivals-engine-rev2-fault
+own-checks-rev3-fault: cluster-rev3-frozen-fault check-floorplan-engine-rev2-fault port-arrivals-engine-rev2-fault hosting-rev3-fault
 	@echo "the new checks of release 1.3 fail on their bad inputs, as they must"
 
 # The top's layout, netlist and parasitics must be those of release 1.2, and
@@ -163,3 +163,24 @@ port-arrivals-engine-rev2-fault: $(PORT_ARRIVALS_DIR)/engine_eco1_slow.txt $(POR
 		> $(PORT_ARRIVALS_FAULT_DIR)/empty.log 2>&1
 	grep "^PORT ARRIVALS FAIL: .*empty.txt is empty" $(PORT_ARRIVALS_FAULT_DIR)/empty.log
 	@echo "the port arrival comparison fails on moved arrivals, an unreadable line and an empty file, as it must"
+
+# Hold into every engine input of release 1.2's top, under the revised top's
+# flow constraints, with release 1.1's views and with the revised engine's:
+# each input keeps the hosting aim of 11.5 ps, or its release 1.1 slack where
+# that was lower (design review E3). The check must fail on new slacks taken
+# 20 ps lower.
+REV3_HOSTING_DIR := $(REV3_OWN_DIR)/hosting
+hosting_env = LEVEL=cluster TOP=ldpc_cluster BUILD_DIR=$(REV2) TECH=build/cluster/tech.tcl SDC=constraints/cluster_rev2_flow.sdc
+$(REV3_HOSTING_DIR)/top_hold_rev2.txt: $(REV2)/6_final.odb $(REV2)/6_final.spef $(ERV2_VIEWS) flow/engine_rev2/top_hold.tcl
+	@mkdir -p $(@D)
+	$(hosting_env) BLOCK_DIR=$(ERV2_HANDOFF) TOP_HOLD=$@ $(PNR) flow/engine_rev2/top_hold.tcl > $(@D)/top_hold_rev2.log 2>&1 \
+		|| (tail -20 $(@D)/top_hold_rev2.log; rm -f $@; false)
+
+hosting-rev3: $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/top_hold_rev2.txt scripts/hosting_check.py
+	python3 scripts/hosting_check.py $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/top_hold_rev2.txt
+
+hosting-rev3-fault: $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/top_hold_rev2.txt scripts/hosting_check.py
+	awk '{ printf "%s %.2f\n", $$1, $$2 - 20 }' $(REV3_HOSTING_DIR)/top_hold_rev2.txt > $(REV3_HOSTING_DIR)/fault_top_hold.txt
+	! python3 scripts/hosting_check.py $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/fault_top_hold.txt > $(REV3_HOSTING_DIR)/fault.log 2>&1
+	grep "^HOSTING FAIL: .* inputs under min" $(REV3_HOSTING_DIR)/fault.log
+	@echo "the hosting check fails on slacks 20 ps lower, as it must"
