@@ -279,6 +279,26 @@ SS and 74.8 ps at FF, every port group lies within 8 ps of release 1.1's, and
 release 1.2's top keeps +8.7 ps of setup and +6.5 ps of hold in the sign-off's
 slack check (cluster-rev3-slack-2). This is the engine of release 1.3.
 
+After the release commit, ``make hosting-rev3`` timed release 1.2's top
+with the revised views under the revised top's flow constraints (design
+review E3): 15 engine inputs end under min(11.5 ps, their release 1.1 slack),
+the worst ``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule
+reads each view's largest table entry. Run engine-rev2-12 read release 1.1's
+requirements at the pins' slew of 20 ps instead. The check then passed (least
+12.89 ps), but the ingress needed up to six hold buffers a bit and its setup
+at SS fell to +53.1 ps:
+
+.. code-block:: text
+
+   cw_tdata[68] (in)                           895.7
+   input157/Y (BUFx2_ASAP7_75t_R)        40.2   935.9
+   hold5535/Y ... hold5540/Y (6 cells)  192.6  1128.5
+   u_ingress.in_data[68]$_DFF_P_/D             slack 53.1
+
+The capturing register's clock stands 62 ps before the budget's reference at
+SS there, so the ingress window has no room for both. The change was taken
+out, and the miss stays listed (signoff/pending, rev3_hosting).
+
 Cells by kind
 -------------
 
