@@ -285,7 +285,7 @@ review E3): 15 engine inputs end under min(11.5 ps, their release 1.1 slack),
 the worst ``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule
 reads each view's largest table entry. Run engine-rev2-12 read release 1.1's
 requirements at the pins' slew of 20 ps instead. The check then passed (least
-12.89 ps), but the ingress needed up to six hold buffers a bit and its setup
+12.89 ps), but the ingress needed up to six hold buffers on a bit and its setup
 at SS fell to +53.1 ps:
 
 .. code-block:: text
