@@ -1060,7 +1060,7 @@ is the router's own count.
    * - stage-margins-engine-rev2-2
      - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-7, layout of 87764c5)
      - engine (release 1.3)
-     - setup margins of every stage: 405, 385, 265, 155 and 65 ps
+     - setup margins of every stage: 405, 385, 265, 155 and 65 ps, superseded by run 3
      - 40,919
      - 54.4%
      - +91.0 (extracted)
@@ -1086,6 +1086,39 @@ is the router's own count.
      - 40,919
      - 54.4%
      - +91.0 extracted, +93.0 estimated
+     - 0
+     - not compared
+     - not read
+     - 0 (route to M7)
+   * - stage-margins-engine-rev2-3
+     - 7986aed (``make stage-margins-engine-rev2`` on engine-rev2-11)
+     - engine (release 1.3)
+     - setup margins of every stage: 430, 405, 270, 190 and 65 ps (measured 425.2, 403.5, 266.0, 185.6 and 60.1 ps), in place of run 2's
+     - 41,210
+     - 54.5%
+     - +91.4 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - hold-drift-engine-rev2-2
+     - 1885dd9 (``make hold-drift-engine-rev2`` on engine-rev2-11)
+     - engine (release 1.3)
+     - hold from global route against extraction; ends within 30 ps lose at most 14.0 ps at FF (u_dec_out's write data, its clock 8.1 ps later by extraction), 2.6 ps at SS
+     - 41,210
+     - 54.5%
+     - +91.4 (extracted)
+     - 0
+     - +9.9 (extracted, FF)
+     - not read
+     - not read
+   * - rc-correlation-7
+     - 1885dd9 (``make rc-correlation`` on engine-rev2-11)
+     - engine (release 1.3)
+     - RC table check, M2 1.197 and M6 0.947, slack spread -46.8 to +11.6 (34 endpoints over 20 ps)
+     - 41,210
+     - 54.5%
+     - +91.4 extracted, +81.7 estimated
      - 0
      - not compared
      - not read

@@ -365,11 +365,68 @@ synthesis row times release 1.1's netlist, which the revision starts from.
 The stages are loaded as the revised flow loads them, with the estimates of
 the extraction rules.
 
-Run stage-margins-engine-rev2-2 measured the layout of run engine-rev2-7
+Run stage-margins-engine-rev2-3 measured the final layout of run
+engine-rev2-11 (commit 7986aed, 41,210 cells without taps, final setup
++91.4 ps). That layout moved the SRAM clocks and added a second root buffer
+(record "Second layout revision of the engine"), and run 2's rows no longer
+held on it. Against them the check failed at four stages:
+
+.. code-block:: text
+
+   STAGE MARGINS FAIL: engine_rev2 synthesis: 1 endpoints meeting the margin of 405.0 ps lose more, up to 425.2 ps at u_sequencer.u_copy.out_wdata[36]$_DFF_P_/D (stage slack 632.5 ps)
+   STAGE MARGINS FAIL: engine_rev2 floorplan: 1 endpoints meeting the margin of 385.0 ps lose more, up to 403.5 ps at u_sequencer.u_copy.out_wdata[36]$_DFF_P_/D (stage slack 610.8 ps)
+   STAGE MARGINS FAIL: engine_rev2 placement: 1 endpoints meeting the margin of 265.0 ps lose more, up to 266.0 ps at u_fa.u_parity_gate.u_cell/ENA (stage slack 730.3 ps)
+   STAGE MARGINS FAIL: engine_rev2 clock tree: 4 endpoints meeting the margin of 155.0 ps lose more, up to 185.6 ps at u_edge0_hi.u_macro/wd_in[62] (stage slack 461.2 ps)
+
+The ``engine_rev2`` rows are now run 3's margins rounded up to 5 ps, and
+they replace run 2's. The command of ``make stage-margins-engine-rev2``, run
+again with the new rows into a work folder of its own, passed on the same
+layout with the same figures.
+
+.. list-table:: Setup margins in ps, run stage-margins-engine-rev2-3
+   :header-rows: 1
+
+   * - stage
+     - release engine (stage-margins-4)
+     - run 2 (engine-rev2-7)
+     - run 3 (engine-rev2-11)
+     - set by, run 3
+   * - synthesis
+     - 480
+     - 405 (403.8)
+     - 430 (425.2)
+     - ``u_sequencer.u_copy.out_wdata[36]``, 632.5 ps to 207.3 ps
+   * - floorplan
+     - 480
+     - 385 (383.4)
+     - 405 (403.5)
+     - the same, 610.8 ps to 207.3 ps
+   * - placement
+     - 265
+     - 265 (262.3)
+     - 270 (266.0)
+     - ``u_fa.u_parity_gate.u_cell/ENA``, 730.3 ps to 464.4 ps
+   * - clock tree
+     - 90
+     - 155 (150.8)
+     - 190 (185.6)
+     - ``u_edge0_hi.u_macro/wd_in[62]``, 461.2 ps to 275.6 ps
+   * - global route
+     - 90
+     - 65 (61.5)
+     - 65 (60.1)
+     - ``u_dec_out.u_macro/wd_in[9]``, 638.4 ps to 578.3 ps
+
+The synthesis and floorplan rows time the same netlist in both runs, so
+their rise comes from the final layout alone. An SRAM input now sets the
+clock tree's margin. The hold repair at global route put three hold buffers
+(``hold5099`` to ``hold5101``) ahead of ``wd_in[62]`` of ``u_edge0_hi``, and
+the clock tree database holds none of them.
+
+Run stage-margins-engine-rev2-2 had measured the layout of run engine-rev2-7
 (commit 87764c5, 40,919 cells without taps, final setup +91.0 ps) with the
-check of commit 3be331b, and the ``engine_rev2`` rows are its margins
-rounded up to 5 ps. ``make stage-margins-engine-rev2`` then passed on the
-same layout.
+check of commit 3be331b. Its margins rounded up to 5 ps were the rows until
+run 3.
 
 .. list-table:: Setup margins in ps, run stage-margins-engine-rev2-2
    :header-rows: 1
@@ -399,42 +456,46 @@ same layout.
      - 65 (61.5)
      - ``u_ingress.in_data[183]``, 192.0 ps to 130.5 ps
 
-The ingress sets the clock tree's and global route's margins. The revised
-flow holds each engine input to release 1.1's hold requirement at global
-route (record "Second layout revision of the engine"). The hold repair there
-put four hold buffers (``hold5485`` to ``hold5488``) between the input
+In run 2 the ingress set the clock tree's and global route's margins. The
+revised flow holds each engine input to release 1.1's hold requirement at
+global route (record "Second layout revision of the engine"). The hold repair
+there put four hold buffers (``hold5485`` to ``hold5488``) between the input
 buffer of ``cw_tdata[22]`` and ``in_data[22]``, whose data then arrives at
-1,086.3 ps against 926.7 ps at the clock tree. The data of
-``in_data[183]`` arrives 49.6 ps later in the final layout than at global
-route. After global route the router added 28 hold buffers, 17 of them on
-ingress paths, and resized or moved 84 cells (run hold-drift-engine-rev2-1
-below). The path of ``in_data[183]`` was not traced further. The flow's
-setup repairs aim at 0, 60 and 90 ps at placement, clock tree and global
-route, and the check holds the measured margins.
+1,086.3 ps against 926.7 ps at the clock tree. The data of ``in_data[183]``
+arrives 49.6 ps later in the final layout than at global route. After global
+route the router added 28 hold buffers, 17 of them on ingress paths, and
+resized or moved 84 cells (run hold-drift-engine-rev2-1 below). The path of
+``in_data[183]`` was not traced further. The flow's setup repairs aim at 0, 60
+and 90 ps at placement, clock tree and global route, and the check holds the
+measured margins.
 
-One endpoint fails at synthesis (``u_egress.skid_valid``, -43.0 ps) and six
-at the floorplan (``skid_valid``, ``res_tvalid`` and four bits of
-``res_tdata`` of ``u_egress``, up to -65.4 ps), like the release's 29 egress
-registers at its floorplan. They meet no margin.
+In runs 2 and 3 alike, one endpoint fails at synthesis
+(``u_egress.skid_valid``, -43.0 ps) and six at the floorplan
+(``skid_valid``, ``res_tvalid`` and four bits of ``res_tdata`` of
+``u_egress``, up to -65.4 ps), like the release's 29 egress registers at its
+floorplan. They meet no margin.
 
 Run stage-margins-engine-rev2-1 had measured the layout of run engine-rev2-6
 (commit b6beda6), before the inputs were held to release 1.1's requirement.
 It gave 402.7, 381.0, 265.5, 127.3 and 54.9 ps, with the clock tree's margin
 set by ``u_edge0_lo.u_macro/wd_in[60]`` (313.6 ps to 186.3 ps). The input
 holding raised the clock tree's margin by 23.5 ps and global route's by 6.6
-ps. The rows are those of run engine-rev2-7, which is the layout handed over.
+ps.
 
 ``make stage-margins-engine-rev2-fault`` checks the check on the release
 engine's rows (480, 480, 265, 90 and 90 ps), which are too small for the
-revised engine's clock tree. It fails there as it must:
+revised engine's clock tree. On the layout of run engine-rev2-7 it fails
+there as it must:
 
 .. code-block:: text
 
    STAGE MARGINS FAIL: engine_rev2 clock tree: 112 endpoints meeting the margin of 90.0 ps lose more, up to 150.8 ps at u_ingress.in_data[22]$_DFF_P_/D (stage slack 243.5 ps)
 
-Run hold-drift-engine-rev2-1 (``make hold-drift-engine-rev2`` on the same
-layout) measures the revised engine's hold from global route as in run
-hold-drift-1 below. It is timed without block views, since the engine has
+It was not run again on run 3's layout.
+
+Run hold-drift-engine-rev2-1 (``make hold-drift-engine-rev2`` on the layout of
+run engine-rev2-7) measures the revised engine's hold from global route as in
+run hold-drift-1 below. It is timed without block views, since the engine has
 none. The script's path classes name the engine's own registers the top.
 Losses are in ps, over the endpoints whose worst hold path did not change
 after global route:
@@ -507,10 +568,100 @@ the final hold is +9.8 ps at FF. The endpoints near the flow's hold aim of 9
 ps at global route lose at most 7.3 ps, so that aim holds on this layout.
 The mean loss is below zero at both corners.
 
-Not checked: one layout of the revised engine was measured for its rows and
-one before it. The SRAM paths rest on the kit's typical-only models, so
+Run hold-drift-engine-rev2-2 measured the final layout of run engine-rev2-11
+the same way, with the check unchanged since commit 3be331b. After global
+route the router added 55 hold buffers and resized or moved 7 cells, and no
+clock net changed.
+
+.. list-table:: Hold loss from global route to extraction, revised engine, run hold-drift-engine-rev2-2
+   :header-rows: 1
+
+   * - corner and paths
+     - endpoints
+     - mean
+     - 99th percentile
+     - worst
+     - largest loss within 30 ps of hold at global route
+   * - FF, every path
+     - 26,931
+     - -3.1
+     - 4.9
+     - 20.2
+     - 14.0
+   * - FF, input port to register
+     - 9,114
+     - -7.8
+     - 8.1
+     - 20.2
+     - 11.5
+   * - FF, register to register
+     - 17,654
+     - -0.7
+     - 3.8
+     - 14.4
+     - 14.0
+   * - FF, register to output port
+     - 163
+     - 0.0
+     - 6.7
+     - 9.2
+     - none within 30 ps
+   * - SS, every path
+     - 26,904
+     - -6.7
+     - 5.5
+     - 26.1
+     - 2.6
+   * - SS, input port to register
+     - 9,121
+     - -18.1
+     - 0.0
+     - 16.3
+     - 2.6
+   * - SS, register to register
+     - 17,620
+     - -0.9
+     - 6.1
+     - 26.1
+     - 0.5
+   * - SS, register to output port
+     - 163
+     - 2.9
+     - 15.6
+     - 21.2
+     - none within 30 ps
+
+The largest loss near hold rose from 5.6 ps to 14.0 ps at FF, at
+``u_dec_out.u_macro/wd_in[24]`` (24.4 ps at global route, +10.4 ps in the
+final layout). The write data pins of ``u_dec_out`` lose 6.6 ps on average
+at FF. Since run engine-rev2-9 the buffer of each SRAM's clock is placed
+beside the driver of its tree net, so the clock reaches the macro over a
+long wire. For ``u_dec_out`` the estimate gives that wire 98.1 ps at FF and
+the extraction 105.6 ps, with 222.9 ps and 238.8 ps of slew at the pin. The
+macro's clock therefore arrives 8.1 ps later by extraction (175.7 ps against
+183.7 ps), and the data path from ``u_sequencer.u_copy.out_wdata[24]`` is
+6.6 ps faster, 2.8 ps of it on the wire into the pin. The other eight SRAMs'
+clocks moved by -3.0 to +2.8 ps at FF.
+
+By the hold rule the global route needs 20.2 ps at FF and 26.1 ps at SS
+(23.7 and 29.6 ps for +3.5 ps), set by the same scan enable
+(``u_sequencer.u_results.entry[1][8]``, 144.0 ps to 123.8 ps) and by
+``u_dec_fa.u_macro/wd_in[44]`` (289.4 ps to 263.4 ps). Routed globally
+again, every endpoint gives 13.9 ps at FF within 30 ps of hold. The
+endpoints from 8 to 12 ps at global route lose at most 1.7 ps, the two
+``u_dec_out`` pins there gain 3.5 ps, and no endpoint ends below +9.9 ps at
+FF (``u_dec_out.u_macro/wd_in[1]``, 20.6 ps at global route). The losses of
+up to 14.0 ps near hold exceed the flow's aim of 9 ps, however, so on this
+layout the rule no longer shows that aim to hold. It held because the pins
+that lost most lay at 24 ps or more. The setup part gives 60.1 ps at global
+route, as run stage-margins-engine-rev2-3 does.
+
+Not checked: each layout of the revised engine was measured once, with one
+placement seed. The SRAM paths rest on the kit's typical-only models, so
 their losses are estimates, and the flow's timer was used, not the sign-off
-timer.
+timer. The clock slew at ``u_dec_out``'s clock pin (238.8 ps at FF and
+248.2 ps at SS, extracted) was read in these runs only, and was not held
+to any limit here.
 
 Hold drift from global route, run hold-drift-1
 ----------------------------------------------
