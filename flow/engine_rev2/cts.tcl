@@ -65,7 +65,7 @@ proc tree_nets {} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_u_* [$inst getName]]} {
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
@@ -110,6 +110,58 @@ proc nearest_net {candidates x y aim bias} {
     return [list $best [expr {$best_predicted - $bias}]]
 }
 
+# Each SRAM hangs on its tree net through a chain of buffers: one beside the
+# net's driver, so that the net carries one input, repeaters at most
+# sram_clock_spacing apart, and one beside the macro's pin, which keeps the
+# clock's edge at the macro sharp. A single buffer at either end left 250 ps
+# of slew on the long wire.
+proc sram_chain {macro} {
+    set chain {}
+    set iterm [[[ord::get_db_block] findInst $macro] findITerm clk]
+    while {[$iterm getNet] ne "NULL"} {
+        set buffer [[driver_of $iterm] getInst]
+        if {![string match clkbuf_sram_* [$buffer getName]]} {
+            break
+        }
+        lappend chain $buffer
+        set iterm [$buffer findITerm A]
+    }
+    return $chain
+}
+
+proc hang_sram {macro net candidates} {
+    global dbu macro_halo tree_buffers sram_clock_spacing
+    set chain [sram_chain $macro]
+    if {[llength $chain] && [[[lindex $chain end] findITerm A] getNet] eq $net} {
+        return
+    }
+    if {[llength $chain]} {
+        remove_buffers {*}[lmap buffer $chain { $buffer getName }]
+    }
+    set inst [[ord::get_db_block] findInst $macro]
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    $iterm connect $net
+
+    lassign [centre $iterm] x y
+    set box [$inst getBBox]
+    set offset [expr {($macro_halo + 1.0) * $dbu}]
+    set end_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    lassign [lindex [dict get $candidates $net] 1] start_x start_y
+    set length [expr {double(abs($end_x - $start_x) + abs($y - $start_y)) / $dbu}]
+    set stages [expr {max(1, int(ceil($length / $sram_clock_spacing)))}]
+    set name [string map {. _ / _} $macro]
+    set load $iterm
+    for {set stage $stages} {$stage >= 0} {incr stage -1} {
+        set at_x [expr {($start_x + ($end_x - $start_x) * $stage / double($stages)) / $dbu}]
+        set at_y [expr {($start_y + ($y - $start_y) * $stage / double($stages)) / $dbu}]
+        insert_buffer -buffer_cell [lindex $tree_buffers 0] \
+            -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] -location [list $at_x $at_y] \
+            -buffer_name clkbuf_sram_${name}_$stage -net_name clknet_sram_${name}_$stage
+        set load [[[driver_of $load] getInst] findITerm A]
+    }
+}
+
 estimate_parasitics -placement
 set register_arrivals [dict values [clock_arrivals clk slow]]
 set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
@@ -121,37 +173,15 @@ foreach {iterm root} $macro_clock_pins {
     set aim [expr {$mean_arrival + [dict get $sram_clock_offset $wrapper]}]
     lassign [centre $iterm] x y
     lassign [nearest_net $candidates $x $y $aim 0.0] best predicted
-    $iterm connect $best
-
-    # beside the driver of its tree net, so that the net carries the buffer's
-    # input alone and the buffer drives the wire to the macro
-    lassign [dict get $candidates $best] - position
-    lassign $position buffer_x buffer_y
-    set name [string map {. _ / _} [$macro getName]]
-    insert_buffer -buffer_cell [lindex $tree_buffers 0] -load_pins [get_pins [$macro getName]/clk] \
-        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-        -buffer_name clkbuf_$name -net_name clknet_$name
+    hang_sram [$macro getName] $best $candidates
     dict set macro_buffers [$macro getName] [list $aim $predicted $x $y]
 }
 detailed_placement
 
-# The first choice misses its aim by what its wire and buffer add beyond the
-# estimate, up to 45 ps, so each SRAM that misses by more than the tolerance
-# moves to the net that its last miss predicts, for up to three rounds, and
-# ends on the net that came nearest.
-proc sram_buffer {macro} {
-    [driver_of [[[ord::get_db_block] findInst $macro] findITerm clk]] getInst
-}
-proc hang_sram {macro net candidates} {
-    set buffer [sram_buffer $macro]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne $net} {
-        $input disconnect
-        $input connect $net
-        lassign [dict get $candidates $net] - position
-        $buffer setLocation {*}$position
-    }
-}
+# The first choice misses its aim by what its chain adds beyond the estimate,
+# so each SRAM that misses by more than the tolerance moves to the net that
+# its last miss predicts, for up to three rounds, and ends on the net that
+# came nearest.
 set nearest {}
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
@@ -160,7 +190,7 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {macro entry} $macro_buffers {
         lassign $entry aim predicted x y
         set arrival [pin_arrival $macro/clk]
-        set net [[[sram_buffer $macro] findITerm A] getNet]
+        set net [[[lindex [sram_chain $macro] end] findITerm A] getNet]
         if {![dict exists $nearest $macro] || abs($arrival - $aim) < abs([lindex [dict get $nearest $macro] 1] - $aim)} {
             dict set nearest $macro [list $net $arrival]
         }
@@ -189,9 +219,9 @@ detailed_placement
 estimate_parasitics -placement
 dict for {macro entry} $macro_buffers {
     lassign $entry aim
-    set buffer [sram_buffer $macro]
-    puts [format "%s/clk from %s: aim %.1f ps, arrival %.1f ps at the slow corner" \
-        $macro [[[$buffer findITerm A] getNet] getName] $aim [pin_arrival $macro/clk]]
+    set chain [sram_chain $macro]
+    puts [format "%s/clk from %s through %d buffers: aim %.1f ps, arrival %.1f ps at the slow corner" \
+        $macro [[[[lindex $chain end] findITerm A] getNet] getName] [llength $chain] $aim [pin_arrival $macro/clk]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -22,6 +22,7 @@ set sram_clock_offset {
     u_edge1_lo -5
 }
 set sram_clock_tolerance 8
+set sram_clock_spacing 50
 
 # scan
 # release 1.1's chain lengths, ring flip-flops in the last
@@ -49,5 +50,6 @@ set hosting_view build/eco1/engine/handoff/ldpc_engine_fast.lib
 # the flow's timing of the top read the tightest ingress pin above it.
 set hosting_top_aim 11.5
 # The routed views' hold requirements came out a few ps above what these
-# delays ask for at global route, most at the ingress's tightest pins.
-set hosting_guard 5
+# delays ask for at global route; with 5 ps the sign-off read +6.3 ps of hold
+# at u_engine2/cw_tdata[60], under release 1.2's +6.5 ps (run engine-rev2-13).
+set hosting_guard 8
