@@ -1672,7 +1672,8 @@ Of the 8,785 neighbour pairs, 8,371 share a leaf net. Two flip-flops on one
 leaf see each other's clock within a few ps, against the 32 ps that separated
 neighbours in release 1.1's chains, so a scan path from QN to SI through no
 logic needs no hold cell. The other 414 pairs cross between nearby leaves of
-one branch. Scan paths carry 26 hold buffers against release 1.1's 2,172.
+one branch. Scan paths carry 26 hold buffers against release 1.1's 2,172 (run
+engine-rev2-14).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1700,16 +1701,19 @@ be clocked no earlier than about 43 ps before the engine's mean register
 arrival, and one of the latest engine no later than about 11 ps after it.
 Offsets of -60 ps took the flat skew to 144.6 ps (run engine-rev2-7).
 
-Each SRAM's clock buffer stands beside the driver of the tree net that it
-hangs on, so that the net carries only the buffer's input and the buffer
-drives the wire to the macro; a buffer beside the macro put that wire on the
-trunk and moved the port registers' clock by up to 20 ps. The net is the one
-whose arrival, with about 30 ps for the buffer and 0.35 ps a micron of wire,
-lies nearest the aim. The clock then reaches the macro up to 45 ps off that
-estimate, so each SRAM that misses its aim by more than 8 ps is moved to the
-net that its miss predicts, for up to three rounds, and keeps the nearest.
+Each SRAM hangs on its tree net through a chain of buffers: one beside the
+net's driver, so that the net carries one buffer input, repeaters at most
+50 um apart, and one beside the macro's pin. A lone buffer beside the macro
+put the long wire on the trunk and moved the port registers' clock by up to
+20 ps (run engine-rev2-8), and a lone buffer beside the driver left up to
+248 ps of slew at the macro's pin (run engine-rev2-11); the chains keep it at
+25 to 30 ps. The net is the one whose arrival, with about 30 ps for the chain
+and 0.35 ps a micron, lies nearest the aim. The clock then reaches the macro
+up to 45 ps off that estimate, so each SRAM that misses its aim by more than
+8 ps is moved to the net that its miss predicts, for up to three rounds, and
+keeps the nearest.
 
-.. list-table:: SRAM clocks at SS, the flow's extraction, release 1.3's engine (run engine-rev2-11)
+.. list-table:: SRAM clocks at SS, the flow's extraction, release 1.3's engine (run engine-rev2-14)
    :header-rows: 1
 
    * - SRAM
@@ -1721,62 +1725,62 @@ net that its miss predicts, for up to three rounds, and keeps the nearest.
    * - ``u_chan_hi``
      - -30
      - +21.0
-     - -42.1
-     - 256.5
-     - 365.2
+     - -26.6
+     - 255.3
+     - 358.9
    * - ``u_chan_lo``
      - -30
      - +21.9
-     - -37.2
-     - 274.3
-     - 623.1
+     - -34.0
+     - 258.5
+     - 599.6
    * - ``u_dec_out``
      - -30
      - +19.4
-     - -23.6
-     - 383.3
-     - 608.8
+     - -43.0
+     - 373.9
+     - 628.5
    * - ``u_dec_fa``
      - -30
      - +40.1
-     - -24.2
-     - 168.6
-     - 392.1
+     - -31.6
+     - 313.7
+     - 379.9
    * - ``u_dec_flip``
      - -25
      - +38.7
-     - -13.5
-     - 167.8
-     - 389.8
+     - -36.1
+     - 152.4
+     - 402.3
    * - ``u_edge0_hi``
      - -25
      - +24.9
-     - -12.9
-     - 128.1
-     - 118.7
+     - -36.9
+     - 202.9
+     - 135.3
    * - ``u_edge0_lo``
      - -5
      - +40.2
-     - +2.8
-     - 146.5
-     - 100.4
+     - -5.1
+     - 141.1
+     - 110.6
    * - ``u_edge1_hi``
      - -10
      - +35.3
-     - -21.0
-     - 147.8
-     - 101.7
+     - -15.7
+     - 139.8
+     - 124.7
    * - ``u_edge1_lo``
      - -5
      - +32.8
-     - -3.4
-     - 222.4
-     - 158.8
+     - +0.0
+     - 229.8
+     - 157.0
 
 The clocks are the late arrivals at the macros' pins, against the mean of the
-registers' midpoint arrivals (260.4 ps in release 1.1, 264.4 ps in the
-revision). The SRAM inputs carry 586 hold buffers against 1,113. The flat
-check of release 1.3's cluster reads 97.4 ps of skew at SS and 74.8 ps at FF.
+registers' midpoint arrivals (260.4 ps in release 1.1, 265.1 ps in the
+revision). The SRAM inputs carry 5 hold buffers against 1,113. The flat check
+of release 1.3's cluster reads 94.4 ps of skew at SS and 74.0 ps at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -1786,7 +1790,7 @@ registers behind the engine's ports keep release 1.1's arrival: the mean of
 each port group within 10 ps at SS and at FF. The revised tree comes out about
 15 ps faster at SS than release 1.1's, and two BUFx6f ahead of its root, a
 delay element outside the tree's own buffer list, bring the mean register
-arrival to 264.4 ps against 260.4 ps at SS and 158.9 ps against 156.0 ps at
+arrival to 265.1 ps against 260.4 ps at SS and 159.2 ps against 156.0 ps at
 FF. The own check of the port registers gives the table of each group at both
 corners.
 
@@ -1816,10 +1820,14 @@ flow under the revised top's constraints. The 11.5 ps are release 1.2's
 +6.5 ps at sign-off and 5 ps for the flow reading the tightest pin 2.6 ps
 above the sign-off. At global route each such input gets the minimum input
 delay, counted from the budget's reference register at FF, that makes the
-hold repair keep the view's requirement there, less 5 ps by which routed
+hold repair keep the view's requirement there, less 8 ps by which routed
 views came out above it, wherever that is tighter than the budget. The
 requirement is read as the largest entry of each pin's hold table. The
-ingress carries 326 hold buffers against release 1.1's 532.
+ingress carries 392 hold buffers against release 1.1's 532. With 5 ps the
+sign-off read the top's hold at +6.3 ps at ``u_engine2/cw_tdata[60]``
+(run engine-rev2-13), and read at the pins' 20 ps slew in place of the
+tables' largest entries the rule took the ingress's setup to +53.1 ps
+(run engine-rev2-12).
 
 Hold
 ~~~~
@@ -1850,11 +1858,11 @@ The engine's share of the cluster's insertion is 300 ps of the 595 ps from
 its clock pin to its registers and SRAMs, and the skew is at most 100 ps
 measured flat through the hierarchy, to which the engine brings its own
 spread of registers and SRAMs. The revised engine's registers are clocked
-264.4 ps after its pin on average at SS (158.9 ps at FF). In release 1.3's
-cluster the engine's share reads 280.4 ps at SS and the top's 267.7 ps, with
-548.0 ps of insertion and 97.4 ps of skew, and 171.9 ps, 208.1 ps, 380.0 ps
-and 74.8 ps at FF (make flat-rev3). The SRAMs set both ends of the span, so
-their offsets stand where the section "SRAM clocks" puts them.
+265.1 ps after its pin on average at SS (159.2 ps at FF). In release 1.3's
+cluster the engine's share reads 279.4 ps at SS and the top's 267.7 ps, with
+547.0 ps of insertion and 94.4 ps of skew, and 171.1 ps, 208.1 ps, 379.2 ps
+and 74.0 ps at FF (make flat-rev3, run engine-rev2-14). The SRAMs set both
+ends of the span, so their offsets stand where the section "SRAM clocks" puts them.
 
 
 Power plan
