@@ -145,6 +145,31 @@ Runs
      - +8.7
      - +6.5
      - not read
+   * - engine-rev2-13
+     - each SRAM on a chain of buffers 50 um apart from beside its net's
+       driver to beside the macro, hosting guard 5 ps
+     - 40,774
+     - +94.4
+     - +10.2
+     - not read
+   * - cluster-rev3-slack-3
+     - release 1.2's top with run 13's views, slack check of the sign-off
+     - top unchanged
+     - +8.7
+     - +6.3
+     - not read
+   * - engine-rev2-14
+     - hosting guard 8 ps
+     - 40,796
+     - +90.7
+     - +10.1
+     - 452
+   * - cluster-rev3-slack-4
+     - release 1.2's top with run 14's views, slack check of the sign-off
+     - top unchanged
+     - +8.7
+     - +6.5
+     - not read
 
 Run 1 took the scan paths from 2,172 hold buffers to 29: of 8,785 neighbour
 pairs, 8,371 now share a leaf net. Without hold repair at the tree the engine
@@ -277,13 +302,30 @@ leaves (specification, section SRAM clocks). The SRAMs arrive 42.1 ps before
 to 2.8 ps after the mean register arrival at SS, the flat skew is 97.4 ps at
 SS and 74.8 ps at FF, every port group lies within 8 ps of release 1.1's, and
 release 1.2's top keeps +8.7 ps of setup and +6.5 ps of hold in the sign-off's
-slack check (cluster-rev3-slack-2). This is the engine of release 1.3.
+slack check (cluster-rev3-slack-2).
 
-After the release commit, ``make hosting-rev3`` timed release 1.2's top
-with the revised views under the revised top's flow constraints (design
-review E3): 15 engine inputs end under min(11.5 ps, their release 1.1 slack),
-the worst ``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule
-reads each view's largest table entry. Run engine-rev2-12 read release 1.1's
+Its SRAM clocks, though, reached the macros through one buffer beside the
+tree net's driver and a wire of up to 144 um, which left 248 ps of slew at
+``u_dec_out``'s clock pin at SS and 123 to 185 ps at four others, against the
+sign-off's 60 ps for clock pins and the SRAM views' 227 ps. Run 13 hangs each
+SRAM on a chain: a buffer beside the driver, repeaters at most 50 um apart and
+a buffer beside the macro, three or four in all. The clock pins' slew fell to
+25 to 30 ps, the SRAMs arrive 43.0 ps before to 0.0 ps after the mean, and the
+SRAM inputs need 5 hold buffers, since the sharp edges shortened their hold
+needs. The sign-off's slack check then read +6.3 ps of hold at FF into
+``u_engine2/cw_tdata[60]`` (cluster-rev3-slack-3), under release 1.2's
++6.5 ps. Run 14 raises the hosting guard from 5 to 8 ps, and the check reads
++8.7 ps and +6.5 ps again, on the top's own path (cluster-rev3-slack-4). The
+flat skew is 94.4 ps at SS and 74.0 ps at FF, and every port group lies within
+7 ps of release 1.1's. This is the engine of release 1.3.
+
+``make hosting-rev3`` times release 1.2's top with the revised views under
+the revised top's flow constraints (design review E3). On run 11's layout 15
+engine inputs ended under min(11.5 ps, their release 1.1 slack), the worst
+``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule reads each
+view's largest table entry; on run 14's, 3 inputs do, ``scan_in[2]`` at
+5.40 ps, ``scan_in[4]`` at 7.47 ps and ``cw_tdata[52]`` at 11.19 ps, while
+the sign-off keeps +6.5 ps at every engine input. Run engine-rev2-12 read release 1.1's
 requirements at the pins' slew of 20 ps instead. The check then passed (least
 12.89 ps), but the ingress needed up to six hold buffers on a bit and its setup
 at SS fell to +53.1 ps:
@@ -302,7 +344,7 @@ out, and the miss stays listed (signoff/pending, rev3_hosting).
 Cells by kind
 -------------
 
-Release 1.1's sign-off layout against the revision (run engine-rev2-11),
+Release 1.1's sign-off layout against the revision (run engine-rev2-14),
 ``flow/engine/cell_kinds.py build/eco1/engine/6_final.def
 build/engine_rev2/6_final.def``:
 
@@ -314,19 +356,19 @@ build/engine_rev2/6_final.def``:
      - revision
    * - repair buffers, timing
      - 2,709
-     - 1,634
+     - 1,722
    * - repair buffers, slew, load and length
      - 60
-     - 530
+     - 533
    * - port buffers
      - 358
      - 377
    * - hold buffers
      - 3,942
-     - 967
-   * - clock tree, with the SRAMs' and the root's buffers
+     - 452
+   * - clock tree, with the SRAMs' chains and the root's buffers
      - 739
-     - 547
+     - 566
    * - scan flip-flops, other flip-flops, latches and scan-out buffers
      - 8,809
      - 8,809
@@ -335,13 +377,13 @@ build/engine_rev2/6_final.def``:
      - 107
    * - logic, with what repair rebuilt
      - 28,502
-     - 28,239
+     - 28,230
    * - placed cells, without taps, end caps, fill and decaps
      - 45,226
-     - 41,210
+     - 40,796
 
 Hold buffers by the unit of their endpoints: scan chains 2,172 to 26, SRAM
-inputs 1,113 to 586, ``u_ingress`` 532 to 326. The design repair now buffers
+inputs 1,113 to 5, ``u_ingress`` 532 to 392. The design repair now buffers
 the long nets that the placement's timing repair had buffered before, so its
 count rose as the timing repair's fell.
 
