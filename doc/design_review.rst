@@ -595,17 +595,19 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
      - The specification derives the SRAMs' window from the cluster's skew
        (43 ps before to 11 ps after the mean), the offsets lie inside it,
        and each SRAM is moved until it meets its aim within 8 ps.
-     - make flat-rev3 (97.4 ps at SS, 74.8 ps at FF on run engine-rev2-11)
+     - make flat-rev3 (94.4 ps at SS, 74.0 ps at FF on run engine-rev2-14)
    * - E2
      - The SRAM offsets missed their settings by up to 46.8 ps, because the
        net search's estimate and the mean were read on different measures
        and nothing measured the offsets after the tree. ``u_dec_out`` hung
        on a trunk net 143.6 um away with 96.6 ps of slew.
      - medium
-     - The SRAM's buffer stands beside its net's driver, and the clock tree
-       stage measures each SRAM's arrival and moves it for up to three
-       rounds. The specification's table gives the late arrival against the
-       registers' midpoint mean, as the flow reads them.
+     - Each SRAM hangs on its net through a chain of buffers from beside the
+       net's driver to beside the macro (a lone buffer at the driver left
+       248 ps of slew at the pin), and the clock tree stage measures each
+       SRAM's arrival and moves it for up to three rounds. The
+       specification's table gives the late arrival against the registers'
+       midpoint mean, as the flow reads them.
      - the table of the section SRAM clocks, and make flat-rev3
    * - E3
      - The hosting rule reads each pin's hold requirement as the largest
@@ -615,11 +617,15 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
        ``scan_in[2]`` from 17.82 to 9.08 ps, below the 11.5 ps aim, and the
        run record gave 8.7 ps from table arithmetic.
      - medium
-     - Open as a weakness of the method. The top's sign-off holds: +12.0 ps
-       at ``u_engine4/scan_in[4]`` in the reviewed layout, and +6.5 ps of
-       hold overall on a path inside the top. A check that times the top
-       with both sets of views is not written.
-     - the sign-off of cluster_rev3 (hold at FF at least +6.5 ps)
+     - Open as a weakness of the method. ``make hosting-rev3`` now times the
+       top with both sets of views and fails on the release layout with 3
+       inputs under its aim (``scan_in[2]`` at 5.40 ps in the flow's
+       timing); reading the tables at the pins' 20 ps slew passed it but
+       took the ingress's setup to +53.1 ps (run engine-rev2-12). The top's
+       sign-off keeps +6.5 ps of hold, on a path inside the top
+       (signoff/pending, rev3_hosting).
+     - make hosting-rev3, and the sign-off of cluster_rev3 (hold at FF at
+       least +6.5 ps)
    * - E4
      - The root delay buffer (BUFx6f) is not in the tree's buffer list.
      - low

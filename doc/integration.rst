@@ -272,10 +272,10 @@ spare at that pin over 11.5 ps, so a top closed against release 1.1's views
 needs no new hold cells. The views' setup and output timing follow the new
 layout.
 
-The engine's registers are clocked 264.4 ps after its clock pin on average at
-SS and 158.9 ps at FF, against 260.4 ps and 156.0 ps in release 1.1, and the
-registers behind each group of ports keep release 1.1's arrival within 8 ps
-(run engine-rev2-11, make port-arrivals-engine-rev2):
+The engine's registers are clocked 265.1 ps after its clock pin on average at
+SS and 159.2 ps at FF, against 260.4 ps and 156.0 ps in release 1.1, and the
+registers behind each group of ports keep release 1.1's arrival within 7 ps
+(run engine-rev2-14, make port-arrivals-engine-rev2):
 
 .. list-table::
    :header-rows: 1
@@ -287,35 +287,35 @@ registers behind each group of ports keep release 1.1's arrival within 8 ps
      - release 1.3, FF (ps)
    * - ``cw_tdata``
      - 263.6
-     - 255.6
+     - 256.7
      - 162.4
-     - 159.5
+     - 160.0
    * - ``cw_tid``, ``cw_tlast``
      - 256.6, 257.1
-     - 256.9, 255.9
+     - 256.2, 255.4
      - 159.1, 159.6
-     - 159.4, 158.4
+     - 158.6, 157.8
    * - ``res_tdata``
      - 255.9
-     - 260.6
+     - 260.3
      - 159.5
-     - 162.9
+     - 162.4
    * - ``res_tid``, ``res_tuser``
      - 254.4, 254.6
-     - 259.1, 258.6
+     - 258.4, 257.9
      - 156.6, 156.7
-     - 161.4, 160.8
+     - 160.6, 160.0
    * - ``scan_in``, ``scan_out``
      - 260.8, 257.4
-     - 264.8, 257.2
+     - 265.4, 258.9
      - 155.7, 159.2
-     - 160.1, 161.3
+     - 159.5, 162.3
 
 The registers behind ``cw_tvalid``, ``cw_tready``, ``res_tready``,
 ``res_tvalid`` and ``res_tlast`` sit behind logic and are not in the table.
-The SRAMs inside the engine are clocked up to 42 ps before the registers' mean
+The SRAMs inside the engine are clocked up to 43 ps before the registers' mean
 at SS, on purpose, and through the hierarchy the cluster's skew stays within
-100 ps (97.4 ps at SS, 74.8 ps at FF, make flat-rev3).
+100 ps (94.4 ps at SS, 74.0 ps at FF, make flat-rev3).
 
 Resets
 ------
