@@ -1093,7 +1093,7 @@ is the router's own count.
    * - stage-margins-engine-rev2-3
      - 7986aed (``make stage-margins-engine-rev2`` on engine-rev2-11)
      - engine (release 1.3)
-     - setup margins of every stage: 430, 405, 270, 190 and 65 ps (measured 425.2, 403.5, 266.0, 185.6 and 60.1 ps), in place of run 2's
+     - setup margins of every stage: 430, 405, 270, 190 and 65 ps (measured 425.2, 403.5, 266.0, 185.6 and 60.1 ps), in place of run 2's, superseded by run 4
      - 41,210
      - 54.5%
      - +91.4 (extracted)
@@ -1119,6 +1119,39 @@ is the router's own count.
      - 41,210
      - 54.5%
      - +91.4 extracted, +81.7 estimated
+     - 0
+     - not compared
+     - not read
+     - 0 (route to M7)
+   * - stage-margins-engine-rev2-4
+     - 9c4b909 (``make stage-margins-engine-rev2`` on engine-rev2-14)
+     - engine (release 1.3)
+     - setup margins of every stage: 445, 425, 265, 150 and 70 ps (measured 443.7, 422.0, 265.0, 149.8 and 67.4 ps), in place of run 3's
+     - 40,796
+     - 54.3%
+     - +90.6 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - hold-drift-engine-rev2-3
+     - 4659d2a (``make hold-drift-engine-rev2`` on engine-rev2-14)
+     - engine (release 1.3)
+     - hold from global route against extraction; ends within 30 ps lose at most 10.0 ps at FF (u_ingress.in_data[6], behind a 111 um input net), 8.3 ps at SS
+     - 40,796
+     - 54.3%
+     - +90.6 (extracted)
+     - 0
+     - +10.2 (extracted, FF)
+     - not read
+     - not read
+   * - rc-correlation-8
+     - 4659d2a (``make rc-correlation`` on engine-rev2-14)
+     - engine (release 1.3)
+     - RC table check, M2 1.206 and M6 0.943, slack spread -36.7 to +17.7 (11 endpoints over 20 ps)
+     - 40,796
+     - 54.3%
+     - +90.6 extracted, +78.6 estimated
      - 0
      - not compared
      - not read

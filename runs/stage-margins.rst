@@ -365,11 +365,81 @@ synthesis row times release 1.1's netlist, which the revision starts from.
 The stages are loaded as the revised flow loads them, with the estimates of
 the extraction rules.
 
-Run stage-margins-engine-rev2-3 measured the final layout of run
+Run stage-margins-engine-rev2-4 measured the release layout of run
+engine-rev2-14 (commit 9c4b909, 40,796 cells without taps, final setup +90.6
+ps). That layout hangs each SRAM on its tree net through a chain of buffers
+(record "Second layout revision of the engine"), and run 3's rows no longer
+held on it. Against them the check, run with run 3's rows into a work folder
+of its own, failed at three stages:
+
+.. code-block:: text
+
+   STAGE MARGINS FAIL: engine_rev2 synthesis: 1 endpoints meeting the margin of 430.0 ps lose more, up to 443.7 ps at u_sequencer.u_copy.out_wdata[41]$_DFF_P_/D (stage slack 632.5 ps)
+   STAGE MARGINS FAIL: engine_rev2 floorplan: 1 endpoints meeting the margin of 405.0 ps lose more, up to 422.0 ps at u_sequencer.u_copy.out_wdata[41]$_DFF_P_/D (stage slack 610.8 ps)
+   STAGE MARGINS FAIL: engine_rev2 global route: 1 endpoints meeting the margin of 65.0 ps lose more, up to 67.4 ps at u_ingress.in_data[114]$_DFF_P_/D (stage slack 187.1 ps)
+
+The ``engine_rev2`` rows are now run 4's margins rounded up to 5 ps, and
+they replace run 3's. ``make stage-margins-engine-rev2`` passes with them on
+this layout.
+
+.. list-table:: Setup margins in ps, run stage-margins-engine-rev2-4
+   :header-rows: 1
+
+   * - stage
+     - release engine (stage-margins-4)
+     - run 3 (engine-rev2-11)
+     - run 4 (engine-rev2-14)
+     - set by, run 4
+   * - synthesis
+     - 480
+     - 430 (425.2)
+     - 445 (443.7)
+     - ``u_sequencer.u_copy.out_wdata[41]``, 632.5 ps to 188.9 ps
+   * - floorplan
+     - 480
+     - 405 (403.5)
+     - 425 (422.0)
+     - the same, 610.8 ps to 188.9 ps
+   * - placement
+     - 265
+     - 270 (266.0)
+     - 265 (265.0)
+     - ``u_fa.u_parity_gate.u_cell/ENA``, 730.3 ps to 465.4 ps
+   * - clock tree
+     - 90
+     - 190 (185.6)
+     - 150 (149.8)
+     - ``u_dec_fa.u_macro/wd_in[10]``, 589.0 ps to 439.3 ps
+   * - global route
+     - 90
+     - 65 (60.1)
+     - 70 (67.4)
+     - ``u_ingress.in_data[114]``, 187.1 ps to 119.7 ps
+
+The synthesis and floorplan stages give the copy registers the same slack as
+in run 3, so the rise of 18.5 ps in their rows comes from the final layout,
+where the worst of these registers ends 18.4 ps lower. Its data leaves
+``u_sequencer.u_copy.active_source[1]`` through seven inverters of the
+repairs and an AO332 gate, and the last two inverters (INVx1) drive 13.0 fF
+and 11.2 fF with up to 191 ps of slew, so the data arrives at 974.9 ps. The
+rebuild replaced the databases of run engine-rev2-11, so this path was not
+compared with run 3's.
+
+An SRAM input still sets the clock tree's margin, which fell from 185.6 ps to
+149.8 ps. The global route stage put two inverters (``rebuffer5327`` and
+``rebuffer5328``, INVx1) between ``_39779_`` and ``wd_in[10]`` of
+``u_dec_fa``. The clock tree database holds neither, and there ``_39779_``
+drives the pin directly. The global route's margin is set by an ingress
+register again. After global route the input buffer of ``cw_tdata[114]``
+(``input17``) was changed from a BUFx3 in SLVT to a BUFx2 in RVT, and in the
+final layout it takes 93.5 ps at SS and leaves 230 ps of slew at the
+register.
+
+Run stage-margins-engine-rev2-3 had measured the final layout of run
 engine-rev2-11 (commit 7986aed, 41,210 cells without taps, final setup
-+91.4 ps). That layout moved the SRAM clocks and added a second root buffer
-(record "Second layout revision of the engine"), and run 2's rows no longer
-held on it. Against them the check failed at four stages:
++91.4 ps). That layout moved the SRAM clocks and added a second root buffer,
+and run 2's rows no longer held on it. Against them the check failed at four
+stages:
 
 .. code-block:: text
 
@@ -378,10 +448,9 @@ held on it. Against them the check failed at four stages:
    STAGE MARGINS FAIL: engine_rev2 placement: 1 endpoints meeting the margin of 265.0 ps lose more, up to 266.0 ps at u_fa.u_parity_gate.u_cell/ENA (stage slack 730.3 ps)
    STAGE MARGINS FAIL: engine_rev2 clock tree: 4 endpoints meeting the margin of 155.0 ps lose more, up to 185.6 ps at u_edge0_hi.u_macro/wd_in[62] (stage slack 461.2 ps)
 
-The ``engine_rev2`` rows are now run 3's margins rounded up to 5 ps, and
-they replace run 2's. The command of ``make stage-margins-engine-rev2``, run
-again with the new rows into a work folder of its own, passed on the same
-layout with the same figures.
+Run 3's margins rounded up to 5 ps replaced run 2's and were the rows until
+run 4. The command of ``make stage-margins-engine-rev2``, run again with them
+into a work folder of its own, passed on that layout with the same figures.
 
 .. list-table:: Setup margins in ps, run stage-margins-engine-rev2-3
    :header-rows: 1
@@ -469,7 +538,7 @@ resized or moved 84 cells (run hold-drift-engine-rev2-1 below). The path of
 and 90 ps at placement, clock tree and global route, and the check holds the
 measured margins.
 
-In runs 2 and 3 alike, one endpoint fails at synthesis
+In runs 2 to 4 alike, one endpoint fails at synthesis
 (``u_egress.skid_valid``, -43.0 ps) and six at the floorplan
 (``skid_valid``, ``res_tvalid`` and four bits of ``res_tdata`` of
 ``u_egress``, up to -65.4 ps), like the release's 29 egress registers at its
@@ -491,7 +560,11 @@ there as it must:
 
    STAGE MARGINS FAIL: engine_rev2 clock tree: 112 endpoints meeting the margin of 90.0 ps lose more, up to 150.8 ps at u_ingress.in_data[22]$_DFF_P_/D (stage slack 243.5 ps)
 
-It was not run again on run 3's layout.
+It was not run on run 3's layout. On run 4's layout it fails the same way:
+
+.. code-block:: text
+
+   STAGE MARGINS FAIL: engine_rev2 clock tree: 108 endpoints meeting the margin of 90.0 ps lose more, up to 149.7 ps at u_dec_fa.u_macro/wd_in[10] (stage slack 589.0 ps)
 
 Run hold-drift-engine-rev2-1 (``make hold-drift-engine-rev2`` on the layout of
 run engine-rev2-7) measures the revised engine's hold from global route as in
@@ -656,12 +729,98 @@ layout the rule no longer shows that aim to hold. It held because the pins
 that lost most lay at 24 ps or more. The setup part gives 60.1 ps at global
 route, as run stage-margins-engine-rev2-3 does.
 
+Run hold-drift-engine-rev2-3 measured the release layout of run
+engine-rev2-14 the same way, with the check unchanged. After global route
+the router added 95 hold buffers and resized or moved 12 cells, and no clock
+net changed.
+
+.. list-table:: Hold loss from global route to extraction, revised engine, run hold-drift-engine-rev2-3
+   :header-rows: 1
+
+   * - corner and paths
+     - endpoints
+     - mean
+     - 99th percentile
+     - worst
+     - largest loss within 30 ps of hold at global route
+   * - FF, every path
+     - 26,826
+     - -2.5
+     - 4.3
+     - 18.4
+     - 10.0
+   * - FF, input port to register
+     - 9,000
+     - -6.0
+     - 9.8
+     - 18.4
+     - 10.0
+   * - FF, register to register
+     - 17,663
+     - -0.7
+     - 3.5
+     - 16.4
+     - 4.7
+   * - FF, register to output port
+     - 163
+     - -2.0
+     - 5.4
+     - 6.5
+     - none within 30 ps
+   * - SS, every path
+     - 26,889
+     - -4.5
+     - 6.5
+     - 19.7
+     - 8.3
+   * - SS, input port to register
+     - 9,059
+     - -11.6
+     - 4.8
+     - 15.9
+     - 8.3
+   * - SS, register to register
+     - 17,667
+     - -0.9
+     - 7.4
+     - 19.7
+     - 0.5
+   * - SS, register to output port
+     - 163
+     - -2.4
+     - 12.0
+     - 15.4
+     - none within 30 ps
+
+With the SRAM clock chains the loss on ``u_dec_out``'s write data is gone.
+Its 64 pins now gain 1.1 ps on average at FF (they lost 6.6 ps in run 2), and
+none loses more than 4.4 ps. The largest loss near hold fell from 14.0 ps to
+10.0 ps at FF and is now on an input, ``u_ingress.in_data[6]`` (20.6 ps at
+global route, +10.6 ps in the final layout). Its data runs from the input
+buffer ``input159`` over ``net159``, a 111 um wire, to the hold buffer
+``hold5430``. Run rc-correlation-8 finds the same net to set its lowest
+slack, with the project's table putting its wire at 14.7 fF against 9.7 fF
+extracted. The flow's estimate at global route was not broken down by net. At
+SS the largest loss near hold is 8.3 ps, at ``u_ingress.in_last`` (22.8 ps to
+14.5 ps).
+
+By the hold rule the global route needs 18.4 ps at FF and 19.7 ps at SS
+(21.9 and 23.2 ps for +3.5 ps), set by the same scan enable
+(``u_sequencer.u_results.entry[1][8]``, 143.2 ps to 124.8 ps) and by
+``u_chan_hi.u_macro/wd_in[118]`` (174.3 ps to 154.6 ps). Routed globally
+again, every endpoint gives 11.9 ps at FF within 30 ps of hold. The
+endpoints from 8 to 12 ps at global route lose at most 1.4 ps, and the
+lowest final hold at FF is +10.2 ps. The loss of 10.0 ps near hold still
+exceeds the flow's aim of 9 ps at global route, so the rule does not show
+that aim to hold on this layout either. The setup part gives 67.4 ps at
+global route, as run stage-margins-engine-rev2-4 does.
+
 Not checked: each layout of the revised engine was measured once, with one
 placement seed. The SRAM paths rest on the kit's typical-only models, so
 their losses are estimates, and the flow's timer was used, not the sign-off
-timer. The clock slew at ``u_dec_out``'s clock pin (238.8 ps at FF and
-248.2 ps at SS, extracted) was read in these runs only, and was not held
-to any limit here.
+timer. The clock slew at ``u_dec_out``'s clock pin in run 2 (238.8 ps at FF
+and 248.2 ps at SS, extracted) was read in that run only, and was not held
+to any limit here. Run 3 did not read the SRAM clock pins' slew.
 
 Hold drift from global route, run hold-drift-1
 ----------------------------------------------
