@@ -1839,10 +1839,11 @@ both times only at the endpoints that miss the margin and without taking
 setup below 85 ps. Without that bound the repair at global route put a hold buffer
 on the ``res_tready`` enable net, which takes the egress's worst setup path,
 and cost it 35 ps (run engine-rev2-2). Between global route and extraction the
-engine's endpoints lost 1.0 ps of hold at FF on average and 28 ps at most,
-and those within 30 ps of the margin at most 17.6 ps from an input port and
-8.1 ps inside the engine (run hold-drift-engine-rev2-1); the routed repair
-mends what extraction takes. With an aim of 8 ps on extracted wires the flow
+release engine's endpoints gained 2.5 ps of hold at FF on average and lost
+18.4 ps at most, and those within 30 ps of hold lost at most 10.0 ps, at an
+ingress register behind a 111 um input wire (run hold-drift-engine-rev2-3);
+the global route's aim of 9 ps therefore does not hold alone, and the routed
+repair mends what extraction takes. With an aim of 8 ps on extracted wires the flow
 ended at +8.1 ps and the sign-off at +5.7 ps (run engine-rev2-signoff-1), so
 the routed aim is 10 ps to keep the sign-off above +5.6 ps.
 

@@ -1046,6 +1046,50 @@ is the router's own count.
      - +10.1 (FF)
      - 0
      - 0
+   * - engine-rev2-12
+     - working tree at c60713c
+     - engine (release 1.3)
+     - final, hosting read at 20 ps slew, not kept
+     - 41,341 without taps
+     - not read
+     - +53.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+   * - engine-rev2-13
+     - working tree at a316439
+     - engine (release 1.3)
+     - final, SRAM clock chains
+     - 40,774 without taps
+     - not read
+     - +94.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+   * - engine-rev2-14
+     - 9c4b909
+     - engine (release 1.3)
+     - final, release layout of release 1.3
+     - 40,796 without taps
+     - not read
+     - +90.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+   * - cluster-rev3-slack-4
+     - 9c4b909 (signoff --only slack)
+     - cluster (release 1.3)
+     - slack check with engine-rev2-14 views
+     - top unchanged
+     - not read
+     - +8.7
+     - 0
+     - +6.5 (FF)
+     - not read
+     - not read
    * - stage-margins-engine-rev2-1
      - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-6, layout of b6beda6)
      - engine (release 1.3)
