@@ -152,3 +152,13 @@ the idle machine), which still sets the time of CI.
 passed in 19.2 minutes (1,149 s) while a sign-off run of the release cluster
 shared the machine (ci-signoff-cluster 1,146 s, ci-benches 768 s, ci-layout
 604 s).
+
+Release 1.3 adds to the part ci-layout the revised engine's flow to its
+routed hand-off views (release 1.3's top reads them), the early sign-off
+checks of engine_rev2 on its placed DEF and of cluster_rev3 on release 1.2's
+placed top with the revised views, and the revised engine's floorplan check
+with its fault. ``bash .ci/run`` in a fresh clone of commit 9c4b909, with an
+empty HOME, passed in 17.1 minutes (1,026 s) while the release run's layouts
+and engine sign-offs shared the machine (ci-signoff-cluster 1,024 s,
+ci-benches 568 s, ci-layout 805 s). The engine's flow through global
+placement and its equivalence check in CI stay on release 1.0's engine.
