@@ -584,7 +584,7 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
      - severity
      - fix or reason for none
      - test or run that covers it
-   * - E1
+   * - G1
      - The flat clock skew at SS was 144.6 ps against 100 ps, from
        ``u_engine4/u_dec_out.u_macro/clk`` at 400.6 ps to a collector
        register at 545.2 ps. The engine alone spanned 125.1 ps, since
@@ -596,7 +596,7 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
        (43 ps before to 11 ps after the mean), the offsets lie inside it,
        and each SRAM is moved until it meets its aim within 8 ps.
      - make flat-rev3 (94.4 ps at SS, 74.0 ps at FF on run engine-rev2-14)
-   * - E2
+   * - G2
      - The SRAM offsets missed their settings by up to 46.8 ps, because the
        net search's estimate and the mean were read on different measures
        and nothing measured the offsets after the tree. ``u_dec_out`` hung
@@ -609,7 +609,7 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
        specification's table gives the late arrival against the registers'
        midpoint mean, as the flow reads them.
      - the table of the section SRAM clocks, and make flat-rev3
-   * - E3
+   * - G3
      - The hosting rule reads each pin's hold requirement as the largest
        entry of its table, at clock slews up to 320 ps, while the pins are
        driven at about 20 ps. Timed with release 1.2's top under the flow's
@@ -626,14 +626,14 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
        (signoff/pending, rev3_hosting).
      - make hosting-rev3, and the sign-off of cluster_rev3 (hold at FF at
        least +6.5 ps)
-   * - E4
+   * - G4
      - The root delay buffer (BUFx6f) is not in the tree's buffer list.
      - low
      - It is a delay element ahead of the tree's root, not a tree buffer;
        the specification says so. The listed BUFx4 put the registers 9 ps
        later than the target at SS, and BUFx8 was not tried.
      - the port register check (make port-arrivals-engine-rev2)
-   * - E5
+   * - G5
      - The port register check follows buffers and inverters only, and
        leaves out ``cw_tvalid``, ``cw_tready``, ``res_tready``,
        ``res_tvalid`` and ``res_tlast``, whose registers sit behind logic,
@@ -643,14 +643,14 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
      - Open: the check is not extended, and the five ports are named in the
        run record as unchecked.
      - none yet
-   * - E6
+   * - G6
      - The ``cw_*`` hold derivation left out the clocks' derates:
        ``u_ingress.in_data[112]``, 6.4 ps after the mean at FF, needed
        58.1 ps from pin to D, where the formula gave about 22 ps.
      - low
      - The derivation counts 5% of about 150 ps on each clock.
      - the engine's sign-off hold at FF
-   * - E7
+   * - G7
      - The SRAMs' 50 ps setup and hold checks carry no derate, while their
        typical-only delays get 10%. With a 10% check derate the worst SRAM
        input hold at FF fell from +10.4 to +5.4 ps; release 1.1 has the same

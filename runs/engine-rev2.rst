@@ -266,7 +266,7 @@ tree's order chose anew. Its sign-off (engine-rev2-signoff-2) passed with
 The own checks of release 1.3's cluster then read the flat clock skew at
 144.6 ps at SS against 100 ps, from ``u_engine4/u_dec_out.u_macro/clk`` at
 400.6 ps to a collector register at 545.2 ps, and the design review found the
-same (finding E1). The SRAMs at -60 ps, with ``u_dec_out`` 96 ps early, lay
+same (finding G1). The SRAMs at -60 ps, with ``u_dec_out`` 96 ps early, lay
 far outside the registers' span, which the cluster's skew bounds.
 
 Run 8 raised the three earliest offsets to -50 ps. ``u_dec_out`` then hung on
@@ -320,7 +320,7 @@ flat skew is 94.4 ps at SS and 74.0 ps at FF, and every port group lies within
 7 ps of release 1.1's. This is the engine of release 1.3.
 
 ``make hosting-rev3`` times release 1.2's top with the revised views under
-the revised top's flow constraints (design review E3). On run 11's layout 15
+the revised top's flow constraints (design review G3). On run 11's layout 15
 engine inputs ended under min(11.5 ps, their release 1.1 slack), the worst
 ``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule reads each
 view's largest table entry; on run 14's, 3 inputs do, ``scan_in[2]`` at
@@ -391,4 +391,4 @@ Not run here: a crosstalk analysis of the engine, and placement bands for the
 shifters' buses, which the setup repair no longer needs. The port register
 check does not see ``cw_tvalid``, ``cw_tready``, ``res_tready``,
 ``res_tvalid`` and ``res_tlast``, whose registers sit behind logic (design
-review E5).
+review G5).

@@ -167,7 +167,7 @@ port-arrivals-engine-rev2-fault: $(PORT_ARRIVALS_DIR)/engine_eco1_slow.txt $(POR
 # Hold into every engine input of release 1.2's top, under the revised top's
 # flow constraints, with release 1.1's views and with the revised engine's:
 # each input keeps the hosting aim of 11.5 ps, or its release 1.1 slack where
-# that was lower (design review E3). The check must fail on new slacks taken
+# that was lower (design review G3). The check must fail on new slacks taken
 # 20 ps lower.
 REV3_HOSTING_DIR := $(REV3_OWN_DIR)/hosting
 hosting_env = LEVEL=cluster TOP=ldpc_cluster BUILD_DIR=$(REV2) TECH=build/cluster/tech.tcl SDC=constraints/cluster_rev2_flow.sdc
