@@ -1,6 +1,185 @@
 LDPC decoder cluster releases
 =============================
 
+Release 1.3 candidate
+---------------------
+
+Release 1.3 is not declared. Its release run, one ``make signoff`` in a clean
+clone of commit 9c4b909, gave SIGNOFF PASS at six of the seven
+configurations, and cluster_rev3 failed the sign-off's electrical check on
+the slew of two engines' ``cw_tready`` outputs into the top (see below).
+
+Release 1.3 lays the engine out a second time from release 1.1's sources,
+inside release 1.0's die, core, rows, tracks and pins, so that its abstract
+is unchanged, and hosts it in release 1.2's routed top as it stands. The
+engine holds 40,796 placed cells without taps, end caps, fill and decaps,
+against 45,226 in release 1.1 and the goal of 42,500, with its sign-off
+slack above release 1.1's (cluster specification, section "Revised engine";
+record "Second layout revision of the engine").
+
+.. list-table:: The engine's cells by kind, routed, without taps
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 (engine-eco1-signoff-2)
+     - release 1.3 (engine-rev2-14)
+   * - repair buffers, timing
+     - 2,709
+     - 1,722
+   * - repair buffers, slew, load and length
+     - 60
+     - 533
+   * - port buffers
+     - 358
+     - 377
+   * - hold buffers
+     - 3,942
+     - 452
+   * - clock tree, with the SRAMs' chains and the root's buffers
+     - 739
+     - 566
+   * - flip-flops, latches, scan-out buffers and clock gates
+     - 8,916
+     - 8,916
+   * - logic, with cells rebuilt by repair
+     - 28,502
+     - 28,230
+   * - all
+     - 45,226
+     - 40,796
+
+The cells came out of the flow, not the design:
+
+* The chains are stitched again after the clock tree in the tree's order, so
+  that 8,371 of 8,785 neighbours share a leaf; the scan paths' hold buffers
+  fell from 2,172 to 26.
+* Each SRAM is clocked at an offset before the registers' mean that its own
+  paths and the cluster's skew allow, through a chain of buffers from its
+  tree net; the SRAM inputs' hold buffers fell from 1,113 to 5.
+* Hold is repaired once at global route and on the extracted route, only
+  where it misses and without taking setup, with each input held to release
+  1.1's view where release 1.2's top needs it; the ingress's hold buffers
+  fell from 532 to 392.
+* The global placement's early repair buffers are replaced once the cells
+  have settled.
+
+Two buffers ahead of the tree's root keep the engine's port registers within
+7 ps of release 1.1's clock arrival at SS and FF, since release 1.2's top
+tree is matched to it.
+
+Targets
+~~~~~~~
+
+The figures are from the release run, one ``make signoff`` in a clean clone
+of commit 9c4b909, which built releases 1.0 to 1.3 and ran every sign-off and
+own check in 172 minutes (record "Release run", section "Release 1.3 run").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - placed cells of the engine, without taps, end caps, fill and decaps
+     - at most 42,500 (goal)
+     - 40,796 (release 1.1: 45,226)
+     - engine-rev2-signoff-3
+   * - engine setup at SS and hold at FF, sign-off
+     - no lower than release 1.1's +83.5 and +5.6 ps
+     - +86.9 and +8.1 ps
+     - engine-rev2-signoff-3
+   * - placed cells of the cluster, the sign-off's count (the top) and with
+       the eight engines
+     - none (report)
+     - 25,616 and 351,984 (release 1.2: 25,616 and 387,424)
+     - cluster-rev3-signoff-1
+   * - the top's setup at SS and hold at FF, sign-off
+     - no lower than release 1.2's +8.7 and +6.5 ps
+     - +8.7 and +6.5 ps
+     - cluster-rev3-signoff-1
+   * - flat timing through the hierarchy
+     - setup >= 0 with no latch borrowing, hold >= 0
+     - setup +10.6 ps at SS, no latch borrows, hold +8.3 ps at FF and +8.4 ps at SS
+     - release 1.3 run (own checks)
+   * - flat clock insertion and skew, SS and FF
+     - 595 ps and 100 ps
+     - 547.0 and 94.4 ps at SS, 379.2 and 74.0 ps at FF; shares at SS of the top 267.7 ps and of the engine 279.4 ps
+     - release 1.3 run (own checks)
+   * - the engine's port registers against release 1.1's
+     - each group's mean within 10 ps at SS and FF
+     - within 7.0 ps at SS and 4.0 ps at FF
+     - release 1.3 run (own checks)
+   * - the engine's boundary: ports, pin shapes, pin order, outline
+     - release 1.0's (frozen check); LEF unchanged
+     - unchanged, the LEF byte for byte release 1.1's
+     - engine-rev2-signoff-3
+   * - static IR drop, engine and top
+     - 1% and 2%
+     - 0.29% and 1.14%
+     - engine-rev2-signoff-3, cluster-rev3-signoff-1
+   * - SLVT share
+     - 35%
+     - engine 2.8%, cluster 3.2%
+     - release 1.3 run (own checks)
+   * - power of the workload run at SS, the engine
+     - none (report)
+     - 48.9 mW (release 1.1: 49.1 mW), of which 1.96 mW clock and 1.19 mW
+       leakage (2.01 and 1.20 mW)
+     - engine-rev2-signoff-3
+   * - power of the workload run at SS, the cluster
+     - none (report)
+     - 403.9 mW (release 1.2: 404.9 mW)
+     - cluster-rev3-signoff-1
+   * - stage margins of the revised engine
+     - measured by the rule of the requirements
+     - 445, 425, 265, 150 and 70 ps from synthesis to global route
+     - stage-margins-engine-rev2-4, release 1.3 run
+   * - sign-off verdicts
+     - SIGNOFF PASS at the seven configurations
+     - SIGNOFF PASS at engine, cluster, engine_eco1, cluster_eco1, cluster_rev2 and engine_rev2; SIGNOFF FAIL at cluster_rev3 on its electrical check alone
+     - release 1.3 run
+
+
+The electrical check of cluster_rev3 failed at SS and TT on five and two
+pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst load_slew12673/A 0.3688 ns (at most 0.32),
+        u_engine3/cw_tready 0.3629 ns (at most 0.32)
+   fail slew/func/TT: 2 pins over; worst load_slew12673/A 0.3272 ns (at most 0.32),
+        u_engine3/cw_tready 0.3206 ns (at most 0.32)
+
+The revised engine drives ``cw_tready`` from a BUFx3 of LVT where release
+1.1's drives it from a BUFx3 of SLVT, and three other outputs from RVT where
+release 1.1 has LVT or SLVT, each sized by the engine's flow for its own
+3 fF load. Release 1.2's top hangs long nets on those pins. The engine's flow
+now gives each output the threshold voltage of release 1.1's driver where
+that is faster, which leaves the routed wires as they are (commit after
+9c4b909); it has not yet had a release run.
+
+Closed
+~~~~~~
+
+Release 1.3 lays out the engine a second time from the causes of its cells
+(record "Cells of the engine"), with the specification's revised-engine
+section, its review (rows G1 to G7), the revision's own flow in
+flow/engine_rev2, its sign-off configurations with frozen boundaries, its
+stage margins and its own checks. The README gives the design, the newest
+release's figures and what is open; the earlier releases' tables stand here.
+The revised top's flow keeps no code for the placement bands and the engines'
+own clock groups that were tried (last held at commit 1de44c7).
+
+Open: the release run of release 1.3 itself, since cluster_rev3 failed its
+electrical check; the top's hold into the revised engines by the flow's own
+timing (3 inputs under the 11.5 ps aim, make hosting-rev3, while the
+sign-off keeps +6.5 ps); the RC correlation on the revised engine
+(rc-correlation-8); and no crosstalk analysis at either level
+(signoff/pending and the README).
+
+
 Release 1.2
 -----------
 
@@ -632,13 +811,25 @@ The Makefile builds and checks every release from the checkout.
    * - ``make``
      - synthesizes and places both levels and draws their pictures
    * - ``make signoff``
-     - builds releases 1.0 and 1.1 to GDS and their hand-off views, then runs
+     - builds releases 1.0 to 1.3 to GDS and their hand-off views, then runs
        three parts at a time, each with its log in build/signoff_run: the
-       sign-off command on engine and cluster, on engine_eco1 and
-       cluster_eco1, and on the revised top of release 1.2 (cluster_rev2)
-       after its layout, and the project's own checks of each release
-       (``make own-checks``, ``make own-checks-eco1``, ``make
-       own-checks-rev2``)
+       sign-off command on engine, engine_eco1 and engine_rev2 side by side,
+       then on the four tops two at a time (cluster and cluster_eco1, then
+       cluster_rev2 and cluster_rev3), and the project's own checks of each
+       release (``make own-checks``, ``make own-checks-eco1``, ``make
+       own-checks-rev2``, ``make own-checks-rev3``)
+   * - ``make own-checks-rev3``
+     - the own checks of release 1.3: the top byte for byte release 1.2's,
+       flat timing, clock arrival and latch borrowing through the hierarchy,
+       scan shift through the revised engine's chains and the cluster's,
+       scan inputs, four-state reset, SLVT share, both hand-off folders timed
+       alone, the revised engine's floorplan and scan check, its port
+       registers' clock against release 1.1's, its stage margins, and the
+       top's hold into the revised engines (``make hosting-rev3``). ``make
+       own-checks-rev3-fault`` runs its new checks on bad inputs.
+   * - ``make engine-rev2-route``, ``make engine-rev2-handoff``
+     - the revised engine of release 1.3 in build/engine_rev2 and its
+       hand-off views; ``make cluster-rev3-handoff`` the top's views with it
    * - ``make own-checks-rev2``
      - the own checks of release 1.2's top: flat timing, clock arrival and
        latch borrowing through the hierarchy, scan shift through the 32

@@ -279,3 +279,48 @@ passed:
    HANDOFF TIMING PASS: cluster, func and shift at the slow and fast corners
    FLOORPLAN CHECK PASS
    STAGE MARGINS PASS: cluster_rev2
+
+
+Release 1.3 run
+===============
+
+Runs engine-signoff-12, cluster-signoff-16, engine-eco1-signoff-4,
+cluster-eco1-signoff-5, cluster-rev2-signoff-2, engine-rev2-signoff-3 and
+cluster-rev3-signoff-1 are one ``make signoff`` in a clean clone of commit
+9c4b909, which builds releases 1.0 to 1.3 and runs the sign-off command and
+the own checks of all four, three parts at a time at ``-j 5``: the three
+engines side by side, then the tops two at a time. It took 172 minutes (the
+layouts 12, the engines 26 to 31, each pair of tops 61 to 69), and no part
+ran out of memory (at most about 32 GB in use). A CI run shared the machine
+for its first 17 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_rev2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_rev2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF FAIL cluster_rev3 (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+cluster_rev3 failed on the slew at the revised engines' ``cw_tready``
+outputs into release 1.2's top (at SS: load_slew12673/A 368.8 ps and
+u_engine3/cw_tready 362.9 ps against 320 ps; five pins at SS and two at TT).
+Its slack held (+8.7 ps of setup at SS, +6.5 ps of hold at FF), as did its
+IR drop (1.14%) and the rest of its checks. The engine's own sign-off passed
+with 40,796 placed cells, +86.9 ps of setup at SS, +8.1 ps of hold at FF,
+0.29% of IR drop and 48.9 mW in the workload run (release 1.1: 45,226 cells,
++83.5 ps, +5.6 ps, 0.18% and 49.1 mW).
+
+Own checks: release 1.0's fail only on the RC correlation, as before,
+release 1.1's and 1.2's pass, and release 1.3's pass but for the top's hold
+into the revised engines by the flow's timing (HOSTING FAIL: 3 inputs under
+min(11.5 ps, their earlier slack)). Release 1.3's flat timing reads +10.6 ps
+of setup at SS with no latch borrowing and +8.3 ps of hold at FF, its flat
+clock 547.0 ps of insertion and 94.4 ps of skew at SS (379.2 and 74.0 ps at
+FF), its port registers lie within 7.0 ps of release 1.1's at SS, its SLVT
+shares are 2.8% and 3.2%, and its scan shift passes through the engine's 8
+chains and the cluster's 32. Releases 1.0 to 1.2 rebuilt to the layouts of
+their release runs. The record check wrote engine_rev2's and cluster_rev3's
+first rows to runs/signoff.csv, committed from the clone.

@@ -52,6 +52,24 @@ cluster_rev2,setup_slack_ns,0.0087
 cluster_rev2,synth_cells,16736
 cluster_rev2,timed_endpoints,20172
 cluster_rev2,wire_length_um,788396
+cluster_rev3,bench_cycles_per_codeword,400.1
+cluster_rev3,bench_fa_iteration_cycles,6028
+cluster_rev3,bench_retry_cycles_per_codeword,554.8
+cluster_rev3,bench_workload_end_ns,15068
+cluster_rev3,bench_workload_start_ns,5866
+cluster_rev3,cell_area_um2,3884.62
+cluster_rev3,core_area_um2,267082
+cluster_rev3,die_area_um2,269227
+cluster_rev3,excepted_endpoints,5618
+cluster_rev3,exceptions,9
+cluster_rev3,hold_slack_ns,0.006533
+cluster_rev3,max_delays_ns,1
+cluster_rev3,period_ns,1
+cluster_rev3,power_mw,403.901
+cluster_rev3,setup_slack_ns,0.0087
+cluster_rev3,synth_cells,16736
+cluster_rev3,timed_endpoints,20172
+cluster_rev3,wire_length_um,788396
 engine,bench_cycles_per_codeword,3110
 engine,bench_retry_cycles_per_codeword,9523.4
 engine,bench_retry_cycles_per_codeword_weights41,9824.7
@@ -89,3 +107,22 @@ engine_eco1,setup_slack_ns,0.083459
 engine_eco1,synth_cells,37194
 engine_eco1,timed_endpoints,28665
 engine_eco1,wire_length_um,376344
+engine_rev2,bench_cycles_per_codeword,3110
+engine_rev2,bench_fa_iteration_cycles,3782
+engine_rev2,bench_retry_cycles_per_codeword,9523.4
+engine_rev2,bench_retry_cycles_per_codeword_weights41,9824.9
+engine_rev2,bench_workload_end_ns,38684
+engine_rev2,bench_workload_start_ns,10694
+engine_rev2,cell_area_um2,6678.43
+engine_rev2,core_area_um2,23046.2
+engine_rev2,die_area_um2,26715.5
+engine_rev2,excepted_endpoints,9037
+engine_rev2,exceptions,7
+engine_rev2,hold_slack_ns,0.008067
+engine_rev2,max_delays_ns,1
+engine_rev2,period_ns,1
+engine_rev2,power_mw,48.9371
+engine_rev2,setup_slack_ns,0.086854
+engine_rev2,synth_cells,37194
+engine_rev2,timed_endpoints,28665
+engine_rev2,wire_length_um,378571
