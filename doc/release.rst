@@ -155,10 +155,13 @@ pins:
 The revised engine drives ``cw_tready`` from a BUFx3 of LVT where release
 1.1's drives it from a BUFx3 of SLVT, and three other outputs from RVT where
 release 1.1 has LVT or SLVT, each sized by the engine's flow for its own
-3 fF load. Release 1.2's top hangs long nets on those pins. The engine's flow
-now gives each output the threshold voltage of release 1.1's driver where
-that is faster, which leaves the routed wires as they are (commit after
-9c4b909); it has not yet had a release run.
+3 fF load. Release 1.2's top hangs long nets on those pins. Giving each output the
+threshold voltage of release 1.1's driver where that is faster, with the
+same footprint and wires, took ``u_engine3/cw_tready`` to 343.8 ps at SS in
+the sign-off's electrical check of a trial layout, still over 320 ps, and
+cleared TT, so it was not kept. The outputs' drivers are sized by the
+engine's flow for its own 3 fF loads; sizing them for the loads that release
+1.2's top puts on each pin is the next attempt.
 
 Closed
 ~~~~~~
