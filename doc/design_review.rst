@@ -595,7 +595,8 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
      - The specification derives the SRAMs' window from the cluster's skew
        (43 ps before to 11 ps after the mean), the offsets lie inside it,
        and each SRAM is moved until it meets its aim within 8 ps.
-     - make flat-rev3 (94.4 ps at SS, 74.0 ps at FF on run engine-rev2-14)
+     - make flat-rev3 (93.1 ps at SS, 73.4 ps at FF on run engine-rev2-16;
+       94.4 ps and 74.0 ps on run engine-rev2-14)
    * - G2
      - The SRAM offsets missed their settings by up to 46.8 ps, because the
        net search's estimate and the mean were read on different measures
@@ -619,8 +620,8 @@ check. The fixes went into runs engine-rev2-8 to engine-rev2-11.
      - medium
      - Open as a weakness of the method. ``make hosting-rev3`` now times the
        top with both sets of views and fails on the release layout with 3
-       inputs under its aim (``scan_in[2]`` at 5.40 ps in the flow's
-       timing); reading the tables at the pins' 20 ps slew passed it but
+       inputs under its aim (``scan_in[2]`` at 6.28 ps in the flow's
+       timing, run engine-rev2-16); reading the tables at the pins' 20 ps slew passed it but
        took the ingress's setup to +53.1 ps (run engine-rev2-12). The top's
        sign-off keeps +6.5 ps of hold, on a path inside the top
        (signoff/pending, rev3_hosting).

@@ -272,10 +272,10 @@ spare at that pin over 11.5 ps, so a top closed against release 1.1's views
 needs no new hold cells. The views' setup and output timing follow the new
 layout.
 
-The engine's registers are clocked 265.1 ps after its clock pin on average at
-SS and 159.2 ps at FF, against 260.4 ps and 156.0 ps in release 1.1, and the
-registers behind each group of ports keep release 1.1's arrival within 7 ps
-(run engine-rev2-14, make port-arrivals-engine-rev2):
+The engine's registers are clocked 264.4 ps after its clock pin on average at
+SS and 158.7 ps at FF, against 260.4 ps and 156.0 ps in release 1.1, and the
+registers behind each group of ports keep release 1.1's arrival within 8 ps
+(run engine-rev2-16, make port-arrivals-engine-rev2):
 
 .. list-table::
    :header-rows: 1
@@ -287,35 +287,42 @@ registers behind each group of ports keep release 1.1's arrival within 7 ps
      - release 1.3, FF (ps)
    * - ``cw_tdata``
      - 263.6
-     - 256.7
+     - 255.9
      - 162.4
-     - 160.0
+     - 159.4
    * - ``cw_tid``, ``cw_tlast``
      - 256.6, 257.1
-     - 256.2, 255.4
+     - 255.6, 254.7
      - 159.1, 159.6
-     - 158.6, 157.8
+     - 158.2, 157.3
    * - ``res_tdata``
      - 255.9
-     - 260.3
+     - 259.4
      - 159.5
-     - 162.4
+     - 161.8
    * - ``res_tid``, ``res_tuser``
      - 254.4, 254.6
-     - 258.4, 257.9
+     - 258.0, 257.5
      - 156.6, 156.7
-     - 160.6, 160.0
+     - 160.3, 159.7
    * - ``scan_in``, ``scan_out``
      - 260.8, 257.4
-     - 265.4, 258.9
+     - 264.5, 259.0
      - 155.7, 159.2
-     - 159.5, 162.3
+     - 158.8, 161.9
 
 The registers behind ``cw_tvalid``, ``cw_tready``, ``res_tready``,
 ``res_tvalid`` and ``res_tlast`` sit behind logic and are not in the table.
 The SRAMs inside the engine are clocked up to 43 ps before the registers' mean
 at SS, on purpose, and through the hierarchy the cluster's skew stays within
-100 ps (94.4 ps at SS, 74.0 ps at FF, make flat-rev3).
+100 ps (93.1 ps at SS, 73.4 ps at FF, make flat-rev3, run engine-rev2-16).
+
+Each output of the engine leaves through a port buffer beside its pin, so
+the views give every output a pin capacitance of at most 0.33 fF, and the
+top's own wire sets the slew at the pin. In the release 1.3 candidate
+``cw_tready``'s buffer stood 120 um from its pin, and the top's sign-off read
+362.9 ps of slew there at SS against 320 ps (specification, section Output
+drivers); release 1.3's engines read 154.4 ps there.
 
 Resets
 ------

@@ -1672,8 +1672,8 @@ Of the 8,785 neighbour pairs, 8,371 share a leaf net. Two flip-flops on one
 leaf see each other's clock within a few ps, against the 32 ps that separated
 neighbours in release 1.1's chains, so a scan path from QN to SI through no
 logic needs no hold cell. The other 414 pairs cross between nearby leaves of
-one branch. Scan paths carry 26 hold buffers against release 1.1's 2,172 (run
-engine-rev2-14).
+one branch. Scan paths carry 25 hold buffers against release 1.1's 2,172 (run
+engine-rev2-16).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1713,7 +1713,7 @@ up to 45 ps off that estimate, so each SRAM that misses its aim by more than
 8 ps is moved to the net that its miss predicts, for up to three rounds, and
 keeps the nearest.
 
-.. list-table:: SRAM clocks at SS, the flow's extraction, release 1.3's engine (run engine-rev2-14)
+.. list-table:: SRAM clocks at SS, the flow's extraction, release 1.3's engine (run engine-rev2-16)
    :header-rows: 1
 
    * - SRAM
@@ -1725,62 +1725,63 @@ keeps the nearest.
    * - ``u_chan_hi``
      - -30
      - +21.0
-     - -26.6
-     - 255.3
-     - 358.9
+     - -27.0
+     - 248.5
+     - 354.5
    * - ``u_chan_lo``
      - -30
      - +21.9
-     - -34.0
-     - 258.5
-     - 599.6
+     - -33.7
+     - 252.9
+     - 615.6
    * - ``u_dec_out``
      - -30
      - +19.4
-     - -43.0
-     - 373.9
-     - 628.5
+     - -41.6
+     - 369.7
+     - 624.0
    * - ``u_dec_fa``
      - -30
      - +40.1
-     - -31.6
-     - 313.7
-     - 379.9
+     - -30.7
+     - 236.7
+     - 387.4
    * - ``u_dec_flip``
      - -25
      - +38.7
-     - -36.1
-     - 152.4
-     - 402.3
+     - -35.9
+     - 136.7
+     - 405.0
    * - ``u_edge0_hi``
      - -25
      - +24.9
-     - -36.9
-     - 202.9
-     - 135.3
+     - -36.5
+     - 187.5
+     - 146.4
    * - ``u_edge0_lo``
      - -5
      - +40.2
-     - -5.1
-     - 141.1
-     - 110.6
+     - -5.0
+     - 145.3
+     - 118.0
    * - ``u_edge1_hi``
      - -10
      - +35.3
-     - -15.7
-     - 139.8
-     - 124.7
+     - -15.3
+     - 138.1
+     - 130.7
    * - ``u_edge1_lo``
      - -5
      - +32.8
-     - +0.0
-     - 229.8
-     - 157.0
+     - -1.9
+     - 227.3
+     - 149.2
 
 The clocks are the late arrivals at the macros' pins, against the mean of the
-registers' midpoint arrivals (260.4 ps in release 1.1, 265.1 ps in the
-revision). The SRAM inputs carry 5 hold buffers against 1,113. The flat check
-of release 1.3's cluster reads 94.4 ps of skew at SS and 74.0 ps at FF.
+registers' midpoint arrivals (260.4 ps in release 1.1, 264.4 ps in the
+revision), read by ``make sram-clocks-engine-rev2``. The SRAM inputs carry 2
+hold buffers against 1,113. The flat check of release 1.3's cluster reads
+93.1 ps of skew at SS and 73.4 ps at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -1790,8 +1791,8 @@ registers behind the engine's ports keep release 1.1's arrival: the mean of
 each port group within 10 ps at SS and at FF. The revised tree comes out about
 15 ps faster at SS than release 1.1's, and two BUFx6f ahead of its root, a
 delay element outside the tree's own buffer list, bring the mean register
-arrival to 265.1 ps against 260.4 ps at SS and 159.2 ps against 156.0 ps at
-FF. The own check of the port registers gives the table of each group at both
+arrival to 264.4 ps against 260.4 ps at SS and 158.7 ps against 156.0 ps at
+FF (run engine-rev2-16). The own check of the port registers gives the table of each group at both
 corners.
 
 The ``cw_*`` budget times hold from a minimum input delay of 0 ps at the mean
@@ -1823,11 +1824,32 @@ delay, counted from the budget's reference register at FF, that makes the
 hold repair keep the view's requirement there, less 8 ps by which routed
 views came out above it, wherever that is tighter than the budget. The
 requirement is read as the largest entry of each pin's hold table. The
-ingress carries 392 hold buffers against release 1.1's 532. With 5 ps the
+ingress carries 371 hold buffers against release 1.1's 532 (run
+engine-rev2-16). With 5 ps the
 sign-off read the top's hold at +6.3 ps at ``u_engine2/cw_tdata[60]``
 (run engine-rev2-13), and read at the pins' 20 ps slew in place of the
 tables' largest entries the rule took the ingress's setup to +53.1 ps
 (run engine-rev2-12).
+
+Output drivers
+~~~~~~~~~~~~~~
+
+Each output leaves the engine through a port buffer, and the engine's views
+count the wire between that buffer and the pin into the pin's capacitance.
+Release 1.2's top hangs 25.4 fF of wire and a buffer's input on
+``u_engine3/cw_tready``, and its sign-off reads the slew at every engine pin
+against 320 ps at SS. The global
+placement pulls a port buffer towards the logic that drives it: in the
+release 1.3 candidate it left ``cw_tready``'s BUFx3 120 um from its pin, a
+wire of 21.4 fF inside the engine (8.5 fF in release 1.1), and the top's net
+from ``u_engine3/cw_tready`` then carried 47.3 fF and reached 362.9 ps at SS
+(run cluster-rev3-signoff-1). The revision puts every output's port buffer at
+its pin once the tree is built, ahead of global route, so that the tree and
+the port registers' clocks stay as they were, and the repairs at global route
+drive the wire that then leads to the buffer. The 171 output buffers stand at
+most 2.3 um from their pins, the outputs' pin capacitance in the views is at
+most 0.33 fF, and ``u_engine3/cw_tready`` reads 154.4 ps at SS in the top
+(run engine-rev2-16).
 
 Hold
 ~~~~
@@ -1839,9 +1861,10 @@ both times only at the endpoints that miss the margin and without taking
 setup below 85 ps. Without that bound the repair at global route put a hold buffer
 on the ``res_tready`` enable net, which takes the egress's worst setup path,
 and cost it 35 ps (run engine-rev2-2). Between global route and extraction the
-release engine's endpoints gained 2.5 ps of hold at FF on average and lost
-18.4 ps at most, and those within 30 ps of hold lost at most 10.0 ps, at an
-ingress register behind a 111 um input wire (run hold-drift-engine-rev2-3);
+release engine's endpoints gained 1.7 ps of hold at FF on average and lost
+22.2 ps at most, and those within 30 ps of hold lost at most 12.4 ps, on an
+input path (run hold-drift-engine-rev2-4; 10.0 ps on run engine-rev2-14's
+layout, at an ingress register behind a 111 um input wire);
 the global route's aim of 9 ps therefore does not hold alone, and the routed
 repair mends what extraction takes. With an aim of 8 ps on extracted wires the flow
 ended at +8.1 ps and the sign-off at +5.7 ps (run engine-rev2-signoff-1), so
@@ -1859,10 +1882,10 @@ The engine's share of the cluster's insertion is 300 ps of the 595 ps from
 its clock pin to its registers and SRAMs, and the skew is at most 100 ps
 measured flat through the hierarchy, to which the engine brings its own
 spread of registers and SRAMs. The revised engine's registers are clocked
-265.1 ps after its pin on average at SS (159.2 ps at FF). In release 1.3's
-cluster the engine's share reads 279.4 ps at SS and the top's 267.7 ps, with
-547.0 ps of insertion and 94.4 ps of skew, and 171.1 ps, 208.1 ps, 379.2 ps
-and 74.0 ps at FF (make flat-rev3, run engine-rev2-14). The SRAMs set both
+264.4 ps after its pin on average at SS (158.7 ps at FF). In release 1.3's
+cluster the engine's share reads 279.0 ps at SS and the top's 267.6 ps, with
+546.6 ps of insertion and 93.1 ps of skew, and 170.6 ps, 208.1 ps, 378.7 ps
+and 73.4 ps at FF (make flat-rev3, run engine-rev2-16). The SRAMs set both
 ends of the span, so their offsets stand where the section "SRAM clocks" puts them.
 
 

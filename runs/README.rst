@@ -1090,6 +1090,50 @@ is the router's own count.
      - +6.5 (FF)
      - not read
      - not read
+   * - engine-rev2-15
+     - working tree at 0c48b55
+     - engine (release 1.3)
+     - final, output port buffers at their pins after global placement, not kept
+     - 41,042 without taps
+     - not read
+     - +91.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+   * - engine-rev2-16
+     - working tree at 0c48b55
+     - engine (release 1.3)
+     - final, output port buffers at their pins after the tree, release layout of release 1.3
+     - 40,773 without taps
+     - not read
+     - +97.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+   * - cluster-rev3-slack-5
+     - working tree at 0c48b55 (signoff --only electrical,slack)
+     - cluster (release 1.3)
+     - electrical and slack checks with engine-rev2-16 views; worst slew 318.1 ps at SS (_27892_/A2)
+     - top unchanged
+     - not read
+     - +8.7
+     - 0
+     - +6.5 (FF)
+     - not read
+     - not read
+   * - engine-rev2-slack-1
+     - working tree at 0c48b55 (signoff --only electrical,slack,clocks)
+     - engine (release 1.3)
+     - electrical, slack and clocks checks of engine-rev2-16
+     - 40,773 without taps
+     - not read
+     - +98.2
+     - 0
+     - +8.9 (FF)
+     - not read
+     - not read
    * - stage-margins-engine-rev2-1
      - 3be331b (``make stage-margins-engine-rev2`` on engine-rev2-6, layout of b6beda6)
      - engine (release 1.3)
@@ -1196,6 +1240,39 @@ is the router's own count.
      - 40,796
      - 54.3%
      - +90.6 extracted, +78.6 estimated
+     - 0
+     - not compared
+     - not read
+     - 0 (route to M7)
+   * - stage-margins-engine-rev2-5
+     - working tree at 0c48b55 (``make stage-margins-engine-rev2`` on engine-rev2-16)
+     - engine (release 1.3)
+     - setup margins of every stage: 460, 435, 265, 155 and 60 ps (measured 456.0, 434.3, 263.7, 154.6 and 59.0 ps), in place of run 4's
+     - 40,773
+     - 54.3%
+     - +97.3 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - hold-drift-engine-rev2-4
+     - working tree at 0c48b55 (``make hold-drift-engine-rev2`` on engine-rev2-16)
+     - engine (release 1.3)
+     - hold from global route against extraction; ends within 30 ps lose at most 12.4 ps at FF, 5.9 ps at SS
+     - 40,773
+     - 54.3%
+     - +97.3 (extracted)
+     - 0
+     - +9.8 (extracted, FF)
+     - not read
+     - not read
+   * - rc-correlation-9
+     - working tree at 0c48b55 (``make rc-correlation`` on engine-rev2-16)
+     - engine (release 1.3)
+     - RC table check, M2 1.214 and M6 0.943, slack spread -43.2 to +23.8 (22 endpoints over 20 ps)
+     - 40,773
+     - 54.3%
+     - +97.3 extracted, +95.2 estimated
      - 0
      - not compared
      - not read

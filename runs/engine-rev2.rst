@@ -170,6 +170,38 @@ Runs
      - +8.7
      - +6.5
      - not read
+   * - cluster-rev3-signoff-1
+     - release 1.2's top with run 14's views, the release run's sign-off
+     - top unchanged
+     - +8.7
+     - +6.5
+     - not read
+   * - engine-rev2-15
+     - every output's port buffer put at its pin after global placement
+     - 41,042
+     - +91.0
+     - +9.3
+     - 548
+   * - engine-rev2-16
+     - every output's port buffer put at its pin after the tree, before
+       global route
+     - 40,773
+     - +97.4
+     - +10.1
+     - 427
+   * - cluster-rev3-slack-5
+     - release 1.2's top with run 16's views, electrical and slack checks of
+       the sign-off
+     - top unchanged
+     - +8.7
+     - +6.5
+     - not read
+   * - engine-rev2-slack-1
+     - run 16, electrical, slack and clocks checks of the sign-off
+     - 40,773
+     - +98.2
+     - +8.9
+     - not read
 
 Run 1 took the scan paths from 2,172 hold buffers to 29: of 8,785 neighbour
 pairs, 8,371 now share a leaf net. Without hold repair at the tree the engine
@@ -317,15 +349,52 @@ needs. The sign-off's slack check then read +6.3 ps of hold at FF into
 +6.5 ps. Run 14 raises the hosting guard from 5 to 8 ps, and the check reads
 +8.7 ps and +6.5 ps again, on the top's own path (cluster-rev3-slack-4). The
 flat skew is 94.4 ps at SS and 74.0 ps at FF, and every port group lies within
-7 ps of release 1.1's. This is the engine of release 1.3.
+7 ps of release 1.1's. This was the engine of the release 1.3 candidate.
+
+The release run at commit 9c4b909 (cluster-rev3-signoff-1) failed the
+sign-off's electrical check of the top on slew: five pins at SS and two at
+TT, all on the nets of the engines' ``cw_tready``, worst the top's buffer
+``load_slew12673/A`` at 368.8 ps and ``u_engine3/cw_tready`` at 362.9 ps
+against 320 ps. The top's net there carries 25.4 fF of wire and a BUFx3
+input, and the engine's view gave the pin 21.4 fF of its own, against 8.5 fF
+in release 1.1's view: the global placement had pulled ``cw_tready``'s port
+buffer (``output215``, a BUFx3 in LVT) 120 um from its pin towards the NOR
+gate that drives it, so the engine's share of the wire lay behind the
+buffer. Release 1.1's buffer stood 66 um from the pin, in SLVT. Giving the
+four worst outputs release 1.1's threshold voltage left 343.8 ps at SS on a
+trial (commit 0c48b55), so the cause is the wire and not the cell.
+
+Run 15 puts every output's port buffer at its pin after global placement,
+before the detailed placement's repairs, which then drive the wire that leads
+to it. The top's slew at ``u_engine3/cw_tready`` fell to 180.4 ps at SS, read
+with the sign-off's parasitics of the top and run 15's views, and the worst
+pin of the top became its own ``_27892_/A2`` at 318.1 ps, as in release 1.2
+(319.1 ps). The change reached the tree, though: the port registers' means
+moved by up to 12.8 ps against release 1.1's (``res_tid``, also ``cw_tid``,
+``res_tuser``, ``scan_in`` and ``cw_tlast`` over 10 ps), and 19 engine inputs
+ended under the hosting aim. Run 16 therefore moves the buffers once the
+tree is built, ahead of global route, and legalizes them there. The clock
+tree database is the same as run 14's, byte for byte, every port group lies
+within 8 ps of release 1.1's, and the hosting check keeps its three misses
+(``scan_in[2]`` at 6.28 ps). The 171 output buffers stand at most 2.3 um from
+their pins, the outputs' pin capacitance in the views is at most 0.33 fF
+(21.4 fF before), and ``cw_tready`` leaves through an INVx1 and a BUFx2 in
+SLVT beside its pin. The sign-off's electrical check of the top passes, its
+worst slew ``_27892_/A2`` at 318.1 ps at SS, ``u_engine3/cw_tready`` at
+154.4 ps, and its slack check keeps +8.7 ps of setup and +6.5 ps of hold
+(cluster-rev3-slack-5). The engine's own electrical, slack and clocks
+checks of the sign-off pass with +98.2 ps of setup at SS and +8.9 ps of hold
+at FF (engine-rev2-slack-1). The flat skew is 93.1 ps at SS and 73.4 ps at
+FF. This is the engine of release 1.3.
 
 ``make hosting-rev3`` times release 1.2's top with the revised views under
 the revised top's flow constraints (design review G3). On run 11's layout 15
 engine inputs ended under min(11.5 ps, their release 1.1 slack), the worst
 ``scan_in[2]`` at 4.59 ps against 17.82 ps, since the hosting rule reads each
 view's largest table entry; on run 14's, 3 inputs do, ``scan_in[2]`` at
-5.40 ps, ``scan_in[4]`` at 7.47 ps and ``cw_tdata[52]`` at 11.19 ps, while
-the sign-off keeps +6.5 ps at every engine input. Run engine-rev2-12 read release 1.1's
+5.40 ps, ``scan_in[4]`` at 7.47 ps and ``cw_tdata[52]`` at 11.19 ps, and
+on run 16's the same three, at 6.28 ps, 9.61 ps and 11.33 ps, while the
+sign-off keeps +6.5 ps at every engine input. Run engine-rev2-12 read release 1.1's
 requirements at the pins' slew of 20 ps instead. The check then passed (least
 12.89 ps), but the ingress needed up to six hold buffers on a bit and its setup
 at SS fell to +53.1 ps:
@@ -344,7 +413,7 @@ out, and the miss stays listed (signoff/pending, rev3_hosting).
 Cells by kind
 -------------
 
-Release 1.1's sign-off layout against the revision (run engine-rev2-14),
+Release 1.1's sign-off layout against the revision (run engine-rev2-16),
 ``flow/engine/cell_kinds.py build/eco1/engine/6_final.def
 build/engine_rev2/6_final.def``:
 
@@ -365,7 +434,7 @@ build/engine_rev2/6_final.def``:
      - 377
    * - hold buffers
      - 3,942
-     - 452
+     - 427
    * - clock tree, with the SRAMs' chains and the root's buffers
      - 739
      - 566
@@ -377,13 +446,13 @@ build/engine_rev2/6_final.def``:
      - 107
    * - logic, with what repair rebuilt
      - 28,502
-     - 28,230
+     - 28,232
    * - placed cells, without taps, end caps, fill and decaps
      - 45,226
-     - 40,796
+     - 40,773
 
-Hold buffers by the unit of their endpoints: scan chains 2,172 to 26, SRAM
-inputs 1,113 to 5, ``u_ingress`` 532 to 392. The design repair now buffers
+Hold buffers by the unit of their endpoints: scan chains 2,172 to 25, SRAM
+inputs 1,113 to 2, ``u_ingress`` 532 to 371 (run 14: 26, 5 and 392). The design repair now buffers
 the long nets that the placement's timing repair had buffered before, so its
 count rose as the timing repair's fell.
 

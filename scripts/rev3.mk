@@ -184,3 +184,14 @@ hosting-rev3-fault: $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/top_hold_rev2.txt s
 	! python3 scripts/hosting_check.py $(ERV2)/top_hold.txt $(REV3_HOSTING_DIR)/fault_top_hold.txt > $(REV3_HOSTING_DIR)/fault.log 2>&1
 	grep "^HOSTING FAIL: .* inputs under min" $(REV3_HOSTING_DIR)/fault.log
 	@echo "the hosting check fails on slacks 20 ps lower, as it must"
+
+# The SRAM clocks of the revised engine against its mean register arrival at
+# SS, with the worst setup into and out of each SRAM (specification, section
+# "SRAM clocks"). A table, not a check.
+.PHONY: sram-clocks-engine-rev2
+sram-clocks-engine-rev2: $(ERV2_ROUTED).odb $(ERV2_ROUTED).spef scripts/sram_clocks.tcl
+	@mkdir -p $(REV3_OWN_DIR)
+	LEVEL=engine TOP=ldpc_engine BUILD_DIR=$(ERV2) TECH=build/engine/tech.tcl SDC=constraints/engine_flow.sdc BLOCK_DIR= \
+		SRAM_CLOCKS=$(REV3_OWN_DIR)/sram_clocks.txt $(PNR) scripts/sram_clocks.tcl > $(REV3_OWN_DIR)/sram_clocks.log 2>&1 \
+		|| (tail -20 $(REV3_OWN_DIR)/sram_clocks.log; false)
+	cat $(REV3_OWN_DIR)/sram_clocks.txt

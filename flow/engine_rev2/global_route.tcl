@@ -12,6 +12,40 @@ proc corner_slacks {channel when} {
     }
 }
 
+# output port buffers at their pins
+# The global placement pulls a port buffer towards the logic that drives it,
+# and left cw_tready's 120 um from its pin: a wire of 21 fF inside the engine
+# on top of the 26 fF of wire that release 1.2's top hangs on the pin, which
+# took its slew at SS over the limit at the top (run engine-rev2-15). Each
+# output's buffer is put at its pin once the tree is built, so that the tree
+# and the port registers' clocks stay as they were (run engine-rev2-16), and
+# the repair below drives the wire that now leads to it.
+if {$place_output_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$iterm getIoType] ne "OUTPUT" || ![string match BUF* [$master getName]]} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "output port buffers put at their pins: $moved"
+    detailed_placement
+}
+
 # global route
 set congestion_report [file join $report_dir 5_1_global_route_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose

@@ -33,6 +33,7 @@ set scan_head_offset {1.4 -3.3 -4.0 -1.6 9.2 0.5 4.3 -3.6}
 # placement
 set place_density 0.62
 set place_rebuffer 1
+set place_output_buffers_at_pins 1
 
 # hold
 set global_route_hold_margin 9
