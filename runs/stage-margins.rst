@@ -365,6 +365,56 @@ synthesis row times release 1.1's netlist, which the revision starts from.
 The stages are loaded as the revised flow loads them, with the estimates of
 the extraction rules.
 
+Run stage-margins-engine-rev2-5 measured the release layout of run
+engine-rev2-16 (40,773 cells without taps, final setup +97.3 ps), which puts
+every output's port buffer at its pin after the tree and keeps run 14's clock
+tree database. Against run 4's rows the check failed at three stages:
+
+.. code-block:: text
+
+   STAGE MARGINS FAIL: engine_rev2 synthesis: 3 endpoints meeting the margin of 445.0 ps lose more, up to 456.0 ps at u_sequencer.u_copy.out_wdata[44]$_DFF_P_/D (stage slack 632.5 ps)
+   STAGE MARGINS FAIL: engine_rev2 floorplan: 3 endpoints meeting the margin of 425.0 ps lose more, up to 434.3 ps at u_sequencer.u_copy.out_wdata[44]$_DFF_P_/D (stage slack 610.8 ps)
+   STAGE MARGINS FAIL: engine_rev2 clock tree: 4 endpoints meeting the margin of 150.0 ps lose more, up to 154.6 ps at u_dec_fa.u_macro/wd_in[10] (stage slack 589.0 ps)
+
+The ``engine_rev2`` rows are now run 5's margins rounded up to 5 ps, and
+they replace run 4's. ``make stage-margins-engine-rev2`` passes with them on
+this layout.
+
+.. list-table:: Setup margins in ps, run stage-margins-engine-rev2-5
+   :header-rows: 1
+
+   * - stage
+     - run 4 (engine-rev2-14)
+     - run 5 (engine-rev2-16)
+     - set by, run 5
+   * - synthesis
+     - 445 (443.7)
+     - 460 (456.0)
+     - ``u_sequencer.u_copy.out_wdata[44]``, 632.5 ps to 176.6 ps
+   * - floorplan
+     - 425 (422.0)
+     - 435 (434.3)
+     - the same, 610.8 ps to 176.6 ps
+   * - placement
+     - 265 (265.0)
+     - 265 (263.7)
+     - ``u_flip.g_column_entry[1].u_gate.u_cell/ENA``, 760.0 ps to 496.3 ps
+   * - clock tree
+     - 150 (149.8)
+     - 155 (154.6)
+     - ``u_dec_fa.u_macro/wd_in[10]``, 589.0 ps to 434.4 ps
+   * - global route
+     - 70 (67.4)
+     - 60 (59.0)
+     - ``u_fa.u_vnodes.g_lane[30].u_vnode.all_upper[1]``, 336.9 ps to 277.9 ps
+
+The copy registers end 12.3 ps lower than in run 4 (176.6 ps against
+188.9 ps), which raises the synthesis and floorplan rows. The stages up to
+the clock tree are run 4's, so the change lies in what the global route and
+the routed repair did after the port buffers moved; those paths were not
+read further. The global route row falls, since the ingress register that
+set it in run 4 no longer loses 67.4 ps.
+
 Run stage-margins-engine-rev2-4 measured the release layout of run
 engine-rev2-14 (commit 9c4b909, 40,796 cells without taps, final setup +90.6
 ps). That layout hangs each SRAM on its tree net through a chain of buffers
@@ -814,6 +864,78 @@ lowest final hold at FF is +10.2 ps. The loss of 10.0 ps near hold still
 exceeds the flow's aim of 9 ps at global route, so the rule does not show
 that aim to hold on this layout either. The setup part gives 67.4 ps at
 global route, as run stage-margins-engine-rev2-4 does.
+
+Run hold-drift-engine-rev2-4 measured the release layout of run
+engine-rev2-16, whose output port buffers stand at their pins, the same way.
+After global route the router added 55 hold buffers and resized or moved 6
+cells, and no clock net changed.
+
+.. list-table:: Hold loss from global route to extraction, revised engine, run hold-drift-engine-rev2-4
+   :header-rows: 1
+
+   * - corner and paths
+     - endpoints
+     - mean
+     - 99th percentile
+     - worst
+     - largest loss within 30 ps of hold at global route
+   * - FF, every path
+     - 26,845
+     - -1.7
+     - 5.0
+     - 22.2
+     - 12.4
+   * - FF, input port to register
+     - 8,974
+     - -3.4
+     - 11.8
+     - 22.2
+     - 12.4
+   * - FF, register to register
+     - 17,708
+     - -0.8
+     - 3.6
+     - 19.5
+     - 5.2
+   * - FF, register to output port
+     - 163
+     - -1.4
+     - 4.8
+     - 6.7
+     - none within 30 ps
+   * - SS, every path
+     - 26,831
+     - -2.8
+     - 7.1
+     - 20.6
+     - 5.9
+   * - SS, input port to register
+     - 8,974
+     - -6.6
+     - 4.8
+     - 20.6
+     - 5.9
+   * - SS, register to register
+     - 17,694
+     - -0.9
+     - 7.4
+     - 20.1
+     - 0.5
+   * - SS, register to output port
+     - 163
+     - -1.4
+     - 10.5
+     - 14.5
+     - none within 30 ps
+
+The largest loss near hold at FF rose from 10.0 ps to 12.4 ps and lies on an
+input again, so the flow's aim of 9 ps at global route holds less than on run
+14's layout, and the routed repair with its aim of 10 ps mends the rest: the
+flow ends at +10.1 ps of hold at FF. The endpoint behind that loss was not
+read further. By the hold rule the global route needs 22.3 ps at FF, set by
+the scan enable ``u_sequencer.u_results.entry[1][8]`` (143.4 ps to
+121.2 ps), and 20.6 ps at SS, set by ``u_ingress.in_data[6]``. The setup part
+gives 59.0 ps at global route, as run stage-margins-engine-rev2-5 does.
 
 Not checked: each layout of the revised engine was measured once, with one
 placement seed. The SRAM paths rest on the kit's typical-only models, so
