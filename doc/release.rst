@@ -1,18 +1,17 @@
 LDPC decoder cluster releases
 =============================
 
-Release 1.3 candidate
----------------------
+Release 1.3
+-----------
 
-Release 1.3 is not declared. Its release run, one ``make signoff`` in a clean
-clone of commit 9c4b909, gave SIGNOFF PASS at six of the seven
-configurations, and cluster_rev3 failed the sign-off's electrical check on
-the slew of two engines' ``cw_tready`` outputs into the top (see below).
+Release 1.3 is commit 08fd292. Its release run, one ``make signoff`` in a
+clean clone of that commit, gave SIGNOFF PASS at all seven configurations
+(record "Release run", section "Release 1.3 run").
 
 Release 1.3 lays the engine out a second time from release 1.1's sources,
 inside release 1.0's die, core, rows, tracks and pins, so that its abstract
 is unchanged, and hosts it in release 1.2's routed top as it stands. The
-engine holds 40,796 placed cells without taps, end caps, fill and decaps,
+engine holds 40,773 placed cells without taps, end caps, fill and decaps,
 against 45,226 in release 1.1 and the goal of 42,500, with its sign-off
 slack above release 1.1's (cluster specification, section "Revised engine";
 record "Second layout revision of the engine").
@@ -22,7 +21,7 @@ record "Second layout revision of the engine").
 
    * - kind
      - release 1.1 (engine-eco1-signoff-2)
-     - release 1.3 (engine-rev2-14)
+     - release 1.3 (engine-rev2-16)
    * - repair buffers, timing
      - 2,709
      - 1,722
@@ -34,7 +33,7 @@ record "Second layout revision of the engine").
      - 377
    * - hold buffers
      - 3,942
-     - 452
+     - 427
    * - clock tree, with the SRAMs' chains and the root's buffers
      - 739
      - 566
@@ -43,36 +42,47 @@ record "Second layout revision of the engine").
      - 8,916
    * - logic, with cells rebuilt by repair
      - 28,502
-     - 28,230
+     - 28,232
    * - all
      - 45,226
-     - 40,796
+     - 40,773
 
 The cells came out of the flow, not the design:
 
 * The chains are stitched again after the clock tree in the tree's order, so
   that 8,371 of 8,785 neighbours share a leaf; the scan paths' hold buffers
-  fell from 2,172 to 26.
+  fell from 2,172 to 25.
 * Each SRAM is clocked at an offset before the registers' mean that its own
   paths and the cluster's skew allow, through a chain of buffers from its
-  tree net; the SRAM inputs' hold buffers fell from 1,113 to 5.
+  tree net; the SRAM inputs' hold buffers fell from 1,113 to 2.
 * Hold is repaired once at global route and on the extracted route, only
   where it misses and without taking setup, with each input held to release
   1.1's view where release 1.2's top needs it; the ingress's hold buffers
-  fell from 532 to 392.
+  fell from 532 to 371.
 * The global placement's early repair buffers are replaced once the cells
   have settled.
 
 Two buffers ahead of the tree's root keep the engine's port registers within
-7 ps of release 1.1's clock arrival at SS and FF, since release 1.2's top
-tree is matched to it.
+8 ps of release 1.1's clock arrival at SS and FF, since release 1.2's top
+tree is matched to it. Every output's port buffer stands at its pin, so that
+the top's own wire sets the slew at each engine output.
+
+The first release run of release 1.3, at commit 9c4b909, failed
+cluster_rev3's electrical check on that slew: the global placement had left
+``cw_tready``'s port buffer 120 um from its pin, and the top read 362.9 ps
+at ``u_engine3/cw_tready`` at SS against 320 ps (five pins at SS and two at
+TT, all on the ``cw_tready`` nets). Giving the four worst outputs release
+1.1's threshold voltage left 343.8 ps on a trial. Putting the output buffers
+at their pins once the tree is built (run engine-rev2-16) took the pin to
+154.4 ps and kept the tree and the port registers' clocks as they were.
 
 Targets
 ~~~~~~~
 
 The figures are from the release run, one ``make signoff`` in a clean clone
-of commit 9c4b909, which built releases 1.0 to 1.3 and ran every sign-off and
-own check in 172 minutes (record "Release run", section "Release 1.3 run").
+of commit 08fd292, which built releases 1.0 to 1.3 and ran every sign-off and
+own check in 239 minutes (record "Release run", section "Release 1.3
+run").
 
 .. list-table::
    :header-rows: 1
@@ -84,84 +94,68 @@ own check in 172 minutes (record "Release run", section "Release 1.3 run").
      - run
    * - placed cells of the engine, without taps, end caps, fill and decaps
      - at most 42,500 (goal)
-     - 40,796 (release 1.1: 45,226)
-     - engine-rev2-signoff-3
+     - 40,773 (release 1.1: 45,226)
+     - engine-rev2-signoff-4
    * - engine setup at SS and hold at FF, sign-off
      - no lower than release 1.1's +83.5 and +5.6 ps
-     - +86.9 and +8.1 ps
-     - engine-rev2-signoff-3
+     - +98.2 and +8.9 ps
+     - engine-rev2-signoff-4
    * - placed cells of the cluster, the sign-off's count (the top) and with
        the eight engines
      - none (report)
-     - 25,616 and 351,984 (release 1.2: 25,616 and 387,424)
-     - cluster-rev3-signoff-1
+     - 25,616 and 351,800 (release 1.2: 25,616 and 387,424)
+     - cluster-rev3-signoff-2
    * - the top's setup at SS and hold at FF, sign-off
      - no lower than release 1.2's +8.7 and +6.5 ps
      - +8.7 and +6.5 ps
-     - cluster-rev3-signoff-1
+     - cluster-rev3-signoff-2
+   * - slew at the engines' outputs into the top, sign-off
+     - 320 ps at every corner
+     - worst pin of the top 318.1 ps at SS (``_27892_/A2``, 319.1 ps in
+       release 1.2); ``u_engine3/cw_tready`` 154.4 ps (362.9 ps in the
+       first run)
+     - cluster-rev3-signoff-2, engine-rev2-16
    * - flat timing through the hierarchy
      - setup >= 0 with no latch borrowing, hold >= 0
-     - setup +10.6 ps at SS, no latch borrows, hold +8.3 ps at FF and +8.4 ps at SS
+     - setup +10.6 ps at SS, no latch borrows, hold +8.3 ps at FF and +8.5 ps at SS
      - release 1.3 run (own checks)
    * - flat clock insertion and skew, SS and FF
      - 595 ps and 100 ps
-     - 547.0 and 94.4 ps at SS, 379.2 and 74.0 ps at FF; shares at SS of the top 267.7 ps and of the engine 279.4 ps
+     - 546.6 and 93.1 ps at SS, 378.7 and 73.4 ps at FF; shares at SS of the top 267.6 ps and of the engine 279.0 ps
      - release 1.3 run (own checks)
    * - the engine's port registers against release 1.1's
      - each group's mean within 10 ps at SS and FF
-     - within 7.0 ps at SS and 4.0 ps at FF
+     - within 7.7 ps at SS and 3.7 ps at FF
      - release 1.3 run (own checks)
    * - the engine's boundary: ports, pin shapes, pin order, outline
      - release 1.0's (frozen check); LEF unchanged
      - unchanged, the LEF byte for byte release 1.1's
-     - engine-rev2-signoff-3
+     - engine-rev2-signoff-4
    * - static IR drop, engine and top
      - 1% and 2%
      - 0.29% and 1.14%
-     - engine-rev2-signoff-3, cluster-rev3-signoff-1
+     - engine-rev2-signoff-4, cluster-rev3-signoff-2
    * - SLVT share
      - 35%
-     - engine 2.8%, cluster 3.2%
+     - engine 2.6%, cluster 3.0%
      - release 1.3 run (own checks)
    * - power of the workload run at SS, the engine
      - none (report)
      - 48.9 mW (release 1.1: 49.1 mW), of which 1.96 mW clock and 1.19 mW
        leakage (2.01 and 1.20 mW)
-     - engine-rev2-signoff-3
+     - engine-rev2-signoff-4
    * - power of the workload run at SS, the cluster
      - none (report)
      - 403.9 mW (release 1.2: 404.9 mW)
-     - cluster-rev3-signoff-1
+     - cluster-rev3-signoff-2
    * - stage margins of the revised engine
      - measured by the rule of the requirements
-     - 445, 425, 265, 150 and 70 ps from synthesis to global route
-     - stage-margins-engine-rev2-4, release 1.3 run
+     - 460, 435, 265, 155 and 60 ps from synthesis to global route
+     - stage-margins-engine-rev2-5, release 1.3 run
    * - sign-off verdicts
      - SIGNOFF PASS at the seven configurations
-     - SIGNOFF PASS at engine, cluster, engine_eco1, cluster_eco1, cluster_rev2 and engine_rev2; SIGNOFF FAIL at cluster_rev3 on its electrical check alone
+     - SIGNOFF PASS at engine, cluster, engine_eco1, cluster_eco1, cluster_rev2, engine_rev2 and cluster_rev3
      - release 1.3 run
-
-
-The electrical check of cluster_rev3 failed at SS and TT on five and two
-pins:
-
-.. code-block:: text
-
-   fail slew/func/SS: 5 pins over; worst load_slew12673/A 0.3688 ns (at most 0.32),
-        u_engine3/cw_tready 0.3629 ns (at most 0.32)
-   fail slew/func/TT: 2 pins over; worst load_slew12673/A 0.3272 ns (at most 0.32),
-        u_engine3/cw_tready 0.3206 ns (at most 0.32)
-
-The revised engine drives ``cw_tready`` from a BUFx3 of LVT where release
-1.1's drives it from a BUFx3 of SLVT, and three other outputs from RVT where
-release 1.1 has LVT or SLVT, each sized by the engine's flow for its own
-3 fF load. Release 1.2's top hangs long nets on those pins. Giving each output the
-threshold voltage of release 1.1's driver where that is faster, with the
-same footprint and wires, took ``u_engine3/cw_tready`` to 343.8 ps at SS in
-the sign-off's electrical check of a trial layout, still over 320 ps, and
-cleared TT, so it was not kept. The outputs' drivers are sized by the
-engine's flow for its own 3 fF loads; sizing them for the loads that release
-1.2's top puts on each pin is the next attempt.
 
 Closed
 ~~~~~~
@@ -175,12 +169,10 @@ release's figures and what is open; the earlier releases' tables stand here.
 The revised top's flow keeps no code for the placement bands and the engines'
 own clock groups that were tried (last held at commit 1de44c7).
 
-Open: the release run of release 1.3 itself, since cluster_rev3 failed its
-electrical check; the top's hold into the revised engines by the flow's own
-timing (3 inputs under the 11.5 ps aim, make hosting-rev3, while the
-sign-off keeps +6.5 ps); the RC correlation on the revised engine
-(rc-correlation-8); and no crosstalk analysis at either level
-(signoff/pending and the README).
+Open: the top's hold into the revised engines by the flow's own timing (3
+inputs under the 11.5 ps aim, make hosting-rev3, while the sign-off keeps
++6.5 ps); the RC correlation on the revised engine (rc-correlation-9); and no
+crosstalk analysis at either level (signoff/pending and the README).
 
 
 Release 1.2
@@ -892,8 +884,10 @@ in build/ci, and prints the logs in turn when all have ended. A fresh clone
 took 15.4 minutes, against 22.5 with the checks in sequence, and 19.3 minutes
 while a whole sign-off run shared the machine (record "CI time").
 With release 1.1's checks it took 16.4 minutes on an idle machine and 21.5
-minutes beside a whole sign-off run, and with release 1.2's 19.2 minutes
-beside a cluster sign-off run.
+minutes beside a whole sign-off run, with release 1.2's 19.2 minutes
+beside a cluster sign-off run, and with release 1.3's 18.7 minutes on an
+idle machine at commit 08fd292 (33.1 minutes beside the release run's three
+engine sign-offs).
 
 The layout pictures in doc/images are drawn by flow/image.tcl (``make
 images``) from the placed and final layouts of runs engine-signoff-8 and
@@ -902,3 +896,5 @@ identically, and the revised top's from run rev2-route-4 (``make
 doc/images/cluster_rev2_final.png``, with its hold cells selected). They show
 the cells and the outlined macros and engines, and leave out the supplies,
 wires, taps and fill.
+Release 1.3's engine is drawn from run engine-rev2-16 (``make
+doc/images/engine_rev2_final.png``, with its hold cells selected).

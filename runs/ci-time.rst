@@ -162,3 +162,15 @@ empty HOME, passed in 17.1 minutes (1,026 s) while the release run's layouts
 and engine sign-offs shared the machine (ci-signoff-cluster 1,024 s,
 ci-benches 568 s, ci-layout 805 s). The engine's flow through global
 placement and its equivalence check in CI stay on release 1.0's engine.
+
+At commit 08fd292 (release 1.3), ``bash .ci/run`` in a fresh clone with an
+empty HOME passed in 18.7 minutes (1,123 s) on the idle machine, after the
+release run had ended (ci-signoff-cluster 1,121 s, ci-benches 830 s,
+ci-layout 1,059 s). Beside the release run's layouts and three engine
+sign-offs the same command had passed in 33.1 minutes (1,984 s;
+ci-signoff-cluster 1,826 s, ci-benches 1,670 s, ci-layout 1,979 s). A run
+before that, started with the environment cleared (``env -i``), stopped at
+ci-layout's technology set-up, since the kit's path variable (FLOW_HOME)
+comes from the machine's environment; ``.ci/run`` keeps the environment and
+empties only HOME. The engine's flow through global placement and its
+equivalence check in CI stay on release 1.0's engine.

@@ -385,7 +385,9 @@ worst slew ``_27892_/A2`` at 318.1 ps at SS, ``u_engine3/cw_tready`` at
 (cluster-rev3-slack-5). The engine's own electrical, slack and clocks
 checks of the sign-off pass with +98.2 ps of setup at SS and +8.9 ps of hold
 at FF (engine-rev2-slack-1). The flat skew is 93.1 ps at SS and 73.4 ps at
-FF. This is the engine of release 1.3.
+FF. The project's utilization check (``scripts/engine_utilization.tcl`` on
+``build/engine_rev2/3_3_detail_place.odb``) reads 53.6% after placement.
+This is the engine of release 1.3.
 
 ``make hosting-rev3`` times release 1.2's top with the revised views under
 the revised top's flow constraints (design review G3). On run 11's layout 15

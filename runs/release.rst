@@ -281,8 +281,8 @@ passed:
    STAGE MARGINS PASS: cluster_rev2
 
 
-Release 1.3 run
-===============
+Release 1.3, first run
+======================
 
 Runs engine-signoff-12, cluster-signoff-16, engine-eco1-signoff-4,
 cluster-eco1-signoff-5, cluster-rev2-signoff-2, engine-rev2-signoff-3 and
@@ -324,3 +324,62 @@ shares are 2.8% and 3.2%, and its scan shift passes through the engine's 8
 chains and the cluster's 32. Releases 1.0 to 1.2 rebuilt to the layouts of
 their release runs. The record check wrote engine_rev2's and cluster_rev3's
 first rows to runs/signoff.csv, committed from the clone.
+
+Release 1.3 run
+===============
+
+Runs engine-signoff-13, cluster-signoff-17, engine-eco1-signoff-5,
+cluster-eco1-signoff-6, cluster-rev2-signoff-3, engine-rev2-signoff-4 and
+cluster-rev3-signoff-2 are one ``make signoff`` in a clean clone of commit
+08fd292, whose revised engine puts every output's port buffer at its pin
+(run engine-rev2-16). The run builds releases 1.0 to 1.3 and runs the
+sign-off command and the own checks of all four with the first run's
+schedule: three parts at a time at ``-j 5``, the three engines side by side,
+then the tops two at a time. It took 239 minutes (the layouts 12, the
+engines 55 to 62, each pair of tops 84 to 86, the own checks 2 to 12), and no
+part ran out of memory (at most about 33 GB in use). CI runs shared the
+machine through the layouts and the engines, until 67 minutes into the run:
+a first one, started with the environment cleared, stopped at ci-layout for
+want of the kit's path variable, and a second one passed (record "CI time").
+The engines took about 25 minutes longer than in the first run. The pairs of
+tops, which ran alone, took 84 to 86 minutes against 61 to 69, their mutant
+checks 54 to 60 minutes; the cause was not read.
+
+.. code-block:: text
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_rev2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_rev2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_rev3: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check is N/A in the clone, which has no locked limits beside it; run
+alone in the working checkout at commit 08fd292 (``signoff run CONFIG --only
+lock``), it passed at all seven configurations. cluster_rev3's electrical
+check passes with the worst slew of the top at ``_27892_/A2``, 318.1 ps at SS
+against 320 ps, the same pin as in release 1.2 (319.1 ps). The top keeps
++8.7 ps of setup at SS and +6.5 ps of hold at FF, 1.14% of IR drop and
+403.9 mW. The engine's own sign-off passed with 40,773 placed cells, +98.2 ps
+of setup at SS, +8.9 ps of hold at FF, 0.29% of IR drop and 48.9 mW in the
+workload run (release 1.1: 45,226 cells, +83.5 ps, +5.6 ps, 0.18% and
+49.1 mW).
+
+Own checks: release 1.0's fail only on the RC correlation, as before,
+release 1.1's and 1.2's pass, and release 1.3's pass but for the top's hold
+into the revised engines by the flow's timing (HOSTING FAIL: 3 inputs under
+min(11.5 ps, their earlier slack), signoff/pending rev3_hosting). Release
+1.3's flat timing reads +10.6 ps of setup at SS with no latch borrowing and
++8.3 ps of hold at FF (+8.5 ps at SS), its flat clock 546.6 ps of insertion
+and 93.1 ps of skew at SS (378.7 and 73.4 ps at FF), its port registers lie
+within 7.7 ps of release 1.1's at SS and 3.7 ps at FF, its stage margins
+pass with the rows of stage-margins-engine-rev2-5, its SLVT shares are 2.6%
+and 3.0%, and its scan shift passes through the engine's 8 chains and the
+cluster's 32. The routed DEF and SPEF files of releases 1.0 to 1.2 and of
+release 1.3's engine came out identical to those of the working checkout's
+build, which holds the earlier release runs' layouts and run engine-rev2-16
+(same MD5), as did the revised engine's Liberty views; the GDS files differ,
+since they carry the time of writing. The record check rewrote
+engine_rev2's and cluster_rev3's rows of runs/signoff.csv, committed from
+the clone.

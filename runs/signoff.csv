@@ -65,7 +65,7 @@ cluster_rev3,exceptions,9
 cluster_rev3,hold_slack_ns,0.006533
 cluster_rev3,max_delays_ns,1
 cluster_rev3,period_ns,1
-cluster_rev3,power_mw,403.901
+cluster_rev3,power_mw,403.886
 cluster_rev3,setup_slack_ns,0.0087
 cluster_rev3,synth_cells,16736
 cluster_rev3,timed_endpoints,20172
@@ -113,16 +113,16 @@ engine_rev2,bench_retry_cycles_per_codeword,9523.4
 engine_rev2,bench_retry_cycles_per_codeword_weights41,9824.9
 engine_rev2,bench_workload_end_ns,38684
 engine_rev2,bench_workload_start_ns,10694
-engine_rev2,cell_area_um2,6678.43
+engine_rev2,cell_area_um2,6676.79
 engine_rev2,core_area_um2,23046.2
 engine_rev2,die_area_um2,26715.5
 engine_rev2,excepted_endpoints,9037
 engine_rev2,exceptions,7
-engine_rev2,hold_slack_ns,0.008067
+engine_rev2,hold_slack_ns,0.008899
 engine_rev2,max_delays_ns,1
 engine_rev2,period_ns,1
-engine_rev2,power_mw,48.9371
-engine_rev2,setup_slack_ns,0.086854
+engine_rev2,power_mw,48.9352
+engine_rev2,setup_slack_ns,0.098152
 engine_rev2,synth_cells,37194
 engine_rev2,timed_endpoints,28665
-engine_rev2,wire_length_um,378571
+engine_rev2,wire_length_um,378994
