@@ -350,7 +350,9 @@ in the cluster specification, section "Resets".
 
 After a core reset every engine waits for a configuration transfer over the ring
 before it takes a codeword. ``ring_clk`` must therefore run, and ``ring_rst_n``
-must be high, before codewords can flow. The ring master sends only idle bytes
+must be high, before codewords can flow. ``ring_clk`` may stop between frames,
+and the engines keep decoding with the settings in use. After a core reset they
+take codewords only once it runs again. The ring master sends only idle bytes
 (0x00) from the fall of ``ring_rst_n`` until the fifth ``ring_clk`` edge after
 its rise.
 

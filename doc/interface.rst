@@ -415,7 +415,9 @@ codeword in the flip stage, if any, has read its hard decisions. While the
 finite-alphabet stage decodes, the credit also waits until the stage has made
 64 channel reads since the last channel write of ingress (a beat or an erasure
 column). After a core reset the credit also waits for the first configuration
-transfer (see the cluster specification, section "Resets").
+transfer, which lands within 16 ``ring_clk`` cycles of the release, or of the
+ring reset's release where that comes later (see the cluster specification,
+section "Resets").
 
 The ports do not show the stage's reads, so the rule is seen at the ports as a
 later credit. While a codeword decodes in the finite-alphabet stage, the credit
@@ -486,8 +488,9 @@ valid and ready are both high at that stage. Valid never depends on ready in the
 same cycle. Once valid is high, it and the beat stay unchanged until the beat
 has moved. Every stage with a registered ready is a two-entry skid buffer, so no
 beat is lost or duplicated whatever the number of stages and however long ready
-stays low. An engine sends at most one beat every 2 cycles, and the stream may
-have gaps.
+stays low. An engine reads two columns for each beat, so it sends on average at
+most one beat every 2 cycles, and at most two beats in consecutive cycles, which
+it does only after ``res_tready`` was low. The stream may have gaps.
 
 The collector grants whole results with a rotating pointer over the engines.
 The beats of one result are consecutive transfers at the pins, and results never
@@ -613,7 +616,9 @@ Engine registers
 Registers are 8 bits. Configuration registers reset with ``ring_rst_n``, and the
 counters and status are sampled from the core, where they reset with ``rst_n``.
 A read of a counter or STATUS returns 0 after a ring reset until the first
-transfer has completed. Unused bits read 0.
+transfer has completed. Unused bits read 0. A write stores only the bits of its
+field, and the clamps apply to those bits, so 0x10 written to FLIP_PASSES is
+stored as 1.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +681,10 @@ transfer has completed. Unused bits read 0.
      - STATUS
      - 0
      - read
-     - bit 0 flip stage busy, bit 1 finite-alphabet stage busy, bit 2 slot 0
-       held, bit 3 slot 1 held
+     - bit 0 a codeword in flip passes or waiting for the finite-alphabet
+       stage, bit 1 the finite-alphabet stage from its start to its done, bit
+       2 slot 0 held, bit 3 slot 1 held (cluster specification, section
+       "Memories")
 
 A codeword is counted as accepted when its first beat moves at the engine port.
 A result is counted once, by its status, no later than when its last beat leaves
@@ -704,7 +711,7 @@ Cluster node registers
      - COUNT_ACCEPTED
      - 0
      - read
-     - codewords accepted at the pins, modulo 256
+     - codewords granted to an engine, modulo 256
    * - 0x09
      - COUNT_RESULTS
      - 0
@@ -716,7 +723,9 @@ Cluster node registers
      - read
      - bit i is set while the dispatcher holds ``u_engine<i>`` available
 
-A result is counted when its last beat moves at the pins.
+A codeword is counted when the dispatcher grants it to an engine, so one waiting
+at the pins is not yet counted. A result is counted when its last beat moves at
+the pins.
 
 
 Shared resources

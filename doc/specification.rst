@@ -738,9 +738,10 @@ port carries lane i at bits [3i+2:3i], and the engine splits it into its hi and
 lo SRAMs.
 
 A codeword holds its channel slot from its first beat until it no longer needs
-it. After convergence in the flip stage that is the end of the result copy, or
-for a zero-pass codeword the end of the copy of its sign bits. After a hand-over
-it is the end of the finite-alphabet stage. A slot with no holder is free.
+it. After convergence in the flip stage that is the convergence, since the
+result is then in ``u_dec_flip``, and for a zero-pass codeword the end of the
+copy of its sign bits. After a hand-over it is the end of the finite-alphabet
+stage. A slot with no holder is free.
 
 Port schedules
 ~~~~~~~~~~~~~~
@@ -919,8 +920,9 @@ copy out of ``u_dec_fa`` has ended, and a copy into ``u_dec_out`` starts only
 after the egress has read the previous result. Users can still meet in one
 cycle, and then the ranks of the decision SRAM table decide: the copy out of
 ``u_dec_flip`` gives one cycle in 8 to a pass-1 write, and a half-0 decision
-write to ``u_dec_fa`` waits a cycle behind a read. A long stall on ``res_tready`` therefore holds the flip stage,
-keeps its slot and stops ingress to that engine.
+write to ``u_dec_fa`` waits a cycle behind a read. A long stall on
+``res_tready`` therefore holds the next codeword's pass 1 at its first decision
+write and then stops ingress to that engine.
 
 A codeword that fails the flip stage while the finite-alphabet stage is busy
 waits in the flip stage, and the engine takes no new codeword meanwhile.
