@@ -12,6 +12,10 @@ ERV2_COMMON := flow/engine_rev2/common.tcl flow/engine_rev2/hosting.tcl build/ec
 	flow/engine/settings.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl tools/hooks/route.tcl flow/engine_rev2/scan_order.tcl \
 	constraints/engine.sdc constraints/engine_flow.sdc build/engine/tech.tcl
 
+# The pins stage writes its DEF beside its database.
+$(ERV2_FLOORPLAN): build/engine/2_3_pins.odb
+	test -f $@
+
 erv2_script = $(firstword $(wildcard flow/engine_rev2/$(1).tcl) $(wildcard flow/engine/$(1).tcl) flow/$(1).tcl)
 
 $(ERV2)/2_1_floorplan.odb: $(ERV2_NETLIST) $(ERV2_FLOORPLAN) $(call erv2_script,floorplan) $(ERV2_COMMON)
