@@ -377,7 +377,7 @@ sign-off bench read 5,377 at the ports against the bound of 7,168.
 
 The change is an ECO of release 1.0. Its RTL and test changes are patches in
 eco/eco1 that make applies to a copy of the frozen sources, the patched engine
-is synthesized with the release's script, and flow/eco1.tcl applies the
+is synthesized with the release's script, and flow/eco.tcl applies the
 difference (119 cells replaced by 368, 8 of them new scan flip-flops) to the
 routed release engine without moving any of its cells. The cluster top is that
 of release 1.0, with the eight ECO'd engines.

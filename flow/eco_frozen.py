@@ -1,29 +1,37 @@
 #!/usr/bin/env python3
-# Usage: flow/eco_frozen.py CHANGE.json OUTPUT.toml
-# The ECO's [frozen] table: the release's routed engine is the start, and the
-# cells that the change list removes are the only start cells allowed to go.
+# Usage: flow/eco_frozen.py [--name N --start DEF --reason TEXT] CHANGE.json OUTPUT.toml
+# An ECO's [frozen] table: the routed engine that the ECO starts from, and the
+# cells that the change list removes as the only start cells allowed to go.
+import argparse
 import json
 import sys
 
-change_path, output_path = sys.argv[1:3]
-with open(change_path) as channel:
+parser = argparse.ArgumentParser()
+parser.add_argument("change")
+parser.add_argument("output")
+parser.add_argument("--name", default="eco1")
+parser.add_argument("--start", default="build/engine/6_final.def")
+parser.add_argument("--reason", default="the cells of the channel port schedule's old logic, which the ECO replaces; "
+                    "new cells are named eco1_*, new registers keep their source names")
+args = parser.parse_args()
+
+with open(args.change) as channel:
     change = json.load(channel)
 removed = sorted(change["remove"])
 if not removed:
     sys.exit("eco_frozen: the change list removes no cell")
 
 lines = [
-    "# written by flow/eco_frozen.py from the ECO's change list (make eco1-frozen)",
+    f"# written by flow/eco_frozen.py from the ECO's change list (make {args.name}-frozen)",
     "[frozen]",
-    'start = "build/engine/6_final.def"',
+    f'start = "{args.start}"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement"]',
     "except = [",
 ]
 lines += [f'  "{name}",' for name in removed]
 lines += [
     "]",
-    'reason = "the cells of the channel port schedule\'s old logic, which the ECO replaces; '
-    'new cells are named eco1_*, new registers keep their source names"',
+    "reason = " + json.dumps(args.reason),
 ]
-with open(output_path, "w") as channel:
+with open(args.output, "w") as channel:
     channel.write("\n".join(lines) + "\n")

@@ -14,11 +14,11 @@ eco1_env = LEVEL=engine TOP=ldpc_engine BUILD_DIR=$(ECO1_ENGINE) TECH=build/engi
 
 # The release's layout is read as it stands and is no prerequisite, so that
 # no rule here can start a rebuild of the frozen release.
-$(ECO1_ENGINE)/6_final.odb: $(ECO1_CHANGE) build/engine/tech.tcl flow/eco1.tcl flow/eco_places.tcl flow/eco_change.tcl \
+$(ECO1_ENGINE)/6_final.odb: $(ECO1_CHANGE) build/engine/tech.tcl flow/eco.tcl flow/eco_places.tcl flow/eco_change.tcl \
 		$(ECO_HOOK) flow/common.tcl flow/layer_rc.tcl flow/engine/settings.tcl constraints/engine.sdc constraints/engine_flow.sdc
 	@mkdir -p $(@D)/reports
-	$(eco1_env) ECO_START=$(ECO1_START) ECO_CHANGE=$(ECO1_CHANGE) ECO_HOOK=$(ECO_HOOK) \
-		$(PNR) flow/eco1.tcl > $(ECO1_ENGINE)/6_final.log 2>&1 || (tail -30 $(ECO1_ENGINE)/6_final.log; false)
+	$(eco1_env) ECO_NAME=eco1 ECO_START=$(ECO1_START) ECO_CHANGE=$(ECO1_CHANGE) ECO_HOOK=$(ECO_HOOK) \
+		$(PNR) flow/eco.tcl > $(ECO1_ENGINE)/6_final.log 2>&1 || (tail -30 $(ECO1_ENGINE)/6_final.log; false)
 	@! grep -E '$(PNR_UNMATCHED)' $(ECO1_ENGINE)/6_final.log || (echo "eco1: a constraint matches nothing"; rm -f $@; false)
 
 $(ECO1_ENGINE)/6_final.def $(ECO1_ENGINE)/6_final.v $(ECO1_ENGINE)/6_final.spef $(ECO1_ENGINE)/reports/scan_chains.txt: \

@@ -1,5 +1,9 @@
-# make passes ECO_START and ECO_CHANGE besides the stage variables.
+# make passes ECO_START, ECO_CHANGE and ECO_NAME besides the stage variables,
+# and a level's own procedures and constraints where it has any.
 source flow/common.tcl
+if {[info exists ::env(ECO_LEVEL_SCRIPT)] && $::env(ECO_LEVEL_SCRIPT) ne ""} {
+    source $::env(ECO_LEVEL_SCRIPT)
+}
 source flow/eco_places.tcl
 set clock_tree_built 1
 set legalized 1
@@ -17,9 +21,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 set change [exec tclsh flow/eco_change.tcl $::env(ECO_CHANGE)]
+set eco_name $::env(ECO_NAME)
 
 # start of the layout
-set start_places [file join $build_dir eco1_start_places.txt]
+set start_places [file join $build_dir ${eco_name}_start_places.txt]
 write_places $start_places
 set start_masters {}
 set start_status {}
@@ -509,7 +514,7 @@ foreach entry $new_registers {
     [$inst findITerm SE] connect [[$after findITerm SE] getNet]
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block eco1_scan_q_[incr scan_nets]]
+        $output connect [odb::dbNet_create $block ${eco_name}_scan_q_[incr scan_nets]]
     }
     $into disconnect
     $into connect [$output getNet]
@@ -542,12 +547,15 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
-write_db [file join $build_dir eco1_1_place.odb]
+write_db [file join $build_dir ${eco_name}_1_place.odb]
 
 # timing of the changed netlist
 # The constraints are read only now, since they list the scan inputs of the
 # flip-flops, new ones included.
 read_constraints
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+    source $::env(ECO_EXTRA_SDC)
+}
 
 # detailed route around the wires that stay
 # A route on a routed block can stop on a pin without access (DRT-1231) on a
@@ -584,7 +592,7 @@ for {set attempt 1} {[catch {detailed_route -bottom_routing_layer $bottom_layer 
 hold_start_cells
 repair_routed $routed_setup_margin 5
 release_start_cells
-write_db [file join $build_dir eco1_2_route.odb]
+write_db [file join $build_dir ${eco_name}_2_route.odb]
 
 # fill back in
 # A filler of the start returns where no new or resized cell covers it, and
@@ -627,7 +635,7 @@ foreach filler $fillers {
     $inst setPlacementStatus PLACED
     $inst setSourceType $source
 }
-filler_placement -prefix eco1_fill_ $tech(fill_cells)
+filler_placement -prefix ${eco_name}_fill_ $tech(fill_cells)
 global_connect
 check_placement
 
