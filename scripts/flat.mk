@@ -41,18 +41,20 @@ flat-clock: $(flat_inputs)
 	done; \
 	exit $$status
 
-# Both checks must fail on an engine whose clock pin net carries a raised
+# Both checks must fail on an engine whose clk pin net carries a raised
 # capacitance, given to one instance, and the timing check also on top-level
-# parasitics that lack one net. The added 0.4 pF delays that engine's clock by
-# about 150 ps at the fast corner.
+# parasitics that lack one net. The clock check must also fail with the same
+# raise on that engine's ring_clk pin net. The added 0.4 pF delays that
+# engine's clk by about 150 ps at the fast corner, and its ring_clk by about
+# 120 ps.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
 FLAT_FAULT_ENGINE := u_engine5
 FLAT_FAULT_CAP := 0.4
 
-$(FLAT_FAULT_DIR)/engine_clock.spef: $(FLAT_ENGINE).spef scripts/flat.mk
+$(FLAT_FAULT_DIR)/engine_clk.spef $(FLAT_FAULT_DIR)/engine_ring_clk.spef: $(FLAT_FAULT_DIR)/engine_%.spef: $(FLAT_ENGINE).spef scripts/flat.mk
 	@mkdir -p $(@D)
-	awk -v added=$(FLAT_FAULT_CAP) ' \
-		$$2 == "clk" && $$1 ~ /^\*[0-9]+$$/ && !net { net = $$1 } \
+	awk -v added=$(FLAT_FAULT_CAP) -v port=$* ' \
+		$$2 == port && $$1 ~ /^\*[0-9]+$$/ && !net { net = $$1 } \
 		$$1 == "*D_NET" { inside = ($$2 == net); if (inside) { $$3 += added; found = 1 } } \
 		inside && $$2 == net ":1" && NF == 3 { $$3 += added } \
 		{ print } \
@@ -62,13 +64,17 @@ $(FLAT_FAULT_DIR)/cluster_missing_net.spef: $(FLAT_CLUSTER).spef scripts/flat.mk
 	@mkdir -p $(@D)
 	awk '$$1 == "*D_NET" { count++; skip = (count == 100) } skip && $$1 == "*END" { skip = 0; next } !skip { print }' $< > $@
 
-flat-fault: $(flat_inputs) $(FLAT_FAULT_DIR)/engine_clock.spef $(FLAT_FAULT_DIR)/cluster_missing_net.spef
-	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports ENGINE_SPEF_$(FLAT_FAULT_ENGINE)=$(FLAT_FAULT_DIR)/engine_clock.spef \
+flat-fault: $(flat_inputs) $(FLAT_FAULT_DIR)/engine_clk.spef $(FLAT_FAULT_DIR)/engine_ring_clk.spef \
+	$(FLAT_FAULT_DIR)/cluster_missing_net.spef
+	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports ENGINE_SPEF_$(FLAT_FAULT_ENGINE)=$(FLAT_FAULT_DIR)/engine_clk.spef \
 		MODE=func CORNER=fast $(PNR) scripts/flat_timing.tcl > $(FLAT_FAULT_DIR)/timing_clock.log 2>&1
 	grep "^FLAT TIMING FAIL: negative slack .*hold top_to_engine" $(FLAT_FAULT_DIR)/timing_clock.log
-	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports ENGINE_SPEF_$(FLAT_FAULT_ENGINE)=$(FLAT_FAULT_DIR)/engine_clock.spef \
-		MODE=func CORNER=fast $(PNR) scripts/flat_clock.tcl > $(FLAT_FAULT_DIR)/clock_clock.log 2>&1
-	grep "^FLAT CLOCK FAIL: .*clk skew" $(FLAT_FAULT_DIR)/clock_clock.log
+	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports ENGINE_SPEF_$(FLAT_FAULT_ENGINE)=$(FLAT_FAULT_DIR)/engine_clk.spef \
+		MODE=func CORNER=fast $(PNR) scripts/flat_clock.tcl > $(FLAT_FAULT_DIR)/clock_clk.log 2>&1
+	grep -E "^FLAT CLOCK FAIL: (.*, )?clk skew" $(FLAT_FAULT_DIR)/clock_clk.log
+	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports_ring_clk ENGINE_SPEF_$(FLAT_FAULT_ENGINE)=$(FLAT_FAULT_DIR)/engine_ring_clk.spef \
+		MODE=func CORNER=fast $(PNR) scripts/flat_clock.tcl > $(FLAT_FAULT_DIR)/clock_ring_clk.log 2>&1
+	grep -E "^FLAT CLOCK FAIL: (.*, )?ring_clk skew" $(FLAT_FAULT_DIR)/clock_ring_clk.log
 	! $(flat_env) REPORT_DIR=$(FLAT_FAULT_DIR)/reports CLUSTER_SPEF=$(FLAT_FAULT_DIR)/cluster_missing_net.spef \
 		MODE=func CORNER=slow $(PNR) scripts/flat_timing.tcl > $(FLAT_FAULT_DIR)/timing_parasitics.log 2>&1
 	grep "^FLAT TIMING FAIL: .* loaded nets have no parasitics" $(FLAT_FAULT_DIR)/timing_parasitics.log

@@ -163,18 +163,21 @@ foreach clock $clocks {
         say [format "  %5d-%-5d %7d %s" $bin [expr {$bin + $width}] $count [string repeat # [expr {int(ceil(50.0 * $count / $largest))}]]]
     }
 
-    # The limits hold for clk, and ring_clk is only reported.
+    # Both clocks are held to the limits. The shares between the levels are
+    # set for clk only, so ring_clk's are reported without a budget.
     if {$clock eq "clk"} {
         say [format "  top share %.1f ps against %.0f, engine share %.1f ps against %.0f" \
             $top_share $top_budget $engine_share $engine_budget]
-        say [format "  insertion %.1f ps against %.0f, skew %.1f ps against %.0f" $high $insertion_limit $skew $skew_limit]
-        if {$high > $insertion_limit} {
-            lappend failures [format "clk insertion %.1f ps over %.0f at %s" $high $insertion_limit [lindex $entries end 0]]
-        }
-        if {$skew > $skew_limit} {
-            lappend failures [format "clk skew %.1f ps over %.0f between %s and %s" $skew $skew_limit \
-                [lindex $entries 0 0] [lindex $entries end 0]]
-        }
+    } else {
+        say [format "  top share %.1f ps, engine share %.1f ps" $top_share $engine_share]
+    }
+    say [format "  insertion %.1f ps against %.0f, skew %.1f ps against %.0f" $high $insertion_limit $skew $skew_limit]
+    if {$high > $insertion_limit} {
+        lappend failures [format "%s insertion %.1f ps over %.0f at %s" $clock $high $insertion_limit [lindex $entries end 0]]
+    }
+    if {$skew > $skew_limit} {
+        lappend failures [format "%s skew %.1f ps over %.0f between %s and %s" $clock $skew $skew_limit \
+            [lindex $entries 0 0] [lindex $entries end 0]]
     }
 }
 close $channel
