@@ -120,9 +120,11 @@ run").
      - setup +10.6 ps at SS, no latch borrows, hold +8.3 ps at FF and +8.5 ps at SS
      - release 1.3 run (own checks)
    * - flat clock insertion and skew, SS and FF
-     - 595 ps and 100 ps
-     - 546.6 and 93.1 ps at SS, 378.7 and 73.4 ps at FF; shares at SS of the top 267.6 ps and of the engine 279.0 ps
-     - release 1.3 run (own checks)
+     - 595 ps and 100 ps on each clock
+     - ``clk`` 546.6 and 93.1 ps at SS, 378.7 and 73.4 ps at FF; shares at SS of the top 267.6 ps and of the engine 279.0 ps.
+       ``ring_clk`` 406.2 and 26.3 ps at SS, 266.0 and 20.9 ps at FF
+     - release 1.3 run (own checks); ``ring_clk`` by ``make flat-clock`` on
+       release 1.3's layout
    * - the engine's port registers against release 1.1's
      - each group's mean within 10 ps at SS and FF
      - within 7.7 ps at SS and 3.7 ps at FF
@@ -272,8 +274,9 @@ release runs' layouts. Every own check of release 1.2 passed.
      - 2%
      - 1.14%
    * - flat clock insertion and skew at SS
-     - 595 and 100 ps
-     - 545.2 and 56.2 ps
+     - 595 and 100 ps on each clock
+     - ``clk`` 545.2 and 56.2 ps, ``ring_clk`` 399.8 and 25.8 ps (``make
+       flat-clock`` on this layout)
    * - power of the workload run, the top's own
      -
      - 12.4 mW (release 1.1: 13.4 mW)
@@ -313,10 +316,12 @@ stays 0.7 ps below release 1.1's.
        21.3 ps borrowed), hold +6.4 ps at FF and +9.4 ps at SS
      - release 1.2 run (own checks)
    * - flat clock insertion and skew, SS and FF
-     - 595 ps and 100 ps
-     - 545.2 and 56.2 ps at SS, 380.9 and 75.6 ps at FF; the top's share to
-       the engine pins 268.6 ps at SS against 295
-     - release 1.2 run (own checks)
+     - 595 ps and 100 ps on each clock
+     - ``clk`` 545.2 and 56.2 ps at SS, 380.9 and 75.6 ps at FF; the top's
+       share to the engine pins 268.6 ps at SS against 295. ``ring_clk``
+       399.8 and 25.8 ps at SS, 261.4 and 16.3 ps at FF
+     - release 1.2 run (own checks); ``ring_clk`` by ``make flat-clock`` on
+       release 1.2's layout
    * - static IR drop of the top
      - 2%
      - 1.14%

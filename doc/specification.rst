@@ -1560,12 +1560,18 @@ own insertion is 233.4 to 265.5 ps at SS behind its pin (mean 246.8 ps) and
    * - port to the top's registers
      - 595
      - aim 500 at SS and 355 at FF
-   * - flat insertion
+   * - ``clk`` flat insertion
      - 595
      - 545.2 (380.9 at FF)
-   * - flat skew
+   * - ``clk`` flat skew
      - 100
      - 56.2 (75.6 at FF)
+   * - ``ring_clk`` flat insertion
+     - 595
+     - 399.8 (261.4 at FF, ``make flat-clock`` on this layout)
+   * - ``ring_clk`` flat skew
+     - 100
+     - 25.8 (16.3 at FF, the same run)
 
 The top's way to its registers is mostly cells and the engines' way mostly
 wire, and cells slow down 1.7 times from FF to SS against 1.3 times for wire.
@@ -1889,6 +1895,9 @@ cluster the engine's share reads 279.0 ps at SS and the top's 267.6 ps, with
 546.6 ps of insertion and 93.1 ps of skew, and 170.6 ps, 208.1 ps, 378.7 ps
 and 73.4 ps at FF (make flat-rev3, run engine-rev2-16). The SRAMs set both
 ends of the span, so their offsets stand where the section "SRAM clocks" puts them.
+``ring_clk`` reads 406.2 ps of insertion and 26.3 ps of skew at SS, 90.3 ps of
+it inside the engine, and 266.0 ps, 20.9 ps and 58.8 ps at FF (make flat-clock
+on the same layout).
 
 
 Power plan

@@ -41,7 +41,8 @@ error) fails as well.
      - no negative slack in either mode at SS (setup and hold) and FF (hold)
    * - ``flat-clock``
      - the same
-     - ``clk`` insertion at most 595 ps and skew at most 100 ps at SS and FF
+     - insertion at most 595 ps and skew at most 100 ps at SS and FF, on
+       ``clk`` and on ``ring_clk``
    * - ``flat-latches``
      - the same
      - no latch borrows time at SS, in either mode (release 1.2)
@@ -206,9 +207,18 @@ levels' routed netlists and parasitics (the engine's once for each instance),
 one corner a session, with the mode's constraints and the tree built. The SRAMs
 get a 10% derate, and port budgets count from the top's own registers, as in
 sign-off. Setup is judged at SS and hold at both, in both modes. The clock check
-reads ``clk`` at every register, latch and SRAM pin, midway between early and
-late from the clock edge, and fails over 595 ps of insertion or 100 ps of skew.
-Both fail on a missing, unlinked or unannotated input (``make flat-fault``).
+reads ``clk`` and ``ring_clk`` at every register, latch and SRAM pin, midway
+between early and late from the clock edge, and fails where either clock is
+over 595 ps of insertion or 100 ps of skew at either corner. It also reports
+each clock's share of the top and of the engines. Those of ``clk`` are printed
+against the specification's 295 ps and 300 ps, but a share over its budget
+does not fail the check. The specification gives no shares for ``ring_clk``.
+Both checks fail on a missing, unlinked or unannotated input.
+
+Bad inputs (``make flat-fault``): engine parasitics with 0.4 pF added on the
+``clk`` pin net of ``u_engine5``, on which both checks fail, the same on its
+``ring_clk`` pin net, on which the clock check fails on ``ring_clk`` skew, and
+top-level parasitics that lack one net, on which the timing check fails.
 
 ================================  ==========  =========  =========
 slack (ps), run cluster-flat-1    setup SS    hold SS    hold FF
