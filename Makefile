@@ -9,10 +9,11 @@ include flow/rev2/rev2.mk
 include scripts/rev2.mk
 include flow/engine_rev2/engine_rev2.mk
 include scripts/rev3.mk
+include eco/eco2/eco2.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all engine cluster images latency holdback fa-progress fa-progress-release port-schedule counter-wrap cases proofs ci ci-signoff ci-latency ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster ci-signoff-engine-eco1
+.PHONY: ci-benches ci-layout ci-signoff-engine ci-signoff-cluster ci-signoff-engine-eco1 ci-signoff-engine-eco2
 
 # both levels as far as the flow reaches, with their pictures
 all: engine cluster images
@@ -25,15 +26,15 @@ cluster: build/cluster/3_3_detail_place.odb
 # logs are printed in turn once all have ended. Their thread counts share out
 # the machine's 15 cores: 8 for the cluster's sign-off checks, 4 for the
 # engine's with the benches, and the layouts, which peak at 8 but run on one
-# thread most of their time. Release 1.1's patched sources are copied first,
-# because two parts read them and two makes that write the copy at once
-# collide.
+# thread most of their time. The patched sources of releases 1.1 and 1.4 are
+# copied first, because two parts read them and two makes that write a copy
+# at once collide.
 CI_PARTS := ci-signoff-cluster ci-benches ci-layout
 CI_DIR := build/ci
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco1-src > $(CI_DIR)/eco1-src.log 2>&1 || { cat $(CI_DIR)/eco1-src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco1-src eco2-src > $(CI_DIR)/eco-src.log 2>&1 || { cat $(CI_DIR)/eco-src.log; exit 1; }
 	@for part in $(CI_PARTS); do \
 		rm -f $(CI_DIR)/$$part.status; \
 		( start=$$(date +%s); $(MAKE) -k --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; \
@@ -52,7 +53,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-benches: ci-signoff-engine ci-signoff-engine-eco1 ci-latency
+ci-benches: ci-signoff-engine ci-signoff-engine-eco1 ci-signoff-engine-eco2 ci-latency
 ci-layout: ci-flow ci-equiv ci-early ci-floorplan
 ci-signoff: ci-signoff-engine ci-signoff-cluster
 
@@ -65,6 +66,10 @@ ci-signoff-cluster:
 # release 1.1: the engine's ECO on the patched copy
 ci-signoff-engine-eco1: eco1-src
 	signoff run signoff/engine_eco1.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/engine_eco1
+
+# release 1.4: the engine's ECO on its own patched copy
+ci-signoff-engine-eco2: eco2-src
+	signoff run signoff/engine_eco2.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/engine_eco2
 
 ci-latency: latency holdback latency-eco1 holdback-eco1 port-schedule
 
@@ -124,16 +129,24 @@ ci-floorplan: build/engine/3_3_detail_place.odb $(REV2)/3_3_detail_place.odb $(E
 # clusters run at a time. Release 1.3 adds a fourth line: the revised
 # engine's sign-off, which runs beside the other two engines', and release
 # 1.3's top, which waits for release 1.1's cluster, so that the clusters run
-# two and two.
-.PHONY: signoff signoff-engine signoff-cluster
+# two and two. Release 1.4's engine, top and own checks follow release 1.3's
+# in that line.
+#
+# SIGNOFF_PARTS may be given on the command line to run some parts alone, as
+# in the run that signs off a release whose earlier releases' layouts are
+# unchanged: make signoff SIGNOFF_PARTS="signoff-engine-eco2
+# signoff-cluster-eco2 own-checks-eco2 flat-clock-tops".
+.PHONY: signoff signoff-engine signoff-cluster flat-clock-tops
 SIGNOFF_JOBS ?= 5
 SIGNOFF_SIDE_BY_SIDE := 3
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_PARTS := signoff-engine signoff-cluster signoff-engine-eco1 signoff-cluster-eco1 own-checks-eco1 own-checks \
-	rev2-handoff signoff-cluster-rev2 own-checks-rev2 signoff-engine-rev2 signoff-cluster-rev3 own-checks-rev3
+	rev2-handoff signoff-cluster-rev2 own-checks-rev2 signoff-engine-rev2 signoff-cluster-rev3 own-checks-rev3 \
+	signoff-engine-eco2 signoff-cluster-eco2 own-checks-eco2
 SIGNOFF_SHARED := engine-handoff cluster-handoff eco1-engine-handoff eco1-cluster-handoff $(ECO1_CLUSTER)/final.gds \
 	build/engine/3_3_detail_place_functional.v build/engine/6_final_functional.v build/cluster/3_3_detail_place_functional.v \
-	$(ECO1_ENGINE_ROUTED)_functional.v engine-rev2-handoff cluster-rev3-handoff $(CRV3)/final.gds
+	$(ECO1_ENGINE_ROUTED)_functional.v engine-rev2-handoff cluster-rev3-handoff $(CRV3)/final.gds \
+	eco2-engine eco2-engine-handoff eco2-cluster-handoff $(ECO2_CLUSTER)/final.gds $(ECO2_CHANGE)
 
 signoff-engine: engine-handoff
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --record
@@ -151,6 +164,9 @@ $(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(c
 $(call signoff_part,own-checks-rev2): $(call signoff_part,signoff-cluster-rev2)
 $(call signoff_part,signoff-cluster-rev3): $(call signoff_part,signoff-engine-rev2) $(call signoff_part,signoff-cluster-eco1)
 $(call signoff_part,own-checks-rev3): $(call signoff_part,signoff-cluster-rev3)
+$(call signoff_part,signoff-engine-eco2): $(call signoff_part,signoff-engine-rev2)
+$(call signoff_part,signoff-cluster-eco2): $(call signoff_part,signoff-engine-eco2) $(call signoff_part,signoff-cluster-rev3)
+$(call signoff_part,own-checks-eco2): $(call signoff_part,signoff-cluster-eco2)
 
 # A part's own make runs one job at a time, as in the runs one after the
 # other, and its log's first line says so.
@@ -172,6 +188,23 @@ signoff: $(SIGNOFF_SHARED)
 		read code seconds < $(SIGNOFF_RUN)/$$part.status || { code=none; seconds=?; }; \
 		if [ "$$code" = 0 ]; then echo "$$part passed in $$seconds s"; \
 		else echo "$$part FAILED in $$seconds s (exit $$code), see its log above"; status=1; fi; \
+	done; \
+	exit $$status
+
+# the flat clock check on the top of every release, each with its engines
+FLAT_CLOCK_TOPS := release-1.0:build/cluster/6_final:build/engine/6_final \
+	release-1.1:$(ECO1_CLUSTER)/6_final:$(ECO1_ENGINE_ROUTED) \
+	release-1.2:$(REV2)/6_final:$(ECO1_ENGINE_ROUTED) \
+	release-1.3:$(CRV3)/6_final:$(ERV2_ROUTED) \
+	release-1.4:$(ECO2_CLUSTER)/6_final:$(ECO2_ENGINE_ROUTED)
+flat-clock-tops: build/cluster/6_final.odb build/engine/6_final.odb $(ECO1_CLUSTER)/6_final.odb $(ECO1_ENGINE_ROUTED).odb \
+		$(REV2)/6_final.odb $(CRV3)/6_final.odb $(ERV2_ROUTED).odb $(ECO2_CLUSTER)/6_final.odb $(ECO2_ENGINE_ROUTED).odb
+	@status=0; \
+	for top in $(FLAT_CLOCK_TOPS); do \
+		name=$${top%%:*}; rest=$${top#*:}; cluster=$${rest%%:*}; engine=$${rest#*:}; \
+		echo "==== $$name: $$cluster with $$engine"; \
+		$(MAKE) --no-print-directory flat-clock FLAT_CLUSTER=$$cluster FLAT_ENGINE=$$engine \
+			FLAT_DIR=build/flat_tops/$$name || status=1; \
 	done; \
 	exit $$status
 

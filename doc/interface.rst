@@ -608,7 +608,10 @@ registers at one instant, and each status read returns values that the core
 sampled at one instant. A written value is in use in the core at most 16
 ``ring_clk`` cycles after the frame's data byte has passed the node. A value
 read was sampled in the core at most 16 ``ring_clk`` cycles before the frame's
-data byte passes the node.
+data byte passes the node. After a core reset an engine's core side captures
+no configuration for its first 48 ``clk`` cycles, so that a word launched
+before a ring reset that is still on its way to the node is never used
+(cluster specification, section "Reset of one domain alone").
 
 Engine registers
 ~~~~~~~~~~~~~~~~

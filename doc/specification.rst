@@ -543,10 +543,10 @@ the two rows below combined.
        its first configuration transfer has landed.
      - Keeps running. Writes land in the ring registers. Reads return the
        values of the last transfer completed before the reset.
-     - The acknowledge is held high, so the ring side finishes at most the
-       transfer in progress and then waits. The first transfer after the
-       release carries the ring registers' configuration to the core and the
-       cleared counters to the ring.
+     - The handshake goes on, and the core side captures nothing from the
+       reset until 48 ``clk`` cycles after its release. The first transfer
+       that it captures carries the ring registers' configuration to the core
+       and the cleared counters to the ring.
    * - ring alone
      - Keeps decoding. Each stage keeps the configuration it sampled for its
        codeword, and the reset values apply from the next sampling point.
@@ -560,6 +560,19 @@ the two rows below combined.
 Note that a core reset with the ring held in reset leaves every engine waiting
 for a configuration transfer, so the cluster takes no codeword until the ring
 reset is released.
+
+The 48 cycles cover both resets asserted close together. A ring reset that is
+asserted at the cluster pins before the core reset's release reaches an
+engine's ring side within 3 ``ring_clk`` edges (30 ns), through the
+synchronizer and the engine's registered copy, while the engine's core leaves
+reset 6 cycles after the release at the pins. A word that the ring side
+launched before the ring reset reached it can therefore arrive at the core
+side up to about 28 cycles after the engine's release, and the holdoff leaves
+it uncaptured. The first configuration that an engine takes after both resets
+is then the ring registers' reset values, in either order and at the minimum
+lengths. The holdoff delays the first transfer after a core reset alone by at
+most one handshake, and the bound in the interface specification, section
+"Engine ingress", holds.
 
 Inside the core domain the cluster reaches the engines through registers, so the
 cluster's own logic takes and leaves the reset up to two cycles before the

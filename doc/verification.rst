@@ -24,8 +24,9 @@ error) fails as well.
      - placed engine database
      - standard cells, taps and macros at 53% of the core, within 1 point
    * - ``fourstate``
-     - RTL of each level with the SRAM and clock gate models
-     - no control output unknown after reset
+     - RTL of each level with the SRAM and clock gate models, and from
+       release 1.4 the routed netlists with the kit's cell models
+     - no control output unknown after reset, with codewords offered
    * - ``scan-shift``
      - stitched, placed engine netlist and its chain report
      - every chain delivers its pattern after exactly its length
@@ -110,29 +111,44 @@ Four-state reset check
 level (the file list of the level's design description), with the SRAM and
 clock gate models of ``rtl/models/``, in the four-state simulator. Every
 register and SRAM word starts unknown. The clocks run at 1 ns (``clk``) and
-10 ns (``ring_clk``) with unrelated phases, and every input other than the
-resets is held idle (``res_tready`` high, everything else low).
+10 ns (``ring_clk``) with unrelated phases. ``res_tready`` is held high and
+the scan inputs low, and from the core reset's release on codewords of 128
+beats are offered back to back, each beat under the level's handshake.
 
-Both resets are asserted from the start and each is released after exactly
-its minimum length, counted in rising edges of its own clock:
+``rst_n`` is asserted from the start and ``ring_rst_n`` a few ns later, so
+that the ring reset reaches the engines' ring side after their core side has
+left reset. Each is released after exactly its minimum length, counted in
+rising edges of its own clock:
 
-=======  ==================  =======================
-level    ``rst_n``           ``ring_rst_n``
-=======  ==================  =======================
-engine   8 ``clk`` cycles    4 ``ring_clk`` cycles
-cluster  16 ``clk`` cycles   8 ``ring_clk`` cycles
-=======  ==================  =======================
+=======  ==================  =======================  ==================
+level    ``rst_n``           ``ring_rst_n``           ``ring_rst_n`` falls
+=======  ==================  =======================  ==================
+engine   8 ``clk`` cycles    4 ``ring_clk`` cycles    at 6.5 ns
+cluster  16 ``clk`` cycles   8 ``ring_clk`` cycles    at 12.0 ns
+=======  ==================  =======================  ==================
 
 After the release, ``cw_tready``, ``res_tvalid``, ``res_tlast`` and
 ``scan_out`` are sampled at every falling edge of ``clk`` for 4,000 cycles,
 and ``ring_out`` at every falling edge of ``ring_clk`` for 400 cycles. The
 check fails on any sample that holds an X or a Z. The run also reports the
 first cycle in which ``cw_tready`` is high, which shows that the first
-configuration transfer has landed.
+configuration transfer has landed, and the beats taken.
 
-Bad input: the engine with both resets held for zero cycles
+From release 1.4 the same testbench also runs on the routed netlists, the
+engine alone and the top with its engine netlist in every instance, with the
+kit's cell models and no timing (``tools/fourstate.sh --netlist``). The RTL's
+simulation takes an unknown condition as false, so an engine whose crossing
+captures a word while its request is still unknown reads clean there. In a
+netlist the unknown reaches ``core_config_valid``, the credit and the result
+port. A netlist's scan outputs are the last flip-flops of the chains, which
+hold data, so they are not checked there.
+
+Bad inputs: the engine's RTL with both resets held for zero cycles
 (``+core_reset_cycles=0 +ring_reset_cycles=0``), which leaves ``cw_tready``
-and ``res_tvalid`` unknown.
+and ``res_tvalid`` unknown; and release 1.3's routed engine, alone and in its
+top, whose crossing captures the unknown word at the core's release
+(``make fourstate-netlist-fault``): ``cw_tready`` is unknown from 11.0 ns at
+the engine and from 29.0 ns at the cluster, and stays so.
 
 
 Scan shift simulation
@@ -371,6 +387,56 @@ signoff/engine.toml --only mutants``) caught 30 of 30 drawn mutants and 20 of
 20 in control logic. Its draw holds one mutant of the iteration limit's load
 enable (``!fa_active`` inverted in the sequencer), which this run caught.
 
+
+Both resets close together (release 1.4)
+----------------------------------------
+
+An engine must never capture a configuration that its ring side launched
+before a ring reset, asserted before the core reset's release, has reached
+it, so that it takes no codeword before ``ring_rst_n`` rises and decodes the
+first ones with the reset values. The run ``reset_overlap`` of both
+testbenches, one of the sign-off bench's runs from release 1.4, checks this
+from the pins.
+
+Each trial writes ``FLIP_PASSES`` 1 (to every engine at the cluster) and
+waits until it is in use. It then asserts both resets at their minimum
+lengths, the ring's fall after the core's, and offers codewords of the
+workload set, which the flip stage corrects in three passes at the reset
+values, from the core's release on. Each result must read ``res_tuser``
+0x0203. At the engine no beat may move before ``ring_rst_n`` rises, and at
+the cluster no more than the ingress skid buffer's two beats. Each trial aims
+its ring reset one ``ring_clk`` edge later after the last ring release than
+the trial before, so that the trials meet every phase of the configuration
+handshake, and a trial that has no time left to aim fails.
+
+=======  ======================================  ==========================
+level    the ring's fall after the core's        trials
+=======  ======================================  ==========================
+engine   5 to 10 ns after the edge at which the  36 at the minimum lengths,
+         engine takes ``rst_n``, just after a    4 more with the ring held
+         ``ring_clk`` edge                       50 cycles
+cluster  0 to 15 ns at the pins, anywhere in     20 at the minimum lengths,
+         the ring cycle                          8 more with the ring held
+                                                 50 cycles
+=======  ======================================  ==========================
+
+The trials with the ring held longer let a codeword taken early start its
+pass 1 on the old settings, which its status then shows. The engine's run
+also releases 24 core resets alone at every phase of the handshake and
+fails where ``cw_tready`` takes longer than the 16 ``ring_clk`` cycles of the
+interface specification (section "Engine ingress"); it read at most 109
+cycles with the holdoff and 61 without.
+
+On release 1.1's RTL, which releases 1.1 and 1.3 carry, the run fails at
+both levels (7 and 22 errors). At the engine 5 of the 36 trials and one of
+the longer ones take the codeword before ``ring_rst_n`` rises (36 cycles
+before it at the minimum lengths), and one codeword fails the flip stage
+after its one pass and converges in the finite-alphabet stage (status
+0x0303). At the cluster 3 of the 20 trials move 55 to 66 beats at the pins
+before the ring's release, 5 of the longer trials move beats early, and 8
+codewords decode in the finite-alphabet stage, whose long decodes leave 4
+later trials no time to aim. With release 1.4's holdoff every trial passes
+at both levels.
 
 Result hold-back
 ----------------

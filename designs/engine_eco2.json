@@ -1,0 +1,108 @@
+{
+  "top": "ldpc_engine",
+  "files": [
+    "build/eco2/src/rtl/common/ldpc_sync.sv",
+    "build/eco2/src/rtl/common/ldpc_clock_gate.sv",
+    "build/eco2/src/rtl/common/ldpc_skid_buffer.sv",
+    "build/eco2/src/rtl/common/ldpc_ring_node.sv",
+    "build/eco2/src/rtl/common/ldpc_ring_crossing.sv",
+    "build/eco2/src/rtl/common/ldpc_sram_256x128.sv",
+    "build/eco2/src/rtl/common/ldpc_sram_256x64.sv",
+    "build/eco2/src/rtl/common/ldpc_sram_128x64.sv",
+    "build/eco2/src/rtl/engine/ldpc_bit_rotator.sv",
+    "build/eco2/src/rtl/engine/ldpc_check.sv",
+    "build/eco2/src/rtl/engine/ldpc_check_array.sv",
+    "build/eco2/src/rtl/engine/ldpc_col_rom.sv",
+    "build/eco2/src/rtl/engine/ldpc_egress.sv",
+    "build/eco2/src/rtl/engine/ldpc_engine_ring.sv",
+    "build/eco2/src/rtl/engine/ldpc_fa_stage.sv",
+    "build/eco2/src/rtl/engine/ldpc_flip_engine.sv",
+    "build/eco2/src/rtl/engine/ldpc_ingress.sv",
+    "build/eco2/src/rtl/engine/ldpc_layer_rom.sv",
+    "build/eco2/src/rtl/engine/ldpc_port_scheduler.sv",
+    "build/eco2/src/rtl/engine/ldpc_result_copy.sv",
+    "build/eco2/src/rtl/engine/ldpc_result_queue.sv",
+    "build/eco2/src/rtl/engine/ldpc_sequencer.sv",
+    "build/eco2/src/rtl/engine/ldpc_shift_arbiter.sv",
+    "build/eco2/src/rtl/engine/ldpc_shift_grant.sv",
+    "build/eco2/src/rtl/engine/ldpc_shifter.sv",
+    "build/eco2/src/rtl/engine/ldpc_syndrome_banks.sv",
+    "build/eco2/src/rtl/engine/ldpc_syndrome_loader.sv",
+    "build/eco2/src/rtl/engine/ldpc_vnode.sv",
+    "build/eco2/src/rtl/engine/ldpc_vnode_array.sv",
+    "build/eco2/src/rtl/engine/ldpc_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ldpc_engine_tb",
+    "files": [
+      "build/eco2/src/tb/ldpc_tb_pins.sv",
+      "build/eco2/src/tb/ldpc_tb_pkg.sv",
+      "build/eco2/src/tb/ldpc_engine_env.sv",
+      "build/eco2/src/tb/engine_tb.sv"
+    ],
+    "timescale": "1ns/1ps",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=retry",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=ring",
+      "+test=resets",
+      "+test=ring_reset_config",
+      "+test=fa_progress",
+      "+test=reset_overlap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ldpc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/settings.tcl",
+    "sdc": [
+      "constraints/engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
