@@ -155,18 +155,20 @@ signoff-cluster: cluster-handoff
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --record
 
 signoff_part = $(SIGNOFF_RUN)/$(1).status
-$(call signoff_part,signoff-cluster): $(call signoff_part,signoff-engine)
-$(call signoff_part,signoff-cluster-eco1): $(call signoff_part,signoff-engine-eco1)
-$(call signoff_part,own-checks-eco1): $(call signoff_part,signoff-cluster-eco1)
-$(call signoff_part,own-checks): $(call signoff_part,own-checks-eco1)
-$(call signoff_part,signoff-cluster-rev2): $(call signoff_part,rev2-handoff) $(call signoff_part,signoff-engine-eco1) \
-	$(call signoff_part,signoff-cluster)
-$(call signoff_part,own-checks-rev2): $(call signoff_part,signoff-cluster-rev2)
-$(call signoff_part,signoff-cluster-rev3): $(call signoff_part,signoff-engine-rev2) $(call signoff_part,signoff-cluster-eco1)
-$(call signoff_part,own-checks-rev3): $(call signoff_part,signoff-cluster-rev3)
-$(call signoff_part,signoff-engine-eco2): $(call signoff_part,signoff-engine-rev2)
-$(call signoff_part,signoff-cluster-eco2): $(call signoff_part,signoff-engine-eco2) $(call signoff_part,signoff-cluster-rev3)
-$(call signoff_part,own-checks-eco2): $(call signoff_part,signoff-cluster-eco2)
+# the parts of the list that a part waits for, so that a shorter list runs
+# only its own parts
+signoff_after = $(filter $(foreach part,$(1),$(call signoff_part,$(part))),$(foreach part,$(SIGNOFF_PARTS),$(call signoff_part,$(part))))
+$(call signoff_part,signoff-cluster): $(call signoff_after,signoff-engine)
+$(call signoff_part,signoff-cluster-eco1): $(call signoff_after,signoff-engine-eco1)
+$(call signoff_part,own-checks-eco1): $(call signoff_after,signoff-cluster-eco1)
+$(call signoff_part,own-checks): $(call signoff_after,own-checks-eco1)
+$(call signoff_part,signoff-cluster-rev2): $(call signoff_after,rev2-handoff signoff-engine-eco1 signoff-cluster)
+$(call signoff_part,own-checks-rev2): $(call signoff_after,signoff-cluster-rev2)
+$(call signoff_part,signoff-cluster-rev3): $(call signoff_after,signoff-engine-rev2 signoff-cluster-eco1)
+$(call signoff_part,own-checks-rev3): $(call signoff_after,signoff-cluster-rev3)
+$(call signoff_part,signoff-engine-eco2): $(call signoff_after,signoff-engine-rev2)
+$(call signoff_part,signoff-cluster-eco2): $(call signoff_after,signoff-engine-eco2 signoff-cluster-rev3)
+$(call signoff_part,own-checks-eco2): $(call signoff_after,signoff-cluster-eco2)
 
 # A part's own make runs one job at a time, as in the runs one after the
 # other, and its log's first line says so.
