@@ -84,7 +84,7 @@ channels to the eight engine clock pins. The top's own registers hang on hubs
 of the same tree, with delay lines that balance them to the engines'
 registers. ``ring_clk`` has a tree of its own from the west edge. The
 figures below are flat, from each clock pin through both levels to every
-register and SRAM clock pin (run cluster-signoff-13, own checks).
+register and SRAM clock pin (release 1.4 run, ``make flat-clock-tops``).
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +96,28 @@ register and SRAM clock pin (run cluster-signoff-13, own checks).
      - FF
    * - ``clk`` insertion, largest
      - 595 ps
-     - 553.4 ps
-     - 389.9 ps
+     - 546.6 ps
+     - 378.7 ps
    * - ``clk`` skew
      - 100 ps
-     - 57.8 ps
-     - 71.5 ps
+     - 93.0 ps
+     - 73.4 ps
    * - top's share, pin to engine clock pins
      - 295 ps
-     - 278.0 ps
-     - 217.6 ps
+     - 267.6 ps
+     - 208.1 ps
    * - engine's share, engine pin to its registers
      - 300 ps
-     - 271.1 ps
-     - 172.3 ps
+     - 279.0 ps
+     - 170.6 ps
    * - ``ring_clk`` insertion, largest
      - 595 ps
-     - 387.0 ps
-     - 248.6 ps
+     - 406.3 ps
+     - 266.0 ps
    * - ``ring_clk`` skew
      - 100 ps
-     - 22.4 ps
-     - 17.4 ps
+     - 26.3 ps
+     - 20.9 ps
 
 ``clk`` and ``ring_clk`` are asynchronous in the func mode. In shift mode both
 must run at 100 MHz from one source and in phase.

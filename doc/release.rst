@@ -1,6 +1,128 @@
 LDPC decoder cluster releases
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 4f636c5. Its release run, ``make signoff`` in a clean
+clone of that commit with the parts of release 1.4 and the flat clock check
+on the top of every release, gave SIGNOFF PASS at engine_eco2 and cluster_eco2 (record "Release run", section
+"Release 1.4 run"). The sign-off of releases 1.0 to 1.3 is that of release
+1.3's run, whose layouts the clone rebuilt unchanged.
+
+Release 1.4 mends the engine's configuration crossing after both resets.
+With ``ring_rst_n`` falling up to 15 ns after ``rst_n``, both at their
+minimum lengths, an engine of releases 1.0 to 1.3 could capture a word that
+its ring side had launched before the ring reset reached it, take codewords
+before ``ring_rst_n`` rose and decode them with the settings from before the
+reset (about one start in ten at the cluster). The crossing's core side now
+captures nothing for 48 ``clk`` cycles after its core reset's release, while
+the handshake goes on (cluster specification, section "Reset of one domain
+alone"). The change is an ECO of release 1.3: a patch in eco/eco2 on top of
+release 1.1's, synthesized as release 1.1 was, whose change list (72 cells
+replaced by 188 and 6 new scan flip-flops) the general ECO script applies to
+release 1.3's routed engine without moving any of its cells. The top is
+release 1.3's, with the eight repaired engines (record "Release 1.4: the
+configuration crossing after both resets").
+
+What the integrator sees:
+
+* After both resets, in either order and at the minimum lengths, no engine
+  takes a codeword before ``ring_rst_n`` has risen, and the first codewords
+  are decoded with the reset values.
+* After a core reset alone the first credit comes up to one handshake later:
+  at most 109 ``clk`` cycles after the engine's release in the testbench,
+  against 61 before, within the 16 ``ring_clk`` cycles of the interface
+  specification (section "Engine ingress").
+* Ports, timing views and the abstract are those of release 1.3 within the
+  figures below.
+
+Targets
+~~~~~~~
+
+The figures are from the release run, ``make signoff`` in a clean clone of
+commit 4f636c5 with release 1.4's parts (record "Release run", section
+"Release 1.4 run").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - placed cells of the engine, without taps, end caps, fill and decaps
+     - at most 42,500 (goal)
+     - 40,897 (release 1.3: 40,773)
+     - engine-eco2-signoff-2
+   * - the engine's frozen check against release 1.3's routed engine
+     - ports, pins, pin order, outline, placement of every cell but the 72
+       replaced
+     - 196 cells added, 72 removed, 0 resized, 0 moved, 537 nets rerouted
+     - engine-eco2-signoff-2
+   * - engine setup at SS and hold at FF, sign-off
+     - slack >= 0
+     - +98.5 and +8.9 ps (release 1.3: +98.2 and +8.9 ps)
+     - engine-eco2-signoff-2
+   * - the engine's benches on the RTL and both netlists, coverage, mutants
+     - every run passes, 90% of lines and branches, 85% and 70% of mutants
+     - 9 runs pass, with ``reset_overlap``, from three random starts and all
+       ones on both netlists; 100% of lines and branches; 30 of 30 and 20 of
+       20 mutants caught
+     - engine-eco2-signoff-2
+   * - the top's setup at SS and hold at FF, sign-off
+     - slack >= 0
+     - +8.7 ps and +6.5 ps (release 1.3: +8.7 and +6.5 ps)
+     - cluster-eco2-signoff-1
+   * - the top's layout, netlist and parasitics
+     - release 1.3's (make cluster-eco2-frozen)
+     - unchanged
+     - release 1.4 run (own checks)
+   * - flat timing through the hierarchy
+     - setup >= 0 with no latch borrowing, hold >= 0
+     - setup +10.6 ps at SS, no latch borrows, hold +8.3 ps at FF and +8.6 ps at SS
+     - release 1.4 run (own checks)
+   * - flat clock insertion and skew, SS and FF
+     - 595 ps and 100 ps on each clock
+     - ``clk`` 546.6 and 93.0 ps at SS, 378.7 and 73.4 ps at FF; ``ring_clk``
+       406.3 and 26.3 ps at SS, 266.0 and 20.9 ps at FF
+     - release 1.4 run (own checks)
+   * - four-state reset with codewords offered, RTL and routed netlists
+     - no control output unknown
+     - passes at both levels on both; fails on release 1.3's netlists
+     - release 1.4 run (own checks)
+   * - static IR drop, engine and top
+     - 1% and 2%
+     - 0.29% and 1.14%
+     - engine-eco2-signoff-2, cluster-eco2-signoff-1
+   * - power of the workload run at SS, engine and cluster
+     - none (report)
+     - 48.9 mW and 404.0 mW (release 1.3: 48.9 and 403.9 mW)
+     - engine-eco2-signoff-2, cluster-eco2-signoff-1
+   * - SLVT share
+     - 35%
+     - engine 2.6%, cluster 3.0%
+     - release 1.4 run (own checks)
+   * - sign-off verdicts
+     - SIGNOFF PASS
+     - SIGNOFF PASS at engine_eco2 and cluster_eco2
+     - release 1.4 run
+
+Closed
+~~~~~~
+
+Release 1.4 closes the crossing fault with its test (run ``reset_overlap`` of
+both testbenches) and a four-state check that offers codewords and runs on
+the routed netlists as well as the RTL. The flat clock check holds
+``ring_clk`` to the insertion and skew limits, as ``clk``, on every top.
+
+Open: the hosting check of the repaired engine's views (the same 3 inputs
+under the 11.5 ps aim as release 1.3's, make hosting-eco2), the RC correlation
+on the revised engine (rc-correlation-9), and no crosstalk analysis at either
+level (signoff/pending and the README).
+
+
 Release 1.3
 -----------
 
@@ -123,8 +245,8 @@ run").
      - 595 ps and 100 ps on each clock
      - ``clk`` 546.6 and 93.1 ps at SS, 378.7 and 73.4 ps at FF; shares at SS of the top 267.6 ps and of the engine 279.0 ps.
        ``ring_clk`` 406.2 and 26.3 ps at SS, 266.0 and 20.9 ps at FF
-     - release 1.3 run (own checks); ``ring_clk`` by ``make flat-clock`` on
-       release 1.3's layout
+     - release 1.3 run (own checks); ``ring_clk`` by the release 1.4 run
+       (``make flat-clock-tops``)
    * - the engine's port registers against release 1.1's
      - each group's mean within 10 ps at SS and FF
      - within 7.7 ps at SS and 3.7 ps at FF
@@ -320,8 +442,8 @@ stays 0.7 ps below release 1.1's.
      - ``clk`` 545.2 and 56.2 ps at SS, 380.9 and 75.6 ps at FF; the top's
        share to the engine pins 268.6 ps at SS against 295. ``ring_clk``
        399.8 and 25.8 ps at SS, 261.4 and 16.3 ps at FF
-     - release 1.2 run (own checks); ``ring_clk`` by ``make flat-clock`` on
-       release 1.2's layout
+     - release 1.2 run (own checks); ``ring_clk`` by the release 1.4 run
+       (``make flat-clock-tops``)
    * - static IR drop of the top
      - 2%
      - 1.14%
@@ -502,8 +624,10 @@ run engine-eco1-signoff-2 and cluster-eco1-signoff-3):
    * - flat timing and clock through the hierarchy
      - slack >= 0, 595 ps and 100 ps
      - setup +0.0 ps at the lockup latch (21.3 ps borrowed), hold +6.4 ps at
-       FF; insertion 553.4 ps and skew 57.8 ps at SS
-     - release 1.1 run (own checks)
+       FF; ``clk`` insertion 553.4 ps and skew 57.8 ps at SS; ``ring_clk``
+       387.0 and 22.2 ps at SS, 248.7 and 17.5 ps at FF
+     - release 1.1 run (own checks); ``ring_clk`` by the release 1.4 run
+       (``make flat-clock-tops``)
    * - the engine's frozen check
      - ports, pins, pin order, outline, placement of every cell but the 119
        replaced
@@ -609,7 +733,8 @@ The project's own checks ran in the same run. The SLVT share (3.6% and 4.4%
 against 35%), the engine's utilization (53.6%), the four-state reset, scan
 shift through every chain, the scan inputs, flat timing (worst flip-flop
 endpoint +16.6 ps, the scan lockup latch +0.0 ps with 21.3 ps borrowed), the
-flat clock (553.4 ps insertion and 57.8 ps skew at SS), the hand-off folders
+flat clock (``clk`` 553.4 ps insertion and 57.8 ps skew at SS, ``ring_clk``
+387.0 and 22.4 ps), the hand-off folders
 timed alone, the numeric hand-off constraints against the reference-pin form
 and the stage margins at both levels passed. The RC correlation failed and
 stays open, as below. The run record "Release run" holds the report lines.
@@ -645,9 +770,11 @@ drop on the SRAM powers that the requirements give, so both are estimates.
      - engine-signoff-9, cluster-signoff-13
    * - clock insertion and skew, flat
      - 595 ps and 100 ps (engine share 300 ps, top 295 ps)
-     - 553 ps and 58 ps at SS, 390 ps and 72 ps at FF; engine share 271
-       ps, top share 278 ps at SS
-     - cluster-signoff-13 (own checks)
+     - ``clk`` 553 ps and 58 ps at SS, 390 ps and 72 ps at FF; engine share
+       271 ps, top share 278 ps at SS; ``ring_clk`` 387 ps and 22 ps at SS,
+       249 ps and 17 ps at FF
+     - cluster-signoff-13 (own checks); ``ring_clk`` by the release 1.4 run
+       (``make flat-clock-tops``) on the same layout
    * - SLVT share of cells, each level
      - 35%
      - engine 3.6%, cluster 4.4% (routed netlists)
@@ -811,13 +938,32 @@ The Makefile builds and checks every release from the checkout.
    * - ``make``
      - synthesizes and places both levels and draws their pictures
    * - ``make signoff``
-     - builds releases 1.0 to 1.3 to GDS and their hand-off views, then runs
+     - builds releases 1.0 to 1.4 to GDS and their hand-off views, then runs
        three parts at a time, each with its log in build/signoff_run: the
        sign-off command on engine, engine_eco1 and engine_rev2 side by side,
        then on the four tops two at a time (cluster and cluster_eco1, then
-       cluster_rev2 and cluster_rev3), and the project's own checks of each
-       release (``make own-checks``, ``make own-checks-eco1``, ``make
-       own-checks-rev2``, ``make own-checks-rev3``)
+       cluster_rev2 and cluster_rev3), engine_eco2 after engine_rev2 and
+       cluster_eco2 after both, and the project's own checks of each release
+       (``make own-checks``, ``make own-checks-eco1``, ``make
+       own-checks-rev2``, ``make own-checks-rev3``, ``make
+       own-checks-eco2``). ``SIGNOFF_PARTS`` on the command line runs some
+       parts alone.
+   * - ``make own-checks-eco2``
+     - the own checks of release 1.4: the change list proven against the
+       patched RTL, no start cell moved, the top byte for byte release
+       1.3's, the latency and hold-back benches on the patched sources, flat
+       timing, clock arrival and latch borrowing, scan shift through the
+       engine's chains and the cluster's, scan inputs, four-state reset on
+       the RTL and the routed netlists, SLVT share, both hand-off folders
+       timed alone, the port registers' clock against release 1.3's, and the
+       top's hold into the repaired engines (``make hosting-eco2``). ``make
+       own-checks-eco2-fault`` runs its new checks on bad inputs.
+   * - ``make eco2-engine-handoff``, ``make eco2-cluster-handoff``
+     - release 1.4: the patched sources (``make eco2-src``), their synthesis,
+       the change list, the layout ECO of release 1.3's routed engine, and
+       both levels' hand-off views, in build/eco2
+   * - ``make flat-clock-tops``
+     - the flat clock check on the top of every release, with its engines
    * - ``make own-checks-rev3``
      - the own checks of release 1.3: the top byte for byte release 1.2's,
        flat timing, clock arrival and latch borrowing through the hierarchy,
@@ -846,8 +992,9 @@ The Makefile builds and checks every release from the checkout.
        FF (one of the own checks)
    * - ``make ci``
      - the test command that CI calls: the sign-off command's lock, design,
-       testbench and mutant checks of both levels and of the engine's ECO,
-       the latency and hold-back benches on release 1.0's and release 1.1's
+       testbench and mutant checks of both levels and of the engine's ECOs
+       of releases 1.1 and 1.4, the latency and hold-back benches on release
+       1.0's and release 1.1's
        sources, the port schedule model, the engine's flow through detailed placement, equivalence of
        its netlist with the RTL, the revised top's placement, the early
        sign-off check of both levels and of the revised top, and the

@@ -543,10 +543,11 @@ the two rows below combined.
        its first configuration transfer has landed.
      - Keeps running. Writes land in the ring registers. Reads return the
        values of the last transfer completed before the reset.
-     - The handshake goes on, and the core side captures nothing from the
-       reset until 48 ``clk`` cycles after its release. The first transfer
-       that it captures carries the ring registers' configuration to the core
-       and the cleared counters to the ring.
+     - The handshake goes on. An engine's core side captures nothing from
+       the reset until 48 ``clk`` cycles after its release, the cluster
+       node's until its release. The first transfer captured carries the
+       ring registers' configuration to the core and the cleared counters to
+       the ring.
    * - ring alone
      - Keeps decoding. Each stage keeps the configuration it sampled for its
        codeword, and the reset values apply from the next sampling point.

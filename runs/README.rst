@@ -1277,6 +1277,72 @@ is the router's own count.
      - not compared
      - not read
      - 0 (route to M7)
+   * - reset-overlap-1
+     - working tree at 23a88c2 (``reset_overlap`` in the simulator, seed 1)
+     - engine and cluster (release 1.4)
+     - both resets close together: release 1.1's RTL fails (7 and 22 errors), the patched RTL passes; first credit after a core reset alone at most 109 cycles (61 without the holdoff)
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - eco2-plan-1
+     - working tree at a9bbafc
+     - engine (release 1.4)
+     - release 1.4's change list on release 1.3's routed engine: 58 changed points and 6 new registers, 72 cells out and 188 and 6 registers in, proven equal to the patched RTL
+     - not placed
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - eco2-layout-1
+     - working tree at a9bbafc
+     - engine (release 1.4)
+     - layout ECO on release 1.3's routed engine, no start cell moved, 460 nets routed again
+     - 40,897
+     - not read
+     - +96.7 (flow, SS)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0
+   * - engine-eco2-signoff-1
+     - working tree at a9bbafc (``--only`` all but the benches, power and IR)
+     - engine (release 1.4)
+     - sign-off trial of the repaired engine: 21 checks passed, goals failed for want of the bench figures
+     - 40,897
+     - not read
+     - +98.5 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+   * - engine-eco2-signoff-2
+     - 4f636c5 (release 1.4 run, clean clone)
+     - engine (release 1.4)
+     - release 1.4's run, SIGNOFF PASS; layout identical to eco2-layout-1
+     - 40,897 (and fill)
+     - not read
+     - +98.5 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+   * - cluster-eco2-signoff-1
+     - 4f636c5 (release 1.4 run, clean clone)
+     - cluster (release 1.4)
+     - release 1.4's run, SIGNOFF PASS; release 1.3's top with the repaired engines
+     - 25,616 (top, without taps and fill)
+     - 81.5%
+     - +8.7 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
 
 The cluster's utilization counts the eight engines as macros over its core.
 The RTL is frozen at e881ffc (see the RTL freeze record); runs up to
@@ -1311,3 +1377,4 @@ the flow.
 * Routing of the revised top
 * Coupling share of the revised top's bus nets
 * Second layout revision of the engine
+* Release 1.4: the configuration crossing after both resets

@@ -115,4 +115,6 @@ engine-eco2-signoff-1) passed 21 checks, with +98.5 ps of setup at SS and
 +8.9 ps of hold at FF (release 1.3: +98.2 and +8.9 ps); its goals failed for
 want of the bench figures. The own checks of release 1.4 (make
 own-checks-eco2) passed but the hosting check, which misses on the same 3
-inputs as release 1.3's (signoff/pending, row eco2_hosting).
+inputs as release 1.3's (signoff/pending, row eco2_hosting). The release run
+(record "Release run", section "Release 1.4 run") gave SIGNOFF PASS at
+engine_eco2 and cluster_eco2 on the same layout.

@@ -383,3 +383,72 @@ build, which holds the earlier release runs' layouts and run engine-rev2-16
 since they carry the time of writing. The record check rewrote
 engine_rev2's and cluster_rev3's rows of runs/signoff.csv, committed from
 the clone.
+
+
+Release 1.4 run
+===============
+
+Runs engine-eco2-signoff-2 and cluster-eco2-signoff-1 are one ``make
+signoff SIGNOFF_PARTS="signoff-engine-eco2 signoff-cluster-eco2
+own-checks-eco2 flat-clock-tops" SIGNOFF_JOBS=10`` in a clean clone of
+commit 4f636c5. The run builds releases 1.0 to 1.4 to GDS and their views,
+as the full run does, and then runs only release 1.4's sign-off and own
+checks and the flat clock check on the top of every release. Releases 1.0 to
+1.3 keep the sign-off of release 1.3's run, whose files are not kept, so no
+byte comparison with them was made. Their routed DEF and SPEF files in the
+clone equal those of the working checkout's build, made from the same
+scripts this session (release 1.0's and 1.1's engines, release 1.3's engine
+and release 1.2's top; release 1.0's top was not built there), and the flat
+clock figures of the earlier tops equal those that their own release runs
+and the integration notes give, to 0.1 ps. The run took 87 minutes: the
+layouts 12, engine_eco2 30 beside the flat clock check (3), cluster_eco2 39
+and the own checks 5. A CI run shared the machine from 13 to 37 minutes into
+the sign-off parts (record "CI time").
+
+.. code-block:: text
+
+   SIGNOFF PASS engine_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check is N/A in the clone, which has no locked limits beside it; in
+the working checkout it passes at both configurations. The engine passed
+with 40,897 placed cells, +98.5 ps of setup at SS and +8.9 ps of hold at FF,
+0.29% of IR drop and 48.9 mW in the workload run; its frozen check counted
+196 cells added, 72 removed, none moved and 537 nets rerouted; its nine bench
+runs passed on the RTL and, from three random starts and all ones, on the
+synthesized and final netlists; coverage read 100% of lines and branches and
+the mutant check caught 30 of 30 and 20 of 20. The top passed with +8.7 ps of
+setup at SS (``cw_tdata[42]`` to ``u_ingress.out_data[42]``), +6.5 ps of
+hold at FF, the worst slew 318.1 ps at ``_27892_/A2`` against 320 ps, 1.14%
+of IR drop and 404.0 mW, as in release 1.3; its ten bench runs took 92 s
+against the 40 s that the command asks for, and its mutant check caught 28
+of 30 (the two survivors of signoff/pending, bench_cluster_survivors) and 20
+of 20, with three more proved equivalent by the command.
+
+.. code-block:: text
+
+   flat-clock-tops, func mode, insertion and skew (ps)
+   top          clk SS         clk FF         ring_clk SS    ring_clk FF
+   release 1.0  553.4  57.8    389.9  71.5    387.0  22.4    248.6  17.4
+   release 1.1  553.4  57.8    389.9  71.5    387.0  22.2    248.7  17.5
+   release 1.2  545.2  56.2    380.9  75.6    399.8  25.8    261.4  16.3
+   release 1.3  546.6  93.1    378.7  73.4    406.2  26.3    266.0  20.9
+   release 1.4  546.6  93.0    378.7  73.4    406.3  26.3    266.0  20.9
+   FLAT CLOCK PASS at both corners on every top
+
+Own checks of release 1.4: the change list's proof and self-test, the
+placement check (no start cell moved), the top byte for byte release 1.3's,
+the latency and hold-back benches, flat timing (+10.6 ps of setup at SS with
+no latch borrowing, +8.3 ps of hold at FF and +8.6 ps at SS), the flat clock,
+scan shift through the engine's 8 chains and the cluster's 32, the scan
+inputs, the four-state check on the RTL and on the routed netlists of both
+levels, the SLVT shares (2.6% and 3.0%), both hand-off folders timed alone
+and the port registers' clock against release 1.3's (within 1.6 ps at SS)
+passed. The hosting check failed on the same 3 inputs as release 1.3's
+(HOSTING FAIL: 3 inputs under min(11.5 ps, their earlier slack), least
+6.39 ps at ``scan_in[2]``; signoff/pending eco2_hosting). ``make
+own-checks-eco2-fault``, run in the working checkout on the same layouts,
+passed: the placement check fails on a start with one cell moved, and the
+four-state check on release 1.3's netlists. The record check wrote
+engine_eco2's and cluster_eco2's rows of runs/signoff.csv, committed from
+the clone.

@@ -34,6 +34,24 @@ cluster_eco1,setup_slack_ns,0.009396
 cluster_eco1,synth_cells,16736
 cluster_eco1,timed_endpoints,20172
 cluster_eco1,wire_length_um,764392
+cluster_eco2,bench_cycles_per_codeword,400.1
+cluster_eco2,bench_fa_iteration_cycles,6029
+cluster_eco2,bench_retry_cycles_per_codeword,554.8
+cluster_eco2,bench_workload_end_ns,15068
+cluster_eco2,bench_workload_start_ns,5866
+cluster_eco2,cell_area_um2,3884.62
+cluster_eco2,core_area_um2,267082
+cluster_eco2,die_area_um2,269227
+cluster_eco2,excepted_endpoints,5618
+cluster_eco2,exceptions,9
+cluster_eco2,hold_slack_ns,0.006533
+cluster_eco2,max_delays_ns,1
+cluster_eco2,period_ns,1
+cluster_eco2,power_mw,403.956
+cluster_eco2,setup_slack_ns,0.0087
+cluster_eco2,synth_cells,16736
+cluster_eco2,timed_endpoints,20172
+cluster_eco2,wire_length_um,788396
 cluster_rev2,bench_cycles_per_codeword,400.1
 cluster_rev2,bench_fa_iteration_cycles,6028
 cluster_rev2,bench_retry_cycles_per_codeword,554.8
@@ -107,6 +125,25 @@ engine_eco1,setup_slack_ns,0.083459
 engine_eco1,synth_cells,37194
 engine_eco1,timed_endpoints,28665
 engine_eco1,wire_length_um,376344
+engine_eco2,bench_cycles_per_codeword,3110
+engine_eco2,bench_fa_iteration_cycles,3782
+engine_eco2,bench_retry_cycles_per_codeword,9523.4
+engine_eco2,bench_retry_cycles_per_codeword_weights41,9824.9
+engine_eco2,bench_workload_end_ns,38744
+engine_eco2,bench_workload_start_ns,10754
+engine_eco2,cell_area_um2,6684.84
+engine_eco2,core_area_um2,23046.2
+engine_eco2,die_area_um2,26715.5
+engine_eco2,excepted_endpoints,9043
+engine_eco2,exceptions,7
+engine_eco2,hold_slack_ns,0.008897
+engine_eco2,max_delays_ns,1
+engine_eco2,period_ns,1
+engine_eco2,power_mw,48.9443
+engine_eco2,setup_slack_ns,0.098523
+engine_eco2,synth_cells,37227
+engine_eco2,timed_endpoints,28683
+engine_eco2,wire_length_um,379316
 engine_rev2,bench_cycles_per_codeword,3110
 engine_rev2,bench_fa_iteration_cycles,3782
 engine_rev2,bench_retry_cycles_per_codeword,9523.4

@@ -297,3 +297,8 @@ $(ECO2_HOSTING_DIR)/top_hold_eco2.txt: $(REV2)/6_final.odb $(REV2)/6_final.spef 
 
 hosting-eco2: $(ERV2)/top_hold.txt $(ECO2_HOSTING_DIR)/top_hold_eco2.txt scripts/hosting_check.py
 	python3 scripts/hosting_check.py $(ERV2)/top_hold.txt $(ECO2_HOSTING_DIR)/top_hold_eco2.txt
+
+# the repaired engine with its new cells selected
+doc/images/engine_eco2_final.png: $(ECO2_ENGINE)/6_final.odb flow/image.tcl
+	$(call image_env,engine,6_final) BUILD_DIR=$(ECO2_ENGINE) IMAGE_OUT=$@ IMAGE_HIGHLIGHT='eco2_cell_* u_ring.u_crossing.*' \
+		openroad -exit -no_init flow/image.tcl > $(ECO2_ENGINE)/image.log 2>&1 || (tail -20 $(ECO2_ENGINE)/image.log; false)
