@@ -174,3 +174,13 @@ ci-layout's technology set-up, since the kit's path variable (FLOW_HOME)
 comes from the machine's environment; ``.ci/run`` keeps the environment and
 empties only HOME. The engine's flow through global placement and its
 equivalence check in CI stay on release 1.0's engine.
+
+Release 1.4 adds to the part ci-benches the sign-off command's lock,
+design, bench and mutant checks of engine_eco2 on release 1.4's patched
+sources (``make ci-signoff-engine-eco2``), and the patched sources of
+releases 1.1 and 1.4 are both copied before the parts start. ``bash
+.ci/run`` in a fresh clone of commit 4f636c5, with an empty HOME, passed in
+23.8 minutes (1,425 s) while release 1.4's release run shared the machine
+(ci-signoff-cluster 1,421 s, ci-benches 1,193 s, ci-layout 1,291 s). In a
+fresh clone of commit b30a80a on the idle machine it passed in 18.2 minutes
+(1,089 s; ci-signoff-cluster 1,086 s, ci-benches 796 s, ci-layout 869 s).
